@@ -1,0 +1,132 @@
+=====================
+dethead design review
+=====================
+
+The plan was reviewed against the requirements by working concrete cases through it and by
+recomputing its budgets. Findings R1 to R10 came from that review. A second review of the resets, the
+BIST start and the frame parameters gave S1 to S5. Each finding was fixed in the plan, and the table
+gives the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 160-pixel row is 320 words but a row slot was one 256-word macro. Pixel 128 of a row
+       overwrites pixel 0, and the 2,970 level-0 locations in columns 0 to 32 read wrong pixels.
+     - high
+     - The four macros form one circular buffer of 512 pixels. A write waits with ``s_axis_tready``
+       low until its slot is no longer read, and reads take the port first.
+     - bench ``fullwidth``
+   * - R2
+     - 64 candidates with no overlap and the output ready need 2,016 reads and 64 writes on the single
+       port of K, 2,080 cycles against the goal of 2,048 before any pipeline fill.
+     - high
+     - The newest boxes wait in a register window and are compared there, counted only if their
+       candidate is kept. Boxes enter K in free port cycles. The pass is D(D-1)/2 + L with L at
+       most D/2.
+     - bench ``nms_worst``, NMS_CYCLES against D^2/2
+   * - R3
+     - Bank 0 is full of entries at 57,600, a later candidate A at 57,600 goes to bank 1, then a
+       candidate at 65,025 evicts the last entry of bank 0 behind A although it arrived first. NMS
+       then keeps a different box from a stable sort.
+     - high
+     - The key is the score followed by the inverted arrival number, so the order is total.
+     - bench ``ties``, many equal scores across banks with a full list
+   * - R4
+     - Classes 2 and 7 of one location pass with the same box. A per-class NMS sends both, and up to
+       16 copies of one box can leave a location.
+     - medium
+     - Each candidate is compared with all kept boxes, whatever their class.
+     - bench ``frame``, several classes passing at one location
+   * - R5
+     - With a start toggle, TRST after a BIST clears the TAP side of the toggle and the core starts a
+       run in mid-frame that overwrites the weights. A core reset alone does the same from the core
+       side.
+     - high
+     - Four-phase request and acknowledge, each through a ``sync_2ff``. The core starts only on a
+       request while its acknowledge is low.
+     - bench ``resets`` and ``tap``, TRST alone and core reset alone after a BIST with frames running
+   * - R6
+     - The synchronized reset reaches the ready flop two edges after the pin falls. Two input beats
+       are accepted and lost, ``m_axis_tvalid`` stays high as long, and a weight write is accepted for
+       a core that loses it.
+     - medium
+     - Each handshake output is gated by its raw reset pin in a ``reset_gate`` cell, with the
+       pin-to-output paths bounded by ``set_max_delay``. S1 later limited the AXI4-Lite gate to
+       ``cfg_rst_n``.
+     - bench ``resets``, each reset asserted in mid-transfer, no handshake from the pin-fall cycle
+   * - R7
+     - The tester drives TMS 0, 1, 1, 0, 0 right after the TRST release. A synchronized release holds
+       the TAP two edges longer, the IR keeps IDCODE and the MBIST_CTRL scan starts nothing.
+     - medium
+     - The TAP flops take ``trst_n`` directly as asynchronous reset. Test-Logic-Reset with TMS high is
+       its own next state.
+     - bench ``tap``, an access from the first ``tck`` edge after the release
+   * - R8
+     - A 10 um channel between two weight macros gives their 512 output registers 128 of its 173 rows
+       and the BIST muxes 48 more, before any hold cell.
+     - medium
+     - The output registers stand in a strip beside ``rd_out`` at the edge of the MAC band. The
+       channel keeps the muxes, collars and hold cells and is at least 12 um wide. The line-buffer
+       macros stand MX and R180 so that ``rd_out`` faces the band.
+     - trial placement record in ``runs/`` with the density and congestion of the channels
+   * - R9
+     - 943 - 28 - 47 - 28 = 840 ps leaves out the SDFHx1 clock to QN of 91 to 118 ps at SS, so a
+       stage cut to 840 ps misses by about 110 ps.
+     - medium
+     - The stage budget is about 720 ps of logic and wire. The score broadcast, the weight mux and the
+       line-buffer read are pipelined to it.
+     - trial placement record in ``runs/``, placed slow-corner WNS within 47 ps with scan, clock gates
+       and OCV
+   * - R10
+     - Two offset 50 um bump arrays put VDD and VSS 35.4 um apart, closer than the bump pitch, and give
+       each rail twice the bumps that can stand there.
+     - medium
+     - One 50 um grid with VDD and VSS as a checkerboard, about 12 mA a bump, and a mesh sized for it.
+     - signoff ``ir`` with the power sources at the checkerboard bumps
+   * - S1
+     - A core reset alone also gated the AXI4-Lite outputs. A B or R response of a configuration side
+       that was not in reset was lost, and the master waited for it forever.
+     - high
+     - The AXI4-Lite outputs are gated by ``cfg_rst_n`` only. WEIGHT_CMD returns SLVERR while the core
+       is in reset, and a commit pending at the reset ends with SLVERR.
+     - bench ``resets`` and ``axil``
+   * - S2
+     - A core reset during the BIST handshake clears the acknowledge while the TAP request is still
+       high. The core starts a second run after the release and overwrites the reloaded weights.
+     - high
+     - A run starts only after the request has been seen low since the reset ended. A request still
+       high after the reset is acknowledged at once as aborted.
+     - bench ``resets`` and ``tap``, core reset in each phase of the handshake
+   * - S3
+     - After a core reset in mid-frame the source sends the rest of its frame, and the block takes the
+       next beat as the start of a new frame, so all pixels after it are misaligned.
+     - high
+     - After a core reset or a marker error the block discards beats up to the next level-0 start
+       beat. The trailer of the aborted frame and the next trailer flag the loss.
+     - bench ``resets`` and ``stream``
+   * - S4
+     - A configuration reset in mid-frame returns the level sizes and thresholds to their defaults,
+       and the running frame changes its level sizes halfway through the stream.
+     - high
+     - Each unit copies the frame parameters at the start of the frame and uses only the copies.
+     - bench ``resets`` and ``axil``, configuration reset and register writes in mid-frame
+   * - S5
+     - With all five levels at 160 x 90 a frame can have 1,152,000 candidates. A 19-bit arrival number
+       wraps, and equal scores then leave the list out of arrival order.
+     - medium
+     - The arrival number is 21 bits and the key 37 bits.
+     - model check of the arrival number range at the largest sizes, the widened key in the RTL, and
+       bench ``ties``
+
+The review also recomputed the figures below and found them sound: 19,220 locations and 7.27 million
+cycles a frame, the 384-word weight map with its bias words, the 21-cycle accumulator interval, the
+rank latency of 6 cycles at 64 entries, 128 payload slots against 96 entries and those in flight,
+2,560 cycles of March C- on a 256-word macro, the macro fit at 38% of the core, the pin counts of each
+edge and the IR limit of 2.4% at the power of the workload itself.
