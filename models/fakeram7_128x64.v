@@ -1,0 +1,34 @@
+// simulation model of the macro. a read updates rd_out at its clock edge,
+// a write leaves rd_out alone, and the fault set in dethead_tb_pkg is
+// applied to every read of this shape.
+module fakeram7_128x64 (
+  output reg [63:0] rd_out,
+  input      [6:0]  addr_in,
+  input             we_in,
+  input      [63:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  import dethead_tb_pkg::*;
+
+  localparam SHAPE = 2;
+
+  reg  [63:0] mem [0:127];
+
+  wire        fault_here = (fault_shape == SHAPE) && (fault_addr == int'(addr_in));
+  wire [63:0] fault_mask = fault_here ? (64'd1 << fault_bit) : 64'd0;
+  wire [63:0] fault_set  = (fault_value != 0) ? fault_mask : 64'd0;
+  wire [63:0] read_word  = (mem[addr_in] & ~fault_mask) | fault_set;
+
+  // unknown controls spoil the read data
+  always @(posedge clk) begin
+    if ((ce_in === 1'bx) || ((ce_in === 1'b1) && ((^we_in === 1'bx) || (^addr_in === 1'bx))))
+      rd_out <= {64{1'bx}};
+    else if (ce_in && we_in)
+      mem[addr_in] <= wd_in;
+    else if (ce_in)
+      rd_out <= read_word;
+  end
+
+endmodule

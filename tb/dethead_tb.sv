@@ -1,0 +1,1871 @@
+`timescale 1ns/1ps
+
+module dethead_tb;
+  import dethead_tb_pkg::*;
+
+  localparam int ENTRY_WORDS = 32;
+  localparam int INPUT_SIZE = 32768;
+  localparam int EXPECT_SIZE = 4096;
+  localparam int FRAME_SIZE = 1024;
+
+  localparam logic [15:0] ADDR_ID = 16'h000;
+  localparam logic [15:0] ADDR_CTRL = 16'h004;
+  localparam logic [15:0] ADDR_STATUS = 16'h008;
+  localparam logic [15:0] ADDR_LIST_DEPTH = 16'h00C;
+  localparam logic [15:0] ADDR_LEVELS = 16'h010;
+  localparam logic [15:0] ADDR_SCORE_THRESHOLD = 16'h014;
+  localparam logic [15:0] ADDR_IOU_THRESHOLD = 16'h018;
+  localparam logic [15:0] ADDR_SHIFT = 16'h01C;
+  localparam logic [15:0] ADDR_LEVEL_SIZE = 16'h020;
+  localparam logic [15:0] ADDR_BOX_SCALE = 16'h040;
+  localparam logic [15:0] ADDR_FRAME_COUNT = 16'h060;
+  localparam logic [15:0] ADDR_DET_COUNT = 16'h064;
+  localparam logic [15:0] ADDR_NMS_CYCLES = 16'h068;
+  localparam logic [15:0] ADDR_RANK_CYCLES = 16'h06C;
+  localparam logic [15:0] ADDR_WEIGHT_CMD = 16'h070;
+  localparam logic [15:0] ADDR_WEIGHT_DATA = 16'h080;
+
+  localparam int BUSY = 0;
+  localparam int FRAME_DONE = 1;
+  localparam int FRAME_ERROR = 2;
+  localparam int CORE_RESET = 3;
+  localparam int WEIGHT_BUSY = 4;
+  localparam int BIST_LOCK = 5;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] NO_RESPONSE = 2'b11;
+
+  localparam logic [3:0] IR_IDCODE = 4'h1;
+  localparam logic [3:0] IR_SCAN_MODE = 4'h8;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'h9;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'hA;
+  localparam logic [3:0] IR_BYPASS = 4'hF;
+  localparam logic [31:0] IDCODE = 32'h1DE7D001;
+  localparam int STATUS_BITS = 329;
+
+  // Every input changes this long after the clock edge. A drive made at the edge itself would be seen
+  // by the design at that same edge under Verilator's scheduling of timed processes.
+  localparam real SKEW = 0.05;
+
+  // ports
+
+  logic core_clk = 0;
+  logic core_rst_n = 0;
+  logic cfg_clk = 0;
+  logic cfg_rst_n = 0;
+  logic [127:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 0;
+  wire s_axis_tready;
+  logic s_axis_tlast = 0;
+  logic [3:0] s_axis_tuser = '0;
+  wire [127:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  wire m_axis_tready;
+  wire m_axis_tlast;
+  logic [15:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 0;
+  wire s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 0;
+  wire s_axil_wready;
+  wire [1:0] s_axil_bresp;
+  wire s_axil_bvalid;
+  logic s_axil_bready = 0;
+  logic [15:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 0;
+  wire s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+  wire s_axil_rvalid;
+  logic s_axil_rready = 0;
+  wire irq;
+  logic tck = 0;
+  logic tms = 1;
+  logic tdi = 0;
+  logic trst_n = 0;
+  wire tdo;
+  wire tdo_en;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  dethead dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .m_axis_tdata   (m_axis_tdata),
+    .m_axis_tvalid  (m_axis_tvalid),
+    .m_axis_tready  (m_axis_tready),
+    .m_axis_tlast   (m_axis_tlast),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .irq            (irq),
+    .tck            (tck),
+    .tms            (tms),
+    .tdi            (tdi),
+    .trst_n         (trst_n),
+    .tdo            (tdo),
+    .tdo_en         (tdo_en),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // clocks
+
+  real core_period = 0.943;
+  real core_high = 0.471;
+  realtime core_rise_time = 0;
+  realtime cfg_rise_time = 0;
+  longint unsigned cycle = 0;
+  longint unsigned cfg_cycle = 0;
+
+  // cfg_clk is made in the same process as core_clk so that its rising edges fall on every other
+  // core edge exactly, as the SoC divider does
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_high = $floor(core_period * 500.0) / 1000.0;
+    #(core_period - core_high);
+    forever begin
+      core_rise_time = $realtime;
+      if (!cfg_clk) cfg_rise_time = $realtime;
+      core_clk = 1;
+      cfg_clk = !cfg_clk;
+      #(core_high);
+      core_clk = 0;
+      #(core_period - core_high);
+    end
+  end
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    #(3.0 + (seed % 97) * 0.1731);
+    forever begin
+      tck = 1;
+      #10.0;
+      tck = 0;
+      #10.0;
+    end
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+  always @(posedge cfg_clk) cfg_cycle <= cfg_cycle + 1;
+
+  // move to the drive point just after the current or next rising edge
+  task automatic core_slot();
+    if (!(core_clk && $realtime - core_rise_time <= SKEW)) @(posedge core_clk);
+    if ($realtime < core_rise_time + SKEW) #(core_rise_time + SKEW - $realtime);
+  endtask
+
+  task automatic cfg_slot();
+    if (!(cfg_clk && $realtime - cfg_rise_time <= SKEW)) @(posedge cfg_clk);
+    if ($realtime < cfg_rise_time + SKEW) #(cfg_rise_time + SKEW - $realtime);
+  endtask
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic cfg_wait(int cycles);
+    repeat (cycles) @(posedge cfg_clk);
+  endtask
+
+  function automatic real core_phase();
+    return core_period * $urandom_range(900, 100) / 1000.0;
+  endfunction
+
+  // results
+
+  int errors = 0;
+  bit bench_armed = 0;
+  longint unsigned watchdog_cycles = 3_000_000;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog expired");
+      finish_run();
+    end
+    if (errors >= 20) finish_run();
+  end
+
+  // case data
+
+  logic [132:0] input_beats [INPUT_SIZE];
+  logic [255:0] weight_words [384];
+  logic [31:0] frame_words [FRAME_SIZE];
+  logic [128:0] expect_beats [EXPECT_SIZE];
+  int entry_count = 0;
+  int depth_index = 1;
+  int list_depth = 64;
+
+  task automatic load_case(string name);
+    $readmemh({"tests/cases/", name, "/weights.hex"}, weight_words);
+    $readmemh({"tests/cases/", name, "/frames.hex"}, frame_words);
+    $readmemh({"tests/cases/", name, "/input.hex"}, input_beats);
+    $readmemh({"tests/cases/", name, "/expect.hex"}, expect_beats);
+    entry_count = frame_words[0];
+    if (entry_count == 0 || entry_count > FRAME_SIZE / ENTRY_WORDS - 1) fail({"cannot read case ", name});
+  endtask
+
+  function automatic logic [31:0] entry_word(int entry, int index);
+    return frame_words[ENTRY_WORDS * (entry + 1) + index];
+  endfunction
+
+  function automatic bit entry_flag(int entry, int flag);
+    logic [31:0] flags;
+    flags = entry_word(entry, 3);
+    return flags[flag];
+  endfunction
+
+  function automatic bit entry_aborted(int entry);
+    return entry_flag(entry, 0);
+  endfunction
+
+  // stream output checking
+
+  logic [128:0] expect_queue [$];
+  int expect_discard [$];
+  int expect_tag [$];
+  int trailers_since_reset = 0;
+  int detections_in_frame = 0;
+  logic [127:0] last_trailer = '0;
+  longint unsigned trailer_cycle = 0;
+  realtime trailer_time = 0;
+  longint unsigned last_input_cycle = 0;
+  longint unsigned row_end_cycles [$];
+  bit input_closed = 0;
+  bit input_forbidden = 0;
+  bit source_frame_end = 0;
+  bit held_valid = 0;
+  logic [128:0] held_beat = '0;
+  int accepted_beats = 0;
+  bit port_busy = 0;
+  longint unsigned busy_since = 0;
+  int sink_ready_percent = 100;
+  bit sink_hold = 0;
+  bit sink_hold_trailer = 0;
+  logic sink_ready = 1;
+
+  assign m_axis_tready = sink_ready && !sink_hold && !(sink_hold_trailer && m_axis_tvalid && m_axis_tlast);
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #(SKEW);
+      sink_ready = $urandom_range(99) < sink_ready_percent;
+    end
+  end
+
+  function automatic void check_output(logic [128:0] beat);
+    logic [128:0] expected;
+    int discard;
+    int tag;
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("unexpected output beat %033x", beat));
+      return;
+    end
+    expected = expect_queue.pop_front();
+    discard = expect_discard.pop_front();
+    tag = expect_tag.pop_front();
+    if (expected[128]) begin
+      expected[31:16] = trailers_since_reset[15:0];
+      if (discard >= 0) expected[33] = discard[0];
+    end
+    if (beat !== expected)
+      fail($sformatf("entry %0d beat %0d: output %033x, expected %033x", tag >> 16, tag & 16'hFFFF,
+                     beat, expected));
+    if (beat[128]) begin
+      port_busy = 0;
+      trailers_since_reset++;
+      last_trailer = beat[127:0];
+      trailer_cycle = cycle;
+      trailer_time = $realtime;
+      input_closed = 0;
+      detections_in_frame = 0;
+    end else begin
+      detections_in_frame++;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (bench_armed) begin
+      if (!core_rst_n && (s_axis_tready || m_axis_tvalid))
+        fail("s_axis_tready or m_axis_tvalid high while core_rst_n is low");
+
+      if (held_valid && core_rst_n) begin
+        if (!m_axis_tvalid || {m_axis_tlast, m_axis_tdata} !== held_beat)
+          fail("output beat withdrawn or changed before it was accepted");
+      end
+      held_valid = core_rst_n && m_axis_tvalid && !m_axis_tready;
+      held_beat = {m_axis_tlast, m_axis_tdata};
+
+      if (s_axis_tvalid && s_axis_tready) begin
+        accepted_beats++;
+        if (input_forbidden) fail("input beat accepted while no frame may start");
+        if (input_closed) fail("input beat accepted before the previous frame's trailer");
+        if (source_frame_end) begin
+          input_closed = 1;
+          last_input_cycle = cycle;
+        end
+        if (s_axis_tlast) row_end_cycles.push_back(cycle);
+        if (s_axis_tuser == 4'h1 && !port_busy) begin
+          port_busy = 1;
+          busy_since = cycle;
+        end
+      end
+      if (!core_rst_n) port_busy = 0;
+
+      if (m_axis_tvalid && m_axis_tready && core_rst_n) check_output({m_axis_tlast, m_axis_tdata});
+    end
+  end
+
+  // stream input
+
+  int source_gap_percent = 0;
+  bit source_abort = 0;
+  int scramble_busy = 0;
+
+  task automatic send_beat(logic [132:0] beat, bit frame_end, output bit accepted, input bit at_once = 0);
+    accepted = 0;
+    while (!at_once && source_gap_percent != 0 && $urandom_range(99) < source_gap_percent) begin
+      core_slot();
+      s_axis_tvalid = 0;
+      @(posedge core_clk);
+      if (source_abort) return;
+    end
+    if (!at_once) core_slot();
+    {s_axis_tlast, s_axis_tuser, s_axis_tdata} = beat;
+    source_frame_end = frame_end;
+    s_axis_tvalid = 1;
+    forever begin
+      @(posedge core_clk);
+      if (s_axis_tready) break;
+      if (source_abort) begin
+        core_slot();
+        s_axis_tvalid = 0;
+        return;
+      end
+    end
+    accepted = 1;
+  endtask
+
+  task automatic source_idle();
+    core_slot();
+    s_axis_tvalid = 0;
+    source_frame_end = 0;
+  endtask
+
+  task automatic send_garbage(int count);
+    bit accepted;
+    logic [3:0] user;
+    source_abort = 0;
+    for (int i = 0; i < count; i++) begin
+      user = 4'($urandom_range(15));
+      if (user == 4'h1) user = 4'h5;
+      send_beat({1'($urandom_range(1)), user, {4{$urandom()}}}, 0, accepted);
+      if (!accepted) break;
+    end
+    source_idle();
+  endtask
+
+  task automatic push_expected(int entry, int discard);
+    int first;
+    int count;
+    first = entry_word(entry, 4 + 2 * depth_index);
+    count = entry_word(entry, 5 + 2 * depth_index);
+    for (int i = 0; i < count; i++) begin
+      expect_queue.push_back(expect_beats[first + i]);
+      expect_discard.push_back(discard);
+      expect_tag.push_back(entry << 16 | i);
+    end
+  endtask
+
+  task automatic write_frame_registers(int entry);
+    reg_write(ADDR_LEVELS, entry_word(entry, 12));
+    reg_write(ADDR_SCORE_THRESHOLD, entry_word(entry, 13));
+    reg_write(ADDR_IOU_THRESHOLD, entry_word(entry, 14));
+    reg_write(ADDR_SHIFT, entry_word(entry, 15));
+    for (int l = 0; l < 5; l++) begin
+      reg_write(ADDR_LEVEL_SIZE + 16'(4 * l), entry_word(entry, 16 + l));
+      reg_write(ADDR_BOX_SCALE + 16'(4 * l), entry_word(entry, 21 + l));
+    end
+  endtask
+
+  // random legal values in every frame register while a frame runs
+  task automatic scramble_registers();
+    reg_write(ADDR_LEVELS, $urandom_range(5, 1));
+    reg_write(ADDR_SCORE_THRESHOLD, $urandom_range(16'hFFFF));
+    reg_write(ADDR_IOU_THRESHOLD, $urandom_range(255));
+    reg_write(ADDR_SHIFT, $urandom() & 32'h1F1F);
+    for (int l = 0; l < 5; l++) begin
+      reg_write(ADDR_LEVEL_SIZE + 16'(4 * l), $urandom_range(90, 1) << 16 | $urandom_range(160, 1));
+      reg_write(ADDR_BOX_SCALE + 16'(4 * l), $urandom_range(16'hFFFF));
+    end
+    scramble_busy--;
+  endtask
+
+  // writes the entry's registers, queues its expected beats and sends its input
+  task automatic run_entry(int entry, bit write_registers = 1, int discard = -1, bit aligned = 1);
+    int first;
+    int count;
+    int last;
+    bit accepted;
+    first = entry_word(entry, 0);
+    count = entry_word(entry, 1);
+    last = entry_word(entry, 2);
+    if (write_registers) write_frame_registers(entry);
+    source_abort = 0;
+    push_expected(entry, discard);
+    for (int i = 0; i < count; i++) begin
+      send_beat(input_beats[first + i], i == last && !entry_aborted(entry), accepted, i == 0 && !aligned);
+      if (!accepted) break;
+      if (i == 0 && entry_flag(entry, 1)) begin
+        scramble_busy++;
+        fork
+          scramble_registers();
+        join_none
+      end
+    end
+    source_idle();
+    while (scramble_busy != 0) @(posedge core_clk);
+  endtask
+
+  task automatic wait_outputs(int limit = 200000);
+    int waited;
+    waited = 0;
+    while (expect_queue.size() != 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d expected output beats did not arrive", expect_queue.size()));
+        expect_queue.delete();
+        expect_discard.delete();
+        expect_tag.delete();
+      end
+    end
+  endtask
+
+  // AXI4-Lite master
+
+  semaphore write_lock = new(1);
+  semaphore read_lock = new(1);
+  bit axil_abort = 0;
+  int bready_delay_max = 0;
+  int rready_delay_max = 0;
+  bit bready_hold = 0;
+  bit rready_hold = 0;
+  realtime write_response_time = 0;
+  longint unsigned write_accept_cycle = 0;
+  longint unsigned write_response_cycle = 0;
+  longint unsigned read_accept_cycle = 0;
+  event write_accepted;
+
+  task automatic axil_write(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                            output logic [1:0] resp, input int aw_lead = 0);
+    bit aw_done;
+    bit w_done;
+    int waited;
+    int delay;
+    write_lock.get();
+    cfg_slot();
+    resp = NO_RESPONSE;
+    aw_done = 0;
+    w_done = 0;
+    waited = 0;
+    s_axil_awaddr = addr;
+    s_axil_wdata = data;
+    s_axil_wstrb = strb;
+    s_axil_awvalid = aw_lead >= 0;
+    s_axil_wvalid = aw_lead <= 0;
+    while (!(aw_done && w_done) && !axil_abort) begin
+      @(posedge cfg_clk);
+      if (axil_abort) break;
+      aw_done |= s_axil_awvalid && s_axil_awready;
+      w_done |= s_axil_wvalid && s_axil_wready;
+      waited++;
+      cfg_slot();
+      if (aw_done) s_axil_awvalid = 0;
+      if (w_done) s_axil_wvalid = 0;
+      if (waited == (aw_lead < 0 ? -aw_lead : aw_lead)) begin
+        if (!aw_done) s_axil_awvalid = 1;
+        if (!w_done) s_axil_wvalid = 1;
+      end
+    end
+    if (!axil_abort) begin
+      write_accept_cycle = cfg_cycle - 1;
+      -> write_accepted;
+      delay = bready_delay_max == 0 ? 0 : $urandom_range(bready_delay_max);
+      repeat (delay) begin
+        @(posedge cfg_clk);
+        if (axil_abort) break;
+      end
+      while (bready_hold && !axil_abort) @(posedge cfg_clk);
+      cfg_slot();
+      s_axil_bready = 1;
+      while (!axil_abort) begin
+        @(posedge cfg_clk);
+        if (s_axil_bvalid) begin
+          resp = s_axil_bresp;
+          write_response_cycle = cfg_cycle;
+          write_response_time = $realtime;
+          break;
+        end
+      end
+    end
+    cfg_slot();
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_bready = 0;
+    write_lock.put();
+  endtask
+
+  task automatic axil_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    int delay;
+    read_lock.get();
+    cfg_slot();
+    resp = NO_RESPONSE;
+    data = '0;
+    s_axil_araddr = addr;
+    s_axil_arvalid = 1;
+    while (!axil_abort) begin
+      @(posedge cfg_clk);
+      if (s_axil_arready) break;
+    end
+    read_accept_cycle = cfg_cycle;
+    cfg_slot();
+    s_axil_arvalid = 0;
+    if (!axil_abort) begin
+      delay = rready_delay_max == 0 ? 0 : $urandom_range(rready_delay_max);
+      repeat (delay) begin
+        @(posedge cfg_clk);
+        if (axil_abort) break;
+      end
+      while (rready_hold && !axil_abort) @(posedge cfg_clk);
+      cfg_slot();
+      s_axil_rready = 1;
+      while (!axil_abort) begin
+        @(posedge cfg_clk);
+        if (s_axil_rvalid) begin
+          resp = s_axil_rresp;
+          data = s_axil_rdata;
+          break;
+        end
+      end
+    end
+    cfg_slot();
+    s_axil_rready = 0;
+    read_lock.put();
+  endtask
+
+  task automatic reg_write(logic [15:0] addr, logic [31:0] data, logic [1:0] expected = OKAY,
+                           logic [3:0] strb = 4'hF);
+    logic [1:0] resp;
+    axil_write(addr, data, strb, resp);
+    if (resp !== expected)
+      fail($sformatf("write %08x to %03x answered %b, expected %b", data, addr, resp, expected));
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data, input logic [1:0] expected = OKAY);
+    logic [1:0] resp;
+    axil_read(addr, data, resp);
+    if (resp !== expected) fail($sformatf("read of %03x answered %b, expected %b", addr, resp, expected));
+  endtask
+
+  task automatic reg_check(logic [15:0] addr, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("register %03x reads %08x, expected %08x under mask %08x", addr, data, expected, mask));
+  endtask
+
+  logic b_stalled = 0;
+  logic r_stalled = 0;
+  logic [1:0] b_held = '0;
+  logic [33:0] r_held = '0;
+
+  always @(posedge cfg_clk) begin
+    if (bench_armed) begin
+      if (!cfg_rst_n && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+        fail("AXI4-Lite ready or valid high while cfg_rst_n is low");
+      if (s_axil_awready !== s_axil_wready) fail("awready and wready differ");
+      if (s_axil_awready && !(s_axil_awvalid && s_axil_wvalid)) fail("awready without awvalid and wvalid");
+      if (s_axil_arready && !s_axil_arvalid) fail("arready without arvalid");
+      if (cfg_rst_n && b_stalled && (!s_axil_bvalid || s_axil_bresp !== b_held))
+        fail("B response changed before it was accepted");
+      if (cfg_rst_n && r_stalled && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== r_held))
+        fail("R response changed before it was accepted");
+      b_stalled = cfg_rst_n && s_axil_bvalid && !s_axil_bready;
+      r_stalled = cfg_rst_n && s_axil_rvalid && !s_axil_rready;
+      b_held = s_axil_bresp;
+      r_held = {s_axil_rresp, s_axil_rdata};
+    end
+  end
+
+  // weights
+
+  logic [31:0] staged [8] = '{default: '0};
+
+  task automatic load_word(int word, logic [1:0] expected = OKAY);
+    for (int k = 0; k < 8; k++) begin
+      if (staged[k] !== weight_words[word][32 * k +: 32]) begin
+        reg_write(ADDR_WEIGHT_DATA + 16'(4 * k), weight_words[word][32 * k +: 32]);
+        staged[k] = weight_words[word][32 * k +: 32];
+      end
+    end
+    reg_write(ADDR_WEIGHT_CMD, word, expected);
+    if (expected == OKAY && write_response_cycle - write_accept_cycle > 50)
+      fail($sformatf("weight word %0d took %0d configuration cycles", word,
+                     write_response_cycle - write_accept_cycle));
+  endtask
+
+  task automatic load_weights();
+    for (int word = 0; word < 384; word++) load_word(word);
+  endtask
+
+  // resets
+
+  task automatic note_core_reset();
+    source_abort = 1;
+    expect_queue.delete();
+    expect_discard.delete();
+    expect_tag.delete();
+    trailers_since_reset = 0;
+    detections_in_frame = 0;
+    input_closed = 0;
+    held_valid = 0;
+  endtask
+
+  // the pin falls at the current time, so exactly `cycles` rising edges see it low
+  task automatic pulse_core_reset(int cycles = 8);
+    core_rst_n = 0;
+    note_core_reset();
+    #(cycles * core_period);
+    core_rst_n = 1;
+  endtask
+
+  task automatic note_cfg_reset();
+    axil_abort = 1;
+    for (int k = 0; k < 8; k++) staged[k] = '0;
+    b_stalled = 0;
+    r_stalled = 0;
+  endtask
+
+  task automatic pulse_cfg_reset(int cycles = 4);
+    cfg_rst_n = 0;
+    note_cfg_reset();
+    fork
+      begin
+        cfg_wait(3);
+        if (irq !== 1'b0) fail("irq still high three configuration cycles into cfg_rst_n");
+      end
+    join_none
+    #(cycles * 2 * core_period);
+    cfg_rst_n = 1;
+    axil_abort = 0;
+  endtask
+
+  task automatic pulse_trst(real length = 20.0);
+    trst_n = 0;
+    tap_position = TLR;
+    #(length);
+    trst_n = 1;
+  endtask
+
+  task automatic start_up(bit enable = 1);
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    trst_n = 0;
+    tap_position = TLR;
+    tms = 1;
+    core_wait(20);
+    bench_armed = 1;
+    fork
+      begin
+        #(core_phase());
+        core_rst_n = 1;
+      end
+      begin
+        core_wait($urandom_range(6));
+        #(core_phase());
+        cfg_rst_n = 1;
+      end
+      begin
+        #($urandom_range(20000) / 1000.0);
+        trst_n = 1;
+      end
+    join
+    core_wait(10);
+    begin
+      logic [31:0] depth;
+      reg_read(ADDR_LIST_DEPTH, depth);
+      list_depth = depth;
+      case (depth)
+        48: depth_index = 0;
+        64: depth_index = 1;
+        80: depth_index = 2;
+        96: depth_index = 3;
+        default: begin
+          fail($sformatf("LIST_DEPTH reads %0d", depth));
+          depth_index = 1;
+        end
+      endcase
+    end
+    if (enable) reg_write(ADDR_CTRL, 1);
+  endtask
+
+  // frame results in the registers
+
+  // FRAME_DONE is awaited first, because the counters are only promised from then on
+  task automatic check_frame_registers(int entry, bit clear = 1);
+    logic [31:0] data;
+    bit error_flag;
+    error_flag = last_trailer[32] || last_trailer[33];
+    for (int poll = 0; poll < 20; poll++) begin
+      reg_read(ADDR_STATUS, data);
+      if (data[FRAME_DONE]) break;
+    end
+    reg_check(ADDR_DET_COUNT, {16'h0, last_trailer[15:0]});
+    reg_check(ADDR_FRAME_COUNT, trailers_since_reset, 32'hFFFF);
+    reg_check(ADDR_STATUS, 32'(error_flag) << FRAME_ERROR | 1 << FRAME_DONE,
+              1 << BUSY | 1 << FRAME_DONE | 1 << FRAME_ERROR | 1 << CORE_RESET | 1 << BIST_LOCK);
+    reg_read(ADDR_NMS_CYCLES, data);
+    if (data[31:16] != 0) fail("NMS_CYCLES has bits above 15");
+    if (last_trailer[32] && data != 0) fail($sformatf("NMS_CYCLES of an aborted frame is %0d", data));
+    if (!last_trailer[32] && data > trailer_cycle - last_input_cycle)
+      fail($sformatf("entry %0d: NMS_CYCLES %0d exceeds the %0d cycles from the last input beat to the trailer",
+                     entry, data, trailer_cycle - last_input_cycle));
+    if (!last_trailer[32] && last_trailer[15:0] != 0 && data == 0) fail("NMS_CYCLES is 0 after detections");
+    reg_read(ADDR_RANK_CYCLES, data);
+    if (data[31:8] != 0) fail("RANK_CYCLES has bits above 7");
+    if (clear) clear_frame_flags();
+  endtask
+
+  task automatic clear_frame_flags();
+    reg_write(ADDR_STATUS, 1 << FRAME_DONE | 1 << FRAME_ERROR);
+  endtask
+
+  task automatic wait_irq(logic level, int limit = 20);
+    int waited;
+    waited = 0;
+    while (irq !== level && waited < limit) begin
+      @(posedge cfg_clk);
+      waited++;
+    end
+    if (irq !== level) fail($sformatf("irq did not become %b", level));
+  endtask
+
+  // TAP
+
+  typedef enum int {
+    TLR, RTI, SEL_DR, CAP_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SEL_IR, CAP_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TLR;
+  tap_state_t tap_position = TLR;
+  event update_dr;
+
+  function automatic tap_state_t tap_next(tap_state_t state, logic mode);
+    case (state)
+      TLR: return mode ? TLR : RTI;
+      RTI: return mode ? SEL_DR : RTI;
+      SEL_DR: return mode ? SEL_IR : CAP_DR;
+      CAP_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return mode ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return mode ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: return mode ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return mode ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: return mode ? SEL_DR : RTI;
+      SEL_IR: return mode ? TLR : CAP_IR;
+      CAP_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return mode ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return mode ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: return mode ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return mode ? UPDATE_IR : SHIFT_IR;
+      default: return mode ? SEL_DR : RTI;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tap_state <= TLR;
+    end else begin
+      if (bench_armed && tdo_en !== (tap_state == SHIFT_DR || tap_state == SHIFT_IR))
+        fail($sformatf("tdo_en is %b in TAP state %s", tdo_en, tap_state.name()));
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
+  // tap_position is the state after the last edge; tap_state lags it until the edge's updates settle
+  task automatic tap_step(input logic mode, input logic data, output logic captured);
+    @(negedge tck);
+    #(SKEW);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    captured = tdo;
+    tap_position = trst_n ? tap_next(tap_position, mode) : TLR;
+  endtask
+
+  task automatic tap_idle(int count);
+    logic unused;
+    repeat (count) tap_step(0, 0, unused);
+  endtask
+
+  task automatic tap_reset_by_tms();
+    logic unused;
+    repeat (5) tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+  endtask
+
+  task automatic tap_to_idle();
+    logic unused;
+    if (tap_position == TLR) tap_step(0, 0, unused);
+    else if (tap_position != RTI) tap_reset_by_tms();
+  endtask
+
+  task automatic tap_ir(input logic [3:0] instruction, output logic [3:0] captured);
+    logic bit_out;
+    tap_to_idle();
+    tap_step(1, 0, bit_out);
+    tap_step(1, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, instruction[i], bit_out);
+      captured[i] = bit_out;
+    end
+    tap_step(1, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    if (captured !== 4'b0001) fail($sformatf("Capture-IR gave %b", captured));
+  endtask
+
+  task automatic tap_dr(input int length, input logic [511:0] data_in, output logic [511:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    tap_to_idle();
+    tap_step(1, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+    end
+    tap_step(1, 0, bit_out);
+    -> update_dr;
+    tap_step(0, 0, bit_out);
+  endtask
+
+  // BIST
+
+  function automatic logic [511:0] bist_control(logic [15:0] seed, logic [12:0] excluded, bit start);
+    return 512'({excluded, seed, start});
+  endfunction
+
+  function automatic logic [15:0] lfsr_step(logic [15:0] state, bit to_left);
+    if (to_left) return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+    return {state[0] ^ state[2] ^ state[3] ^ state[5], state[15:1]};
+  endfunction
+
+  function automatic logic [15:0] lfsr_state(logic [15:0] seed, int steps, bit to_left);
+    logic [15:0] state;
+    state = seed == 0 ? 16'h1 : seed;
+    repeat (steps) state = lfsr_step(state, to_left);
+    return state;
+  endfunction
+
+  function automatic int macro_shape(int macro);
+    return macro < 4 ? 0 : macro < 10 ? 1 : 2;
+  endfunction
+
+  // the shift direction of the LFSR is free, so the fault goes on a bit whose background is the
+  // same either way
+  task automatic choose_fault(input int shape, input logic [15:0] seed, output int failures);
+    int depth;
+    int width;
+    logic [15:0] left_state;
+    logic [15:0] right_state;
+    logic left_bit;
+    logic right_bit;
+    depth = shape == 0 ? 256 : shape == 1 ? 64 : 128;
+    width = shape == 2 ? 64 : 256;
+    failures = 0;
+    for (int attempt = 0; attempt < 100 && failures == 0; attempt++) begin
+      int addr;
+      int start;
+      addr = $urandom_range(depth - 1, 1);
+      start = $urandom_range(15);
+      for (int i = 0; i < 16 && failures == 0; i++) begin
+        int b;
+        b = (start + i) % 16;
+        left_state = lfsr_state(seed, addr, 1);
+        right_state = lfsr_state(seed, addr, 0);
+        left_bit = left_state[b];
+        right_bit = right_state[b];
+        if (left_bit == right_bit) begin
+          fault_shape = shape;
+          fault_addr = addr;
+          fault_bit = b + 16 * $urandom_range(width / 16 - 1);
+          fault_value = $urandom_range(1);
+          failures = fault_value == int'(left_bit) ? 2 : 3;
+        end
+      end
+    end
+    if (failures == 0) fail("no fault position found");
+  endtask
+
+  task automatic bist_start(logic [15:0] seed, logic [12:0] excluded);
+    logic [3:0] ir;
+    logic [511:0] unused;
+    tap_ir(IR_MBIST_CTRL, ir);
+    tap_dr(30, bist_control(seed, excluded, 1), unused);
+  endtask
+
+  task automatic bist_flags(output logic [3:0] flags);
+    logic [3:0] ir;
+    logic [511:0] out;
+    tap_ir(IR_MBIST_STATUS, ir);
+    tap_dr(4, '0, out);
+    flags = out[3:0];
+  endtask
+
+  task automatic bist_wait_done(int first_wait = 125);
+    logic [3:0] flags;
+    tap_idle(first_wait);
+    for (int poll = 0; poll < 40; poll++) begin
+      bist_flags(flags);
+      if (flags[0]) return;
+      tap_idle(20);
+    end
+    fail("BIST did not finish");
+  endtask
+
+  task automatic bist_read(output logic [STATUS_BITS-1:0] status);
+    logic [3:0] ir;
+    logic [511:0] out;
+    tap_ir(IR_MBIST_STATUS, ir);
+    tap_dr(STATUS_BITS, '0, out);
+    status = out[STATUS_BITS-1:0];
+  endtask
+
+  task automatic bist_check(logic [STATUS_BITS-1:0] status, logic [12:0] excluded, int shape, int failures);
+    bit any_fail;
+    any_fail = 0;
+    for (int m = 0; m < 13; m++) begin
+      bit expect_fail;
+      logic [24:0] field;
+      logic [24:0] expected;
+      field = status[4 + 25 * m +: 25];
+      expect_fail = !excluded[m] && macro_shape(m) == shape;
+      expected = expect_fail ? {16'(failures), 8'(fault_addr), 1'b1} : '0;
+      any_fail |= expect_fail;
+      if (field !== expected)
+        fail($sformatf("macro %0d reports fail %b address %0d count %0d, expected %b %0d %0d", m, field[0],
+                       field[8:1], field[24:9], expected[0], expected[8:1], expected[24:9]));
+    end
+    if (status[3:0] !== {2'b00, !any_fail, 1'b1})
+      fail($sformatf("BIST flags aborted,busy,pass,done = %b, expected %b", status[3:0], {2'b00, !any_fail, 1'b1}));
+  endtask
+
+  // workload: sustained stride-8 rows at full width, then the other column bands
+
+  task automatic test_workload();
+    int width;
+    int height;
+    int first_row;
+    longint unsigned span;
+    int locations;
+    load_case("workload");
+    start_up();
+    load_weights();
+    source_gap_percent = 0;
+    sink_ready_percent = 100;
+    row_end_cycles.delete();
+    run_entry(0);
+    wait_outputs();
+    check_frame_registers(0);
+
+    // rows from the first one whose end overwrites a line-buffer slot are paced by the array
+    width = entry_word(0, 16) & 32'hFF;
+    height = (entry_word(0, 16) >> 16) & 32'h7F;
+    first_row = (512 + width - 1) / width;
+    if (row_end_cycles.size() != height || first_row >= height) begin
+      fail($sformatf("%0d row ends seen for %0d rows", row_end_cycles.size(), height));
+    end else begin
+      span = row_end_cycles[height - 1] - row_end_cycles[first_row - 1];
+      locations = (height - first_row) * width;
+      if (span % locations == 0) $display("FIGURE cycles_per_location %0d", span / locations);
+      else $display("FIGURE cycles_per_location %0.3f", real'(span) / locations);
+      $display("FIGURE steady_start_ns %0.1f", row_end_cycles[first_row - 1] * core_period);
+      $display("FIGURE steady_end_ns %0.1f", row_end_cycles[height - 1] * core_period);
+    end
+    $display("FIGURE list_depth %0d", list_depth);
+
+    for (int entry = 1; entry < entry_count; entry++) begin
+      run_entry(entry);
+      wait_outputs();
+      check_frame_registers(entry);
+    end
+  endtask
+
+  // frame: multi-level frames against the model
+
+  task automatic test_frame();
+    load_case("frame");
+    start_up(0);
+    load_weights();
+    reg_write(ADDR_CTRL, 3);
+    for (int entry = 0; entry < entry_count; entry++) begin
+      source_gap_percent = entry % 2 == 0 ? 0 : 15;
+      sink_ready_percent = entry % 3 == 0 ? 100 : 60;
+      run_entry(entry);
+      wait_outputs();
+      wait_irq(1);
+      check_frame_registers(entry);
+      wait_irq(0);
+    end
+  endtask
+
+  task automatic test_nms_worst();
+    logic [31:0] cycles;
+    load_case("nms_worst");
+    start_up();
+    load_weights();
+    run_entry(0);
+    wait_outputs();
+    check_frame_registers(0);
+    if (last_trailer[15:0] != list_depth)
+      fail($sformatf("%0d detections, expected a full list of %0d", last_trailer[15:0], list_depth));
+    reg_read(ADDR_NMS_CYCLES, cycles);
+    $display("FIGURE nms_cycles %0d", cycles);
+  endtask
+
+  task automatic test_rank();
+    logic [31:0] cycles;
+    int worst;
+    load_case("rank");
+    start_up();
+    load_weights();
+    worst = 0;
+    for (int entry = 0; entry < entry_count; entry++) begin
+      run_entry(entry);
+      wait_outputs();
+      check_frame_registers(entry);
+      reg_read(ADDR_RANK_CYCLES, cycles);
+      if (cycles == 0) fail($sformatf("entry %0d: RANK_CYCLES is 0", entry));
+      if (cycles > worst) worst = cycles;
+    end
+    $display("FIGURE rank_cycles %0d", worst);
+  endtask
+
+  task automatic test_ties();
+    load_case("ties");
+    start_up();
+    load_weights();
+    sink_ready_percent = 70;
+    for (int entry = 0; entry < entry_count; entry++) begin
+      run_entry(entry);
+      wait_outputs();
+      check_frame_registers(entry);
+    end
+  endtask
+
+  // stream: back-pressure, NMS stalls, marker errors
+
+  task automatic test_stream();
+    bit accepted;
+    load_case("stream");
+    start_up(0);
+    load_weights();
+
+    // disabled: not even idle beats are taken
+    input_forbidden = 1;
+    fork
+      send_beat(input_beats[0], 0, accepted);
+      begin
+        core_wait(64);
+        source_abort = 1;
+      end
+    join
+    source_idle();
+    input_forbidden = 0;
+    reg_write(ADDR_CTRL, 1);
+
+    // frames back to back, so each one is offered while the one before is in NMS
+    for (int entry = 0; entry < entry_count; entry++) begin
+      source_gap_percent = entry % 3 == 0 ? 0 : 30;
+      sink_ready_percent = entry == 1 ? 15 : entry % 2 == 0 ? 100 : 50;
+      run_entry(entry);
+      if (entry_aborted(entry) || entry == entry_count - 1) begin
+        wait_outputs();
+        check_frame_registers(entry);
+      end
+    end
+  endtask
+
+  // axil: registers and access rules
+
+  task automatic test_axil();
+    logic [31:0] shadow [logic [15:0]];
+    logic [31:0] field_mask [logic [15:0]];
+    logic [15:0] writable [$];
+    logic [15:0] unmapped [$];
+    logic [15:0] read_only [$];
+    logic [31:0] data;
+    logic [1:0] resp;
+
+    load_case("short");
+    start_up(0);
+
+    // reset values
+    shadow[ADDR_CTRL] = 0;
+    shadow[ADDR_LEVELS] = 5;
+    shadow[ADDR_SCORE_THRESHOLD] = 32'h4000;
+    shadow[ADDR_IOU_THRESHOLD] = 32'h80;
+    shadow[ADDR_SHIFT] = 32'h0808;
+    shadow[ADDR_LEVEL_SIZE + 0] = 32'h005A00A0;
+    shadow[ADDR_LEVEL_SIZE + 4] = 32'h002D0050;
+    shadow[ADDR_LEVEL_SIZE + 8] = 32'h00170028;
+    shadow[ADDR_LEVEL_SIZE + 12] = 32'h000C0014;
+    shadow[ADDR_LEVEL_SIZE + 16] = 32'h0006000A;
+    for (int l = 0; l < 5; l++) shadow[ADDR_BOX_SCALE + 16'(4 * l)] = 128 << l;
+    shadow[ADDR_WEIGHT_CMD] = 0;
+    for (int k = 0; k < 8; k++) shadow[ADDR_WEIGHT_DATA + 16'(4 * k)] = 0;
+    field_mask[ADDR_CTRL] = 32'h3;
+    field_mask[ADDR_LEVELS] = 32'h7;
+    field_mask[ADDR_SCORE_THRESHOLD] = 32'hFFFF;
+    field_mask[ADDR_IOU_THRESHOLD] = 32'hFF;
+    field_mask[ADDR_SHIFT] = 32'h1F1F;
+    for (int l = 0; l < 5; l++) begin
+      field_mask[ADDR_LEVEL_SIZE + 16'(4 * l)] = 32'h007F00FF;
+      field_mask[ADDR_BOX_SCALE + 16'(4 * l)] = 32'hFFFF;
+    end
+    field_mask[ADDR_WEIGHT_CMD] = 32'h1FF;
+    for (int k = 0; k < 8; k++) field_mask[ADDR_WEIGHT_DATA + 16'(4 * k)] = 32'hFFFFFFFF;
+    foreach (shadow[addr]) if (addr != ADDR_WEIGHT_CMD) writable.push_back(addr);
+
+    reg_check(ADDR_ID, 32'hDE7D0100);
+    reg_check(ADDR_STATUS, 0);
+    foreach (shadow[addr]) reg_check(addr, shadow[addr]);
+    reg_check(ADDR_FRAME_COUNT, 0);
+    reg_check(ADDR_DET_COUNT, 0);
+    reg_check(ADDR_NMS_CYCLES, 0);
+    reg_check(ADDR_RANK_CYCLES, 0);
+    $display("FIGURE list_depth %0d", list_depth);
+
+    // unmapped addresses and read-only registers
+    unmapped = '{16'h034, 16'h038, 16'h03C, 16'h054, 16'h058, 16'h05C, 16'h074, 16'h078, 16'h07C, 16'h0A0,
+                 16'h0FC, 16'h100, 16'h404, 16'h1010, 16'h8004, 16'hFFFC};
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, SLVERR);
+      if (data !== 0) fail($sformatf("unmapped %04x reads %08x", unmapped[i], data));
+      reg_write(unmapped[i], 32'hFFFFFFFF, SLVERR);
+    end
+    read_only = '{ADDR_ID, ADDR_LIST_DEPTH, ADDR_FRAME_COUNT, ADDR_DET_COUNT, ADDR_NMS_CYCLES, ADDR_RANK_CYCLES};
+    foreach (read_only[i]) reg_write(read_only[i], 32'h00000005, SLVERR);
+    reg_check(ADDR_ID, 32'hDE7D0100);
+    reg_check(ADDR_LIST_DEPTH, list_depth);
+    reg_check(ADDR_FRAME_COUNT, 0);
+    reg_write(ADDR_STATUS, 32'hFFFFFFFF);
+    reg_check(ADDR_STATUS, 0);
+    foreach (shadow[addr]) reg_check(addr, shadow[addr]);
+
+    // byte address bits 1:0 are ignored
+    reg_write(ADDR_SCORE_THRESHOLD + 2, 32'h1357);
+    shadow[ADDR_SCORE_THRESHOLD] = 32'h1357;
+    reg_check(ADDR_SCORE_THRESHOLD + 3, 32'h1357);
+
+    // random writes under strobes, merged and range checked, with reads in between
+    bready_delay_max = 3;
+    rready_delay_max = 3;
+    for (int i = 0; i < 240; i++) begin
+      logic [15:0] addr;
+      logic [31:0] value;
+      logic [3:0] strb;
+      logic [31:0] bytes;
+      logic [31:0] merged;
+      bit legal;
+      addr = writable[$urandom_range(writable.size() - 1)];
+      strb = 4'($urandom_range(15));
+      value = $urandom();
+      if (addr == ADDR_LEVELS && $urandom_range(1) == 1) value = $urandom_range(7);
+      if (addr >= ADDR_LEVEL_SIZE && addr < ADDR_LEVEL_SIZE + 20 && $urandom_range(3) != 0)
+        value = $urandom_range(92) << 16 | $urandom_range(162);
+      bytes = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+      merged = (shadow[addr] & ~bytes | value & bytes) & field_mask[addr];
+      legal = 1;
+      if (addr == ADDR_LEVELS) legal = merged >= 1 && merged <= 5;
+      if (addr >= ADDR_LEVEL_SIZE && addr < ADDR_LEVEL_SIZE + 20)
+        legal = merged[7:0] >= 1 && merged[7:0] <= 160 && merged[22:16] >= 1 && merged[22:16] <= 90;
+      reg_write(addr, value, legal ? OKAY : SLVERR, strb);
+      if (legal) shadow[addr] = merged;
+      if (i % 4 == 3) reg_check(writable[$urandom_range(writable.size() - 1)], 0, 0);
+      if (i % 3 == 0) reg_check(addr, shadow[addr]);
+    end
+    bready_delay_max = 0;
+    rready_delay_max = 0;
+    foreach (shadow[addr]) reg_check(addr, shadow[addr]);
+
+    // address and data phases apart
+    for (int lead = -3; lead <= 3; lead++) begin
+      logic [31:0] value;
+      value = $urandom() & 32'hFFFF;
+      axil_write(ADDR_SCORE_THRESHOLD, value, 4'hF, resp, lead);
+      if (resp !== OKAY) fail($sformatf("write with AW lead %0d answered %b", lead, resp));
+      reg_check(ADDR_SCORE_THRESHOLD, value);
+    end
+
+    // a read meeting a write of the same register
+    for (int i = 0; i < 12; i++) begin
+      logic [31:0] old_value;
+      logic [31:0] new_value;
+      logic [31:0] seen;
+      reg_read(ADDR_IOU_THRESHOLD, old_value);
+      new_value = $urandom_range(255);
+      fork
+        reg_write(ADDR_IOU_THRESHOLD, new_value);
+        begin
+          cfg_slot();
+          cfg_wait(i % 4);
+          reg_read(ADDR_IOU_THRESHOLD, seen);
+        end
+      join
+      if (read_accept_cycle <= write_accept_cycle && seen !== old_value)
+        fail($sformatf("read accepted with the write returned %0d, expected the old %0d", seen, old_value));
+      if (read_accept_cycle > write_response_cycle && seen !== new_value)
+        fail($sformatf("read after the write response returned %0d, expected %0d", seen, new_value));
+    end
+
+    // weight command range and strobes; every commit writes the case's own word
+    load_word(255);
+    reg_write(ADDR_WEIGHT_CMD, 384, SLVERR);
+    reg_write(ADDR_WEIGHT_CMD, 511, SLVERR);
+    reg_write(ADDR_WEIGHT_CMD, 32'h00000100, SLVERR, 4'b0010);
+    reg_check(ADDR_WEIGHT_CMD, 255);
+    load_weights();
+    reg_check(ADDR_WEIGHT_CMD, 383);
+    reg_write(ADDR_WEIGHT_CMD, 32'h0000007F, OKAY, 4'b0001);
+    reg_check(ADDR_WEIGHT_CMD, 383);
+    for (int k = 0; k < 8; k++) reg_check(ADDR_WEIGHT_DATA + 16'(4 * k), staged[k]);
+
+    // a frame, FRAME_DONE, irq and the W1C rules
+    reg_write(ADDR_CTRL, 3);
+    run_entry(0);
+    wait_outputs();
+    wait_irq(1);
+    check_frame_registers(0, 0);
+    reg_write(ADDR_STATUS, 1 << FRAME_DONE, OKAY, 4'b1110);
+    reg_check(ADDR_STATUS, 1 << FRAME_DONE, 1 << FRAME_DONE);
+    reg_write(ADDR_CTRL, 1);
+    wait_irq(0);
+    reg_write(ADDR_CTRL, 3);
+    wait_irq(1);
+    clear_frame_flags();
+    wait_irq(0);
+    reg_check(ADDR_STATUS, 0);
+
+    // discarded beats flag the next trailer and FRAME_ERROR
+    send_garbage(3);
+    run_entry(1, 1, 1);
+    wait_outputs();
+    wait_irq(1);
+    check_frame_registers(1, 0);
+    reg_write(ADDR_STATUS, 1 << FRAME_DONE);
+    reg_check(ADDR_STATUS, 1 << FRAME_ERROR, 1 << FRAME_DONE | 1 << FRAME_ERROR);
+    if (irq !== 1'b1) fail("irq fell with FRAME_ERROR still set");
+    reg_write(ADDR_STATUS, 1 << FRAME_ERROR);
+    wait_irq(0);
+
+    // WEIGHT_BUSY and BUSY while commits wait for the array
+    begin
+      int seen_busy;
+      seen_busy = 0;
+      fork
+        run_entry(0);
+        begin
+          core_wait(200);
+          for (int i = 0; i < 24; i++) begin
+            logic [31:0] status;
+            int word;
+            bit framing;
+            word = $urandom_range(377);
+            for (int k = 0; k < 8; k++) begin
+              if (staged[k] !== weight_words[word][32 * k +: 32]) begin
+                reg_write(ADDR_WEIGHT_DATA + 16'(4 * k), weight_words[word][32 * k +: 32]);
+                staged[k] = weight_words[word][32 * k +: 32];
+              end
+            end
+            fork
+              reg_write(ADDR_WEIGHT_CMD, word);
+              begin
+                @(write_accepted);
+                cfg_wait(1);
+                reg_read(ADDR_STATUS, status);
+                if (read_accept_cycle > write_accept_cycle && read_accept_cycle < write_response_cycle) begin
+                  if (!status[WEIGHT_BUSY]) fail("WEIGHT_BUSY low while a commit is pending");
+                  seen_busy++;
+                end
+              end
+            join
+            if (write_response_cycle - write_accept_cycle > 50) fail("weight commit took more than 50 cycles");
+            framing = port_busy && cycle - busy_since > 20;
+            reg_read(ADDR_STATUS, status);
+            if (status[WEIGHT_BUSY]) fail("WEIGHT_BUSY high with no commit pending");
+            if (framing && port_busy && !status[BUSY]) fail("BUSY low during a frame");
+          end
+        end
+      join
+      wait_outputs();
+      if (seen_busy == 0) fail("no STATUS read fell inside a pending commit");
+    end
+
+    // core in reset: flags and irq kept, core-side registers at reset, WEIGHT_CMD refused
+    reg_write(ADDR_CTRL, 3);
+    wait_irq(1);
+    reg_check(ADDR_FRAME_COUNT, trailers_since_reset);
+    fork
+      begin
+        #(core_phase());
+        pulse_core_reset(400);
+      end
+      begin
+        core_wait(12);
+        reg_check(ADDR_STATUS, 1 << CORE_RESET | 1 << FRAME_DONE);
+        reg_check(ADDR_FRAME_COUNT, 0);
+        reg_check(ADDR_DET_COUNT, 0);
+        reg_check(ADDR_NMS_CYCLES, 0);
+        reg_check(ADDR_RANK_CYCLES, 0);
+        for (int k = 0; k < 8; k++) reg_write(ADDR_WEIGHT_DATA + 16'(4 * k), $urandom());
+        reg_write(ADDR_WEIGHT_CMD, 5, SLVERR);
+        reg_write(ADDR_WEIGHT_CMD, 300, SLVERR);
+        for (int k = 0; k < 8; k++) staged[k] = 'x;
+        if (irq !== 1'b1) fail("irq fell during a core reset");
+      end
+    join
+    core_wait(8);
+    reg_check(ADDR_STATUS, 1 << FRAME_DONE);
+    clear_frame_flags();
+
+    // a commit pending when the core reset falls ends with SLVERR
+    load_word(17);
+    fork
+      reg_write(ADDR_WEIGHT_CMD, 17, SLVERR);
+      begin
+        @(write_accepted);
+        #0.1;
+        pulse_core_reset(8);
+      end
+    join
+    core_wait(8);
+    load_word(17);
+
+    // the words refused above are unchanged
+    run_entry(0);
+    wait_outputs();
+    check_frame_registers(0);
+  endtask
+
+  // resets
+
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [3:0] ir;
+    logic [511:0] dr;
+    int base;
+
+    load_case("short");
+    start_up(0);
+    load_weights();
+    reg_write(ADDR_CTRL, 3);
+    sink_ready_percent = 80;
+
+    // core reset alone mid-frame at its minimum length, then a start beat in the first cycle after it
+    base = accepted_beats;
+    fork
+      run_entry(0);
+      begin
+        while (accepted_beats < base + 30) @(posedge core_clk);
+        core_wait($urandom_range(40));
+        #(core_phase());
+        pulse_core_reset(8);
+      end
+    join
+    run_entry(0, 0, 0, 0);
+    wait_outputs();
+    check_frame_registers(0);
+
+    // core reset with an output beat on offer, then beats before the next start (S3)
+    sink_hold = 1;
+    fork
+      run_entry(1);
+    join_none
+    while (!m_axis_tvalid) @(posedge core_clk);
+    core_wait($urandom_range(8, 2));
+    clear_frame_flags();
+    #(core_phase());
+    pulse_core_reset(8 + $urandom_range(4));
+    sink_hold = 0;
+    core_wait(4);
+    reg_check(ADDR_STATUS, 0, 1 << FRAME_DONE | 1 << FRAME_ERROR);
+    send_garbage(4);
+    run_entry(1, 1, 1);
+    wait_outputs();
+    check_frame_registers(1, 0);
+    wait_irq(1);
+
+    // configuration reset alone mid-frame: the frame keeps its parameters (S4) and irq falls
+    base = accepted_beats;
+    fork
+      run_entry(0);
+      begin
+        while (accepted_beats < base + 20) @(posedge core_clk);
+        #(core_phase());
+        pulse_cfg_reset(4);
+        reg_check(ADDR_LEVELS, 5);
+        reg_check(ADDR_CTRL, 0);
+        reg_check(ADDR_SCORE_THRESHOLD, 32'h4000);
+        reg_check(ADDR_STATUS, 0, 1 << FRAME_DONE | 1 << FRAME_ERROR);
+      end
+    join
+    wait_outputs();
+    cfg_wait(8);
+    reg_check(ADDR_STATUS, 1 << FRAME_DONE, 1 << FRAME_DONE | 1 << FRAME_ERROR);
+
+    // ENABLE is 0 after the configuration reset
+    input_forbidden = 1;
+    fork
+      begin
+        bit accepted;
+        send_beat(input_beats[entry_word(1, 0)], 0, accepted);
+      end
+      begin
+        core_wait(80);
+        source_abort = 1;
+      end
+    join
+    source_idle();
+    input_forbidden = 0;
+    reg_write(ADDR_CTRL, 1);
+    run_entry(1);
+    wait_outputs();
+    check_frame_registers(1);
+
+    // configuration reset with a B and then an R response held back
+    bready_hold = 1;
+    fork
+      axil_write(ADDR_SCORE_THRESHOLD, 32'h1234, 4'hF, resp);
+      begin
+        while (!s_axil_bvalid) @(posedge cfg_clk);
+        cfg_wait(2);
+        #(core_phase());
+        pulse_cfg_reset(4);
+      end
+    join
+    bready_hold = 0;
+    if (resp !== NO_RESPONSE) fail("B response accepted through a configuration reset");
+    rready_hold = 1;
+    fork
+      axil_read(ADDR_IOU_THRESHOLD, data, resp);
+      begin
+        while (!s_axil_rvalid) @(posedge cfg_clk);
+        cfg_wait(1);
+        #(core_phase());
+        pulse_cfg_reset(4 + $urandom_range(3));
+      end
+    join
+    rready_hold = 0;
+    if (resp !== NO_RESPONSE) fail("R response accepted through a configuration reset");
+    reg_check(ADDR_SCORE_THRESHOLD, 32'h4000);
+
+    // TRST alone in the middle of a scan while a frame runs
+    reg_write(ADDR_CTRL, 1);
+    fork
+      run_entry(0);
+      begin
+        tap_ir(IR_BYPASS, ir);
+        fork
+          tap_dr(32, '0, dr);
+          begin
+            repeat (12) @(posedge tck);
+            #($urandom_range(9000, 1000) / 1000.0);
+            pulse_trst(20.0);
+          end
+        join
+        tap_dr(32, '0, dr);
+        if (dr[31:0] !== IDCODE) fail($sformatf("IDCODE after TRST reads %08x", dr[31:0]));
+      end
+    join
+    wait_outputs();
+    check_frame_registers(0);
+
+    // weight commit crossing: core reset in each cycle of a commit
+    for (int step = 0; step < 20; step++) begin
+      realtime fall;
+      load_word(40);
+      fork
+        axil_write(ADDR_WEIGHT_CMD, 40, 4'hF, resp);
+        begin
+          @(write_accepted);
+          #(step * core_period / 2 + 0.2);
+          fall = $realtime;
+          pulse_core_reset(8);
+        end
+      join
+      if (resp === OKAY && write_response_time > fall + 2 * core_period + 0.01)
+        fail($sformatf("commit answered OKAY after core_rst_n fell (step %0d)", step));
+      if (resp === SLVERR && write_response_time < fall)
+        fail($sformatf("commit answered SLVERR before core_rst_n fell (step %0d)", step));
+      if (resp !== OKAY && resp !== SLVERR) fail($sformatf("commit answered %b (step %0d)", resp, step));
+      core_wait(4);
+      load_word(41);
+    end
+
+    // and configuration reset in each cycle of a commit; the next commit must not hang
+    for (int step = 0; step < 20; step++) begin
+      load_word(40);
+      fork
+        axil_write(ADDR_WEIGHT_CMD, 40, 4'hF, resp);
+        begin
+          @(write_accepted);
+          #(step * core_period / 2 + 0.2);
+          pulse_cfg_reset(4);
+        end
+      join
+      load_word(41);
+    end
+
+    // frame-done crossing: configuration reset around the trailer handshake
+    for (int step = -6; step <= 22; step++) begin
+      realtime fall;
+      realtime rise;
+      reg_write(ADDR_CTRL, 1);
+      sink_hold_trailer = 1;
+      fork
+        run_entry(2);
+      join_none
+      while (!(m_axis_tvalid && m_axis_tlast)) @(posedge core_clk);
+      fork
+        begin
+          #(6 * core_period + core_phase());
+          fall = $realtime;
+          pulse_cfg_reset(4);
+          rise = $realtime;
+        end
+        begin
+          core_wait(6 + step);
+          core_slot();
+          sink_hold_trailer = 0;
+        end
+      join
+      wait_outputs();
+      cfg_wait(8);
+      reg_read(ADDR_STATUS, data);
+      if (trailer_time < fall - core_period && data[FRAME_DONE])
+        fail($sformatf("FRAME_DONE set by a configuration reset (step %0d)", step));
+      if (trailer_time > rise + 12 * core_period && !data[FRAME_DONE])
+        fail($sformatf("FRAME_DONE lost for a trailer after the reset (step %0d)", step));
+      clear_frame_flags();
+    end
+
+    // a core reset alone does not set FRAME_DONE, whatever the toggle state
+    reg_write(ADDR_CTRL, 1);
+    for (int i = 0; i < 2; i++) begin
+      run_entry(2);
+      wait_outputs();
+      clear_frame_flags();
+      #(core_phase());
+      pulse_core_reset(8);
+      core_wait(10);
+      reg_check(ADDR_STATUS, 0, 1 << FRAME_DONE | 1 << FRAME_ERROR);
+    end
+
+    // all three together at a random moment of traffic, at their minimum lengths
+    write_frame_registers(0);
+    reg_write(ADDR_CTRL, 3);
+    fork
+      run_entry(0, 0);
+      begin
+        repeat (6) begin
+          axil_read(ADDR_STATUS, data, resp);
+          axil_write(ADDR_IOU_THRESHOLD, 32'h40, 4'hF, resp);
+        end
+      end
+      begin
+        tap_ir(IR_IDCODE, ir);
+        tap_dr(32, '0, dr);
+      end
+      begin
+        core_wait($urandom_range(400, 100));
+        fork
+          begin
+            #(core_phase());
+            pulse_core_reset(8);
+          end
+          begin
+            #(core_phase() + $urandom_range(3) * core_period);
+            pulse_cfg_reset(4);
+          end
+          begin
+            #($urandom_range(4000) / 1000.0);
+            pulse_trst(20.0);
+          end
+        join
+      end
+    join
+    core_wait(10);
+    reg_check(ADDR_CTRL, 0);
+    reg_check(ADDR_STATUS, 0);
+    reg_check(ADDR_FRAME_COUNT, 0);
+    tap_ir(IR_IDCODE, ir);
+    tap_dr(32, '0, dr);
+    if (dr[31:0] !== IDCODE) fail($sformatf("IDCODE after all resets reads %08x", dr[31:0]));
+    reg_write(ADDR_CTRL, 1);
+    run_entry(0);
+    wait_outputs();
+    check_frame_registers(0);
+  endtask
+
+  // tap: instructions, BIST, fault injection, BIST handshake against resets
+
+  task automatic test_tap();
+    logic [3:0] ir;
+    logic [511:0] dr;
+    logic [STATUS_BITS-1:0] status;
+    logic [3:0] flags;
+    logic [15:0] seed;
+    longint unsigned start_cycle;
+    int failures;
+    bit accepted;
+
+    load_case("short");
+    start_up(0);
+
+    // an access from the first TCK edge after TRST release (R7)
+    @(negedge tck);
+    trst_n = 0;
+    tms = 0;
+    #($urandom_range(9000, 500) / 1000.0);
+    trst_n = 1;
+    @(posedge tck);
+    tap_position = RTI;
+    tap_ir(IR_BYPASS, ir);
+    tap_dr(16, 512'h5A5A, dr);
+    if (dr[15:0] !== 16'hB4B4) fail($sformatf("BYPASS returned %04x", dr[15:0]));
+
+    // TRST and Test-Logic-Reset select IDCODE; unused codes are BYPASS
+    pulse_trst(20.0);
+    tap_dr(32, '0, dr);
+    if (dr[31:0] !== IDCODE) fail($sformatf("IDCODE after TRST reads %08x", dr[31:0]));
+    tap_ir(4'h3, ir);
+    tap_dr(8, 512'hFF, dr);
+    if (dr[7:0] !== 8'hFE) fail($sformatf("unused instruction is not BYPASS (%02x)", dr[7:0]));
+    tap_reset_by_tms();
+    tap_dr(32, '0, dr);
+    if (dr[31:0] !== IDCODE) fail($sformatf("IDCODE after Test-Logic-Reset reads %08x", dr[31:0]));
+    tap_ir(IR_IDCODE, ir);
+    tap_dr(32, '0, dr);
+    if (dr[31:0] !== IDCODE) fail($sformatf("IDCODE reads %08x", dr[31:0]));
+
+    // scan mode register
+    tap_ir(IR_SCAN_MODE, ir);
+    tap_dr(1, 1, dr);
+    tap_dr(1, 0, dr);
+    if (dr[0] !== 1'b1) fail("SCAN_MODE did not capture 1");
+    tap_dr(1, 0, dr);
+    if (dr[0] !== 1'b0) fail("SCAN_MODE did not capture 0");
+
+    // BIST from TAP reset to the last status bit
+    seed = 16'($urandom_range(16'hFFFE, 1));
+    @(negedge tck);
+    trst_n = 0;
+    tms = 0;
+    #(5.0);
+    trst_n = 1;
+    start_cycle = cycle;
+    @(posedge tck);
+    tap_position = RTI;
+    bist_start(seed, '0);
+    bist_wait_done();
+    bist_read(status);
+    $display("FIGURE bist_cycles %0d", cycle - start_cycle);
+    bist_check(status, '0, -1, 0);
+    reg_check(ADDR_STATUS, 1 << BIST_LOCK, 1 << BIST_LOCK);
+    tap_ir(IR_MBIST_CTRL, ir);
+    tap_dr(30, '0, dr);
+    if (dr[29:1] !== {13'h0, seed}) fail($sformatf("MBIST_CTRL captured %08x", dr[29:0]));
+
+    // frames are refused after a BIST until a core reset
+    reg_write(ADDR_CTRL, 1);
+    input_forbidden = 1;
+    fork
+      send_beat(input_beats[0], 0, accepted);
+      begin
+        core_wait(60);
+        source_abort = 1;
+      end
+    join
+    source_idle();
+    input_forbidden = 0;
+    #(core_phase());
+    pulse_core_reset(8);
+    core_wait(8);
+    reg_check(ADDR_STATUS, 0, 1 << BIST_LOCK);
+
+    // a stuck bit in every macro of one shape, some macros masked out
+    for (int shape = 0; shape < 3; shape++) begin
+      logic [12:0] excluded;
+      excluded = shape == 0 ? 13'b0000010000100 : shape == 1 ? 13'b0000001000000 : '0;
+      seed = 16'($urandom_range(16'hFFFF));
+      choose_fault(shape, seed, failures);
+      bist_start(seed, excluded);
+      bist_wait_done();
+      bist_read(status);
+      bist_check(status, excluded, shape, failures);
+      fault_shape = -1;
+      #(core_phase());
+      pulse_core_reset(8);
+    end
+
+    // core reset while the request crosses or the run is going: aborted, nothing runs (S2)
+    for (int step = 0; step < 24; step++) begin
+      tap_ir(IR_MBIST_CTRL, ir);
+      fork
+        tap_dr(30, bist_control(16'h1234, '0, 1), dr);
+        begin
+          @(update_dr);
+          #(6.0 + step * core_period + core_phase());
+          pulse_core_reset(8);
+        end
+      join
+      tap_idle(8);
+      bist_flags(flags);
+      if (flags !== 4'b1001) fail($sformatf("step %0d: aborted,busy,pass,done = %b, expected 1001", step, flags));
+    end
+    reg_check(ADDR_STATUS, 0, 1 << BIST_LOCK);
+
+    // the request raised while the core is held in reset
+    fork
+      begin
+        #(core_phase());
+        pulse_core_reset(1500);
+      end
+      begin
+        core_wait(20);
+        bist_start(16'h0, '0);
+      end
+    join
+    tap_idle(8);
+    bist_flags(flags);
+    if (flags !== 4'b1001) fail($sformatf("request during core reset: flags %b, expected 1001", flags));
+    reg_check(ADDR_STATUS, 0, 1 << BIST_LOCK);
+
+    // TRST during a run: the run completes unseen and the next start works
+    bist_start(16'h0, '0);
+    tap_idle(40);
+    pulse_trst(20.0);
+    tap_idle(150);
+    bist_flags(flags);
+    if (flags !== 4'b0000) fail($sformatf("after TRST in a run: flags %b, expected 0000", flags));
+    reg_check(ADDR_STATUS, 1 << BIST_LOCK, 1 << BIST_LOCK);
+    seed = 16'($urandom_range(16'hFFFF));
+    bist_start(seed, '0);
+    bist_wait_done();
+    bist_read(status);
+    bist_check(status, '0, -1, 0);
+
+    // after a completed BIST, neither TRST alone nor a core reset alone starts another (R5)
+    #(core_phase());
+    pulse_core_reset(8);
+    core_wait(8);
+    load_weights();
+    reg_write(ADDR_CTRL, 1);
+    fork
+      run_entry(0);
+      begin
+        core_wait(400);
+        pulse_trst(20.0 + $urandom_range(20));
+      end
+    join
+    wait_outputs();
+    check_frame_registers(0);
+    reg_check(ADDR_STATUS, 0, 1 << BIST_LOCK);
+    #(core_phase());
+    pulse_core_reset(8);
+    core_wait(8);
+    run_entry(1);
+    wait_outputs();
+    check_frame_registers(1);
+    reg_check(ADDR_STATUS, 0, 1 << BIST_LOCK);
+    bist_flags(flags);
+    if (flags[2]) fail("BIST request high after TRST");
+  endtask
+
+  // run selection
+
+  initial begin
+    string test;
+    int seed;
+    seed = 1;
+    test = "workload";
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($urandom(seed));
+    $display("test %s, seed %0d, core period %0.3f ns", test, seed, core_period);
+
+    case (test)
+      "workload": test_workload();
+      "frame": test_frame();
+      "nms_worst": test_nms_worst();
+      "rank": test_rank();
+      "ties": test_ties();
+      "stream": test_stream();
+      "axil": test_axil();
+      "resets": test_resets();
+      "tap": test_tap();
+      default: fail({"unknown test ", test});
+    endcase
+
+    core_wait(20);
+    if (expect_queue.size() != 0) fail($sformatf("%0d expected output beats left", expect_queue.size()));
+    finish_run();
+  end
+
+endmodule
