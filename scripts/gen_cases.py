@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Write the testbench cases of dethead into tests/cases/.
-
-Usage: python3 scripts/gen_cases.py [--out DIR]
-"""
-
 import argparse
 import sys
 from pathlib import Path
@@ -70,8 +65,8 @@ def frame_beats(levels):
     return beats
 
 
-def random_pixels(rng, regs, low=-128, high=127):
-    return [rng.integers(low, high + 1, size=(regs["height"][l], regs["width"][l], 64))
+def random_pixels(rng, regs):
+    return [rng.integers(-128, 128, size=(regs["height"][l], regs["width"][l], 64))
             for l in range(regs["levels"])]
 
 
@@ -190,7 +185,7 @@ class Case:
         print(f"{self.name}: {len(self.entries)} entries, {len(inputs)} beats, detections {counts}")
 
 
-def case_workload():
+def case_workload(name, bands):
     rng = np.random.default_rng(101)
 
     # random weights everywhere for activity; classes and centerness lean on their own channel of the
@@ -204,22 +199,22 @@ def case_workload():
     kernel[:, :, 20] = rng.integers(-1, 2, size=(9, 64))
     bias = np.array([0] * 17 + [6000, 1000, 6000, 1000])
     words = pack_weights(kernel, bias, rng)
-    case = Case("workload", words)
+    case = Case(name, words)
 
-    for part in range(4):
+    edges = [160 * part // bands for part in range(bands + 1)]
+    for part in range(bands):
         height = 5 if part == 0 else 4
         regs = registers(**sizes((160, height)), cls_shift=6, box_shift=6, iou_threshold=0xFF,
                          box_scale=[256, 256, 256, 256, 256])
         pixels = rng.integers(-128, 128, size=(height, 160, 64))
         pixels[:, :, 16] = rng.integers(-40, -4, size=(height, 160))
-        for column in range(40):
-            x = 40 * part + column
+        for x in range(edges[part], edges[part + 1]):
             y = int(rng.integers(0, height))
             pixels[y, x, :16] = -128
             pixels[y, x, 0] = 127
             pixels[y, x, 16] = 127
         regs["score_threshold"] = tuned_threshold([pixels], words, regs, int(1.5 * 160 * height))
-        note = f"160x{height}, random candidates, columns {40 * part} to {40 * part + 39} ranked first"
+        note = f"160x{height}, random candidates, columns {edges[part]} to {edges[part + 1] - 1} ranked first"
         case.add_frame(note, regs, [pixels])
     return case
 
@@ -464,10 +459,13 @@ def case_stream():
 
 
 def main():
-    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser = argparse.ArgumentParser(description="write the testbench cases into tests/cases")
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
     out = Path(parser.parse_args().out)
-    for build in (case_workload, case_frame, case_nms_worst, case_rank, case_ties, case_short, case_stream):
+    # a band of columns per frame must fit in the list, so a 48-entry list needs a fourth frame
+    case_workload("workload", 3).write(out)
+    case_workload("workload_48", 4).write(out)
+    for build in (case_frame, case_nms_worst, case_rank, case_ties, case_short, case_stream):
         build().write(out)
 
 

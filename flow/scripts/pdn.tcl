@@ -1,0 +1,35 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# rails and straps
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# bump mesh
+# the bumps stand on a 50 um checkerboard from (25, 25) on the die, so a VDD and VSS pair is centred under each of
+# them. M8 pairs every 12.5 um give every SRAM, the 21.6 um ones too, a crossing of each net
+set core [[ord::get_db_block] getCoreArea]
+set mesh_x [expr {25.0 - 1.6 - [ord::dbu_to_microns [$core xMin]]}]
+set mesh_y [expr {12.5 - 1.6 - [ord::dbu_to_microns [$core yMin]]}]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset $mesh_y
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset $mesh_x
+
+# M5 meets M8 in via stacks with short M7 landings. V6 and V7 cuts need 45 nm of spacing and V8 cuts more room for
+# the GDS, so the arrays get their own cut pitch
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMs
+define_pdn_grid -name sram -macro -cells {fakeram7_256x256 fakeram7_64x256 fakeram7_128x64} -halo {2 2 2 2}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
