@@ -8,7 +8,6 @@ from gen_sigmoid import sigmoid_table  # noqa: E402
 
 OUTPUTS = 21
 CLASSES = 16
-WEIGHT_WORDS = 384
 ARRIVAL_LIMIT = 1 << 21
 LIST_DEPTHS = (48, 64, 80, 96)
 

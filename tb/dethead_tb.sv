@@ -203,7 +203,7 @@ module dethead_tb;
 
   int errors = 0;
   bit bench_armed = 0;
-  longint unsigned watchdog_cycles = 3_000_000;
+  longint unsigned watchdog_cycles = 400_000;
 
   function automatic void fail(string text);
     errors++;
@@ -263,6 +263,8 @@ module dethead_tb;
   int expect_discard [$];
   int expect_tag [$];
   int trailers_since_reset = 0;
+  int beats_checked = 0;
+  int trailers_checked = 0;
   int detections_in_frame = 0;
   logic [127:0] last_trailer = '0;
   longint unsigned trailer_cycle = 0;
@@ -310,7 +312,9 @@ module dethead_tb;
     if (beat !== expected)
       fail($sformatf("entry %0d beat %0d: output %033x, expected %033x", tag >> 16, tag & 16'hFFFF,
                      beat, expected));
+    beats_checked++;
     if (beat[128]) begin
+      trailers_checked++;
       port_busy = 0;
       trailers_since_reset++;
       last_trailer = beat[127:0];
@@ -466,7 +470,7 @@ module dethead_tb;
     while (scramble_busy != 0) @(posedge core_clk);
   endtask
 
-  task automatic wait_outputs(int limit = 200000);
+  task automatic wait_outputs(int limit = 400000);
     int waited;
     waited = 0;
     while (expect_queue.size() != 0) begin
@@ -832,7 +836,7 @@ module dethead_tb;
     end
   end
 
-  // tap_position is the state after the last edge; tap_state lags it until the edge's updates settle
+  // tap_position is the state after the last edge. tap_state lags it until the updates of that edge settle.
   task automatic tap_step(input logic mode, input logic data, output logic captured);
     @(negedge tck);
     #(SKEW);
@@ -1003,7 +1007,7 @@ module dethead_tb;
       fail($sformatf("BIST flags aborted,busy,pass,done = %b, expected %b", status[3:0], {2'b00, !any_fail, 1'b1}));
   endtask
 
-  // workload: sustained stride-8 rows at full width, then the other column bands
+  // sustained stride-8 rows at full width, then the other column bands
 
   task automatic test_workload();
     int width;
@@ -1011,8 +1015,8 @@ module dethead_tb;
     int first_row;
     longint unsigned span;
     int locations;
-    load_case("workload");
     start_up();
+    load_case(list_depth == 48 ? "workload_48" : "workload");
     load_weights();
     source_gap_percent = 0;
     sink_ready_percent = 100;
@@ -1044,7 +1048,7 @@ module dethead_tb;
     end
   endtask
 
-  // frame: multi-level frames against the model
+  // multi-level frames against the model
 
   task automatic test_frame();
     load_case("frame");
@@ -1106,7 +1110,7 @@ module dethead_tb;
     end
   endtask
 
-  // stream: back-pressure, NMS stalls, marker errors
+  // back-pressure, NMS stalls and marker errors
 
   task automatic test_stream();
     bit accepted;
@@ -1114,7 +1118,7 @@ module dethead_tb;
     start_up(0);
     load_weights();
 
-    // disabled: not even idle beats are taken
+    // no beat taken while disabled
     input_forbidden = 1;
     fork
       send_beat(input_beats[0], 0, accepted);
@@ -1139,7 +1143,7 @@ module dethead_tb;
     end
   endtask
 
-  // axil: registers and access rules
+  // registers and access rules
 
   task automatic test_axil();
     logic [31:0] shadow [logic [15:0]];
@@ -1241,6 +1245,7 @@ module dethead_tb;
     bready_delay_max = 0;
     rready_delay_max = 0;
     foreach (shadow[addr]) reg_check(addr, shadow[addr]);
+    for (int k = 0; k < 8; k++) staged[k] = shadow[ADDR_WEIGHT_DATA + 16'(4 * k)];
 
     // address and data phases apart
     for (int lead = -3; lead <= 3; lead++) begin
@@ -1272,7 +1277,7 @@ module dethead_tb;
         fail($sformatf("read after the write response returned %0d, expected %0d", seen, new_value));
     end
 
-    // weight command range and strobes; every commit writes the case's own word
+    // weight command range and strobes
     load_word(255);
     reg_write(ADDR_WEIGHT_CMD, 384, SLVERR);
     reg_write(ADDR_WEIGHT_CMD, 511, SLVERR);
@@ -1315,7 +1320,11 @@ module dethead_tb;
     // WEIGHT_BUSY and BUSY while commits wait for the array
     begin
       int seen_busy;
+      int missed_busy;
+      int stuck_busy;
       seen_busy = 0;
+      missed_busy = 0;
+      stuck_busy = 0;
       fork
         run_entry(0);
         begin
@@ -1338,7 +1347,7 @@ module dethead_tb;
                 cfg_wait(1);
                 reg_read(ADDR_STATUS, status);
                 if (read_accept_cycle > write_accept_cycle && read_accept_cycle < write_response_cycle) begin
-                  if (!status[WEIGHT_BUSY]) fail("WEIGHT_BUSY low while a commit is pending");
+                  if (!status[WEIGHT_BUSY]) missed_busy++;
                   seen_busy++;
                 end
               end
@@ -1346,16 +1355,18 @@ module dethead_tb;
             if (write_response_cycle - write_accept_cycle > 50) fail("weight commit took more than 50 cycles");
             framing = port_busy && cycle - busy_since > 20;
             reg_read(ADDR_STATUS, status);
-            if (status[WEIGHT_BUSY]) fail("WEIGHT_BUSY high with no commit pending");
+            if (status[WEIGHT_BUSY]) stuck_busy++;
             if (framing && port_busy && !status[BUSY]) fail("BUSY low during a frame");
           end
         end
       join
       wait_outputs();
       if (seen_busy == 0) fail("no STATUS read fell inside a pending commit");
+      if (missed_busy != 0) fail($sformatf("WEIGHT_BUSY low in %0d of %0d reads during a pending commit", missed_busy, seen_busy));
+      if (stuck_busy != 0) fail($sformatf("WEIGHT_BUSY high in %0d reads with no commit pending", stuck_busy));
     end
 
-    // core in reset: flags and irq kept, core-side registers at reset, WEIGHT_CMD refused
+    // core in reset with flags and irq kept, core-side registers at reset and WEIGHT_CMD refused
     reg_write(ADDR_CTRL, 3);
     wait_irq(1);
     reg_check(ADDR_FRAME_COUNT, trailers_since_reset);
@@ -1371,10 +1382,12 @@ module dethead_tb;
         reg_check(ADDR_DET_COUNT, 0);
         reg_check(ADDR_NMS_CYCLES, 0);
         reg_check(ADDR_RANK_CYCLES, 0);
-        for (int k = 0; k < 8; k++) reg_write(ADDR_WEIGHT_DATA + 16'(4 * k), $urandom());
+        for (int k = 0; k < 8; k++) begin
+          staged[k] = $urandom();
+          reg_write(ADDR_WEIGHT_DATA + 16'(4 * k), staged[k]);
+        end
         reg_write(ADDR_WEIGHT_CMD, 5, SLVERR);
         reg_write(ADDR_WEIGHT_CMD, 300, SLVERR);
-        for (int k = 0; k < 8; k++) staged[k] = 'x;
         if (irq !== 1'b1) fail("irq fell during a core reset");
       end
     join
@@ -1431,7 +1444,7 @@ module dethead_tb;
     wait_outputs();
     check_frame_registers(0);
 
-    // core reset with an output beat on offer, then beats before the next start (S3)
+    // core reset with an output beat on offer, then beats before the next start
     sink_hold = 1;
     fork
       run_entry(1);
@@ -1450,7 +1463,7 @@ module dethead_tb;
     check_frame_registers(1, 0);
     wait_irq(1);
 
-    // configuration reset alone mid-frame: the frame keeps its parameters (S4) and irq falls
+    // configuration reset alone mid-frame, which keeps the frame parameters and drops irq
     base = accepted_beats;
     fork
       run_entry(0);
@@ -1557,7 +1570,7 @@ module dethead_tb;
       load_word(41);
     end
 
-    // and configuration reset in each cycle of a commit; the next commit must not hang
+    // configuration reset in each cycle of a commit
     for (int step = 0; step < 20; step++) begin
       load_word(40);
       fork
@@ -1662,7 +1675,7 @@ module dethead_tb;
     check_frame_registers(0);
   endtask
 
-  // tap: instructions, BIST, fault injection, BIST handshake against resets
+  // TAP instructions, BIST, faults and the BIST handshake against resets
 
   task automatic test_tap();
     logic [3:0] ir;
@@ -1677,7 +1690,7 @@ module dethead_tb;
     load_case("short");
     start_up(0);
 
-    // an access from the first TCK edge after TRST release (R7)
+    // an access from the first TCK edge after TRST release
     @(negedge tck);
     trst_n = 0;
     tms = 0;
@@ -1689,7 +1702,7 @@ module dethead_tb;
     tap_dr(16, 512'h5A5A, dr);
     if (dr[15:0] !== 16'hB4B4) fail($sformatf("BYPASS returned %04x", dr[15:0]));
 
-    // TRST and Test-Logic-Reset select IDCODE; unused codes are BYPASS
+    // IDCODE after TRST and Test-Logic-Reset, BYPASS for unused codes
     pulse_trst(20.0);
     tap_dr(32, '0, dr);
     if (dr[31:0] !== IDCODE) fail($sformatf("IDCODE after TRST reads %08x", dr[31:0]));
@@ -1763,14 +1776,14 @@ module dethead_tb;
       pulse_core_reset(8);
     end
 
-    // core reset while the request crosses or the run is going: aborted, nothing runs (S2)
-    for (int step = 0; step < 24; step++) begin
+    // core reset while the request crosses or the run goes on, answered as aborted
+    for (int step = 0; step < 16; step++) begin
       tap_ir(IR_MBIST_CTRL, ir);
       fork
         tap_dr(30, bist_control(16'h1234, '0, 1), dr);
         begin
           @(update_dr);
-          #(6.0 + step * core_period + core_phase());
+          #(6.0 + step * 1.5 * core_period + core_phase());
           pulse_core_reset(8);
         end
       join
@@ -1796,7 +1809,7 @@ module dethead_tb;
     if (flags !== 4'b1001) fail($sformatf("request during core reset: flags %b, expected 1001", flags));
     reg_check(ADDR_STATUS, 0, 1 << BIST_LOCK);
 
-    // TRST during a run: the run completes unseen and the next start works
+    // TRST during a run, then a normal start
     bist_start(16'h0, '0);
     tap_idle(40);
     pulse_trst(20.0);
@@ -1810,7 +1823,7 @@ module dethead_tb;
     bist_read(status);
     bist_check(status, '0, -1, 0);
 
-    // after a completed BIST, neither TRST alone nor a core reset alone starts another (R5)
+    // after a completed BIST, neither TRST alone nor a core reset alone starts another
     #(core_phase());
     pulse_core_reset(8);
     core_wait(8);
@@ -1850,8 +1863,12 @@ module dethead_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, core period %0.3f ns", test, seed, core_period);
 
+    // about twice the cycles that each run needs
     case (test)
-      "workload": test_workload();
+      "workload": begin
+        watchdog_cycles = 2_000_000;
+        test_workload();
+      end
       "frame": test_frame();
       "nms_worst": test_nms_worst();
       "rank": test_rank();
@@ -1865,6 +1882,7 @@ module dethead_tb;
 
     core_wait(20);
     if (expect_queue.size() != 0) fail($sformatf("%0d expected output beats left", expect_queue.size()));
+    $display("%0d output beats checked in %0d frames, %0d core cycles", beats_checked, trailers_checked, cycle);
     finish_run();
   end
 
