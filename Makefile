@@ -38,3 +38,42 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(WORK)
+
+# sign-off and own checks
+SIGNOFF = signoff run signoff/dethead.toml
+CI_ODB = build/flow/results/asap7/dethead/ci/3_3_place_gp.odb
+XCHECK = build/xcheck
+
+.PHONY: ci ci-function ci-early xcheck xcheck-fault check-floorplan-fault bench
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function -j 6
+
+ci-early:
+	$(SIGNOFF) --early $(CI_ODB) --out build/signoff/ci_early
+
+# four-state reset check in Icarus: no control output unknown after reset
+$(XCHECK)/reset_x.vvp: tests/xcheck/reset_x_tb.v $(wildcard rtl/*.v models/*.v) tb/dethead_tb_pkg.sv
+	mkdir -p $(XCHECK)
+	iverilog -g2012 -o $@ -s reset_x_tb tb/dethead_tb_pkg.sv models/*.v rtl/*.v tests/xcheck/reset_x_tb.v
+
+xcheck: $(XCHECK)/reset_x.vvp
+	vvp -n $< | tee $(XCHECK)/reset_x.log
+	grep -q "^XCHECK PASS" $(XCHECK)/reset_x.log
+
+# the same check without a reset must report unknown outputs
+xcheck-fault: $(XCHECK)/reset_x.vvp
+	vvp -n $< +skip_reset | tee $(XCHECK)/reset_x_fault.log
+	grep -q "^XCHECK FAIL" $(XCHECK)/reset_x_fault.log
+
+# the floorplan check must fail on the planted case
+check-floorplan-fault:
+	! PLACED_ODB=3_3_place_gp.odb FLOORPLAN_CASE=tests/cases/floorplan_fault/break.tcl \
+	  $(CI) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) ci-early check-floorplan-fault xcheck xcheck-fault

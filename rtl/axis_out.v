@@ -92,8 +92,11 @@ module axis_out (
   always @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tvalid_q <= 1'b0;
+      m_axis_tlast <= 1'b0;
       skid_valid <= 1'b0;
     end else begin
+      if (main_load)
+        m_axis_tlast <= skid_valid ? skid_last : ~det_valid;
       if (main_free)
         m_axis_tvalid_q <= skid_valid | in_fire;
       if (main_free)
@@ -113,10 +116,8 @@ module axis_out (
   always @(posedge main_clk) begin
     if (skid_valid) begin
       m_axis_tdata <= skid_data;
-      m_axis_tlast <= skid_last;
     end else begin
       m_axis_tdata <= in_data;
-      m_axis_tlast <= ~det_valid;
     end
   end
 

@@ -40,7 +40,7 @@ module cfg_regs #(
   output [255:0] wgt_data,
   input          wgt_ack,
 
-  input          core_idle,
+  input          frame_idle,
   input          bist_lock,
   input  [15:0]  frame_count,
   input  [15:0]  det_count,
@@ -74,7 +74,8 @@ module cfg_regs #(
   localparam [31:0] ID_VALUE = 32'hde7d0100;
 
   // core reset seen from this domain
-  // it asserts without regard to cfg_clk, so it is synchronized here
+  // it asserts without regard to cfg_clk, so it is synchronized here for
+  // the control flow
   wire core_running;
 
   sync_2ff u_core_reset_sync (
@@ -91,6 +92,7 @@ module cfg_regs #(
   reg         write_busy;
   reg         write_exec;
   reg         commit;
+  reg         weight_busy;
   reg         bvalid;
   reg  [1:0]  bresp;
   reg  [13:0] write_word;
@@ -159,6 +161,11 @@ module cfg_regs #(
   wire commit_start = hit_weight_cmd & ~core_in_reset & word_valid & ~wgt_ack;
   wire commit_end   = commit & (wgt_ack | core_in_reset);
 
+  // the response code takes the unsynchronized core reset, so a commit whose
+  // acknowledge arrives after core_rst_n has fallen still ends with SLVERR.
+  // it feeds only the bresp flop, which has the whole cycle to settle.
+  wire commit_okay = wgt_ack & core_rst_sync_n;
+
   reg write_error;
 
   always @* begin
@@ -183,8 +190,6 @@ module cfg_regs #(
         write_error = ~level_size_valid[4];
       WEIGHT_CMD:
         write_error = ~word_valid | core_in_reset;
-      ID, DEPTH, FRAME_COUNT, DET_COUNT, NMS_CYCLES, RANK_CYCLES:
-        write_error = 1'b1;
       default:
         write_error = 1'b1;
     endcase
@@ -198,6 +203,7 @@ module cfg_regs #(
       write_busy  <= 1'b0;
       write_exec  <= 1'b0;
       commit      <= 1'b0;
+      weight_busy <= 1'b0;
       bvalid      <= 1'b0;
       bresp       <= OKAY;
     end else begin
@@ -206,6 +212,8 @@ module cfg_regs #(
         write_busy <= 1'b1;
         write_exec <= 1'b1;
       end
+      if (hit_weight_cmd)
+        weight_busy <= 1'b1;
       if (write_exec && !commit_hold) begin
         write_exec <= 1'b0;
         if (commit_start) begin
@@ -218,11 +226,12 @@ module cfg_regs #(
       if (commit_end) begin
         commit <= 1'b0;
         bvalid <= 1'b1;
-        bresp  <= wgt_ack ? OKAY : SLVERR;
+        bresp  <= commit_okay ? OKAY : SLVERR;
       end
       if (bvalid && s_axil_bready) begin
-        bvalid     <= 1'b0;
-        write_busy <= 1'b0;
+        bvalid      <= 1'b0;
+        write_busy  <= 1'b0;
+        weight_busy <= 1'b0;
       end
     end
   end
@@ -422,22 +431,20 @@ module cfg_regs #(
   endgenerate
 
   // frame events
-  // the toggles are delayed by three cycles so that a core reset, which
-  // clears them, is seen through its synchronizer before the change
-  reg [2:0] done_toggle_delay;
-  reg [2:0] error_toggle_delay;
-  reg       done_toggle_last;
-  reg       error_toggle_last;
+  // a core reset clears the toggles, so a change is ignored while the
+  // unsynchronized core reset is low. it feeds only the sticky flops, which
+  // have the whole cycle to settle. the last values follow the toggles
+  // through a configuration reset, so that reset raises no event either.
+  reg done_toggle_last;
+  reg error_toggle_last;
 
   always @(posedge clk) begin
-    done_toggle_delay  <= {done_toggle_delay[1:0], frame_done_toggle};
-    error_toggle_delay <= {error_toggle_delay[1:0], frame_error_toggle};
-    done_toggle_last   <= done_toggle_delay[2];
-    error_toggle_last  <= error_toggle_delay[2];
+    done_toggle_last  <= frame_done_toggle;
+    error_toggle_last <= frame_error_toggle;
   end
 
-  wire done_event  = (done_toggle_delay[2] != done_toggle_last) & core_running;
-  wire error_event = (error_toggle_delay[2] != error_toggle_last) & core_running;
+  wire done_event  = (frame_done_toggle != done_toggle_last) & core_rst_sync_n;
+  wire error_event = (frame_error_toggle != error_toggle_last) & core_rst_sync_n;
   wire clear_done  = hit_status & write_strobe[0] & write_data[1];
   wire clear_error = hit_status & write_strobe[0] & write_data[2];
 
@@ -488,7 +495,7 @@ module cfg_regs #(
     case (read_word)
       ID:                 read_value = ID_VALUE;
       CTRL:               read_value = {30'd0, irq_en_reg, enable_reg};
-      STATUS:             read_value = {26'd0, bist_lock, commit, core_in_reset, frame_error, frame_done, ~core_idle};
+      STATUS:             read_value = {26'd0, bist_lock, weight_busy, core_in_reset, frame_error, frame_done, ~frame_idle};
       DEPTH:              read_value = LIST_DEPTH;
       LEVELS:             read_value = {29'd0, levels_reg};
       SCORE_THRESHOLD:    read_value = {16'd0, score_threshold_reg};

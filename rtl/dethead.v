@@ -1,5 +1,5 @@
 module dethead #(
-  parameter LIST_DEPTH = 64
+  parameter LIST_DEPTH = 48
 ) (
   input          core_clk,
   input          core_rst_n,
@@ -85,6 +85,7 @@ module dethead #(
   wire [255:0] wgt_data;
   wire         wgt_ack;
   wire         core_idle;
+  wire         frame_idle;
   wire         bist_lock;
   wire [15:0]  frame_count;
   wire [15:0]  det_count;
@@ -136,7 +137,7 @@ module dethead #(
     .wgt_addr            (wgt_addr),
     .wgt_data            (wgt_data),
     .wgt_ack             (wgt_ack),
-    .core_idle           (core_idle),
+    .frame_idle          (frame_idle),
     .bist_lock           (bist_lock),
     .frame_count         (frame_count),
     .det_count           (det_count),
@@ -270,7 +271,6 @@ module dethead #(
 
   // stream input and line buffer
   wire         s_axis_tready_q;
-  wire         frame_idle;
   wire         conv_busy;
   wire         frame_start;
   wire         frame_discarded;
@@ -531,6 +531,7 @@ module dethead #(
 
   // decode, NMS and stream output
   wire         dec_valid;
+  wire         box_soon;
   wire         box_valid;
   wire [10:0]  box_x1;
   wire [9:0]   box_y1;
@@ -547,6 +548,7 @@ module dethead #(
     .cfg_height    (cfg_height[6:0]),
     .cfg_box_scale (cfg_box_scale),
     .dec_valid     (dec_valid),
+    .box_soon      (box_soon),
     .pay_rd_p0     (pay_rd_p0),
     .pay_rd_p1     (pay_rd_p1),
     .box_valid     (box_valid),
@@ -583,6 +585,7 @@ module dethead #(
     .pay_rd_slot       (pay_rd_slot),
     .pay_rd_p1         (pay_rd_p1),
     .dec_valid         (dec_valid),
+    .box_soon          (box_soon),
     .box_valid         (box_valid),
     .box_x1            (box_x1),
     .box_y1            (box_y1),

@@ -25,7 +25,7 @@ module score_unit (
   reg  [4:0]  box_shift;
   reg         a_valid;
   reg  [4:0]  a_index;
-  reg  [25:0] a_value;
+  reg  signed [25:0] a_value;
   reg         b_valid;
   reg  [4:0]  b_index;
   reg  [25:0] b_value;
@@ -141,7 +141,7 @@ module score_unit (
 
   // arithmetic shift
   assign a_shift = (a_index <= 5'd16) ? cls_shift : box_shift;
-  assign a_shifted = $signed(a_value) >>> a_shift;
+  assign a_shifted = a_value >>> a_shift;
 
   clock_gate u_cg_b (
     .clk         (clk),
