@@ -44,7 +44,7 @@ SIGNOFF = signoff run signoff/dethead.toml
 CI_ODB = build/flow/results/asap7/dethead/ci/3_3_place_gp.odb
 XCHECK = build/xcheck
 
-.PHONY: ci ci-function ci-early xcheck xcheck-fault check-floorplan-fault bench
+.PHONY: ci ci-function ci-early xcheck xcheck-fault check-floorplan-fault bench picture
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
@@ -77,3 +77,9 @@ check-floorplan-fault:
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) ci-early check-floorplan-fault xcheck xcheck-fault
+
+# layout picture of the README, from the placed database
+PICTURE_ODB ?= build/flow/results/asap7/dethead/base/3_place.odb
+picture:
+	LAYOUT_ODB=$(PICTURE_ODB) LAYOUT_BOXES=build/layout_boxes.txt openroad -exit -no_splash scripts/layout_boxes.tcl
+	python3 scripts/layout_picture.py build/layout_boxes.txt runs/layout_place.png

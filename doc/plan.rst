@@ -14,8 +14,10 @@ sent on the output stream followed by one trailer beat.
 
 The block is one flat ASAP7 design named ``dethead``. It is closed at 1.06 GHz at the SS corner
 (0.63 V, 100 C) and holds about 50,000 placed instances and 13 SRAM macros. The parameter
-``LIST_DEPTH`` (48, 64, 80 or 96) sets the size of the candidate list. It is planned at 64 and is
-fixed after trial synthesis at the depth that brings the placed instance count nearest 50,000.
+``LIST_DEPTH`` (48, 64, 80 or 96) sets the size of the candidate list. It was planned at 64 and is
+fixed at 48, the depth that brings the placed instance count nearest 50,000. Trial synthesis gave
+68,049 cells at 48 and 70,349 at 64, so every depth is above the planned size (see the trial synthesis
+record in runs/).
 In this document D stands for ``LIST_DEPTH``. The ports, stream formats, registers and TAP are given
 in the dethead interface specification.
 

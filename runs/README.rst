@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is one flow run that decided something. The records beside this table give the tool's lines,
+the cause and what followed. Slacks are at the slow corner for setup and the fast corner for hold,
+in ps. Overflow is the global router's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2, cells)
+   * - ``trial_synthesis``
+     - 5337678
+     - synthesis at 64 and 48 entries
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 70,349 and 68,049 cells
+   * - ``trial_placement_64``
+     - c1990d7
+     - detailed placement
+     - +58.9 (core), -99.2 (reset gates)
+     - -489.8
+     - -6.7
+     - 0
+     - not run
+     - 10,729
+   * - ``trial_placement_48``
+     - cb64563
+     - detailed placement
+     - +73.7 (core), -98.3 (reset gates)
+     - -487.5
+     - -5.7
+     - not run
+     - not run
+     - 10,369
+
+The layout picture ``layout_place.png`` is made by ``make picture`` from the placed database of
+``trial_placement_48``.

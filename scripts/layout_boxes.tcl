@@ -1,0 +1,26 @@
+# dumps die, macros, cells and blockages of a database for scripts/layout_picture.py
+read_db $::env(LAYOUT_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set out [open $::env(LAYOUT_BOXES) w]
+
+proc box_line {out kind box dbu} {
+  puts $out [format "%s %.3f %.3f %.3f %.3f" $kind [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+box_line $out die [$block getDieArea] $dbu
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    box_line $out macro [$inst getBBox] $dbu
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    box_line $out tap [$inst getBBox] $dbu
+  } else {
+    box_line $out cell [$inst getBBox] $dbu
+  }
+}
+foreach blockage [$block getBlockages] {
+  box_line $out blockage [$blockage getBBox] $dbu
+}
+close $out
