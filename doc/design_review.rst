@@ -36,7 +36,8 @@ gives the test or run that covers it.
        candidate at 65,025 evicts the last entry of bank 0 behind A although it arrived first. NMS
        then keeps a different box from a stable sort.
      - high
-     - The key is the score followed by the inverted arrival number, so the order is total.
+     - A moving entry carries a bit that tells a new candidate, placed below equal scores, from an
+       evicted entry, placed above them, so the list equals a stable sort.
      - bench ``ties``, many equal scores across banks with a full list
    * - R4
      - Classes 2 and 7 of one location pass with the same box. A per-class NMS sends both, and up to
@@ -121,9 +122,9 @@ gives the test or run that covers it.
      - With all five levels at 160 x 90 a frame can have 1,152,000 candidates. A 19-bit arrival number
        wraps, and equal scores then leave the list out of arrival order.
      - medium
-     - The arrival number is 21 bits and the key 37 bits.
-     - model check of the arrival number range at the largest sizes, the widened key in the RTL, and
-       bench ``ties``
+     - The list stores no arrival number. Its tie rule (the new or evicted bit of R3) holds no count
+       and cannot wrap.
+     - bench ``ties`` and ``workload``, against the stable sort of the reference model
 
 The review also recomputed the figures below and found them sound: 19,220 locations and 7.27 million
 cycles a frame, the 384-word weight map with its bias words, the 21-cycle accumulator interval, the

@@ -216,19 +216,21 @@ The shift is arithmetic and rounds toward minus infinity, and sat8 clamps to -12
 product is left out because it does not change the ranking.
 
 Class c is a candidate when score[c] >= ``SCORE_THRESHOLD``. The candidates of a location enter the
-list in class order, one per cycle. Each candidate gets an arrival number a, which counts the candidates
-of the frame from 0 in the order they enter and is 21 bits wide.
+list in class order, one per cycle.
 
 Candidate list
 --------------
 
-The list keeps D entries in descending order of the 37-bit key::
+The list keeps D entries in descending order of score, and equal scores in the order in which the
+candidates entered. The list therefore equals a stable sort of the candidates of the frame by
+descending score, cut to D. Comparing the score alone is not enough, because an entry evicted from one
+bank can tie with a later candidate that already sits in the next bank.
 
-    key = {score[15:0], ~a[20:0]}
-
-Equal scores therefore stay in arrival order, and the list equals a stable sort of the candidates
-of the frame by descending score, cut to D. Comparing the score alone is not enough, because an entry
-evicted from one bank can tie with a later candidate that already sits in the next bank.
+No arrival number is stored. Each entry that moves to the next bank carries one bit that tells a new
+candidate from an evicted entry. A new candidate entered after every entry of the list, so it is placed
+below all entries of equal score. An evicted entry ranked above every entry of the next bank, so it is
+placed above all entries of equal score there. The compare is 16 bits wide, and the order cannot
+overflow at any level size.
 
 The entries are held in D/16 banks of 16. Bank b holds ranks 16b to 16b+15. In one cycle a bank
 compares the incoming key against its 16 keys, inserts it, shifts the lower entries down and passes
@@ -959,10 +961,9 @@ array before the slot rule holds it back, and a level up to 254 pixels wide cann
 Candidate list and slots
 ------------------------
 
-At most 16 candidates enter per location, so a frame has at most 16 times its location count. With
-all levels set to the largest size, 5 x 14,400 x 16 = 1,152,000 is below 2^21 = 2,097,152, so a 21-bit
-arrival number does not wrap. At the reset sizes the frame has at most 307,520 candidates. The key is
-16 + 21 = 37 bits.
+At most 16 candidates enter per location, so a frame has at most 16 times its location count:
+307,520 at the reset sizes and 1,152,000 with all five levels at 160 x 90. The tie rule of the list
+holds no count, so the frame size does not limit it.
 
 A slot is in use while its entry is in the list, while the entry moves between banks and while it
 returns to the free list. At D = 96 the list holds 96 entries and at most one entry per bank boundary
