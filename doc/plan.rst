@@ -380,61 +380,57 @@ accepted, so the scoring of the next frame cannot meet a running NMS pass.
 Unit latencies
 --------------
 
-The bounds below are binding. The stage counts of each unit are entered in the last column when the
-RTL of the unit is frozen.
+The bounds are binding. The last column gives the latency of the RTL as built, from the unit
+benches and the top-level bench at D = 48.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 25 15
+   :widths: 20 40 20 20
 
    * - unit
      - path
      - bound
-     - stages
+     - as built
    * - SRAM wrappers
      - read in cycle N to ``rdata``
      - after the edge that ends cycle N+1
-     -
-   * - ``axis_in``
-     - accepted beat to line-buffer write
-     -
-     -
+     - 2 cycles
+   * - ``axis_in``, ``conv_seq``
+     - ``frame_start`` to the first location
+     - none
+     - about 4 (W0 + 2) + 2 cycles
    * - ``conv_seq``
      - location
      - 378 cycles
-     -
+     - 378 cycles
    * - ``mac_array``
-     - product to accumulator write
+     - last weight step of output o (step 357 + o) to its ``res_valid``
      - 20 cycles at most
-     -
+     - 9 cycles
    * - ``score_unit``
-     - ``res_valid`` to threshold compare
-     -
-     -
+     - ``res_valid`` of output 20 to the threshold compare of class c
+     - none
+     - 7 + c cycles
    * - ``cand_list``
      - threshold compare to settled rank
      - D/16 + 2 cycles
-     -
+     - D/16 + 1 cycles (4 at D = 48)
    * - ``nms_unit``
      - fill and drain L of the NMS pass
      - below 32, at most 24 at D = 48
-     -
-   * - ``axis_out``
-     - verdict to ``m_axis_tvalid``
-     -
-     -
+     - 21 cycles
    * - ``weight_store``
      - ``wgt_req`` to ``wgt_ack``
      - 79 cycles of wait at most
-     -
+     - longest wait seen 65 cycles, ``wgt_ack`` 2 cycles after the write
    * - ``reset_sync``, ``sync_2ff``
      - input to output
      - two edges
-     -
+     - two edges
    * - ``mbist_ctrl``
      - start to acknowledge
      - 2,560 cycles of March C-
-     -
+     - TAP reset to last status bit 11,310 core cycles
 
 Memories
 ========
