@@ -44,7 +44,7 @@ SIGNOFF = signoff run signoff/dethead.toml
 CI_ODB = build/flow/results/asap7/dethead/ci/3_3_place_gp.odb
 XCHECK = build/xcheck
 
-.PHONY: ci ci-function ci-early xcheck xcheck-fault check-floorplan-fault bench picture
+.PHONY: ci ci-function ci-early xcheck xcheck-fault check-floorplan-fault check-sdc-fault check-flow-fault bench picture
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
@@ -74,9 +74,17 @@ check-floorplan-fault:
 	! PLACED_ODB=3_3_place_gp.odb FLOORPLAN_CASE=tests/cases/floorplan_fault/break.tcl \
 	  $(CI) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault
 
+# the SDC and flow checks must fail on their planted cases
+check-sdc-fault:
+	! CHECK_MODE=func CHECK_SDC=tests/cases/sdc_fault/func_unmatched.sdc CHECKED_ODB=3_3_place_gp.odb \
+	  $(CI) run RUN_SCRIPT=scripts/check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_fault
+
+check-flow-fault:
+	! FLOW_CASE=tests/cases/flow_fault/loose_macro.tcl $(CI) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_fault
+
 ci:
 	$(MAKE) -j2 ci-function ci-flow
-	$(MAKE) ci-early check-floorplan-fault xcheck xcheck-fault
+	$(MAKE) ci-early check-floorplan-fault check-sdc-fault check-flow-fault xcheck xcheck-fault
 
 # layout picture of the README, from the placed database
 PICTURE_ODB ?= build/flow/results/asap7/dethead/base/3_place.odb

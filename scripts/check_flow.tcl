@@ -8,6 +8,9 @@ proc fail {message} {
 # macros fixed, inside the core and apart
 read_db $::env(RESULTS_DIR)/2_floorplan.odb
 set block [ord::get_db_block]
+if {[info exists ::env(FLOW_CASE)]} {
+  source $::env(FLOW_CASE)
+}
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {

@@ -10,6 +10,9 @@ if {$::env(CHECK_MODE) ne "shift"} {
 
 # every name in the mode's constraints must match
 set sdc constraints/$::env(CHECK_MODE).sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
 utl::redirectStringBegin
 set broken [catch {read_sdc $sdc} message]
 set log [utl::redirectStringEnd]

@@ -53,7 +53,7 @@ the block off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, placement through global placement with its checks, the early sign-off run on the placed database, the four-state reset check and the planted faults of the project's own checks |
+| `make ci` | the test command: bench and mutants through `signoff`, placement through global placement with its checks, the early sign-off run on the placed database, the four-state reset check, and the planted faults that each of the project's own checks must fail on (tests/cases/*_fault) |
 | `make bench` | `signoff run signoff/dethead.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, with a database saved after each under `build/flow/results/` |
 | `make xcheck` | Icarus four-state run in which no control output may stay unknown after reset |
