@@ -38,12 +38,21 @@ in ps. Overflow is the global router's.
    * - ``trial_placement_48``
      - cb64563
      - detailed placement
-     - +73.7 (core), -98.3 (reset gates)
-     - -487.5
-     - -5.7
+     - +59.8 (core), -98.3 (reset gates)
+     - -488.4
+     - -3.6
      - not run
      - not run
-     - 10,369
+     - 10,411
+   * - ``trial_cts_stock``
+     - cb64563
+     - clock tree with stock settings
+     - -324
+     - -33,957
+     - repaired with 15,010 buffers
+     - not run
+     - not run
+     - not read
 
 The layout picture ``layout_place.png`` is made by ``make picture`` from the placed database of
 ``trial_placement_48``.

@@ -30,13 +30,14 @@ Figures below come from commit `cb64563` (LIST_DEPTH 48) unless the row names an
 | NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | bench `nms_worst` |
 | rank latency | D/16 + 2 = 5 | 4 | bench `rank` |
 | BIST through the TAP | 50,000 core cycles, no errors | 11,310, clean | bench `tap` (RTL; not yet on the final netlist) |
-| placed instances | about 50,000 | 73,680 (67,429 cells) | `runs/trial_placement_48.rst` |
-| utilization (cells, taps, macros over the core) | 53% | 52.9% on the placed database | `runs/trial_placement_48.rst` |
+| placed instances | about 50,000 | 73,960 (67,709 cells) | `runs/trial_placement_48.rst` |
+| utilization (cells, taps, macros over the core) | 53% | 53.0% on the placed database | `runs/trial_placement_48.rst` |
 | outline aspect | 1.4:1 | 291.8 x 208.4 um core, 1.400 | `runs/trial_placement_48.rst` |
-| slow WNS after placement, core | within 47 ps of the period | +73.7 ps (setup slack) | `runs/trial_placement_48.rst` |
+| slow WNS after placement, core | within 47 ps of the period | +59.8 ps (setup slack) | `runs/trial_placement_48.rst` |
 | SLVT share | at most 35% | 10.4% | `runs/trial_placement_48.rst` |
 | reset-pin paths to AXI4-Lite outputs | 943 ps bound | -99 ps at 64 entries | `runs/trial_placement_64.rst` (conflict of two limits) |
 | mutants | 26 of 30, 14 of 20 | caught, 2 survivors | `signoff --only mutants` |
+| clock tree (stock settings, trial) | skew and hold closed | core skew 341 ps, WNS -324 ps, 15,010 hold buffers | `runs/trial_cts_stock.rst` |
 | setup, hold, IR drop, DRC, LVS | all modes and corners | not run | |
 | scan shift through 16 chains | lengths within 2 flops | not stitched yet | |
 
