@@ -711,6 +711,47 @@ module dethead_tb;
     trst_n = 1;
   endtask
 
+  // clock edges from a reset release to the first ready
+  // arready and s_axis_tready are sampled just after each edge, with a read and ENABLE waiting for them
+  task automatic release_edges(output int cfg_edges, output int core_edges);
+    read_lock.get();
+    cfg_slot();
+    s_axil_araddr = ADDR_ID;
+    s_axil_arvalid = 1;
+    #(core_period * 0.5);
+    pulse_cfg_reset(4);
+    cfg_edges = 0;
+    do begin
+      @(posedge cfg_clk);
+      #(SKEW);
+      cfg_edges++;
+    end while (!s_axil_arready && cfg_edges < 8);
+
+    @(posedge cfg_clk);
+    cfg_slot();
+    s_axil_arvalid = 0;
+    s_axil_rready = 1;
+    do @(posedge cfg_clk); while (!s_axil_rvalid);
+    if (s_axil_rdata !== 32'hDE7D0100 || s_axil_rresp !== OKAY)
+      fail($sformatf("first read after cfg_rst_n returned %08x with %b", s_axil_rdata, s_axil_rresp));
+    cfg_slot();
+    s_axil_rready = 0;
+    read_lock.put();
+
+    reg_write(ADDR_CTRL, 1);
+    core_slot();
+    #(core_period * 0.5);
+    pulse_core_reset(8);
+    core_edges = 0;
+    do begin
+      @(posedge core_clk);
+      #(SKEW);
+      core_edges++;
+    end while (!s_axis_tready && core_edges < 8);
+    source_abort = 0;
+    reg_write(ADDR_CTRL, 0);
+  endtask
+
   task automatic start_up(bit enable = 1);
     core_rst_n = 0;
     cfg_rst_n = 0;
@@ -1395,17 +1436,44 @@ module dethead_tb;
     reg_check(ADDR_STATUS, 1 << FRAME_DONE);
     clear_frame_flags();
 
-    // a commit pending when the core reset falls ends with SLVERR
-    load_word(17);
+    // a refused commit keeps SLVERR while BREADY stays low past the core reset
     fork
-      reg_write(ADDR_WEIGHT_CMD, 17, SLVERR);
       begin
-        @(write_accepted);
-        #0.1;
-        pulse_core_reset(8);
+        #(core_phase());
+        pulse_core_reset(40);
+      end
+      begin
+        core_wait(12);
+        bready_hold = 1;
+        fork
+          reg_write(ADDR_WEIGHT_CMD, 9, SLVERR);
+          begin
+            @(write_accepted);
+            wait (core_rst_n);
+            cfg_wait(8);
+            bready_hold = 0;
+          end
+        join
       end
     join
     core_wait(8);
+
+    // a commit pending when the core reset falls ends with SLVERR, also with the response held back
+    for (int hold = 0; hold < 2; hold++) begin
+      load_word(17);
+      bready_hold = hold;
+      fork
+        reg_write(ADDR_WEIGHT_CMD, 17, SLVERR);
+        begin
+          @(write_accepted);
+          #0.1;
+          pulse_core_reset(8);
+          cfg_wait(8);
+          bready_hold = 0;
+        end
+      join
+      core_wait(8);
+    end
     load_word(17);
 
     // the words refused above are unchanged
@@ -1685,6 +1753,8 @@ module dethead_tb;
     logic [15:0] seed;
     longint unsigned start_cycle;
     int failures;
+    int cfg_edges;
+    int core_edges;
     bit accepted;
 
     load_case("short");
@@ -1716,11 +1786,19 @@ module dethead_tb;
     tap_dr(32, '0, dr);
     if (dr[31:0] !== IDCODE) fail($sformatf("IDCODE reads %08x", dr[31:0]));
 
-    // scan mode register
+    // scan mode register and the reset synchronizers that it bypasses
     tap_ir(IR_SCAN_MODE, ir);
     tap_dr(1, 1, dr);
+    release_edges(cfg_edges, core_edges);
+    if (cfg_edges != 1 || core_edges != 1)
+      fail($sformatf("in scan mode ready rose %0d cfg_clk and %0d core_clk edges after the reset release, expected 1",
+                     cfg_edges, core_edges));
     tap_dr(1, 0, dr);
     if (dr[0] !== 1'b1) fail("SCAN_MODE did not capture 1");
+    release_edges(cfg_edges, core_edges);
+    if (cfg_edges != 3 || core_edges != 3)
+      fail($sformatf("out of scan mode ready rose %0d cfg_clk and %0d core_clk edges after the reset release, expected 3",
+                     cfg_edges, core_edges));
     tap_dr(1, 0, dr);
     if (dr[0] !== 1'b0) fail("SCAN_MODE did not capture 0");
 
