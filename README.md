@@ -36,7 +36,7 @@ Figures below come from commit `cb64563` (LIST_DEPTH 48) unless the row names an
 | slow WNS after placement, core | within 47 ps of the period | +59.8 ps (setup slack) | `runs/trial_placement_48.rst` |
 | SLVT share | at most 35% | 10.4% | `runs/trial_placement_48.rst` |
 | reset-pin paths to AXI4-Lite outputs | 943 ps bound | -99 ps at 64 entries | `runs/trial_placement_64.rst` (conflict of two limits) |
-| mutants | 26 of 30, 14 of 20 | caught, 2 survivors | `signoff --only mutants` |
+| mutants | 26 of 30 and 14 of 20 caught | passed with 2 survivors at `cb64563`; both are caught by the tap and axil runs since `cedde11` | `signoff --only mutants` (CI) |
 | clock tree (stock settings, trial) | skew and hold closed | core skew 341 ps, WNS -324 ps, 15,010 hold buffers | `runs/trial_cts_stock.rst` |
 | setup, hold, IR drop, DRC, LVS | all modes and corners | not run | |
 | scan shift through 16 chains | lengths within 2 flops | not stitched yet | |
@@ -70,3 +70,6 @@ the block off.
   output delay of half the configuration period is subtracted. It is a conflict between two limits.
 - Placed instance count above the planned 50,000 at every accepted list depth.
 - Shift simulation, BIST through the TAP on the final netlist, chain report and IR drop.
+- The nine bench runs take 29 to 45 s together depending on the host's load, around the 40 s that the
+  sign-off tool aims at; the workload run is most of it.
+- CI takes about 26 minutes, above the 20 minutes aimed at.
