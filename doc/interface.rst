@@ -530,7 +530,8 @@ Boundary scan is not implemented.
    * - 0x9
      - MBIST_CTRL
      - 30
-     - Update-DR with the start bit set raises the BIST request, and Capture-DR loads the current value
+     - Update-DR with the start bit set raises the BIST request, and Capture-DR loads the mask and seed
+       with the busy flag in bit 0
    * - 0xA
      - MBIST_STATUS
      - 329

@@ -732,8 +732,11 @@ element visits all words of the macro, and each word takes 10 operations.
 The background "0" of address a comes from a 16-bit Fibonacci LFSR with the polynomial
 x^16 + x^14 + x^13 + x^11 + 1, loaded with the seed. The state used at address a is always the seed
 stepped a times. The LFSR steps once per address in address order and steps backward on descending
-elements, so all elements see the same background at an address. The word is the 16-bit state
-repeated W/16 times for a macro of width W, and "1" is its complement. A seed of 0 is taken as 1.
+elements, so all elements see the same background at an address. A step forward is
+next = {s[0]^s[2]^s[3]^s[5], s[15:1]} and a step backward {s[14:0], s[15]^s[1]^s[2]^s[4]}. A descending
+element starts from the seed stepped N-1 times, the state of its top address N-1. The word is the
+16-bit state repeated W/16 times for a macro of width W, and "1" is its complement. A seed of 0 is
+taken as 1.
 
 Each macro has an ``mbist_collar`` with a separate checker LFSR loaded with the same seed, which
 regenerates the expected data independently of the write generator. This follows the independent
