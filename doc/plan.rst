@@ -803,16 +803,16 @@ face one channel, and the orientations turn ``rd_out`` toward the MAC band.
    * - LB1, LB3
      - south edge of the western half, east macro of each pair
      - MX (pins west, ``rd_out`` north)
-   * - P0
-     - south edge in the southeast, near the list and NMS logic
-     - R180 (pins east)
-   * - P1, K
-     - south edge in the southeast, east of P0, with a channel west of K
-     - MX (pins west)
+   * - P0, P1, K
+     - stacked on the east edge from the southeast corner, beside the list and NMS logic
+     - MX (pins west, ``rd_out`` up)
 
 The macros sit flush with the core edge, since short rows beside a macro get no tap cells. The
-weight row is 6 x 33.25 + 3 x 12 = 235.5 um wide and ends west of the keep-out. The line-buffer row is
-4 x 33.25 + 2 x 12 = 157 um wide. Between the rows the MAC band is 201 - 84 - 46.8 = 70.2 um tall.
+backs of neighbouring pairs abut, so the weight row is 6 x 33.25 + 3 x 12 = 235.5 um wide and ends west
+of the keep-out, and the line-buffer row is 4 x 33.25 + 2 x 12 = 157 um wide. The placed core is
+291.82 x 208.44 um (die 293.98 x 210.6 um, core origin at 1.08 um), so the MAC band between the rows is
+208.44 - 84 - 46.8 = 77.6 um tall. The row count is rounded so that every macro is flush with the core
+edge on the M4 track grid, which moves the utilization by up to half a point.
 
 Each channel is at least 12 um wide, and trial placement sets its width from the density there. The
 channel holds the BIST muxes, the collars and the hold cells. Hold cells are needed because the macro
