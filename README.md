@@ -36,7 +36,7 @@ Figures below come from commit `cb64563` (LIST_DEPTH 48) unless the row names an
 | slow WNS after placement, core | within 47 ps of the period | +59.8 ps (setup slack) | `runs/trial_placement_48.rst` |
 | SLVT share | at most 35% | 10.4% | `runs/trial_placement_48.rst` |
 | reset-pin paths to AXI4-Lite outputs | 943 ps bound | -99 ps at 64 entries | `runs/trial_placement_64.rst` (conflict of two limits) |
-| mutants | 26 of 30 and 14 of 20 caught | passed with 2 survivors at `cb64563`; both are caught by the tap and axil runs since `cedde11` | `signoff --only mutants` (CI) |
+| mutants | 26 of 30 and 14 of 20 caught | passed at `cedde11` with 1 survivor (the `pass_init` term of an NMS clock-gate enable, not yet answered by a test); the 2 survivors of `cb64563` are caught by the tap and axil runs | `signoff --only mutants` (CI on a clean clone) |
 | clock tree (stock settings, trial) | skew and hold closed | core skew 341 ps, WNS -324 ps, 15,010 hold buffers | `runs/trial_cts_stock.rst` |
 | setup, hold, IR drop, DRC, LVS | all modes and corners | not run | |
 | scan shift through 16 chains | lengths within 2 flops | not stitched yet | |
@@ -72,4 +72,5 @@ the block off.
 - Shift simulation, BIST through the TAP on the final netlist, chain report and IR drop.
 - The nine bench runs take 29 to 45 s together depending on the host's load, around the 40 s that the
   sign-off tool aims at; the workload run is most of it.
-- CI takes about 26 minutes, above the 20 minutes aimed at.
+- CI takes about 26 minutes on a clean clone, above the 20 minutes aimed at.
+- The mutant survivor in `nms_unit` (`pair_valid | pass_init`) needs a better test.
