@@ -69,18 +69,25 @@ xcheck-fault: $(XCHECK)/reset_x.vvp
 	vvp -n $< +skip_reset | tee $(XCHECK)/reset_x_fault.log
 	grep -q "^XCHECK FAIL" $(XCHECK)/reset_x_fault.log
 
-# the floorplan check must fail on the planted case
-check-floorplan-fault:
-	! PLACED_ODB=3_3_place_gp.odb FLOORPLAN_CASE=tests/cases/floorplan_fault/break.tcl \
-	  $(CI) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault
+# each own check must fail on its planted case, for the reason it is planted for: a crash is no catch
+CI_LOGS = build/flow/logs/asap7/dethead/ci
 
-# the SDC and flow checks must fail on their planted cases
+check-floorplan-fault:
+	-PLACED_ODB=3_3_place_gp.odb FLOORPLAN_CASE=tests/cases/floorplan_fault/break.tcl \
+	  $(CI) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_fault
+	grep -q "lies in the keep-out" $(CI_LOGS)/check_floorplan_fault.log
+	grep -q "^check_floorplan: [0-9]* failures" $(CI_LOGS)/check_floorplan_fault.log
+
 check-sdc-fault:
-	! CHECK_MODE=func CHECK_SDC=tests/cases/sdc_fault/func_unmatched.sdc CHECKED_ODB=3_3_place_gp.odb \
+	-CHECK_MODE=func CHECK_SDC=tests/cases/sdc_fault/func_unmatched.sdc CHECKED_ODB=3_3_place_gp.odb \
 	  $(CI) run RUN_SCRIPT=scripts/check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_fault
+	grep -q "u_no_such_unit/no_such_register/D' not found" $(CI_LOGS)/check_sdc_fault.log
+	grep -q "^FAIL tests/cases/sdc_fault/func_unmatched.sdc" $(CI_LOGS)/check_sdc_fault.log
 
 check-flow-fault:
-	! FLOW_CASE=tests/cases/flow_fault/loose_macro.tcl $(CI) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_fault
+	-FLOW_CASE=tests/cases/flow_fault/loose_macro.tcl $(CI) run RUN_SCRIPT=scripts/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_fault
+	grep -q "overlaps" $(CI_LOGS)/check_flow_fault.log
+	grep -q "^check_flow: [0-9]* failures" $(CI_LOGS)/check_flow_fault.log
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow
