@@ -54,5 +54,7 @@ in ps. Overflow is the global router's.
      - not run
      - not read
 
+``ci_clean_clone.rst`` records the CI runs on fresh clones, the first of which failed.
+
 The layout picture ``layout_place.png`` is made by ``make picture`` from the placed database of
 ``trial_placement_48``.

@@ -1,0 +1,44 @@
+CI on a clean clone
+===================
+
+``bash .ci/run`` was run on fresh clones of main with an empty ``HOME`` and the locked limits beside
+the checkout, as CI runs it.
+
+The first attempt, at commit ``cb64563``, failed within a minute. ``make ci`` starts the sign-off
+checks and the placement flow side by side with ``make -j2``, and the flow's own make inherited the
+job server:
+
+.. code-block:: text
+
+   make[2]: *** No rule to make target 'build/flow/results/asap7/dethead/ci/2_1_floorplan.sdc',
+            needed by 'build/flow/results/asap7/dethead/ci/2_floorplan.sdc'.  Stop.
+
+The flow's make is now called with ``-j1`` (commit ``3dcbd89``). The next attempts passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - result
+     - time
+     - notes
+   * - ``3dcbd89``
+     - pass
+     - about 26 min
+     - mutants 2 of 2 items in 567 s, two survivors
+   * - ``cedde11``
+     - pass
+     - about 26 min
+     - mutants 2 of 2 items in 557 s, one survivor (``nms_unit.v:462``); bench runs 43 s in all
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 557 s
+           note: survivor 90 (control): rtl/nms_unit.v:462: u_nms_unit.pass_init inverted in
+           'pair_valid | pass_init', in the logic of u_nms_unit.iss_enable
+   PASS  constrained  33 of 33 items passed, 212 s
+   PASS  sdc          44 of 44 items passed, 213 s
+
+The early sign-off run on the CI's placed database judged lock, placement (taps), constrained,
+exceptions and sdc in every mode. The run time is above the 20 minutes aimed at: the mutants take
+about 9.5 minutes and the placement without timing passes about 16, side by side.
