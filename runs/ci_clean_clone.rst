@@ -25,7 +25,7 @@ The flow's make is now called with ``-j1`` (commit ``3dcbd89``). The next attemp
    * - ``3dcbd89``
      - pass
      - about 26 min
-     - mutants 2 of 2 items in 567 s, two survivors
+     - mutants 2 of 2 items in 567 s, three survivors (``test_buf.v:6``, ``nms_unit.v:462``, ``cfg_regs.v:217``)
    * - ``cedde11``
      - pass
      - about 26 min
