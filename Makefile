@@ -10,7 +10,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
 
 MODES = func shift mbist tap
 
-.PHONY: synth floorplan place ci-flow check-floorplan clean-flow
+.PHONY: synth floorplan place layout ci-flow check-floorplan clean-flow
 
 synth:
 	$(ORFS) synth
@@ -20,6 +20,12 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+# a stage is kept while its inputs' content is unchanged, whatever the dates of a fresh checkout
+STAMPS = python3 scripts/flow_stamps.py --work $(WORK) --settings "$(NUM_CORES) $(DONT_USE)"
+layout:
+	$(STAMPS) check
+	$(ORFS) finish; status=$$?; $(STAMPS) record; exit $$status
 
 # CI places in a variant of its own, without the timing and routability passes, to keep within its time
 CI = $(ORFS) FLOW_VARIANT=ci GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0

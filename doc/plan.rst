@@ -511,6 +511,13 @@ the aborted flag are stable while the acknowledge is high. The scan mode bit is 
 before the test clocks start. Each crossing and asynchronous input is bounded by
 ``set_max_delay -ignore_clock_latency`` of at most 0.943 ns.
 
+Each clock has its own tree of BUFx12 cells, and its wires are estimated on M5, where the tree is
+routed. The macro clock pins are held out of the tree builder, which would give them a tree of their
+own, and each is then joined to the leaf net of the nearest register on the same clock. The
+configuration tree has far fewer sinks than the core tree, so delay buffers at the ``cfg_clk`` root
+bring its mean arrival at the registers to within 10 ps of the core's, and the crossing keeps its
+full core period.
+
 Resets
 ======
 
@@ -667,10 +674,12 @@ Scan
 
 All core and configuration flops become SDFH scan flops after synthesis. These flops have only a
 QN output, so the chains invert from flop to flop. Sixteen chains run from ``scan_in[i]`` to
-``scan_out[i]`` on the south edge. The chains are stitched after placement. The die is cut into
-sixteen vertical strips that hold equal flop counts, and each chain climbs one half of its strip and
-returns down the other half in placement order. The flops of one clock-gate branch stay together in a
-strip. Chain lengths differ by at most two flops.
+``scan_out[i]`` on the south edge. The chains are stitched after global placement, in placement
+order. The flops are taken one leaf clock at a time, so that the flops of one clock-gate branch stay
+together. The branches are ordered by their centre in eight east-west bands that alternate direction
+up the die, and the flops of a branch are taken in nearest-neighbour order from where the previous
+branch ended. The sequence is then cut into sixteen chains whose lengths differ by at most one flop.
+Each scan port has its own BUFx4 port buffer.
 
 A ``scan_lockup`` latch (DLLx1, transparent low) is placed wherever a chain passes between clocks or
 between gated branches. The clock gates are ICG cells behind ``clock_gate`` with their test enable on
@@ -808,13 +817,15 @@ face one channel, and the orientations turn ``rd_out`` toward the MAC band.
      - MX (pins west, ``rd_out`` up)
 
 The macros sit flush with the core edge, since short rows beside a macro get no tap cells. The
-backs of neighbouring pairs abut, so the weight row is 6 x 33.25 + 3 x 12 = 235.5 um wide and ends west
+backs of neighbouring pairs abut, so the weight row is 6 x 33.25 + 3 x 20 = 259.5 um wide and ends west
 of the keep-out, and the line-buffer row is 4 x 33.25 + 2 x 12 = 157 um wide. The placed core is
 291.82 x 208.44 um (die 293.98 x 210.6 um, core origin at 1.08 um), so the MAC band between the rows is
 208.44 - 84 - 46.8 = 77.6 um tall. The row count is rounded so that every macro is flush with the core
 edge on the M4 track grid, which moves the utilization by up to half a point.
 
 Each channel is at least 12 um wide, and trial placement sets its width from the density there. The
+weight channels are 20 um wide, because global routing overflowed at the south mouths of 12 um weight
+channels, where the ``rd_out`` pins of two macros leave together. The
 channel holds the BIST muxes, the collars and the hold cells. Hold cells are needed because the macro
 views ask for 50 ps of hold, which the clock-to-output of a scan flop does not give. The 512 output
 registers of a pair stand in a strip beside the ``rd_out`` pins at the edge of the MAC band and not in
@@ -869,7 +880,9 @@ The bumps stand on one 50 um grid over the block, with VDD and VSS alternating a
 sites are at (25 + 50i, 25 + 50j) um from the lower-left corner of the outline, and VDD is at the
 sites with i + j even. On 282 x 201 um this gives 6 x 4 = 24 sites, 12 for each rail, and the nearest
 bump of the same rail is 70.7 um away on the diagonal. The mesh and its via stacks are sized for about
-12 mA a bump. The IR signoff takes these bump positions as its power sources.
+12 mA a bump. The IR signoff takes these bump positions as its power sources. Each bump lands on the
+M9 strap of its own rail under it, and a bump pad is taken as 16 um across, so each bump feeds its strap
+at five points 3 um apart (``scripts/gen_bumps.py`` writes them into the sign-off configuration).
 
 The static drop limit is 3% per rail at 1.25 times the stride-8 convolution workload with candidate
 inserts. The drop is linear in current, so the limit is 3% / 1.25 = 2.4% at the power of the workload itself.

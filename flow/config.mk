@@ -22,15 +22,8 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan
-export PRE_FLOORPLAN_TCL = flow/scripts/core_area.tcl
-export POST_FLOORPLAN_TCL = flow/scripts/scan_swap.tcl
-export MACRO_PLACEMENT_TCL = flow/scripts/floorplan.tcl
-export PDN_TCL = flow/scripts/pdn.tcl
-export MAX_ROUTING_LAYER = M7
-
-# placement
-export PLACE_DENSITY = 0.50
-export PRE_GLOBAL_PLACE_TCL = flow/scripts/global_place.tcl
-export POST_GLOBAL_PLACE_TCL = flow/scripts/global_connect.tcl
-export POST_RESIZE_TCL = flow/scripts/global_connect.tcl
+# stages
+include flow/floorplan.mk
+include flow/place.mk
+include flow/cts.mk
+include flow/final.mk

@@ -28,8 +28,10 @@ lassign [macro_size fakeram7_256x256] line_buffer_width line_buffer_height
 lassign [macro_size fakeram7_64x256] weight_width weight_height
 lassign [macro_size fakeram7_128x64] box_width box_height
 
-# the SRAM pins lie on the left edge at R0 with rd_out lowest, so each pair faces one channel
+# the SRAM pins lie on the left edge at R0 with rd_out lowest, so each pair faces one channel. the weight channels
+# are wider, since global routing overflowed at the mouths of 12 um ones
 set channel 12.0
+set weight_channel 20.0
 
 # line buffer along the south edge, rd_out up to the MAC band
 set pair_pitch [expr {2 * $line_buffer_width + $channel}]
@@ -41,10 +43,10 @@ set line_buffer_top [expr {$bottom + $line_buffer_height}]
 set line_buffer_end [expr {$left + 2 * $pair_pitch}]
 
 # weights along the north edge, rd_out down to the MAC band
-set pair_pitch [expr {2 * $weight_width + $channel}]
+set pair_pitch [expr {2 * $weight_width + $weight_channel}]
 set weight_bottom [expr {$top - $weight_height}]
 foreach name $weights orient {MY R0 MY R0 MY R0} index {0 1 2 3 4 5} {
-  set x [expr {$left + $index / 2 * $pair_pitch + $index % 2 * ($weight_width + $channel)}]
+  set x [expr {$left + $index / 2 * $pair_pitch + $index % 2 * ($weight_width + $weight_channel)}]
   place_macro -macro_name $name -location [list $x $weight_bottom] -orientation $orient
 }
 set weights_end [expr {$left + 3 * $pair_pitch}]

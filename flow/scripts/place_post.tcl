@@ -1,0 +1,2 @@
+source flow/scripts/scan_stitch.tcl
+global_connect
