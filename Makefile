@@ -56,7 +56,7 @@ bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci_function -j 6
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
 
 ci-early:
 	$(SIGNOFF) --early $(CI_ODB) --out build/signoff/ci_early

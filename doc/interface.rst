@@ -493,8 +493,9 @@ Status
 BUSY is 1 from the acceptance of a level-0 start beat until the acceptance of that frame's trailer.
 FRAME_DONE is set when any trailer is accepted and FRAME_ERROR when a trailer with bit 32 or 33 is
 accepted. A set and a W1C clear in the same cycle leave the bit set. CORE_RESET is 1 while the
-synchronized core reset is asserted. BIST_LOCK is 1 from the start of a BIST run until the next core
-reset.
+synchronized core reset is asserted. BIST_LOCK is set when the core accepts a BIST request, so that no
+new frame starts while the run waits for a running frame to end, and it stays 1 until the next core
+reset, even if the request is withdrawn before the run starts.
 
 FRAME_COUNT, DET_COUNT, NMS_CYCLES and RANK_CYCLES describe the last frame whose trailer was accepted,
 and they hold the new values no later than FRAME_DONE is set for it. NMS_CYCLES saturates at 0xFFFF

@@ -292,6 +292,17 @@ def case_nms_worst():
         entries[(0, y, x)] = ((7 * index) % 16, logits[index], logits[index], [3, 3, 3, 3])
     case.add_frame("108 disjoint boxes, one candidate a location, distinct scores", regs,
                    one_class_pixels(rng, regs, entries))
+
+    # small frames for the output held during the pass
+    for width, height, note in ((4, 3, "12 disjoint boxes, output held until NMS_CYCLES saturates"),
+                                (2, 1, "two disjoint boxes, both sent while the output is held")):
+        regs = registers(**sizes((width, height)), score_threshold=1, cls_shift=0, box_shift=0,
+                         box_scale=[256, 256, 256, 256, 256])
+        entries = {}
+        for index in range(width * height):
+            y, x = divmod(index, width)
+            entries[(0, y, x)] = ((5 * index) % 16, logits[index], logits[index], [3, 3, 3, 3])
+        case.add_frame(note, regs, one_class_pixels(rng, regs, entries))
     return case
 
 

@@ -283,6 +283,8 @@ module dethead_tb;
   bit sink_hold = 0;
   bit sink_hold_trailer = 0;
   logic sink_ready = 1;
+  int output_stalls = 0;
+  int frame_output_stalls = 0;
 
   assign m_axis_tready = sink_ready && !sink_hold && !(sink_hold_trailer && m_axis_tvalid && m_axis_tlast);
 
@@ -320,6 +322,8 @@ module dethead_tb;
       last_trailer = beat[127:0];
       trailer_cycle = cycle;
       trailer_time = $realtime;
+      frame_output_stalls = output_stalls;
+      output_stalls = 0;
       input_closed = 0;
       detections_in_frame = 0;
     end else begin
@@ -338,6 +342,7 @@ module dethead_tb;
       end
       held_valid = core_rst_n && m_axis_tvalid && !m_axis_tready;
       held_beat = {m_axis_tlast, m_axis_tdata};
+      if (held_valid) output_stalls++;
 
       if (s_axis_tvalid && s_axis_tready) begin
         accepted_beats++;
@@ -673,6 +678,7 @@ module dethead_tb;
     detections_in_frame = 0;
     input_closed = 0;
     held_valid = 0;
+    output_stalls = 0;
   endtask
 
   // the pin falls at the current time, so exactly `cycles` rising edges see it low
@@ -816,6 +822,12 @@ module dethead_tb;
       fail($sformatf("entry %0d: NMS_CYCLES %0d exceeds the %0d cycles from the last input beat to the trailer",
                      entry, data, trailer_cycle - last_input_cycle));
     if (!last_trailer[32] && last_trailer[15:0] != 0 && data == 0) fail("NMS_CYCLES is 0 after detections");
+
+    // a full list with nothing suppressed and the output never stalled is the worst case of the pass
+    if (!last_trailer[32] && last_trailer[15:0] == list_depth && frame_output_stalls == 0
+        && data > list_depth * list_depth / 2)
+      fail($sformatf("entry %0d: NMS_CYCLES %0d for a full list, above %0d", entry, data,
+                     list_depth * list_depth / 2));
     reg_read(ADDR_RANK_CYCLES, data);
     if (data[31:8] != 0) fail("RANK_CYCLES has bits above 7");
     if (clear) clear_frame_flags();
@@ -934,6 +946,68 @@ module dethead_tb;
     end
     tap_step(1, 0, bit_out);
     -> update_dr;
+    tap_step(0, 0, bit_out);
+  endtask
+
+  // Exit1, Pause and Exit2 back to Shift after `split` bits
+  task automatic tap_pause(input int split, input int index, inout logic bit_out);
+    if (index == split - 1) begin
+      tap_step(0, 0, bit_out);
+      tap_step(0, 0, bit_out);
+      tap_step(1, 0, bit_out);
+      tap_step(0, 0, bit_out);
+    end
+  endtask
+
+  // Exit1, Pause and Exit2 to Update at the end of a scan
+  task automatic tap_pause_update();
+    logic bit_out;
+    tap_step(0, 0, bit_out);
+    tap_step(1, 0, bit_out);
+    tap_step(1, 0, bit_out);
+    tap_step(0, 0, bit_out);
+  endtask
+
+  task automatic tap_ir_paused(input logic [3:0] instruction, input int split, output logic [3:0] captured);
+    logic bit_out;
+    tap_to_idle();
+    tap_step(1, 0, bit_out);
+    tap_step(1, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3 || i == split - 1, instruction[i], bit_out);
+      captured[i] = bit_out;
+      tap_pause(split, i, bit_out);
+    end
+    tap_pause_update();
+    if (captured !== 4'b0001) fail($sformatf("Capture-IR gave %b in a paused scan", captured));
+  endtask
+
+  task automatic tap_dr_paused(input int length, input int split, input logic [511:0] data_in,
+                               output logic [511:0] data_out);
+    logic bit_out;
+    data_out = '0;
+    tap_to_idle();
+    tap_step(1, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1 || i == split - 1, data_in[i], bit_out);
+      data_out[i] = bit_out;
+      tap_pause(split, i, bit_out);
+    end
+    tap_pause_update();
+  endtask
+
+  // Capture-DR straight to Exit1-DR and Update-DR, nothing shifted
+  task automatic tap_dr_unshifted();
+    logic bit_out;
+    tap_to_idle();
+    tap_step(1, 0, bit_out);
+    tap_step(0, 0, bit_out);
+    tap_step(1, 0, bit_out);
+    tap_step(1, 0, bit_out);
     tap_step(0, 0, bit_out);
   endtask
 
@@ -1119,6 +1193,35 @@ module dethead_tb;
       fail($sformatf("%0d detections, expected a full list of %0d", last_trailer[15:0], list_depth));
     reg_read(ADDR_NMS_CYCLES, cycles);
     $display("FIGURE nms_cycles %0d", cycles);
+
+    // output held through the pass, long enough to saturate NMS_CYCLES
+    sink_hold = 1;
+    fork
+      run_entry(1);
+      begin
+        while (!m_axis_tvalid) @(posedge core_clk);
+        core_wait(65600);
+        core_slot();
+        sink_hold = 0;
+      end
+    join
+    wait_outputs();
+    check_frame_registers(1);
+    reg_check(ADDR_NMS_CYCLES, 32'hFFFF);
+
+    // both detections taken in while the output is held
+    sink_hold = 1;
+    fork
+      run_entry(2);
+      begin
+        while (!m_axis_tvalid) @(posedge core_clk);
+        core_wait(200);
+        core_slot();
+        sink_hold = 0;
+      end
+    join
+    wait_outputs();
+    check_frame_registers(2);
   endtask
 
   task automatic test_rank();
@@ -1802,6 +1905,15 @@ module dethead_tb;
     tap_dr(1, 0, dr);
     if (dr[0] !== 1'b0) fail("SCAN_MODE did not capture 0");
 
+    // an update with nothing shifted keeps the mode, and scans through Pause
+    tap_dr(1, 1, dr);
+    tap_dr_unshifted();
+    tap_dr(1, 0, dr);
+    if (dr[0] !== 1'b1) fail("SCAN_MODE changed by an update with nothing shifted");
+    tap_ir_paused(IR_IDCODE, 2, ir);
+    tap_dr_paused(32, 13, '0, dr);
+    if (dr[31:0] !== IDCODE) fail($sformatf("IDCODE read through Pause-DR is %08x", dr[31:0]));
+
     // BIST from TAP reset to the last status bit
     seed = 16'($urandom_range(16'hFFFE, 1));
     @(negedge tck);
@@ -1926,6 +2038,41 @@ module dethead_tb;
     reg_check(ADDR_STATUS, 0, 1 << BIST_LOCK);
     bist_flags(flags);
     if (flags[2]) fail("BIST request high after TRST");
+
+    // a request during a frame waits for the trailer, and TRST withdraws it there
+    #(core_phase());
+    pulse_core_reset(8);
+    core_wait(8);
+    fork
+      run_entry(0);
+      begin
+        core_wait(300);
+        bist_start(16'h0, '0);
+        tap_idle(20);
+        pulse_trst(20.0);
+      end
+    join
+    wait_outputs();
+    tap_idle(40);
+    bist_flags(flags);
+    if (flags !== 4'b0000) fail($sformatf("request withdrawn during a frame: flags %b, expected 0000", flags));
+
+    // a request during a frame runs after its trailer
+    #(core_phase());
+    pulse_core_reset(8);
+    core_wait(8);
+    seed = 16'($urandom_range(16'hFFFF));
+    fork
+      run_entry(0);
+      begin
+        core_wait(300);
+        bist_start(seed, '0);
+      end
+    join
+    wait_outputs();
+    bist_wait_done();
+    bist_read(status);
+    bist_check(status, '0, -1, 0);
   endtask
 
   // run selection

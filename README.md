@@ -36,7 +36,8 @@ Figures below come from commit `cb64563` (LIST_DEPTH 48) unless the row names an
 | slow WNS after placement, core | within 47 ps of the period | +59.8 ps (setup slack) | `runs/trial_placement_48.rst` |
 | SLVT share | at most 35% | 10.4% | `runs/trial_placement_48.rst` |
 | reset-pin paths to AXI4-Lite outputs | 943 ps bound | -99 ps at 64 entries | `runs/trial_placement_64.rst` (conflict of two limits) |
-| mutants | 26 of 30 and 14 of 20 caught | passed at `cedde11` with 1 survivor (the `pass_init` term of an NMS clock-gate enable, not yet answered by a test); the 2 survivors of `cb64563` are caught by the tap and axil runs | `signoff --only mutants` (CI on a clean clone) |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 caught, 1 proved equal, at the commit that adds the held-output NMS checks; the `pass_init` survivor of `cedde11` now fails the `rank` and `nms_worst` runs | `signoff --only lock,design,bench,coverage,mutants`, local run |
+| coverage | 90% of lines and branches | 100% of 1,559 lines and 840 branches, one exclusion with its reason | same run |
 | clock tree (stock settings, trial) | skew and hold closed | core skew 341 ps, WNS -324 ps, 15,010 hold buffers | `runs/trial_cts_stock.rst` |
 | setup, hold, IR drop, DRC, LVS | all modes and corners | not run | |
 | scan shift through 16 chains | lengths within 2 flops | not stitched yet | |
@@ -73,4 +74,3 @@ the block off.
 - The nine bench runs take 29 to 45 s together depending on the host's load, around the 40 s that the
   sign-off tool aims at; the workload run is most of it.
 - CI takes about 26 minutes on a clean clone, above the 20 minutes aimed at.
-- The mutant survivor in `nms_unit` (`pair_valid | pass_init`) needs a better test.
