@@ -21,7 +21,6 @@
     "rtl/payload_store.v",
     "rtl/reset_gate.v",
     "rtl/reset_sync.v",
-    "rtl/scan_lockup.v",
     "rtl/score_unit.v",
     "rtl/sigmoid_rom.v",
     "rtl/sram_128x64.v",

@@ -681,8 +681,10 @@ up the die, and the flops of a branch are taken in nearest-neighbour order from 
 branch ended. The sequence is then cut into sixteen chains whose lengths differ by at most one flop.
 Each scan port has its own BUFx4 port buffer.
 
-A ``scan_lockup`` latch (DLLx1, transparent low) is placed wherever a chain passes between clocks or
-between gated branches. The clock gates are ICG cells behind ``clock_gate`` with their test enable on
+A lockup latch (DLLx1, transparent low, instance ``scan_lockup_<chain>_<position>``) is inserted
+wherever a chain passes between clocks or between gated branches. It is clocked by the leaf clock of
+the flop before it, so the next flop sees the data half a shift cycle later. The latches are added to
+the database with the chains and have no RTL module. The clock gates are ICG cells behind ``clock_gate`` with their test enable on
 ``scan_en``.
 
 .. list-table:: Non-scan flops
@@ -817,15 +819,16 @@ face one channel, and the orientations turn ``rd_out`` toward the MAC band.
      - MX (pins west, ``rd_out`` up)
 
 The macros sit flush with the core edge, since short rows beside a macro get no tap cells. The
-backs of neighbouring pairs abut, so the weight row is 6 x 33.25 + 3 x 20 = 259.5 um wide and ends west
+backs of neighbouring pairs abut, so the weight row is 6 x 33.25 + 12 + 16 + 20 = 247.5 um wide and ends west
 of the keep-out, and the line-buffer row is 4 x 33.25 + 2 x 12 = 157 um wide. The placed core is
 291.82 x 208.44 um (die 293.98 x 210.6 um, core origin at 1.08 um), so the MAC band between the rows is
 208.44 - 84 - 46.8 = 77.6 um tall. The row count is rounded so that every macro is flush with the core
 edge on the M4 track grid, which moves the utilization by up to half a point.
 
 Each channel is at least 12 um wide, and trial placement sets its width from the density there. The
-weight channels are 20 um wide, because global routing overflowed at the south mouths of 12 um weight
-channels, where the ``rd_out`` pins of two macros leave together. The
+weight channels are 12, 16 and 20 um wide from west to east, because global routing overflowed at the
+south mouths of 12 um weight channels, where the ``rd_out`` pins of two macros leave together, most
+between W4 and W5. A uniform 20 um would leave too little of the north edge for the AXI4-Lite pins. The
 channel holds the BIST muxes, the collars and the hold cells. Hold cells are needed because the macro
 views ask for 50 ps of hold, which the clock-to-output of a scan flop does not give. The 512 output
 registers of a pair stand in a strip beside the ``rd_out`` pins at the edge of the MAC band and not in
