@@ -26,4 +26,5 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 include flow/floorplan.mk
 include flow/place.mk
 include flow/cts.mk
+include flow/route.mk
 include flow/final.mk

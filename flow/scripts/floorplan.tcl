@@ -28,10 +28,8 @@ lassign [macro_size fakeram7_256x256] line_buffer_width line_buffer_height
 lassign [macro_size fakeram7_64x256] weight_width weight_height
 lassign [macro_size fakeram7_128x64] box_width box_height
 
-# the SRAM pins lie on the left edge at R0 with rd_out lowest, so each pair faces one channel. the weight channels
-# are wider, since global routing overflowed at the mouths of 12 um ones
+# the SRAM pins lie on the left edge at R0 with rd_out lowest, so each pair faces one channel
 set channel 12.0
-set weight_channel 20.0
 
 # line buffer along the south edge, rd_out up to the MAC band
 set pair_pitch [expr {2 * $line_buffer_width + $channel}]
@@ -42,14 +40,17 @@ foreach name $line_buffer orient {R180 MX R180 MX} index {0 1 2 3} {
 set line_buffer_top [expr {$bottom + $line_buffer_height}]
 set line_buffer_end [expr {$left + 2 * $pair_pitch}]
 
-# weights along the north edge, rd_out down to the MAC band
-set pair_pitch [expr {2 * $weight_width + $weight_channel}]
+# weights along the north edge, rd_out down to the MAC band. global routing overflowed at the mouths of 12 um
+# channels, most at W4 and W5, so the channels widen toward the east
 set weight_bottom [expr {$top - $weight_height}]
-foreach name $weights orient {MY R0 MY R0 MY R0} index {0 1 2 3 4 5} {
-  set x [expr {$left + $index / 2 * $pair_pitch + $index % 2 * ($weight_width + $weight_channel)}]
-  place_macro -macro_name $name -location [list $x $weight_bottom] -orientation $orient
+set x $left
+foreach pair [list [lrange $weights 0 1] [lrange $weights 2 3] [lrange $weights 4 5]] width {12.0 16.0 20.0} {
+  place_macro -macro_name [lindex $pair 0] -location [list $x $weight_bottom] -orientation MY
+  set x [expr {$x + $weight_width + $width}]
+  place_macro -macro_name [lindex $pair 1] -location [list $x $weight_bottom] -orientation R0
+  set x [expr {$x + $weight_width}]
 }
-set weights_end [expr {$left + 3 * $pair_pitch}]
+set weights_end $x
 
 # payload and kept boxes stacked on the east edge from the south, pins to the west and rd_out up
 set boxes_left [expr {$right - $box_width}]

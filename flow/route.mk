@@ -1,0 +1,1 @@
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/route_layers.tcl
