@@ -104,3 +104,131 @@ PICTURE_ODB ?= build/flow/results/asap7/dethead/base/3_place.odb
 picture:
 	LAYOUT_ODB=$(PICTURE_ODB) LAYOUT_BOXES=build/layout_boxes.txt openroad -exit -no_splash scripts/layout_boxes.tcl
 	python3 scripts/layout_picture.py build/layout_boxes.txt runs/layout_place.png
+
+# own checks on the final database, with their figures in build/own
+FINAL_ODB ?= build/flow/results/asap7/dethead/base/6_final.odb
+OWN ?= build/own
+OWN_OPENROAD = openroad -exit -no_splash -threads 4
+SCAN_RST ?= runs/scan_chains.rst
+SLVT_LIMIT ?= 35
+
+.PHONY: scan-report scan-report-fault shift-sim shift-sim-fault bist-tap bist-tap-fault slvt-share slvt-share-fault \
+	own-checks FORCE
+
+scan-report:
+	mkdir -p $(OWN)
+	rm -f $(OWN)/scan_chains.txt
+	SCAN_ODB=$(FINAL_ODB) SCAN_TRACE=$(OWN)/scan_trace.tsv $(OWN_OPENROAD) scripts/scan_chains.tcl > $(OWN)/scan_chains.log
+	python3 scripts/scan_report.py $(OWN)/scan_trace.tsv --rst $(SCAN_RST) --figures $(OWN)/scan_chains.txt \
+	  --table $(OWN)/chains.txt
+
+# chain 3 cut and the first lockup latch of chain 7 bypassed, in the database as read
+scan-report-fault:
+	mkdir -p $(OWN)
+	rm -f $(OWN)/scan_chains_fault.txt
+	SCAN_ODB=$(FINAL_ODB) SCAN_CASE=tests/cases/scan_chains_fault/break.tcl SCAN_TRACE=$(OWN)/scan_trace_fault.tsv \
+	  $(OWN_OPENROAD) scripts/scan_chains.tcl > $(OWN)/scan_chains_fault.log
+	-python3 scripts/scan_report.py $(OWN)/scan_trace_fault.tsv --rst $(OWN)/scan_chains_fault.rst \
+	  --figures $(OWN)/scan_chains_fault.txt --table $(OWN)/chains_fault.txt
+	grep -q "^failure chain 3 is broken" $(OWN)/scan_chains_fault.txt
+	grep -q "^failure chain 7: .* with no lockup latch" $(OWN)/scan_chains_fault.txt
+	grep -q "^scan_chains FAIL" $(OWN)/scan_chains_fault.txt
+
+# gate-level bench on the netlist written from the database. combinational cells come from the
+# platform at run time, flops and latches from the own models (see scripts/kit_models.py)
+GATE = $(OWN)/gate
+GATE_CASE =
+GATE_KIT = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+GATE_CELLS = $(GATE_KIT)/dff.v models/DFFASRHQNx1_ASAP7_75t_R.v models/DLLx1_ASAP7_75t_R.v \
+	models/ICGx1_ASAP7_75t_R.v tests/gate/sequential_cells.v
+GATE_SOURCES = tb/dethead_tb_pkg.sv models/fakeram7_256x256.v models/fakeram7_64x256.v models/fakeram7_128x64.v
+GATE_VERILATOR = verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	--x-initial unique --timescale 1ns/1ps --top-module gate_tb -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+GATE_RUN = timeout 900
+GATE_START = +verilator+seed+1 +verilator+rand+reset+2
+
+FORCE:
+
+# the netlist is rewritten every time but replaced only when it changed, to keep the build
+$(GATE)/dethead.v: FORCE
+	mkdir -p $(GATE)
+	GATE_ODB=$(FINAL_ODB) GATE_NETLIST=$@.new $(if $(GATE_CASE),GATE_CASE=$(GATE_CASE)) \
+	  $(OWN_OPENROAD) scripts/gate_netlist.tcl > $(GATE)/netlist.log
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GATE)/cells.v: scripts/kit_models.py $(GATE_CELLS)
+	mkdir -p $(GATE)
+	python3 scripts/kit_models.py $(GATE_KIT) $@ $(GATE_CELLS)
+
+$(GATE)/obj/Vgate_tb: $(GATE)/dethead.v $(GATE)/cells.v tests/gate/gate_tb.sv $(GATE_SOURCES)
+	timeout 1800 $(GATE_VERILATOR) -Mdir $(GATE)/obj $(GATE_SOURCES) $(GATE)/cells.v $(GATE)/dethead.v \
+	  tests/gate/gate_tb.sv > $(GATE)/build.log 2>&1 || (tail -20 $(GATE)/build.log; exit 1)
+
+# the chain lengths and parities come from a fresh trace of the same database
+$(GATE)/chains.txt: FORCE
+	mkdir -p $(GATE)
+	rm -f $@
+	SCAN_ODB=$(FINAL_ODB) SCAN_TRACE=$(GATE)/scan_trace.tsv $(OWN_OPENROAD) scripts/scan_chains.tcl > $(GATE)/scan_chains.log
+	-python3 scripts/scan_report.py $(GATE)/scan_trace.tsv --figures $(GATE)/scan_chains.txt --table $@
+
+shift-sim: $(GATE)/obj/Vgate_tb $(GATE)/chains.txt
+	rm -f $(OWN)/shift.txt
+	$(GATE_RUN) $(GATE)/obj/Vgate_tb +test=shift +chains=$(GATE)/chains.txt +figures=$(OWN)/shift.txt $(GATE_START) \
+	  > $(GATE)/shift.log
+	grep -q "^shift PASS" $(OWN)/shift.txt
+
+# chain 5 cut in a copy of the netlist, against the chain table of the database
+shift-sim-fault: $(GATE)/chains.txt
+	$(MAKE) --no-print-directory GATE=$(OWN)/gate_fault GATE_CASE=tests/cases/shift_fault/cut.tcl \
+	  $(OWN)/gate_fault/obj/Vgate_tb
+	rm -f $(OWN)/shift_fault.txt
+	-$(GATE_RUN) $(OWN)/gate_fault/obj/Vgate_tb +test=shift +chains=$(GATE)/chains.txt +figures=$(OWN)/shift_fault.txt \
+	  $(GATE_START) > $(OWN)/gate_fault/shift.log
+	grep -q "^chain 5 .* fail" $(OWN)/shift_fault.txt
+	test "$$(grep -c ' pass$$' $(OWN)/shift_fault.txt)" -eq 15
+	grep -q "^shift FAIL" $(OWN)/shift_fault.txt
+
+bist-tap: $(GATE)/obj/Vgate_tb
+	rm -f $(OWN)/bist.txt
+	$(GATE_RUN) $(GATE)/obj/Vgate_tb +test=bist +figures=$(OWN)/bist.txt $(GATE_START) > $(GATE)/bist.log
+	grep -q "^bist PASS" $(OWN)/bist.txt
+
+# one bit of address 37 stuck at 1 in every 64x256 macro, so W0 to W5 must fail and no other
+bist-tap-fault: $(GATE)/obj/Vgate_tb
+	rm -f $(OWN)/bist_fault.txt
+	-$(GATE_RUN) $(GATE)/obj/Vgate_tb +test=bist +figures=$(OWN)/bist_fault.txt $(GATE_START) \
+	  +fault_shape=1 +fault_addr=37 +fault_bit=100 +fault_value=1 > $(GATE)/bist_fault.log
+	test "$$(grep -c '^macro [4-9] W[0-5] fail 1 address 37 errors [23]$$' $(OWN)/bist_fault.txt)" -eq 6
+	test "$$(grep -c '^macro .* fail 0 address 0 errors 0$$' $(OWN)/bist_fault.txt)" -eq 7
+	grep -q "^bist FAIL" $(OWN)/bist_fault.txt
+
+slvt-share:
+	mkdir -p $(OWN)
+	rm -f $(OWN)/slvt.txt
+	SLVT_ODB=$(FINAL_ODB) SLVT_LIMIT=$(SLVT_LIMIT) SLVT_FIGURES=$(OWN)/slvt.txt $(OWN_OPENROAD) scripts/slvt_share.tcl
+
+slvt-share-fault:
+	mkdir -p $(OWN)
+	rm -f $(OWN)/slvt_fault.txt
+	-SLVT_ODB=$(FINAL_ODB) SLVT_LIMIT=5 SLVT_FIGURES=$(OWN)/slvt_fault.txt $(OWN_OPENROAD) scripts/slvt_share.tcl
+	grep -q "^slvt FAIL .* limit 5%" $(OWN)/slvt_fault.txt
+
+# a check counts only with a result written in this run. a failure needs a row in signoff/pending
+OWN_CHECKS = scan-report shift-sim bist-tap slvt-share check-floorplan xcheck
+
+own-checks:
+	mkdir -p $(OWN)
+	touch $(OWN)/own_checks.stamp
+	-$(MAKE) -k --no-print-directory $(OWN_CHECKS) > $(OWN)/own_checks.log 2>&1
+	python3 scripts/own_summary.py --own $(OWN) --make-log $(OWN)/own_checks.log \
+	  --floorplan-log $(WORK)/logs/asap7/dethead/base/check_floorplan.log --xcheck-log $(XCHECK)/reset_x.log
+
+# the whole sign-off from a routed block, then the own checks on the same database. the verdict and the own
+# results end the output, and either one failing fails the target
+.PHONY: signoff
+signoff: layout
+	mkdir -p build/signoff $(OWN)
+	$(SIGNOFF) > build/signoff/dethead.log 2>&1; echo $$? > build/signoff/dethead.status
+	$(MAKE) --no-print-directory own-checks PLACED_ODB=6_final.odb; echo $$? > $(OWN)/own_checks.status
+	grep -v '^\s*$$' build/signoff/dethead.log | grep '^FAIL\|^PASS\|^N/A\|^OPEN\|^SIGNOFF'
+	test "$$(cat build/signoff/dethead.status)" = 0 && test "$$(cat $(OWN)/own_checks.status)" = 0
