@@ -48,6 +48,7 @@ module axis_in (
   wire take;
   wire main_enable;
   wire skid_enable;
+  wire skid_fill;
   wire main_clk;
   wire skid_clk;
   reg main_valid;
@@ -55,9 +56,12 @@ module axis_in (
   reg [132:0] main_q;
   reg [132:0] skid_q;
 
+  // the gates open on a free entry whether or not a beat arrives, and the valid flags say what was taken.
+  // this keeps s_axis_tvalid, which comes late from the port, off the gate enables
   assign accept = s_axis_tvalid && s_axis_tready_q;
-  assign main_enable = skid_valid ? take : accept && (!main_valid || take);
-  assign skid_enable = !skid_valid && accept && main_valid && !take;
+  assign main_enable = skid_valid ? take : s_axis_tready_q && (!main_valid || take);
+  assign skid_enable = !skid_valid && s_axis_tready_q && main_valid && !take;
+  assign skid_fill = skid_enable && s_axis_tvalid;
 
   clock_gate u_main_gate (
     .clk(clk),
@@ -89,7 +93,7 @@ module axis_in (
       skid_valid <= 1'b0;
     end else begin
       main_valid <= skid_valid || accept || (main_valid && !take);
-      skid_valid <= skid_enable || (skid_valid && !take);
+      skid_valid <= skid_fill || (skid_valid && !take);
     end
   end
 
@@ -373,7 +377,7 @@ module axis_in (
   wire port_closed_next;
 
   assign last_accept = accept && receiving && (main_valid ? frame_penult_q : frame_last_q);
-  assign skid_valid_next = skid_enable || (skid_valid && !take);
+  assign skid_valid_next = skid_fill || (skid_valid && !take);
   assign port_closed_next = (port_closed || last_accept) && stream_state_next != STREAM_IDLE;
 
   always @(posedge clk) begin

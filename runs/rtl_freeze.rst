@@ -1,0 +1,38 @@
+RTL freeze
+==========
+
+The RTL is frozen at the commit that takes ``s_axis_tvalid`` off the clock-gate enables of the
+``axis_in`` port slice, the one that adds this record. From then on an RTL change needs a reason from a
+report, a review or a failing test, and the commit that makes it names that reason.
+
+Changes that the first full runs called for
+-------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - called for by
+   * - The unused ``scan_lockup`` module was removed. The chain stitching adds the lockup latches to the
+       database and nothing instantiated the module.
+     - structure of the design files, while the stitching was written
+   * - The ``main`` and ``skid`` clock gates of the ``axis_in`` port slice open on a free entry whether
+       or not a beat arrives, and the valid flags record what was taken. ``s_axis_tvalid`` no longer
+       reaches a gate enable.
+     - the clock-gating setup checks of the second run after global routing, read with OpenSTA at the
+       slow corner: ``u_axis_in.u_main_gate.u_icg/ENA`` -43.7 ps and ``u_axis_in.u_skid_gate.u_icg/ENA``
+       -26.3 ps. The port arrives 425 ps after the mean clock, the gates are clocked 177 ps before it,
+       and the path crossed 280 ps of logic and wire from the west edge.
+
+The bench (all nine runs) and the four-state reset check passed on the changed RTL before the freeze.
+
+Checks that asked for no change
+-------------------------------
+
+On the globally routed database of the second run, with its chains and trees, ``signoff --only
+crossings,structure`` passed: ``crossings`` once the schemes were listed (the core and
+configuration clocks related, the BIST handshake synchronized, seed, mask and results qualified by it,
+and the test-mode holds and the TAP reset as ``other`` with their reasons), and ``structure`` with
+its 256 lockup latches, 38 constant outputs and 4 unread inputs listed. Coverage is 100% of lines and branches.
+Equivalence, gate-level simulation and the routed timing come from the whole sign-off run, which is
+recorded in ``runs/first_pass.rst``.
