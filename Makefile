@@ -232,3 +232,12 @@ signoff: layout
 	$(MAKE) --no-print-directory own-checks PLACED_ODB=6_final.odb; echo $$? > $(OWN)/own_checks.status
 	grep -v '^\s*$$' build/signoff/dethead.log | grep '^FAIL\|^PASS\|^N/A\|^OPEN\|^SIGNOFF'
 	test "$$(cat build/signoff/dethead.status)" = 0 && test "$$(cat $(OWN)/own_checks.status)" = 0
+
+# pictures of the routed block and of the drop maps of the last whole sign-off run, for runs/
+FINAL_GDS ?= build/flow/results/asap7/dethead/base/6_final.gds
+IR_FOLDER ?= build/signoff/dethead/ir
+.PHONY: pictures
+pictures:
+	klayout -zz -r scripts/gds_picture.py -rd gds=$(FINAL_GDS) -rd out=runs/layout_routed.png
+	python3 scripts/ir_picture.py $(IR_FOLDER)/VDD.voltage.csv 0.63 runs/ir_vdd.png > runs/ir_summary.txt
+	python3 scripts/ir_picture.py $(IR_FOLDER)/VSS.voltage.csv 0.63 runs/ir_vss.png >> runs/ir_summary.txt

@@ -62,9 +62,12 @@ if {!$test_mode} {
   set_output_delay {*}$cfg_outside -min 0 $axil_out
   set_output_delay {*}$cfg_outside -max $cfg_budget $axil_out
 
-  # idle scan ports
-  set_input_delay {*}$core_outside 0 [get_ports scan_in*]
-  set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+  # scan ports, which the tester leaves idle outside the test modes, keep their shift budget
+  set scan_budget [expr {0.5 * $core_period}]
+  set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
+  set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+  set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 } else {
   # scan, south edge
   set scan_budget [expr {0.5 * $core_period}]

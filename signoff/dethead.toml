@@ -42,6 +42,16 @@ sdc = ["constraints/mbist.sdc"]
 name = "tap"
 sdc = ["constraints/tap.sdc"]
 
+# outside the test modes the chains still reach the scan ports through the SI pins, and the ports keep
+# the shift budget of half the period
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
