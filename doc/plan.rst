@@ -515,8 +515,8 @@ Each clock has its own tree of BUFx12 cells, and its wires are estimated on M5, 
 routed. The macro clock pins are held out of the tree builder, which would give them a tree of their
 own, and each is then joined to the leaf net of the nearest register on the same clock. The
 configuration tree has far fewer sinks than the core tree, so delay buffers at the ``cfg_clk`` root
-bring its mean arrival at the registers to within 10 ps of the core's, and the crossing keeps its
-full core period.
+bring its mean arrival at the registers to within about one buffer delay (20 ps) of the core's, and
+the crossing keeps nearly its full core period.
 
 Resets
 ======

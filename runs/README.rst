@@ -53,7 +53,35 @@ in ps. Overflow is the global router's.
      - not run
      - not run
      - not read
+   * - ``trial_route_12um``
+     - 971a0c9 with the flow of 320b671
+     - global routing, stopped
+     - -501 (reset gates), -28.5 (clock-gate enable)
+     - 
+     - repaired with 8,282 buffers
+     - 131 (standalone, 5 iterations)
+     - not run
+     - not read
+   * - ``first_pass``, second run
+     - 694fd9e
+     - detailed routing, stopped
+     - -537 (reset gates), -43.7 (clock-gate enable, OpenSTA)
+     - -2,944
+     - repaired with 6,210 and 298 buffers
+     - 0
+     - 26,899 after the first pass
+     - not read
+   * - ``first_pass``, third run
+     - 2323de8, fresh clone
+     - see the record
+     - -534 (reset gates) after global routing
+     - -2,916
+     - repaired with 4,556 and 297 buffers
+     - 0
+     - 25,604 after the first pass
+     - see the record
 
+``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it.
 ``ci_clean_clone.rst`` records the CI runs on fresh clones, the first of which failed.
 
 The layout picture ``layout_place.png`` is made by ``make picture`` from the placed database of

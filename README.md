@@ -16,31 +16,27 @@ findings in `doc/design_review.rst` and the notes for chip integration in `doc/i
 
 ## Status
 
-The design is not signed off. The RTL, the reference model, the self-checking testbench, the four mode
-constraints and the flow through detailed placement are in place. Clock tree, scan stitching, routing,
-GDS and the whole sign-off run are not done yet, so no `signoff run` without `--only` or `--early` has
-been made and no SIGNOFF PASS exists. RTL freeze has not been declared.
-
-Figures below come from commit `cb64563` (LIST_DEPTH 48) unless the row names another. Runs are described in
-`runs/`.
+The design is not signed off. The RTL is frozen at commit `2323de8` (`runs/rtl_freeze.rst`). The first
+full pass is under way: `make signoff` on a fresh clone of the frozen RTL with an empty `build/`
+(`runs/first_pass.rst`), which runs the flow to GDS, then `signoff run signoff/dethead.toml` in all four
+modes at SS and FF, then the project's own checks. Until it ends, no whole sign-off report exists. Each
+row below names the commit or run that gave its figure, and the runs are described in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 378 cycles a location | 378 | bench `workload` |
-| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | bench `nms_worst` |
-| rank latency | D/16 + 2 = 5 | 4 | bench `rank` |
-| BIST through the TAP | 50,000 core cycles, no errors | 11,310, clean | bench `tap` (RTL; not yet on the final netlist) |
-| placed instances | about 50,000 | 73,960 (67,709 cells) | `runs/trial_placement_48.rst` |
-| utilization (cells, taps, macros over the core) | 53% | 53.0% on the placed database | `runs/trial_placement_48.rst` |
-| outline aspect | 1.4:1 | 291.8 x 208.4 um core, 1.400 | `runs/trial_placement_48.rst` |
-| slow WNS after placement, core | within 47 ps of the period | +59.8 ps (setup slack) | `runs/trial_placement_48.rst` |
-| SLVT share | at most 35% | 10.4% | `runs/trial_placement_48.rst` |
-| reset-pin paths to AXI4-Lite outputs | 943 ps bound | -99 ps at 64 entries | `runs/trial_placement_64.rst` (conflict of two limits) |
-| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 caught, 1 proved equal, at the commit that adds the held-output NMS checks; the `pass_init` survivor of `cedde11` now fails the `rank` and `nms_worst` runs | `signoff --only lock,design,bench,coverage,mutants`, local run |
-| coverage | 90% of lines and branches | 100% of 1,559 lines and 840 branches, one exclusion with its reason | same run |
-| clock tree (stock settings, trial) | skew and hold closed | core skew 341 ps, WNS -324 ps, 15,010 hold buffers | `runs/trial_cts_stock.rst` |
-| setup, hold, IR drop, DRC, LVS | all modes and corners | not run | |
-| scan shift through 16 chains | lengths within 2 flops | not stitched yet | |
+| throughput | 378 cycles a location | 378 | bench `workload`, `2323de8` |
+| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | bench `nms_worst`, `2323de8` |
+| rank latency | D/16 + 2 = 5 | 4 | bench `rank`, `2323de8` |
+| coverage | 90% of lines and branches | 100% of 1,559 lines and 840 branches, one exclusion with its reason | `signoff --only lock,design,bench,coverage,mutants,size`, `2323de8` |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 caught, 1 proved equal | same run |
+| synthesized cells | at most 1.5 x 50,000 logic cells | 68,404 cells | same run (`size`) |
+| BIST through the TAP | 50,000 core cycles, no errors | 11,310, clean (RTL bench); 2,704 from request to done, clean, on the tree database of the second run | bench `tap`; `make bist-tap` on a copy of that database |
+| scan chains | 16 chains within 2 flops, lockups at every change of branch | 776 to 777 flops, 256 lockups, shift clean through all 16 | `make scan-report shift-sim` on the tree database of the second run |
+| SLVT share | at most 35% | 9.4% of placed cells | `make slvt-share`, same database |
+| clock trees | core and configuration balanced | core 422.3 ps mean arrival, configuration 430.8 ps after 8 delay buffers | second and third runs, tree stage |
+| global routing | no overflow | 0 after 6 extra iterations | second run, `694fd9e` |
+| reset-pin paths to AXI4-Lite outputs | 943 ps bound | -534 ps after global routing | third run (conflict of two limits) |
+| setup, hold, IR drop, DRC, LVS | all modes and corners | the whole run of the third flow run | `runs/first_pass.rst` |
 
 ## Tools
 
@@ -58,6 +54,10 @@ the block off.
 | `make ci` | the test command: bench and mutants through `signoff`, placement through global placement with its checks, the early sign-off run on the placed database, the four-state reset check, and the planted faults that each of the project's own checks must fail on (tests/cases/*_fault) |
 | `make bench` | `signoff run signoff/dethead.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, with a database saved after each under `build/flow/results/` |
+| `make layout` | the flow to GDS. A stage is kept while the content of its inputs is unchanged (`scripts/flow_stamps.py`), and redone with all after it once they change |
+| `make signoff` | `make layout`, then the whole `signoff run signoff/dethead.toml` and `make own-checks` on the final database; it ends with the verdict and fails if either fails |
+| `make own-checks` | the project's own checks on the final database: chain trace and report (`runs/scan_chains.rst`), shift through all 16 chains and BIST through the TAP in a gate-level Verilator model, SLVT share, floorplan and the four-state reset check. A miss needs a row without a colon in `signoff/pending` |
+| `make pictures` | the routed layout and the drop maps of the last whole sign-off run, under `runs/` |
 | `make xcheck` | Icarus four-state run in which no control output may stay unknown after reset |
 | `make check-floorplan` | holds the placed database to the floorplan targets |
 
@@ -65,12 +65,12 @@ the block off.
 
 ## Open items
 
-- Clock trees, scan stitching (16 chains, lockup latches), routing, fill and GDS.
-- The whole sign-off run in all four modes at SS and FF, with its pending list.
+- The whole sign-off run of the frozen RTL, its failures by class and its pending list.
 - The AXI4-Lite reset-gate paths of review case R6 cannot meet the locked 943 ps bound once the locked
   output delay of half the configuration period is subtracted. It is a conflict between two limits.
 - Placed instance count above the planned 50,000 at every accepted list depth.
-- Shift simulation, BIST through the TAP on the final netlist, chain report and IR drop.
-- The nine bench runs take 29 to 45 s together depending on the host's load, around the 40 s that the
+- The frozen outline joins the locked limits as a goal on `die_area_um2` once the whole run has measured
+  it.
+- The nine bench runs take 29 to 52 s together depending on the host's load, around the 40 s that the
   sign-off tool aims at; the workload run is most of it.
-- CI takes about 26 minutes on a clean clone, above the 20 minutes aimed at.
+- CI takes 20 to 26 minutes on a clean clone, and now runs coverage too, above the 20 minutes aimed at.
