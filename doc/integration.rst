@@ -2,7 +2,7 @@
 dethead integration notes
 =========================
 
-dethead is a hard block of about 282 x 201 um with its pins on all four edges and its supply on M8 and
+dethead is a hard block of 293.98 x 210.6 um with its pins on all four edges and its supply on M8 and
 M9. It takes the head-tower output of the NPU on the west edge, sends detections to the DMA on the
 east edge, is configured through AXI4-Lite on the north edge and is tested through a TAP and sixteen
 scan chains on the south edge. The ports and registers are given in the dethead interface

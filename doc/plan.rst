@@ -773,8 +773,9 @@ Floorplan
 =========
 
 The core is a rectangle 1.4 times as wide as it is tall, sized for 53% utilization counting standard
-cells, tap cells and macros. The outline is fixed at RTL freeze from trial synthesis. The current
-estimate is 282 x 201 um, derived in the budgets below.
+cells, tap cells and macros. The budgets below estimated 282 x 201 um from trial synthesis, and trial
+placement fixed the outline at RTL freeze: the core is 291.82 x 208.44 um (60,826 um^2) and the die
+293.98 x 210.6 um (61,911 um^2).
 
 ::
 
@@ -881,7 +882,7 @@ and M9, which is fed from the bumps.
 
 The bumps stand on one 50 um grid over the block, with VDD and VSS alternating as a checkerboard. The
 sites are at (25 + 50i, 25 + 50j) um from the lower-left corner of the outline, and VDD is at the
-sites with i + j even. On 282 x 201 um this gives 6 x 4 = 24 sites, 12 for each rail, and the nearest
+sites with i + j even. On 294 x 211 um this gives 6 x 4 = 24 sites, 12 for each rail, and the nearest
 bump of the same rail is 70.7 um away on the diagonal. The mesh and its via stacks are sized for about
 12 mA a bump. The IR signoff takes these bump positions as its power sources. Each bump lands on the
 M9 strap of its own rail under it, and a bump pad is taken as 16 um across, so each bump feeds its strap
@@ -1049,4 +1050,5 @@ The pin spans follow from the macro rows. The M4 and M5 tracks have a pitch of 0
      - 25
 
 The southeast macros take 3 x 16.72 + 2 x 12 = 74 um of the south edge. The north span is the
-tightest and still leaves four tracks for each pin.
+tightest. On the frozen outline, with the widened weight row and 2 um clearances, it is 272.0 - 250.6 =
+21.4 um, which still leaves three tracks for each pin.
