@@ -57,3 +57,27 @@ Five of the seven endpoints that still failed setup after global routing are the
 behind the ``cfg_rst_n`` gates, the conflict of two locked limits that the README lists. The hold
 buffers fell from 8,282 in the first run to 4,556. The first pass of detailed routing left 25,604
 violations, most of them end-of-line keep-out, spacing and shorts on M2.
+
+Sign-off checks on the netlist before detailed routing
+------------------------------------------------------
+
+Detailed routing, fill and the final report change no logic, so the logic checks were run on the
+netlist of the third run's global-route database while it was routed (``signoff run`` with a copy of
+the configuration whose ``files.odb`` names that database, ``--only
+structure,crossings,equiv,rtl,gatesim``). The whole run on the final database repeats them.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 43 s
+           note: latches that are listed: 256
+           note: constant outputs that are listed: 38
+           note: unread inputs that are listed: 4
+   PASS  crossings    12 of 12 items passed, 149 s
+           note: listed with a reason, and not verified: other/s_axil_*, other/trst_n
+   PASS  equiv        6 of 6 items passed, 470 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+   PASS  gatesim      18 of 18 items passed, 1700 s
+
+``gatesim`` ran the nine bench runs on the synthesized netlist and on the netlist of the global-route
+database, from random starts and from all ones, and all passed.
