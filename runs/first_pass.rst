@@ -78,6 +78,8 @@ structure,crossings,equiv,rtl,gatesim``). The whole run on the final database re
            note: compared only with scan_en = 0
            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
    PASS  gatesim      18 of 18 items passed, 1700 s
+   PASS  rtl          7 of 7 items passed, 1972 s
+           note: not a full proof: 13 of 41872 compare points rest on 20000 random cycles (u_box_decode.e1_cx[0], u_box_decode.e1_cx[1], u_box_decode.e1_cy[1] and 10 more)
 
 ``gatesim`` ran the nine bench runs on the synthesized netlist and on the netlist of the global-route
 database, from random starts and from all ones, and all passed.
