@@ -36,7 +36,8 @@ row below names the commit or run that gave its figure, and the runs are describ
 | clock trees | core and configuration balanced | core 422.3 ps mean arrival, configuration 430.8 ps after 8 delay buffers | second and third runs, tree stage |
 | global routing | no overflow | 0 after 6 extra iterations | second run, `694fd9e` |
 | reset-pin paths to AXI4-Lite outputs | 943 ps bound | -534 ps after global routing | third run (conflict of two limits) |
-| setup, hold, IR drop, DRC, LVS | all modes and corners | the whole run of the third flow run | `runs/first_pass.rst` |
+| structure, crossings, equivalence with synthesis and with the RTL, gate-level bench | pass | all pass; 13 of 41,872 RTL compare points by random cycles | `signoff --only structure,crossings,equiv,rtl,gatesim` on the third run's netlist (`runs/first_pass.rst`) |
+| setup, hold, IR drop, DRC, LVS | all modes and corners | waiting for the whole run on the third run's final database | `runs/first_pass.rst` |
 
 ## Tools
 
