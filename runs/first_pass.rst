@@ -55,8 +55,31 @@ sign-off configuration, not the layout.
 
 Five of the seven endpoints that still failed setup after global routing are the AXI4-Lite outputs
 behind the ``cfg_rst_n`` gates, the conflict of two locked limits that the README lists. The hold
-buffers fell from 8,282 in the first run to 4,556. The first pass of detailed routing left 25,604
-violations, most of them end-of-line keep-out, spacing and shorts on M2.
+buffers fell from 8,282 in the first run to 4,556.
+
+Detailed routing converged slowly on eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - router pass
+     - time
+     - violations after it
+   * - 0
+     - 44 min
+     - 25,604, most of them end-of-line keep-out, spacing and shorts on M2
+   * - 1
+     - 59 min
+     - 3,396
+   * - 2
+     - about 28 min
+     - 2,227 at 90% of the pass
+
+The session ended during the third pass, and the run stopped with it, so no routed database, GDS or
+whole sign-off report came from it. The layout checks (timing in the four modes, clocks, electrical,
+routing, power, IR, DRC and LVS) and the own checks on the final database are still to run. The
+stage stamps of the clone were written for ``2323de8``, and ``57d33ba`` changed the SDC, so the next
+``make signoff`` starts again from synthesis.
 
 Sign-off checks on the netlist before detailed routing
 ------------------------------------------------------

@@ -17,10 +17,11 @@ findings in `doc/design_review.rst` and the notes for chip integration in `doc/i
 ## Status
 
 The design is not signed off. The RTL is frozen at commit `2323de8` (`runs/rtl_freeze.rst`). The first
-full pass is under way: `make signoff` on a fresh clone of the frozen RTL with an empty `build/`
-(`runs/first_pass.rst`), which runs the flow to GDS, then `signoff run signoff/dethead.toml` in all four
-modes at SS and FF, then the project's own checks. Until it ends, no whole sign-off report exists. Each
-row below names the commit or run that gave its figure, and the runs are described in `runs/`.
+full pass, `make signoff` on a fresh clone of the frozen RTL with an empty `build/`, reached the third
+pass of detailed routing (2,227 violations left) when the session ended, so no GDS and no whole sign-off
+report exist yet (`runs/first_pass.rst`). The logic checks ran on the netlist of its global-route
+database. Each row below names the commit or run that gave its figure, and the runs are described in
+`runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,7 +38,8 @@ row below names the commit or run that gave its figure, and the runs are describ
 | global routing | no overflow | 0 after 6 extra iterations | second run, `694fd9e` |
 | reset-pin paths to AXI4-Lite outputs | 943 ps bound | -534 ps after global routing | third run (conflict of two limits) |
 | structure, crossings, equivalence with synthesis and with the RTL, gate-level bench | pass | all pass; 13 of 41,872 RTL compare points by random cycles | `signoff --only structure,crossings,equiv,rtl,gatesim` on the third run's netlist (`runs/first_pass.rst`) |
-| setup, hold, IR drop, DRC, LVS | all modes and corners | waiting for the whole run on the third run's final database | `runs/first_pass.rst` |
+| detailed routing | no violation | 25,604, 3,396 and then 2,227 violations after passes 0 to 2, stopped in pass 3 | third run |
+| setup, hold, IR drop, DRC, LVS | all modes and corners | not run, no final database | `runs/first_pass.rst` |
 
 ## Tools
 
@@ -66,7 +68,9 @@ the block off.
 
 ## Open items
 
-- The whole sign-off run of the frozen RTL, its failures by class and its pending list.
+- Detailed routing of the frozen RTL to no violation (about 2.5 hours on eight threads so far), fill, GDS,
+  then the whole sign-off run, its failures by class in `runs/`, its pending list, the own checks on the
+  final database, the chain report, and the routed and drop-map pictures.
 - The AXI4-Lite reset-gate paths of review case R6 cannot meet the locked 943 ps bound once the locked
   output delay of half the configuration period is subtracted. It is a conflict between two limits.
 - Placed instance count above the planned 50,000 at every accepted list depth.
