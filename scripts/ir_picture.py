@@ -6,9 +6,9 @@ the largest drop of the map. The hot spot and the drop per layer go to standard 
 """
 
 import csv
-import struct
 import sys
-import zlib
+
+from png_writer import write_png
 
 voltages, supply, picture = sys.argv[1], float(sys.argv[2]), sys.argv[3]
 WIDTH = 700
@@ -19,7 +19,7 @@ header = [name.strip().lower() for name in rows[0]]
 
 
 def column(word):
-    matches = [index for index, name in enumerate(header) if word in name]
+    matches = [index for index, name in enumerate(header) if name.startswith(word)]
     if len(matches) != 1:
         sys.exit(f"ir_picture: no single '{word}' column in {header}")
     return matches[0]
@@ -74,13 +74,5 @@ for row in reversed(range(height)):
         image.extend(colour)
 
 
-def chunk(name, data):
-    return struct.pack(">I", len(data)) + name + data + struct.pack(">I", zlib.crc32(name + data) & 0xFFFFFFFF)
-
-
-with open(picture, "wb") as out:
-    out.write(b"\x89PNG\r\n\x1a\n")
-    out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", WIDTH, height, 8, 2, 0, 0, 0)))
-    out.write(chunk(b"IDAT", zlib.compress(bytes(image), 9)))
-    out.write(chunk(b"IEND", b""))
+write_png(picture, WIDTH, height, image)
 print(f"map scale: white 0 mV to dark red {largest * 1000:.2f} mV")

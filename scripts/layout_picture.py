@@ -4,9 +4,9 @@ Standard cells are shown as a density map, macros in grey, the keep-out in red.
 usage: python3 scripts/layout_picture.py BOXES.txt OUT.png
 """
 
-import struct
 import sys
-import zlib
+
+from png_writer import write_png
 
 boxes, picture = sys.argv[1], sys.argv[2]
 WIDTH = 700
@@ -57,12 +57,4 @@ for row in reversed(range(height)):
         image.extend(colour)
 
 
-def chunk(name, data):
-    return struct.pack(">I", len(data)) + name + data + struct.pack(">I", zlib.crc32(name + data) & 0xFFFFFFFF)
-
-
-with open(picture, "wb") as out:
-    out.write(b"\x89PNG\r\n\x1a\n")
-    out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", WIDTH, height, 8, 2, 0, 0, 0)))
-    out.write(chunk(b"IDAT", zlib.compress(bytes(image), 9)))
-    out.write(chunk(b"IEND", b""))
+write_png(picture, WIDTH, height, image)
