@@ -106,3 +106,51 @@ structure,crossings,equiv,rtl,gatesim``). The whole run on the final database re
 
 ``gatesim`` ran the nine bench runs on the synthesized netlist and on the netlist of the global-route
 database, from random starts and from all ones, and all passed.
+
+Worst paths of the third run's global-route database
+----------------------------------------------------
+
+OpenSTA on the global-route database at the slow corner, with ``constraints/func.sdc`` read after the
+tree and placement parasitics (not the extracted ones of sign-off):
+
+.. code-block:: text
+
+   max_delay/setup group core_clk
+   clone_1_u_axis_in.u_word_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1059.84 1040.45   19.39 (MET)
+   u_line_buffer.scoreboard[17].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1171.51 1142.90   28.61 (MET)
+   u_axis_in.u_skid_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1137.40 1108.35   29.05 (MET)
+
+   path delay group
+   s_axil_bvalid (output)                  0.00  514.35 -514.35 (VIOLATED)
+   s_axil_wready (output)                  0.00  514.16 -514.16 (VIOLATED)
+   s_axil_rvalid (output)                  0.00  513.67 -513.67 (VIOLATED)
+   s_axil_arready (output)                 0.00  513.54 -513.54 (VIOLATED)
+   s_axil_awready (output)                 0.00  512.98 -512.98 (VIOLATED)
+   s_axis_tready (output)                518.00  681.05 -163.05 (VIOLATED)
+   m_axis_tvalid (output)                563.00  633.23  -70.23 (VIOLATED)
+
+   Startpoint: core_rst_n (input port clocked by core_clk)
+   Endpoint: s_axis_tready (output port clocked by core_clk)
+                           0.0  427.3 v input external delay
+        1   22.0   71.5   63.7  491.0 v core_rst_n (in)
+        2    3.4   17.6   35.9  526.9 v input463/Y (BUFx12f_ASAP7_75t_SL)
+        1   16.1   25.9   30.1  557.0 v u_gate_s_axis_tready.u_and/Y (AND2x6_ASAP7_75t_SL)
+        1   21.9   18.5   50.9  607.8 v place7786/Y (BUFx12f_ASAP7_75t_SL)
+        1    5.6   18.7   72.4  680.3 v wire1336/Y (BUFx16f_ASAP7_75t_SL)
+                         943.0  943.0   max_delay
+                        -425.0  518.0   output external delay
+                               -163.0   slack (VIOLATED)
+
+The clock-gate enables of ``axis_in`` that called for the last RTL change now pass (+29.1 ps for the
+skid gate). Every failing path starts at a reset pin and ends at a gated handshake output. The reset
+pins carry an input delay of 0 against the mean clock arrival, which after the tree puts 427 ps of
+clock latency at the start of a path that ``-ignore_clock_latency`` is meant to time without it. That
+latency, not the gates, is most of each miss: without it the core outputs would pass and the AXI4-Lite
+outputs would miss by about 90 ps, which is the conflict of the locked output delay and bound that
+the earlier trials showed. The SDC's reset-pin input delays are the place to mend it, in a run of
+their own.
+
+The chain report of the same database is ``scan_chains.rst`` (``make scan-report`` with
+``FINAL_ODB`` naming it): 16 complete chains of 776 to 777 flops, 256 lockup latches, and every flop
+off the chains with its reason. ``make slvt-share`` on it counts 9.0% SLVT of 77,088 placed logic cells.
+The picture ``layout_place.png`` (``make picture``) is drawn from this database.

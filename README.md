@@ -9,7 +9,7 @@ AXI4-Lite, and an IEEE 1149.1 TAP starts the March C- memory BIST and sets scan 
 flat ASAP7 design with 13 SRAM macros, closed at 1.06 GHz at SS (0.63 V, 100 C). It is the only level, so
 its own timing is the flat timing.
 
-![placed layout](runs/layout_place.png)
+![placed layout, third run after global routing](runs/layout_place.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the review
 findings in `doc/design_review.rst` and the notes for chip integration in `doc/integration.rst`.
@@ -32,11 +32,11 @@ database. Each row below names the commit or run that gave its figure, and the r
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 caught, 1 proved equal | same run |
 | synthesized cells | at most 1.5 x 50,000 logic cells | 68,404 cells | same run (`size`) |
 | BIST through the TAP | 50,000 core cycles, no errors | 11,310, clean (RTL bench); 2,704 from request to done, clean, on the tree database of the second run | bench `tap`; `make bist-tap` on a copy of that database |
-| scan chains | 16 chains within 2 flops, lockups at every change of branch | 776 to 777 flops, 256 lockups, shift clean through all 16 | `make scan-report shift-sim` on the tree database of the second run |
-| SLVT share | at most 35% | 9.4% of placed cells | `make slvt-share`, same database |
+| scan chains | 16 chains within 2 flops, lockups at every change of branch | 776 to 777 flops, 256 lockups (`runs/scan_chains.rst`, third run's global-route database); shift clean through all 16 on the second run's tree database | `make scan-report`, `make shift-sim` |
+| SLVT share | at most 35% | 9.0% of 77,088 placed logic cells | `make slvt-share` on the third run's global-route database |
 | clock trees | core and configuration balanced | core 422.3 ps mean arrival, configuration 430.8 ps after 8 delay buffers | second and third runs, tree stage |
 | global routing | no overflow | 0 after 6 extra iterations | second run, `694fd9e` |
-| reset-pin paths to AXI4-Lite outputs | 943 ps bound | -534 ps after global routing | third run (conflict of two limits) |
+| reset-pin paths to the gated handshake outputs | 943 ps bound | AXI4-Lite outputs -514 ps, `s_axis_tready` -163 ps, `m_axis_tvalid` -70 ps; 427 ps of each is clock latency that the SDC's reset-pin input delay adds, and about -90 ps on the AXI4-Lite outputs is the conflict of two limits | OpenSTA on the third run's global-route database (`runs/first_pass.rst`) |
 | structure, crossings, equivalence with synthesis and with the RTL, gate-level bench | pass | all pass; 13 of 41,872 RTL compare points by random cycles | `signoff --only structure,crossings,equiv,rtl,gatesim` on the third run's netlist (`runs/first_pass.rst`) |
 | detailed routing | no violation | 25,604, 3,396 and then 2,227 violations after passes 0 to 2, stopped in pass 3 | third run |
 | setup, hold, IR drop, DRC, LVS | all modes and corners | not run, no final database | `runs/first_pass.rst` |
@@ -71,8 +71,11 @@ the block off.
 - Detailed routing of the frozen RTL to no violation (about 2.5 hours on eight threads so far), fill, GDS,
   then the whole sign-off run, its failures by class in `runs/`, its pending list, the own checks on the
   final database, the chain report, and the routed and drop-map pictures.
+- The reset-pin input delays of the SDC count from the mean clock arrival, which adds the tree's 427 ps
+  to paths timed with `-ignore_clock_latency`. They must be mended before the next layout run.
 - The AXI4-Lite reset-gate paths of review case R6 cannot meet the locked 943 ps bound once the locked
-  output delay of half the configuration period is subtracted. It is a conflict between two limits.
+  output delay of half the configuration period is subtracted (about -90 ps). It is a conflict between
+  two limits and becomes a pending row at the first whole sign-off run.
 - Placed instance count above the planned 50,000 at every accepted list depth.
 - The frozen outline joins the locked limits as a goal on `die_area_um2` once the whole run has measured
   it.
