@@ -34,6 +34,13 @@ kit_count = len(cells)
 
 for path in args.own:
     cells.update(modules(path))
+
+# the other drive strengths share the function of the own x1 model
+for base, drives in (("SDFHx1", ("SDFHx2", "SDFHx3", "SDFHx4")), ("DLLx1", ("DLLx2", "DLLx3"))):
+    if base not in cells:
+        sys.exit(f"kit_models: no model of {base}")
+    for drive in drives:
+        cells.setdefault(drive, cells[base].replace(f"{base}_ASAP7_75t_R", f"{drive}_ASAP7_75t_R", 1))
 for name in PHYSICAL:
     cells.setdefault(name, f"module {name}_ASAP7_75t_R;\nendmodule")
 

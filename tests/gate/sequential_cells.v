@@ -1,5 +1,5 @@
-// simulation models of kit cells that the gate-level bench needs beyond models/. the scan flops
-// have qn only, which takes ~si while se is high and ~d otherwise
+// scan flop for the gate-level bench, copied to the other drive strengths by scripts/kit_models.py.
+// it has qn only, which takes ~si while se is high and ~d otherwise
 module SDFHx1_ASAP7_75t_R (
   input      CLK,
   input      D,
@@ -10,70 +10,5 @@ module SDFHx1_ASAP7_75t_R (
 
   always @(posedge CLK)
     QN <= ~(SE ? SI : D);
-
-endmodule
-
-module SDFHx2_ASAP7_75t_R (
-  input      CLK,
-  input      D,
-  input      SE,
-  input      SI,
-  output reg QN
-);
-
-  always @(posedge CLK)
-    QN <= ~(SE ? SI : D);
-
-endmodule
-
-module SDFHx3_ASAP7_75t_R (
-  input      CLK,
-  input      D,
-  input      SE,
-  input      SI,
-  output reg QN
-);
-
-  always @(posedge CLK)
-    QN <= ~(SE ? SI : D);
-
-endmodule
-
-module SDFHx4_ASAP7_75t_R (
-  input      CLK,
-  input      D,
-  input      SE,
-  input      SI,
-  output reg QN
-);
-
-  always @(posedge CLK)
-    QN <= ~(SE ? SI : D);
-
-endmodule
-
-// transparent while clk is low, like DLLx1
-module DLLx2_ASAP7_75t_R (
-  input      CLK,
-  input      D,
-  output reg Q
-);
-
-  always_latch
-    if (!CLK)
-      Q <= D;
-
-endmodule
-
-// transparent while clk is low, like DLLx1
-module DLLx3_ASAP7_75t_R (
-  input      CLK,
-  input      D,
-  output reg Q
-);
-
-  always_latch
-    if (!CLK)
-      Q <= D;
 
 endmodule
