@@ -53,7 +53,11 @@ for name, target, path, pattern in checks:
     passed = result in ("PASS", "floorplan clean") and target not in failed_targets
     if result is not None and not passed and target in failed_targets and result in ("PASS", "floorplan clean"):
         line += f" (but make {target} failed)"
-    if passed:
+    if passed and name in pending:
+        verdict = "FAIL"
+        line += ", but signoff/pending still lists it"
+        failures += 1
+    elif passed:
         verdict = "PASS"
     elif name in pending:
         verdict = "PENDING"
