@@ -53,8 +53,8 @@ sign-off configuration, not the layout.
    repair_timing after global routing
        final |  WNS -533.600 | StTNS -6338.8 | 7 violating endpoints | worst s_axil_bvalid
 
-Five of the seven endpoints that still failed setup after global routing are the AXI4-Lite outputs
-behind the ``cfg_rst_n`` gates, the conflict of two locked limits that the README lists. The hold
+All seven endpoints that still failed setup after global routing are reset-pin paths to gated handshake
+outputs, five AXI4-Lite outputs and ``s_axis_tready`` and ``m_axis_tvalid`` (worst paths below). The hold
 buffers fell from 8,282 in the first run to 4,556.
 
 Detailed routing converged slowly on eight threads:
@@ -152,5 +152,7 @@ their own.
 
 The chain report of the same database is ``scan_chains.rst`` (``make scan-report`` with
 ``FINAL_ODB`` naming it): 16 complete chains of 776 to 777 flops, 256 lockup latches, and every flop
-off the chains with its reason. ``make slvt-share`` on it counts 9.0% SLVT of 77,088 placed logic cells.
+off the chains with its reason. ``make slvt-share`` on it counts 9.0% SLVT of 77,088 placed logic cells, and on its netlist
+``make shift-sim`` shifts all 16 chains clean in 801 cycles and ``make bist-tap`` runs March C- through
+the TAP with no error on the 13 macros in 2,704 core cycles.
 The picture ``layout_place.png`` (``make picture``) is drawn from this database.

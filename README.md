@@ -31,8 +31,8 @@ database. Each row below names the commit or run that gave its figure, and the r
 | coverage | 90% of lines and branches | 100% of 1,559 lines and 840 branches, one exclusion with its reason | `signoff --only lock,design,bench,coverage,mutants,size`, `2323de8` |
 | mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 caught, 1 proved equal | same run |
 | synthesized cells | at most 1.5 x 50,000 logic cells | 68,404 cells | same run (`size`) |
-| BIST through the TAP | 50,000 core cycles, no errors | 11,310, clean (RTL bench); 2,704 from request to done, clean, on the tree database of the second run | bench `tap`; `make bist-tap` on a copy of that database |
-| scan chains | 16 chains within 2 flops, lockups at every change of branch | 776 to 777 flops, 256 lockups (`runs/scan_chains.rst`, third run's global-route database); shift clean through all 16 on the second run's tree database | `make scan-report`, `make shift-sim` |
+| BIST through the TAP | 50,000 core cycles, no errors | 11,310, clean (RTL bench); 2,704 from request to done, no errors on 13 macros, on the third run's global-route netlist | bench `tap`; `make bist-tap` |
+| scan chains | 16 chains within 2 flops, lockups at every change of branch | 776 to 777 flops, 256 lockups (`runs/scan_chains.rst`, third run's global-route database); shift clean through all 16 on the same netlist | `make scan-report`, `make shift-sim` |
 | SLVT share | at most 35% | 9.0% of 77,088 placed logic cells | `make slvt-share` on the third run's global-route database |
 | clock trees | core and configuration balanced | core 422.3 ps mean arrival, configuration 430.8 ps after 8 delay buffers | second and third runs, tree stage |
 | global routing | no overflow | 0 after 6 extra iterations | second run, `694fd9e` |
