@@ -98,9 +98,12 @@ set_output_delay {*}$tck_outside -min 0 [get_ports {tdo tdo_en}]
 set_output_delay {*}$tck_outside -max 5000 [get_ports {tdo tdo_en}]
 
 # resets
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
-set_input_delay {*}$tck_outside 0 [get_ports trst_n]
+# the reset pins count from their clock's source edge, with no reference pin: a reference pin's arrival is data
+# arrival, which -ignore_clock_latency below does not remove, and it put the whole tree latency (427 ps in the third
+# run) at the start of every reset path
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
+set_input_delay -clock tck 0 [get_ports trst_n]
 set reset_pins [get_ports {core_rst_n cfg_rst_n trst_n}]
 # reset pins are asserted asynchronously and released through reset_sync, or directly at the TAP. every path from
 # them, to the synchronizers, the TAP flops, the handshake gates u_gate_* and, in scan mode, through the synchronizer
