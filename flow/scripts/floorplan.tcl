@@ -53,13 +53,16 @@ foreach pair [list [lrange $weights 0 1] [lrange $weights 2 3] [lrange $weights 
 set weights_end $x
 
 # payload and kept boxes stacked on the east edge from the south, pins to the west and rd_out up
+# mirrored, each box has rd_out[0] at its top edge, where the router could not keep the pin's wire clear of the
+# next box (two M4 spacing faults in the fourth run), so the boxes stand two rows apart
 set boxes_left [expr {$right - $box_width}]
+set box_gap 0.54
 set y $bottom
 foreach name [concat $payload $kept] {
   place_macro -macro_name $name -location [list $boxes_left $y] -orientation MX
-  set y [expr {$y + $box_height}]
+  set y [expr {$y + $box_height + $box_gap}]
 }
-set boxes_top $y
+set boxes_top [expr {$y - $box_gap}]
 
 # northeast keep-out
 set keepout_left [expr {$die_right - 20.0}]
