@@ -236,8 +236,17 @@ signoff: layout
 # pictures of the routed block and of the drop maps of the last whole sign-off run, for runs/
 FINAL_GDS ?= build/flow/results/asap7/dethead/base/6_final.gds
 IR_FOLDER ?= build/signoff/dethead/ir
+# sign-off judges the drop at its power corner, the typical one (0.7 V)
+IR_SUPPLY = 0.7
 .PHONY: pictures
 pictures:
 	klayout -zz -r scripts/gds_picture.py -rd gds=$(FINAL_GDS) -rd out=runs/layout_routed.png
-	python3 scripts/ir_picture.py $(IR_FOLDER)/VDD.voltage.csv 0.63 runs/ir_vdd.png > runs/ir_summary.txt
-	python3 scripts/ir_picture.py $(IR_FOLDER)/VSS.voltage.csv 0.63 runs/ir_vss.png >> runs/ir_summary.txt
+	python3 scripts/ir_picture.py $(IR_FOLDER)/VDD.voltage.csv $(IR_SUPPLY) runs/ir_vdd.png > runs/ir_summary.txt
+	python3 scripts/ir_picture.py $(IR_FOLDER)/VSS.voltage.csv $(IR_SUPPLY) runs/ir_vss.png >> runs/ir_summary.txt
+
+# failures of the last whole sign-off run by class, for runs/
+SIGNOFF_REPORT ?= build/signoff/dethead/report.json
+RUN_NAME ?= the last whole run
+.PHONY: failures
+failures:
+	python3 scripts/failure_classes.py $(SIGNOFF_REPORT) "$(RUN_NAME)" runs/signoff_failures.rst

@@ -25,7 +25,8 @@ for number, colour in palette:
     properties.source = f"{number}/0@1"
     properties.fill_color = int(colour[1:], 16)
     properties.frame_color = int(colour[1:], 16)
-    properties.dither_pattern = 0
+    # the M8 and M9 mesh is drawn in outline, so the routing under it shows
+    properties.dither_pattern = 1 if number >= 80 else 0
     properties.width = 0
     view.insert_layer(view.end_layers(), properties)
 

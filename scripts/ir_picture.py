@@ -6,11 +6,13 @@ the largest drop of the map. The hot spot and the drop per layer go to standard 
 """
 
 import csv
+import os
 import sys
 
 from png_writer import write_png
 
 voltages, supply, picture = sys.argv[1], float(sys.argv[2]), sys.argv[3]
+net = os.path.basename(voltages).split(".")[0]
 WIDTH = 700
 
 with open(voltages) as stream:
@@ -44,7 +46,7 @@ for layer, x, y, value in drop:
         worst[layer] = (value, x, y)
 for layer in sorted(worst):
     value, x, y = worst[layer]
-    print(f"{layer}: worst drop {value * 1000:.2f} mV ({value / supply * 100:.2f}%) at ({x:.1f}, {y:.1f})")
+    print(f"{net} {layer}: worst drop {value * 1000:.2f} mV ({value / supply * 100:.2f}%) at ({x:.1f}, {y:.1f})")
 
 rails = [node for node in drop if node[0] == "M1"] or drop
 left, right = min(node[1] for node in rails), max(node[1] for node in rails)
@@ -75,4 +77,4 @@ for row in reversed(range(height)):
 
 
 write_png(picture, WIDTH, height, image)
-print(f"map scale: white 0 mV to dark red {largest * 1000:.2f} mV")
+print(f"{net} map scale: white 0 mV to dark red {largest * 1000:.2f} mV")
