@@ -3,7 +3,8 @@ First full pass
 
 The first full pass took the trial netlist through scan stitching, the designed clock trees, global and
 detailed routing, fill and GDS, and then through ``signoff run signoff/dethead.toml`` in all four modes.
-Three flow runs led to it.
+Four flow runs led to it. The fourth, ``make signoff`` on a fresh clone of ``63cf085`` with an empty
+``build/``, is the first to reach GDS and a whole sign-off report.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,12 @@ Three flow runs led to it.
        third
    * - third
      - 2323de8, the frozen RTL
-     - ``make signoff`` in a fresh clone with an empty ``build/``
+     - ``make signoff`` in a fresh clone with an empty ``build/``, stopped in the third pass of
+       detailed routing when the session ended
+   * - fourth
+     - 63cf085, the frozen RTL with the reset-pin input delays mended
+     - ``make signoff`` in a fresh clone with an empty ``build/``, to GDS, the whole sign-off run and the
+       own checks in 4 h 41 min
 
 Third run, stage by stage
 -------------------------
@@ -156,3 +162,173 @@ off the chains with its reason. ``make slvt-share`` on it counts 9.0% SLVT of 77
 ``make shift-sim`` shifts all 16 chains clean in 801 cycles and ``make bist-tap`` runs March C- through
 the TAP with no error on the 13 macros in 2,704 core cycles.
 The picture ``layout_place.png`` (``make picture``) is drawn from this database.
+
+Fourth run
+----------
+
+The SDC counted the reset pins from a reference pin at the mean clock arrival, and
+``-ignore_clock_latency`` does not remove that arrival, since it is data arrival. ``63cf085`` gives
+the reset pins an input delay of 0 against their clock alone. OpenSTA on the third run's global-route
+database then passed ``s_axis_tready`` (+264 ps) and ``m_axis_tvalid`` (+357 ps), and the five
+AXI4-Lite outputs still missed by 63 to 65 ps. The fourth run was started from an empty ``build/`` in a
+fresh clone of that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - synthesis
+     - 4 min
+     - 67,659 cells
+   * - placement, stitching
+     - 9 min
+     - 16 chains, 12,430 flops, 256 lockup latches
+   * - clock trees
+     - 4 min
+     - core mean arrival 422.9 ps, configuration 437.1 ps after 8 delay buffers, 4,556 hold buffers
+   * - global routing and repair
+     - 13 min
+     - no overflow, 16.4% of the resources used. Setup -65.9 ps on the five AXI4-Lite reset-gate
+       outputs only, hold +15.0 ps after 295 more buffers
+   * - detailed routing
+     - 3 h 6 min, 8 threads, 35.8 GB peak
+     - 25,917, 3,550, 2,289, 63 and 11 violations after the first passes, then 2 from the seventh
+       pass to the last
+   * - fill, final report, GDS
+     - 8 min
+     -
+   * - whole sign-off run
+     - 51 min
+     - SIGNOFF FAIL, 22 checks passed, 7 failed (``signoff_failures.rst``)
+   * - own checks
+     - 4 min
+     - all six pass
+
+The two violations that detailed routing could not clear sit where the box SRAMs are stacked. Mirrored,
+each box has ``rd_out[0]`` at its top edge, and the wire from that pin ran within M4 spacing of the box
+above, which abuts it:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: inst:u_payload_store.u_p1.u_macro net:u_payload_store.u_p0.macro_rdata\[0\]
+   	bbox = (276.1760, 22.6320) - (276.2000, 22.6800) on Layer M4
+
+The floorplan now leaves two rows between the boxes (0.576 um once snapped), which a floorplan of the
+fixed script shows with no row in the gaps. That change is for the next run and is not in the figures
+here.
+
+Sign-off of the fourth run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dethead.toml`` on the final database, all four modes at SS, TT and FF. The
+failures by class are in ``signoff_failures.rst``, which ``scripts/failure_classes.py`` generates from
+the report. Each failure stands in ``signoff/pending``.
+
+.. code-block:: text
+
+   PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings,
+         placement, macros, grid, power, lvs, corners, parasitics, sdc, constrained, exceptions, goals
+   FAIL  electrical   slew/MODE/SS: 92 pins over; worst place8441/A 0.3814 ns (at most 0.32)
+   FAIL  slack        output_setup/func/SS: -0.064904 ns (at least 0), cfg_rst_n to s_axil_wready;
+                      5 of 153 endpoints miss (func and mbist)
+   FAIL  clocks       slew/MODE/TT: 218.78 ps (at most 60), u_jtag_tap.mask[3]$_DFF_PN0_/CLK;
+                      30 of 13084 pins over
+   FAIL  drc          rule/M6.W.2: 207 of 'Max. vertical width of M6 : 640nm' at (201.37, 189.10) ...
+                      rule/V7.M7.EN.1: 23 of 'Min. enclosure of V7 by M7 on at least two opposite sides'
+                      the deck ran on 132 of the die's 660 windows
+   FAIL  ir           drop/VDD: 7.9076 % (at most 2.4), 55.4 mV at u_payload_store.u_p0.u_macro (284.536, 11.88)
+                      drop/VSS: 4.9819 % (at most 2.4), 34.9 mV at u_payload_store.u_p0.u_macro (284.536, 12.264)
+   FAIL  routing      rules/Metal_Spacing/M4: 2
+   ERROR record       runs/signoff.csv has no row for dethead
+   SIGNOFF FAIL dethead (not signed off): 22 passed; failed: routing, ir, drc, slack, clocks, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup slack, func and mbist (ns)
+     - -0.0649
+     - -0.0471
+     - -0.0376
+   * - setup slack, shift and tap (ns)
+     - +0.1894
+     - +0.3618
+     - +0.4511
+   * - hold slack, every mode (ns)
+     - +0.0281
+     - +0.0117
+     - +0.0029
+   * - mean clock arrival, core_clk, cfg_clk, tck (ns)
+     - 0.385, 0.421, 0.209
+     - 0.285, 0.309, 0.151
+     - 0.229, 0.244, 0.120
+
+Clock skew reads 0.187 ns and port skew 0.096 ns. Power at the typical corner is 97.8 mW, of which
+85.4 mW is the SRAMs', so power and IR drop are estimates, as the SRAM views are typical only and their
+power is what Liberty and the specification's per-macro figures state. Paths that touch the SRAMs are
+estimates for the same reason.
+
+The only setup misses are the reset-gate paths to the AXI4-Lite handshake outputs:
+
+.. code-block:: text
+
+   Startpoint: cfg_rst_n (input port clocked by cfg_clk)
+   Endpoint: s_axil_wready (output port clocked by cfg_clk)
+                                 0.0000    0.0000 v input external delay
+        1    2.5576    0.0195    0.0054    0.0054 v cfg_rst_n (in)
+        6    6.7928    0.0115    0.0201    0.0254 v input462/Y (BUFx12f_ASAP7_75t_SL)
+        1    1.9618    0.0124    0.0193    0.0447 v u_gate_s_axil_wready.u_and/Y (AND2x4_ASAP7_75t_SL)
+        1    5.3155    0.0127    0.0195    0.0643 v output805/Y (BUFx6f_ASAP7_75t_SL)
+                       0.0128    0.0006    0.0649 v s_axil_wready (out)
+                                 0.9430    0.9430   max_delay
+                                -0.9430    0.0000   output external delay
+                                          -0.0649   slack (VIOLATED)
+
+The output delay of half the configuration period, 943 ps, equals the 943 ps bound of the reset pins,
+so the path has no time at all. It is a conflict of two limits of the specification and stays open.
+Past them, the worst functional path at SS runs from ``u_score_unit.cand_score[1]`` into the first
+bank of the candidate list (+27.2 ps), and the worst hold path at FF from
+``u_axis_out.frame_error_toggle`` to ``u_cfg_regs.error_toggle_last`` (+2.9 ps), a crossing from the core
+to the configuration clock that the SDC times as related clocks.
+
+Causes of the other failures, as read from the reports:
+
+- electrical: slew over 320 ps on 92 pins at SS, on placement buffers and on gates that fan out
+  from them, which grew with the routed parasitics. A ``repair_design`` round on the routed database
+  is the mend, as a scripted ECO stage.
+- clocks: the 30 TAP registers for the BIST seed and mask see 218.8 ps of clock slew at TT. Their
+  branch of ``tck`` was left without buffers by the tree builder.
+- drc: both rules fail at the edges of the SRAM power grids, where the core grid's M6 straps merge with
+  the macro grids' via landings (rows of markers at y = 189.10, the lower edge of the weight row) and
+  where V7 cuts lose their M7 enclosure. The deck ran on a fifth of the die, so the counts are a sample.
+- ir: the drop peaks at the power pin of ``u_payload_store.u_p0`` in the southeast corner, 50 um from
+  the nearest VDD bump. The worst standard cell beside it drops 31.2 mV on VDD and the worst on VSS
+  16.3 mV. The box SRAMs and the first weight SRAM lead the list, so the macro-grid feed to M8 is the
+  place to look.
+- record: ``runs/signoff.csv`` did not exist. A whole run with ``--record`` writes it.
+
+The own checks on the final database, from the same ``make signoff``:
+
+.. code-block:: text
+
+   scan_chains  PASS     scan_chains PASS 16 chains, 12430 flops, lengths 776 to 777, 256 lockup latches
+   shift        PASS     shift PASS 16 chains of 777 flops at most, 801 shift cycles
+   bist         PASS     bist PASS 2704 core cycles from start to done, no errors on 13 macros
+   slvt         PASS     slvt PASS 9.0% of 77084 placed logic cells are SLVT, limit 35%
+   floorplan    PASS     check_floorplan: floorplan clean
+   xcheck       PASS     XCHECK PASS: no control output unknown after reset
+   own checks: 0 failed
+
+The drop per rail (``ir_summary.txt``) and its maps ``ir_vdd.png`` and ``ir_vss.png``, and the routed
+picture ``layout_routed.png``, are made by ``make pictures`` from this run. The chain report
+``scan_chains.rst`` is generated from its final database.
+
+The outline measured by this run is the frozen one: die 293.976 x 210.6 um (61,911 um^2), core
+291.816 x 208.44 um (60,826 um^2), and a utilization of 54.6% by the plan's definition (standard cells,
+taps and macros over the core).

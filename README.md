@@ -9,37 +9,47 @@ AXI4-Lite, and an IEEE 1149.1 TAP starts the March C- memory BIST and sets scan 
 flat ASAP7 design with 13 SRAM macros, closed at 1.06 GHz at SS (0.63 V, 100 C). It is the only level, so
 its own timing is the flat timing.
 
-![placed layout, third run after global routing](runs/layout_place.png)
+![routed layout, fourth run](runs/layout_routed.png)
 
-The specification is `doc/plan.rst`, the ports and registers are in `doc/interface.rst`, the review
-findings in `doc/design_review.rst` and the notes for chip integration in `doc/integration.rst`.
+The documents are in `doc/`: the *dethead design specification*, the *dethead interface
+specification* (ports and registers), the *dethead design review* (findings and their fixes) and the
+*dethead integration notes* for the SoC's test and integration teams.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `2323de8` (`runs/rtl_freeze.rst`). The first
-full pass, `make signoff` on a fresh clone of the frozen RTL with an empty `build/`, reached the third
-pass of detailed routing (2,227 violations left) when the session ended, so no GDS and no whole sign-off
-report exist yet (`runs/first_pass.rst`). The logic checks ran on the netlist of its global-route
-database. Each row below names the commit or run that gave its figure, and the runs are described in
-`runs/`.
+The design is not signed off. The RTL is frozen at commit `2323de8` (`runs/rtl_freeze.rst`). The
+figures below come from the fourth run of the first full pass, `make signoff` on a fresh clone of
+`63cf085` with an empty `build/`, which reached GDS, the whole sign-off run in all four modes and the
+own checks in 4 h 41 min (`runs/first_pass.rst`). Its verdict is SIGNOFF FAIL, with 22 checks passed
+and seven failed (`runs/signoff_failures.rst`). Every miss stands in `signoff/pending`. Rows that name
+another run say so.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 378 cycles a location | 378 | bench `workload`, `2323de8` |
-| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | bench `nms_worst`, `2323de8` |
-| rank latency | D/16 + 2 = 5 | 4 | bench `rank`, `2323de8` |
-| coverage | 90% of lines and branches | 100% of 1,559 lines and 840 branches, one exclusion with its reason | `signoff --only lock,design,bench,coverage,mutants,size`, `2323de8` |
-| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 caught, 1 proved equal | same run |
-| synthesized cells | at most 1.5 x 50,000 logic cells | 68,404 cells | same run (`size`) |
-| BIST through the TAP | 50,000 core cycles, no errors | 11,310, clean (RTL bench); 2,704 from request to done, no errors on 13 macros, on the third run's global-route netlist | bench `tap`; `make bist-tap` |
-| scan chains | 16 chains within 2 flops, lockups at every change of branch | 776 to 777 flops, 256 lockups (`runs/scan_chains.rst`, third run's global-route database); shift clean through all 16 on the same netlist | `make scan-report`, `make shift-sim` |
-| SLVT share | at most 35% | 9.0% of 77,088 placed logic cells | `make slvt-share` on the third run's global-route database |
-| clock trees | core and configuration balanced | core 422.3 ps mean arrival, configuration 430.8 ps after 8 delay buffers | second and third runs, tree stage |
-| global routing | no overflow | 0 after 6 extra iterations | second run, `694fd9e` |
-| reset-pin paths to the gated handshake outputs | 943 ps bound | AXI4-Lite outputs -514 ps, `s_axis_tready` -163 ps, `m_axis_tvalid` -70 ps; 427 ps of each is clock latency that the SDC's reset-pin input delay adds, and about -90 ps on the AXI4-Lite outputs is the conflict of two limits | OpenSTA on the third run's global-route database (`runs/first_pass.rst`) |
-| structure, crossings, equivalence with synthesis and with the RTL, gate-level bench | pass | all pass; 13 of 41,872 RTL compare points by random cycles | `signoff --only structure,crossings,equiv,rtl,gatesim` on the third run's netlist (`runs/first_pass.rst`) |
-| detailed routing | no violation | 25,604, 3,396 and then 2,227 violations after passes 0 to 2, stopped in pass 3 | third run |
-| setup, hold, IR drop, DRC, LVS | all modes and corners | not run, no final database | `runs/first_pass.rst` |
+| throughput | 378 cycles a location | 378 | bench `workload`, fourth run |
+| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | bench `nms_worst`, fourth run |
+| rank latency | D/16 + 2 = 5 | 4 | bench `rank`, fourth run |
+| coverage | 90% of lines and branches | pass, one exclusion with its reason | fourth run (`coverage`) |
+| mutants | 26 of 30 and 14 of 20 caught | pass | fourth run (`mutants`) |
+| synthesized cells | at most 1.5 x 50,000 logic cells | 67,659 cells | fourth run (`size`) |
+| equivalence, crossings, structure, gate-level bench | pass | all pass; 13 of 41,872 RTL compare points by random cycles | fourth run |
+| setup, func and mbist | 0 | -64.9 ps at SS on the five AXI4-Lite reset-gate outputs, a conflict of two limits; +27.2 ps on register paths | fourth run (`slack`) |
+| setup, shift and tap | 0 | +189.4 ps at SS | fourth run |
+| hold, every mode | 0 | +2.9 ps at FF | fourth run |
+| slew | 320 ps (Liberty) | 92 pins over at SS, worst 381 ps | fourth run (`electrical`) |
+| clock slew | 60 ps at TT | 218.8 ps on the 30 TAP seed and mask registers | fourth run (`clocks`) |
+| routing | no violation | 2 M4 spacing faults at the stacked box SRAMs | fourth run (`routing`) |
+| DRC | no class beyond a stock block's | 207 M6.W.2 and 23 V7.M7.EN.1 markers at the SRAM grid edges, in a sample of 132 of 660 windows | fourth run (`drc`) |
+| LVS | pass | pass, SRAMs as black boxes | fourth run (`lvs`) |
+| IR drop | 2.4% | VDD 7.9% (55.4 mV), VSS 5.0% (34.9 mV), both at `u_payload_store.u_p0`; estimates, typical-only SRAM power | fourth run (`ir`, `runs/ir_summary.txt`) |
+| power | none | 97.8 mW at TT, 85.4 mW of it in the SRAMs (estimate) | fourth run (`power`) |
+| BIST through the TAP | 50,000 core cycles, no errors | 2,704 from request to done, no errors on 13 macros | `make bist-tap`, fourth run's final netlist |
+| scan chains | 16 chains within 2 flops, lockups at every change of branch | 776 to 777 flops, 256 lockups; shift clean through all 16 in 801 cycles | `make scan-report`, `make shift-sim`, fourth run |
+| SLVT share | at most 35% | 9.0% of 77,084 placed logic cells | `make slvt-share`, fourth run |
+| four-state reset | no control output unknown | pass | `make xcheck` |
+| outline | frozen | die 293.976 x 210.6 um (61,911 um^2), core 291.816 x 208.44 um (60,826 um^2), 54.6% utilization | fourth run |
+
+Timing figures on paths that touch the SRAMs are estimates, as the SRAM views are typical only.
 
 ## Tools
 
@@ -61,6 +71,7 @@ the block off.
 | `make signoff` | `make layout`, then the whole `signoff run signoff/dethead.toml` and `make own-checks` on the final database; it ends with the verdict and fails if either fails |
 | `make own-checks` | the project's own checks on the final database: chain trace and report (`runs/scan_chains.rst`), shift through all 16 chains and BIST through the TAP in a gate-level Verilator model, SLVT share, floorplan and the four-state reset check. A miss needs a row without a colon in `signoff/pending` |
 | `make pictures` | the routed layout and the drop maps of the last whole sign-off run, under `runs/` |
+| `make failures` | the failing items of the last whole sign-off run by class, in `runs/signoff_failures.rst` |
 | `make xcheck` | Icarus four-state run in which no control output may stay unknown after reset |
 | `make check-floorplan` | holds the placed database to the floorplan targets |
 
@@ -68,18 +79,25 @@ the block off.
 
 ## Open items
 
-- Detailed routing of the frozen RTL to no violation (about 2.5 hours on eight threads so far), fill, GDS,
-  then the whole sign-off run, its failures by class in `runs/`, its pending list, the own checks on the
-  final database, the chain report, and the routed and drop-map pictures.
-- The reset-pin input delays of the SDC count from the mean clock arrival, which adds the tree's 427 ps
-  to paths timed with `-ignore_clock_latency`. They must be mended before the next layout run.
-- The AXI4-Lite reset-gate paths of review case R6 cannot meet the locked 943 ps bound once the locked
-  output delay of half the configuration period is subtracted (about -90 ps). It is a conflict between
-  two limits and becomes a pending row at the first whole sign-off run.
+Each failure of the fourth run's sign-off report stands in `signoff/pending` with its figure.
+
+- Slew over the Liberty limit on 92 pins after routing, which needs a `repair_design` round on the
+  routed database as a scripted ECO stage. The stage is not written yet.
+- Clock slew of 218.8 ps on the TAP's seed and mask registers, on a `tck` branch left without buffers.
+- DRC markers of two rules at the edges of the SRAM power grids (M6.W.2, V7.M7.EN.1), from a sample of
+  a fifth of the die.
+- IR drop of 7.9% on VDD and 5.0% on VSS at the southeast box SRAMs, against 2.4%.
+- Two M4 spacing faults between stacked box SRAMs. The floorplan now spaces the boxes two rows apart,
+  which takes effect in the next run.
+- The AXI4-Lite reset-gate paths of review case R6 cannot meet the 943 ps bound on reset pins once the
+  output delay of half the configuration period is subtracted (-64.9 ps at SS). It is a conflict of two
+  limits of the specification, listed under `slack` in `signoff/pending`.
+- `runs/signoff.csv` for the `record` check, which a whole run with `--record` writes.
+- Detailed routing takes about three hours on eight threads and 36 GB, most of a `make signoff` run of
+  4 h 41 min.
 - Placed instance count above the planned 50,000 at every accepted list depth.
-- The frozen outline joins the locked limits as a goal on `die_area_um2` once the whole run has measured
-  it.
-- The nine bench runs take 29 to 52 s together depending on the host's load, around the 40 s that the
+- The frozen outline joins the locked limits as a goal on `die_area_um2`.
+- The nine bench runs take 29 to 54 s together depending on the host's load, around the 40 s that the
   sign-off tool aims at; the workload run is most of it.
 - CI, coverage included, passed in 17 minutes on a clean clone of `f576b0e` with an empty HOME; earlier
   clean clones took 20 to 26 minutes, around the 20 minutes aimed at.
