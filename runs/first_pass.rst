@@ -304,8 +304,9 @@ Causes of the other failures, as read from the reports:
   is the mend, as a scripted ECO stage.
 - clocks: the 30 TAP registers for the BIST seed and mask see 218.8 ps of clock slew at TT. The
   clock gate ``u_jtag_tap.u_ctrl_gate`` (ICGx1) drives all 30 on ``u_jtag_tap.ctrl_clk`` with no buffer
-  below it, as read from the final database. The tree builder left that gated branch of ``tck`` as it
-  was.
+  below it, as read from the final database. The tree builder's log lists ``tck`` and three gated nets
+  under it (``ir_shift_clk``, ``dr_clk``), but not ``ctrl_clk``, whose gate takes ``tck`` through the
+  inverter of the update stage, so that branch got no tree.
 - drc: both rules fail at the edges of the SRAM power grids, where the core grid's M6 straps merge with
   the macro grids' via landings (rows of markers at y = 189.10, the lower edge of the weight row) and
   where V7 cuts lose their M7 enclosure. The deck ran on a fifth of the die, so the counts are a sample.
