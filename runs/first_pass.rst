@@ -304,8 +304,8 @@ Causes of the other failures, as read from the reports:
   is the mend, as a scripted ECO stage.
 - clocks: the 30 TAP registers for the BIST seed and mask see 218.8 ps of clock slew at TT. The
   clock gate ``u_jtag_tap.u_ctrl_gate`` (ICGx1) drives all 30 on ``u_jtag_tap.ctrl_clk`` with no buffer
-  below it, as read from the final database. The tree builder's log lists ``tck`` and three gated nets
-  under it (``ir_shift_clk``, ``dr_clk``), but not ``ctrl_clk``, whose gate takes ``tck`` through the
+  below it, as read from the final database. The tree builder's log lists ``tck`` and the gated nets
+  ``ir_shift_clk`` and ``dr_clk`` under it, but not ``ctrl_clk``, whose gate takes ``tck`` through the
   inverter of the update stage, so that branch got no tree.
 - drc: both rules fail at the edges of the SRAM power grids, where the core grid's M6 straps merge with
   the macro grids' via landings (rows of markers at y = 189.10, the lower edge of the weight row) and
