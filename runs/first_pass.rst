@@ -307,9 +307,11 @@ Causes of the other failures, as read from the reports:
   below it, as read from the final database. The tree builder's log lists ``tck`` and the gated nets
   ``ir_shift_clk`` and ``dr_clk`` under it, but not ``ctrl_clk``, whose gate takes ``tck`` through the
   inverter of the update stage, so that branch got no tree.
-- drc: both rules fail at the edges of the SRAM power grids, where the core grid's M6 straps merge with
-  the macro grids' via landings (rows of markers at y = 189.10, the lower edge of the weight row) and
-  where V7 cuts lose their M7 enclosure. The deck ran on a fifth of the die, so the counts are a sample.
+- drc: the M6.W.2 markers that the report names lie on the 5.4 um pitch of the M5 straps, at
+  y = 189.10, the lower edge of a 1.6 um VSS strap on M8. That points at the M6 landings of the M5 to M8
+  via stacks, which take the M8 strap's width and exceed the 640 nm that M6 allows. The V7.M7.EN.1
+  markers also lie on the M5 pitch. Both rules are in the core grid's M5 to M8 connection, and the deck
+  ran on a fifth of the die, so the counts are a sample.
 - ir: the drop peaks at the power pin of ``u_payload_store.u_p0`` in the southeast corner, 50 um from
   the nearest VDD bump. The worst standard cell beside it drops 31.2 mV on VDD and the worst on VSS
   16.3 mV. The box SRAMs and the first weight SRAM lead the list, so the macro-grid feed to M8 is the

@@ -39,7 +39,7 @@ another run say so.
 | slew | 320 ps (Liberty) | 92 pins over at SS, worst 381 ps | fourth run (`electrical`) |
 | clock slew | 60 ps at TT | 218.8 ps on the 30 TAP seed and mask registers | fourth run (`clocks`) |
 | routing | no violation | 2 M4 spacing faults at the stacked box SRAMs | fourth run (`routing`) |
-| DRC | no class beyond a stock block's | 207 M6.W.2 and 23 V7.M7.EN.1 markers at the SRAM grid edges, in a sample of 132 of 660 windows | fourth run (`drc`) |
+| DRC | no class beyond a stock block's | 207 M6.W.2 and 23 V7.M7.EN.1 markers on the M5 to M8 via stacks of the power grid, in a sample of 132 of 660 windows | fourth run (`drc`) |
 | LVS | pass | pass, SRAMs as black boxes | fourth run (`lvs`) |
 | IR drop | 2.4% | VDD 7.9% (55.4 mV), VSS 5.0% (34.9 mV), both at `u_payload_store.u_p0`; estimates, typical-only SRAM power | fourth run (`ir`, `runs/ir_summary.txt`) |
 | power | none | 97.8 mW at TT, 85.4 mW of it in the SRAMs (estimate) | fourth run (`power`) |
@@ -84,8 +84,8 @@ Each failure of the fourth run's sign-off report stands in `signoff/pending` wit
 - Slew over the Liberty limit on 92 pins after routing, which needs a `repair_design` round on the
   routed database as a scripted ECO stage. The stage is not written yet.
 - Clock slew of 218.8 ps on the TAP's seed and mask registers, on a `tck` branch left without buffers.
-- DRC markers of two rules at the edges of the SRAM power grids (M6.W.2, V7.M7.EN.1), from a sample of
-  a fifth of the die.
+- DRC markers of two rules on the M5 to M8 via stacks of the power grid (M6.W.2, V7.M7.EN.1), from a
+  sample of a fifth of the die.
 - IR drop of 7.9% on VDD and 5.0% on VSS at the southeast box SRAMs, against 2.4%.
 - Two M4 spacing faults between stacked box SRAMs. The floorplan now spaces the boxes two rows apart,
   which takes effect in the next run.
