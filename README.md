@@ -6,7 +6,7 @@ centerness and four box distances) on a 32-lane MAC array, scores and ranks the 
 in a sorted list of 48 entries, and after the last level decodes the boxes and runs greedy cross-level
 NMS. Detections leave on a 128-bit AXI4-Stream, followed by one trailer beat a frame. Configuration is
 AXI4-Lite, and an IEEE 1149.1 TAP starts the March C- memory BIST and sets scan mode. The block is one
-flat ASAP7 design with 13 SRAM macros, closed at 1.06 GHz at SS (0.63 V, 100 C). It is the only level, so
+flat ASAP7 design with 13 SRAM macros, timed at 1.06 GHz at SS (0.63 V, 100 C). It is the only level, so
 its own timing is the flat timing.
 
 ![routed layout, fourth run](runs/layout_routed.png)
@@ -46,7 +46,7 @@ another run say so.
 | BIST through the TAP | 50,000 core cycles, no errors | 2,704 from request to done, no errors on 13 macros | `make bist-tap`, fourth run's final netlist |
 | scan chains | 16 chains within 2 flops, lockups at every change of branch | 776 to 777 flops, 256 lockups; shift clean through all 16 in 801 cycles | `make scan-report`, `make shift-sim`, fourth run |
 | SLVT share | at most 35% | 9.0% of 77,084 placed logic cells | `make slvt-share`, fourth run |
-| four-state reset | no control output unknown | pass | `make xcheck` |
+| four-state reset | no control output unknown | pass | `make xcheck`, fourth run |
 | outline | frozen | die 293.976 x 210.6 um (61,911 um^2), core 291.816 x 208.44 um (60,826 um^2), 54.6% utilization | fourth run |
 
 Timing figures on paths that touch the SRAMs are estimates, as the SRAM views are typical only.
