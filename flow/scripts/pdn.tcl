@@ -24,12 +24,13 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 12.5 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset $mesh_x
 
 # M5 meets M8 in via stacks with short M7 landings. V6 and V7 cuts need 45 nm of spacing and V8 cuts more room for
-# the GDS, so the arrays get their own cut pitch
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# the GDS, so the arrays get their own cut pitch. the M6 landing takes the 1.6 um width of the M8 strap, over the
+# 640 nm that M6 allows (M6.W.2 in the fourth run), so the stacks keep six rows of cuts
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs
 define_pdn_grid -name sram -macro -cells {fakeram7_256x256 fakeram7_64x256 fakeram7_128x64} -halo {2 2 2 2}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
