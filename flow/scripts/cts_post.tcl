@@ -7,6 +7,35 @@ foreach entry $::sram_clock_sinks {
   [$sram findITerm clk] connect [[$sink findITerm $mterm] getNet]
 }
 
+# TAP update registers
+# the tree builder stops at the inverter of the TAP's update stage, so the clock gate behind it drove the 30 seed
+# and mask registers alone (218.8 ps of clock slew in the fourth run). they get a leaf buffer of their own
+set tap_clock [$block findNet u_jtag_tap.ctrl_clk]
+set tap_leaf [odb::dbNet_create $block tap_ctrl_clk_leaf]
+$tap_leaf setSigType CLOCK
+set tap_x 0
+set tap_y 0
+set tap_loads {}
+foreach load [$tap_clock getITerms] {
+  if {[$load isOutputSignal]} continue
+  lappend tap_loads $load
+}
+foreach load $tap_loads {
+  lassign [$load getAvgXY] found x y
+  set tap_x [expr {$tap_x + $x / [llength $tap_loads]}]
+  set tap_y [expr {$tap_y + $y / [llength $tap_loads]}]
+  set inst [$load getInst]
+  set pin [[$load getMTerm] getName]
+  $load disconnect
+  [$inst findITerm $pin] connect $tap_leaf
+}
+set tap_buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] tap_ctrl_clk_buffer]
+[$tap_buffer findITerm A] connect $tap_clock
+[$tap_buffer findITerm Y] connect $tap_leaf
+$tap_buffer setLocation [expr {int($tap_x)}] [expr {int($tap_y)}]
+$tap_buffer setPlacementStatus PLACED
+puts "TAP update registers on a leaf buffer: [llength $tap_loads]"
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 source $::env(DESIGN_SDC)
