@@ -81,14 +81,18 @@ the block off.
 
 Each failure of the fourth run's sign-off report stands in `signoff/pending` with its figure.
 
-- Slew over the Liberty limit on 92 pins after routing, which needs a `repair_design` round on the
-  routed database as a scripted ECO stage. The stage is not written yet.
-- Clock slew of 218.8 ps on the TAP's seed and mask registers, on a `tck` branch left without buffers.
+- Slew over the Liberty limit on 92 pins after routing. The flow now repairs slew 20% under the limit
+  (`SLEW_MARGIN`), which is not measured yet. A scripted ECO stage on the routed database is not
+  written yet.
+- Clock slew of 218.8 ps on the TAP's seed and mask registers, whose clock gate the tree builder did
+  not reach. The tree stage now gives them a leaf buffer (23.6 ps in a rerun of that stage).
 - DRC markers of two rules on the M5 to M8 via stacks of the power grid (M6.W.2, V7.M7.EN.1), from a
-  sample of a fifth of the die.
-- IR drop of 7.9% on VDD and 5.0% on VSS at the southeast box SRAMs, against 2.4%.
-- Two M4 spacing faults between stacked box SRAMs. The floorplan now spaces the boxes two rows apart,
-  which takes effect in the next run.
+  sample of a fifth of the die. The stacks now keep six rows of cuts, which clears the M6 width at the
+  floorplan. V7.M7.EN.1 and the effect on IR drop are not measured yet.
+- IR drop of 7.9% on VDD and 5.0% on VSS at the southeast box SRAMs, against 2.4%. No change for it
+  has been made yet.
+- Two M4 spacing faults between stacked box SRAMs. The floorplan now spaces the boxes two rows apart.
+- The changes above take effect in the next `make signoff` run, which starts again from the floorplan.
 - The AXI4-Lite reset-gate paths of review case R6 cannot meet the 943 ps bound on reset pins once the
   output delay of half the configuration period is subtracted (-64.9 ps at SS). It is a conflict of two
   limits of the specification, listed under `slack` in `signoff/pending`.
