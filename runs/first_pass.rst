@@ -337,3 +337,35 @@ picture ``layout_routed.png``, are made by ``make pictures`` from this run. The 
 The outline measured by this run is the frozen one: die 293.976 x 210.6 um (61,911 um^2), core
 291.816 x 208.44 um (60,826 um^2), and a utilization of 54.6% by the plan's definition (standard cells,
 taps and macros over the core).
+
+Changes for the next run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four changes answer the fourth run's failures. Each was tried only at the stage named here, and none
+has been through a whole run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - failure
+     - change
+     - tried at
+     - result
+   * - routing, two M4 spacing faults
+     - box SRAMs two rows apart (``da60552``)
+     - floorplan
+     - boxes 0.576 um apart, no row in the gaps
+   * - drc, M6.W.2
+     - six rows of cuts in the M5 to M8 via stacks (``7eb5280``)
+     - floorplan and power grid
+     - M6 via shapes over 0.64 um: 2,186 of 4,703 before, none after (tallest 0.444 um)
+   * - clocks, TAP clock slew
+     - leaf buffer for the TAP update registers (``404322b``)
+     - tree stage on the fourth run's placed database
+     - 220.7 ps before and 23.6 ps after at TT with placement parasitics, hold buffers unchanged at 4,556
+   * - electrical, slew
+     - ``SLEW_MARGIN = 20`` (``a33bbbb``)
+     - not tried
+     -
+
+The IR drop has no change yet, and the fewer cuts in the via stacks add resistance to the grid.
