@@ -98,4 +98,6 @@ The layout picture ``layout_place.png`` is made by ``make picture`` from the glo
 the third run of ``first_pass``. ``layout_routed.png``, the drop maps ``ir_vdd.png`` and
 ``ir_vss.png`` and ``ir_summary.txt`` are made by ``make pictures`` from the fourth run, whose final
 database also gives ``scan_chains.rst`` (``make scan-report``). ``signoff_failures.rst`` lists the
-failures of the fourth run's sign-off report by class.
+failures of the fourth run's sign-off report by class. ``signoff.csv`` holds the main figures for the
+``record`` check. It was written by a second whole run, ``signoff run signoff/dethead.toml --record``,
+on the fourth run's final database, which gave the same verdict with the same six checks failed.

@@ -1,0 +1,23 @@
+name,figure,value
+dethead,bench_bist_cycles,11310
+dethead,bench_cycles_per_location,378
+dethead,bench_list_depth,48
+dethead,bench_nms_cycles,1149
+dethead,bench_rank_cycles,4
+dethead,bench_steady_end_ns,188986
+dethead,bench_steady_start_ns,131953
+dethead,cell_area_um2,11430.6
+dethead,core_area_um2,60826.1
+dethead,die_area_um2,61911.3
+dethead,excepted_endpoints,12822
+dethead,exceptions,10
+dethead,hold_slack_ns,0.00287
+dethead,max_delays_ns,0.943
+dethead,nms_over_budget,-3
+dethead,period_ns,0.943
+dethead,power_mw,97.8263
+dethead,rank_over_budget,-1
+dethead,setup_slack_ns,-0.064904
+dethead,synth_cells,67659
+dethead,timed_endpoints,116736
+dethead,wire_length_um,714758

@@ -96,7 +96,6 @@ Each failure of the fourth run's sign-off report stands in `signoff/pending` wit
 - The AXI4-Lite reset-gate paths of review case R6 cannot meet the 943 ps bound on reset pins once the
   output delay of half the configuration period is subtracted (-64.9 ps at SS). It is a conflict of two
   limits of the specification, listed under `slack` in `signoff/pending`.
-- `runs/signoff.csv` for the `record` check, which a whole run with `--record` writes.
 - Detailed routing takes about three hours on eight threads and 36 GB, most of a `make signoff` run of
   4 h 41 min.
 - Placed instance count above the planned 50,000 at every accepted list depth.
