@@ -316,7 +316,8 @@ Causes of the other failures, as read from the reports:
   the nearest VDD bump. The worst standard cell beside it drops 31.2 mV on VDD and the worst on VSS
   16.3 mV. The box SRAMs and the first weight SRAM lead the list, so the macro-grid feed to M8 is the
   place to look.
-- record: ``runs/signoff.csv`` did not exist. A whole run with ``--record`` writes it.
+- record: ``runs/signoff.csv`` did not exist. A second whole run on the same database with
+  ``--record`` wrote it, with the same verdict and the same six other checks failed.
 
 The own checks on the final database, from the same ``make signoff``:
 
