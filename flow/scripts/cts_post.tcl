@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set db [ord::get_db]
 
 # SRAM clock pins on the register tree
 foreach entry $::sram_clock_sinks {
@@ -7,34 +6,54 @@ foreach entry $::sram_clock_sinks {
   [$sram findITerm clk] connect [[$sink findITerm $mterm] getNet]
 }
 
+# buffers between a net's driver and its loads
+proc buffer_loads {net master count x y prefix} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} { lappend loads $load }
+  }
+  set last [odb::dbNet_create $block "${prefix}_delayed_[llength [$block getNets]]"]
+  foreach load $loads {
+    set mterm [$load getMTerm]
+    set inst [$load getInst]
+    $load disconnect
+    [$inst findITerm [$mterm getName]] connect $last
+  }
+  set input $net
+  for {set i 0} {$i < $count} {incr i} {
+    set name "${prefix}_delay_[llength [$block getInsts]]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    [$buffer findITerm A] connect $input
+    if {$i == $count - 1} {
+      set output $last
+    } else {
+      set output [odb::dbNet_create $block "${name}_y"]
+    }
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  return [llength $loads]
+}
+
 # TAP update registers
-# the tree builder stops at the inverter of the TAP's update stage, so the clock gate behind it drove the 30 seed
+# the tree builder stops at the inverter of the TAP's update stage, so the clock gate behind it drove the 29 seed
 # and mask registers alone (218.8 ps of clock slew in the fourth run). they get a leaf buffer of their own
 set tap_clock [$block findNet u_jtag_tap.ctrl_clk]
-set tap_leaf [odb::dbNet_create $block tap_ctrl_clk_leaf]
-$tap_leaf setSigType CLOCK
 set tap_x 0
 set tap_y 0
-set tap_loads {}
+set tap_count 0
 foreach load [$tap_clock getITerms] {
   if {[$load isOutputSignal]} continue
-  lappend tap_loads $load
-}
-foreach load $tap_loads {
   lassign [$load getAvgXY] found x y
-  set tap_x [expr {$tap_x + $x / [llength $tap_loads]}]
-  set tap_y [expr {$tap_y + $y / [llength $tap_loads]}]
-  set inst [$load getInst]
-  set pin [[$load getMTerm] getName]
-  $load disconnect
-  [$inst findITerm $pin] connect $tap_leaf
+  set tap_x [expr {$tap_x + $x}]
+  set tap_y [expr {$tap_y + $y}]
+  incr tap_count
 }
-set tap_buffer [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_L] tap_ctrl_clk_buffer]
-[$tap_buffer findITerm A] connect $tap_clock
-[$tap_buffer findITerm Y] connect $tap_leaf
-$tap_buffer setLocation [expr {int($tap_x)}] [expr {int($tap_y)}]
-$tap_buffer setPlacementStatus PLACED
-puts "TAP update registers on a leaf buffer: [llength $tap_loads]"
+set tap_count [buffer_loads $tap_clock BUFx12_ASAP7_75t_L 1 [expr {$tap_x / $tap_count}] [expr {$tap_y / $tap_count}] tap_ctrl_clk]
+puts "TAP update registers on a leaf buffer: $tap_count"
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
@@ -49,33 +68,9 @@ proc mean_arrival {clock} {
   return [tcl::mathfunc::max {*}[dict values $means]]
 }
 proc delay_root {port count} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  set net [[$block findBTerm $port] getNet]
-  set loads [$net getITerms]
-  lassign [[lindex $loads 0] getAvgXY] found x y
-  set last [odb::dbNet_create $block "${port}_delayed_[llength [$block getNets]]"]
-  foreach load $loads {
-    set mterm [$load getMTerm]
-    set inst [$load getInst]
-    $load disconnect
-    [$inst findITerm [$mterm getName]] connect $last
-  }
-  set input $net
-  for {set i 0} {$i < $count} {incr i} {
-    set name "${port}_delay_[llength [$block getInsts]]"
-    set buffer [odb::dbInst_create $block $master $name]
-    [$buffer findITerm A] connect $input
-    if {$i == $count - 1} {
-      set output $last
-    } else {
-      set output [odb::dbNet_create $block "${name}_y"]
-    }
-    [$buffer findITerm Y] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set input $output
-  }
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
+  buffer_loads $net BUFx4_ASAP7_75t_L $count $x $y $port
 }
 set core_mean [mean_arrival core_clk]
 set cfg_mean [mean_arrival cfg_clk]
