@@ -30,6 +30,11 @@ The flow's make is now called with ``-j1`` (commit ``3dcbd89``). The next attemp
      - pass
      - about 26 min
      - mutants 2 of 2 items in 557 s, one survivor (``nms_unit.v:462``); bench runs 43 s in all
+   * - ``f522d1b``
+     - pass
+     - 18 min 52 s
+     - coverage in CI, with the changed floorplan and power grid placed through global placement; mutants
+       2 of 2 items in 671 s
 
 .. code-block:: text
 

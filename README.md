@@ -102,5 +102,6 @@ Each failure of the fourth run's sign-off report stands in `signoff/pending` wit
 - The frozen outline joins the locked limits as a goal on `die_area_um2`.
 - The nine bench runs take 29 to 54 s together depending on the host's load, around the 40 s that the
   sign-off tool aims at; the workload run is most of it.
-- CI, coverage included, passed in 17 minutes on a clean clone of `f576b0e` with an empty HOME; earlier
-  clean clones took 20 to 26 minutes, around the 20 minutes aimed at.
+- CI, coverage included, passed in 19 minutes on a clean clone of `f522d1b` with an empty HOME, and in
+  17 minutes on one of `f576b0e`; earlier clean clones took 20 to 26 minutes, around the 20 minutes
+  aimed at.
