@@ -1,9 +1,39 @@
 set block [ord::get_db_block]
 
 # SRAM clock pins on the register tree
+# each gets a buffer of its own beside its clock pin, fed from the leaf whose buffer stands nearest. hung on a leaf
+# net directly, a line-buffer SRAM 108 um from the leaf buffer saw 161 ps of wire delay and 365 ps of slew
 foreach entry $::sram_clock_sinks {
-  lassign $entry sram sink mterm
-  [$sram findITerm clk] connect [[$sink findITerm $mterm] getNet]
+  lassign $entry sram sinks
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest {}
+  set nearest_distance {}
+  foreach sink $sinks {
+    lassign $sink inst mterm
+    set net [[$inst findITerm $mterm] getNet]
+    set driver {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver $term }
+    }
+    if {$driver eq {}} continue
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq {} || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+  }
+  set name "sram_clock_[llength [$block getInsts]]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+  set output [odb::dbNet_create $block "${name}_y"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $nearest
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "[$sram getName] clock buffered from [$nearest getName], [format %.1f [expr {$nearest_distance / 1000.0}]] um away"
 }
 
 # buffers between a net's driver and its loads
