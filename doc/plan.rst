@@ -884,9 +884,14 @@ The bumps stand on one 50 um grid over the block, with VDD and VSS alternating a
 sites are at (25 + 50i, 25 + 50j) um from the lower-left corner of the outline, and VDD is at the
 sites with i + j even. On 294 x 211 um this gives 6 x 4 = 24 sites, 12 for each rail, and the nearest
 bump of the same rail is 70.7 um away on the diagonal. The mesh and its via stacks are sized for about
-12 mA a bump. The IR signoff takes these bump positions as its power sources. Each bump lands on the
-M9 strap of its own rail under it, and a bump pad is taken as 16 um across, so each bump feeds its strap
+12 mA a bump. M8 and M9 carry no signals, so each is filled with 2 um straps, the widest that the rules
+allow, in VDD and VSS pairs every 6.25 um. A VSS strap runs 1.5 um left of each bump column and a VDD
+strap 1.5 um right of it. The IR signoff takes the bump positions as its power sources. A bump pad is
+taken as 16 um across, so each bump lands on the two M9 straps of its own rail under it and feeds each
 at five points 3 um apart (``scripts/gen_bumps.py`` writes them into the sign-off configuration).
+
+Over the SRAMs the M5 pairs stand every 1.35 um, since the macros' own supply stripes on M4 are only
+96 nm wide. The core grid stops 1 um from each macro.
 
 The static drop limit is 3% per rail at 1.25 times the stride-8 convolution workload with candidate
 inserts. The drop is linear in current, so the limit is 3% / 1.25 = 2.4% at the power of the workload itself.

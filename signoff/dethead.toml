@@ -11,8 +11,8 @@ gds = "build/flow/results/asap7/dethead/base/6_final.gds"
 
 [power]
 # feed points written by scripts/gen_bumps.py
-sources.VDD = [["M9", 26.6, 19.0], ["M9", 26.6, 22.0], ["M9", 26.6, 25.0], ["M9", 26.6, 28.0], ["M9", 26.6, 31.0], ["M9", 26.6, 119.0], ["M9", 26.6, 122.0], ["M9", 26.6, 125.0], ["M9", 26.6, 128.0], ["M9", 26.6, 131.0], ["M9", 76.6, 69.0], ["M9", 76.6, 72.0], ["M9", 76.6, 75.0], ["M9", 76.6, 78.0], ["M9", 76.6, 81.0], ["M9", 76.6, 169.0], ["M9", 76.6, 172.0], ["M9", 76.6, 175.0], ["M9", 76.6, 178.0], ["M9", 76.6, 181.0], ["M9", 126.6, 19.0], ["M9", 126.6, 22.0], ["M9", 126.6, 25.0], ["M9", 126.6, 28.0], ["M9", 126.6, 31.0], ["M9", 126.6, 119.0], ["M9", 126.6, 122.0], ["M9", 126.6, 125.0], ["M9", 126.6, 128.0], ["M9", 126.6, 131.0], ["M9", 176.6, 69.0], ["M9", 176.6, 72.0], ["M9", 176.6, 75.0], ["M9", 176.6, 78.0], ["M9", 176.6, 81.0], ["M9", 176.6, 169.0], ["M9", 176.6, 172.0], ["M9", 176.6, 175.0], ["M9", 176.6, 178.0], ["M9", 176.6, 181.0], ["M9", 226.6, 19.0], ["M9", 226.6, 22.0], ["M9", 226.6, 25.0], ["M9", 226.6, 28.0], ["M9", 226.6, 31.0], ["M9", 226.6, 119.0], ["M9", 226.6, 122.0], ["M9", 226.6, 125.0], ["M9", 226.6, 128.0], ["M9", 226.6, 131.0], ["M9", 276.6, 69.0], ["M9", 276.6, 72.0], ["M9", 276.6, 75.0], ["M9", 276.6, 78.0], ["M9", 276.6, 81.0], ["M9", 276.6, 169.0], ["M9", 276.6, 172.0], ["M9", 276.6, 175.0], ["M9", 276.6, 178.0], ["M9", 276.6, 181.0]]
-sources.VSS = [["M9", 23.4, 69.0], ["M9", 23.4, 72.0], ["M9", 23.4, 75.0], ["M9", 23.4, 78.0], ["M9", 23.4, 81.0], ["M9", 23.4, 169.0], ["M9", 23.4, 172.0], ["M9", 23.4, 175.0], ["M9", 23.4, 178.0], ["M9", 23.4, 181.0], ["M9", 73.4, 19.0], ["M9", 73.4, 22.0], ["M9", 73.4, 25.0], ["M9", 73.4, 28.0], ["M9", 73.4, 31.0], ["M9", 73.4, 119.0], ["M9", 73.4, 122.0], ["M9", 73.4, 125.0], ["M9", 73.4, 128.0], ["M9", 73.4, 131.0], ["M9", 123.4, 69.0], ["M9", 123.4, 72.0], ["M9", 123.4, 75.0], ["M9", 123.4, 78.0], ["M9", 123.4, 81.0], ["M9", 123.4, 169.0], ["M9", 123.4, 172.0], ["M9", 123.4, 175.0], ["M9", 123.4, 178.0], ["M9", 123.4, 181.0], ["M9", 173.4, 19.0], ["M9", 173.4, 22.0], ["M9", 173.4, 25.0], ["M9", 173.4, 28.0], ["M9", 173.4, 31.0], ["M9", 173.4, 119.0], ["M9", 173.4, 122.0], ["M9", 173.4, 125.0], ["M9", 173.4, 128.0], ["M9", 173.4, 131.0], ["M9", 223.4, 69.0], ["M9", 223.4, 72.0], ["M9", 223.4, 75.0], ["M9", 223.4, 78.0], ["M9", 223.4, 81.0], ["M9", 223.4, 169.0], ["M9", 223.4, 172.0], ["M9", 223.4, 175.0], ["M9", 223.4, 178.0], ["M9", 223.4, 181.0], ["M9", 273.4, 19.0], ["M9", 273.4, 22.0], ["M9", 273.4, 25.0], ["M9", 273.4, 28.0], ["M9", 273.4, 31.0], ["M9", 273.4, 119.0], ["M9", 273.4, 122.0], ["M9", 273.4, 125.0], ["M9", 273.4, 128.0], ["M9", 273.4, 131.0]]
+sources.VDD = [["M9", 20.25, 19.0], ["M9", 20.25, 22.0], ["M9", 20.25, 25.0], ["M9", 20.25, 28.0], ["M9", 20.25, 31.0], ["M9", 26.50, 19.0], ["M9", 26.50, 22.0], ["M9", 26.50, 25.0], ["M9", 26.50, 28.0], ["M9", 26.50, 31.0], ["M9", 20.25, 119.0], ["M9", 20.25, 122.0], ["M9", 20.25, 125.0], ["M9", 20.25, 128.0], ["M9", 20.25, 131.0], ["M9", 26.50, 119.0], ["M9", 26.50, 122.0], ["M9", 26.50, 125.0], ["M9", 26.50, 128.0], ["M9", 26.50, 131.0], ["M9", 70.25, 69.0], ["M9", 70.25, 72.0], ["M9", 70.25, 75.0], ["M9", 70.25, 78.0], ["M9", 70.25, 81.0], ["M9", 76.50, 69.0], ["M9", 76.50, 72.0], ["M9", 76.50, 75.0], ["M9", 76.50, 78.0], ["M9", 76.50, 81.0], ["M9", 70.25, 169.0], ["M9", 70.25, 172.0], ["M9", 70.25, 175.0], ["M9", 70.25, 178.0], ["M9", 70.25, 181.0], ["M9", 76.50, 169.0], ["M9", 76.50, 172.0], ["M9", 76.50, 175.0], ["M9", 76.50, 178.0], ["M9", 76.50, 181.0], ["M9", 120.25, 19.0], ["M9", 120.25, 22.0], ["M9", 120.25, 25.0], ["M9", 120.25, 28.0], ["M9", 120.25, 31.0], ["M9", 126.50, 19.0], ["M9", 126.50, 22.0], ["M9", 126.50, 25.0], ["M9", 126.50, 28.0], ["M9", 126.50, 31.0], ["M9", 120.25, 119.0], ["M9", 120.25, 122.0], ["M9", 120.25, 125.0], ["M9", 120.25, 128.0], ["M9", 120.25, 131.0], ["M9", 126.50, 119.0], ["M9", 126.50, 122.0], ["M9", 126.50, 125.0], ["M9", 126.50, 128.0], ["M9", 126.50, 131.0], ["M9", 170.25, 69.0], ["M9", 170.25, 72.0], ["M9", 170.25, 75.0], ["M9", 170.25, 78.0], ["M9", 170.25, 81.0], ["M9", 176.50, 69.0], ["M9", 176.50, 72.0], ["M9", 176.50, 75.0], ["M9", 176.50, 78.0], ["M9", 176.50, 81.0], ["M9", 170.25, 169.0], ["M9", 170.25, 172.0], ["M9", 170.25, 175.0], ["M9", 170.25, 178.0], ["M9", 170.25, 181.0], ["M9", 176.50, 169.0], ["M9", 176.50, 172.0], ["M9", 176.50, 175.0], ["M9", 176.50, 178.0], ["M9", 176.50, 181.0], ["M9", 220.25, 19.0], ["M9", 220.25, 22.0], ["M9", 220.25, 25.0], ["M9", 220.25, 28.0], ["M9", 220.25, 31.0], ["M9", 226.50, 19.0], ["M9", 226.50, 22.0], ["M9", 226.50, 25.0], ["M9", 226.50, 28.0], ["M9", 226.50, 31.0], ["M9", 220.25, 119.0], ["M9", 220.25, 122.0], ["M9", 220.25, 125.0], ["M9", 220.25, 128.0], ["M9", 220.25, 131.0], ["M9", 226.50, 119.0], ["M9", 226.50, 122.0], ["M9", 226.50, 125.0], ["M9", 226.50, 128.0], ["M9", 226.50, 131.0], ["M9", 270.25, 69.0], ["M9", 270.25, 72.0], ["M9", 270.25, 75.0], ["M9", 270.25, 78.0], ["M9", 270.25, 81.0], ["M9", 276.50, 69.0], ["M9", 276.50, 72.0], ["M9", 276.50, 75.0], ["M9", 276.50, 78.0], ["M9", 276.50, 81.0], ["M9", 270.25, 169.0], ["M9", 270.25, 172.0], ["M9", 270.25, 175.0], ["M9", 270.25, 178.0], ["M9", 270.25, 181.0], ["M9", 276.50, 169.0], ["M9", 276.50, 172.0], ["M9", 276.50, 175.0], ["M9", 276.50, 178.0], ["M9", 276.50, 181.0]]
+sources.VSS = [["M9", 23.50, 69.0], ["M9", 23.50, 72.0], ["M9", 23.50, 75.0], ["M9", 23.50, 78.0], ["M9", 23.50, 81.0], ["M9", 29.75, 69.0], ["M9", 29.75, 72.0], ["M9", 29.75, 75.0], ["M9", 29.75, 78.0], ["M9", 29.75, 81.0], ["M9", 23.50, 169.0], ["M9", 23.50, 172.0], ["M9", 23.50, 175.0], ["M9", 23.50, 178.0], ["M9", 23.50, 181.0], ["M9", 29.75, 169.0], ["M9", 29.75, 172.0], ["M9", 29.75, 175.0], ["M9", 29.75, 178.0], ["M9", 29.75, 181.0], ["M9", 73.50, 19.0], ["M9", 73.50, 22.0], ["M9", 73.50, 25.0], ["M9", 73.50, 28.0], ["M9", 73.50, 31.0], ["M9", 79.75, 19.0], ["M9", 79.75, 22.0], ["M9", 79.75, 25.0], ["M9", 79.75, 28.0], ["M9", 79.75, 31.0], ["M9", 73.50, 119.0], ["M9", 73.50, 122.0], ["M9", 73.50, 125.0], ["M9", 73.50, 128.0], ["M9", 73.50, 131.0], ["M9", 79.75, 119.0], ["M9", 79.75, 122.0], ["M9", 79.75, 125.0], ["M9", 79.75, 128.0], ["M9", 79.75, 131.0], ["M9", 123.50, 69.0], ["M9", 123.50, 72.0], ["M9", 123.50, 75.0], ["M9", 123.50, 78.0], ["M9", 123.50, 81.0], ["M9", 129.75, 69.0], ["M9", 129.75, 72.0], ["M9", 129.75, 75.0], ["M9", 129.75, 78.0], ["M9", 129.75, 81.0], ["M9", 123.50, 169.0], ["M9", 123.50, 172.0], ["M9", 123.50, 175.0], ["M9", 123.50, 178.0], ["M9", 123.50, 181.0], ["M9", 129.75, 169.0], ["M9", 129.75, 172.0], ["M9", 129.75, 175.0], ["M9", 129.75, 178.0], ["M9", 129.75, 181.0], ["M9", 173.50, 19.0], ["M9", 173.50, 22.0], ["M9", 173.50, 25.0], ["M9", 173.50, 28.0], ["M9", 173.50, 31.0], ["M9", 179.75, 19.0], ["M9", 179.75, 22.0], ["M9", 179.75, 25.0], ["M9", 179.75, 28.0], ["M9", 179.75, 31.0], ["M9", 173.50, 119.0], ["M9", 173.50, 122.0], ["M9", 173.50, 125.0], ["M9", 173.50, 128.0], ["M9", 173.50, 131.0], ["M9", 179.75, 119.0], ["M9", 179.75, 122.0], ["M9", 179.75, 125.0], ["M9", 179.75, 128.0], ["M9", 179.75, 131.0], ["M9", 223.50, 69.0], ["M9", 223.50, 72.0], ["M9", 223.50, 75.0], ["M9", 223.50, 78.0], ["M9", 223.50, 81.0], ["M9", 229.75, 69.0], ["M9", 229.75, 72.0], ["M9", 229.75, 75.0], ["M9", 229.75, 78.0], ["M9", 229.75, 81.0], ["M9", 223.50, 169.0], ["M9", 223.50, 172.0], ["M9", 223.50, 175.0], ["M9", 223.50, 178.0], ["M9", 223.50, 181.0], ["M9", 229.75, 169.0], ["M9", 229.75, 172.0], ["M9", 229.75, 175.0], ["M9", 229.75, 178.0], ["M9", 229.75, 181.0], ["M9", 273.50, 19.0], ["M9", 273.50, 22.0], ["M9", 273.50, 25.0], ["M9", 273.50, 28.0], ["M9", 273.50, 31.0], ["M9", 279.75, 19.0], ["M9", 279.75, 22.0], ["M9", 279.75, 25.0], ["M9", 279.75, 28.0], ["M9", 279.75, 31.0], ["M9", 273.50, 119.0], ["M9", 273.50, 122.0], ["M9", 273.50, 125.0], ["M9", 273.50, 128.0], ["M9", 273.50, 131.0], ["M9", 279.75, 119.0], ["M9", 279.75, 122.0], ["M9", 279.75, 125.0], ["M9", 279.75, 128.0], ["M9", 279.75, 131.0]]
 
 [[macro]]
 name = "fakeram7_256x256"
