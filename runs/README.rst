@@ -90,6 +90,24 @@ in ps. Overflow is the global router's.
      - 0
      - 2 after routing; 207 and 23 markers of two rules in KLayout's sampled DRC
      - 11,431 um2 of standard cells, 77,084 placed logic cells
+   * - ``fifth_run_tree``
+     - 9bf2b97, fresh clone
+     - tree stage, stopped by DPL-0036
+     - -64.6 (reset gates to AXI4-Lite outputs) after the tree
+     - 
+     - -210.5 before repair, -132.6 after 361 buffers
+     - not reached
+     - not reached
+     - not read
+   * - ``trial_grid``
+     - 9bf2b97
+     - power grid rebuilt on the fourth run's final database
+     - 
+     - 
+     - 
+     - 
+     - not run
+     - VDD drop 55.4 to 14.3 mV (estimate)
 
 ``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it.
 ``ci_clean_clone.rst`` records the CI runs on fresh clones, the first of which failed.
