@@ -35,6 +35,11 @@ The flow's make is now called with ``-j1`` (commit ``3dcbd89``). The next attemp
      - 18 min 52 s
      - coverage in CI, with the changed floorplan and power grid placed through global placement; mutants
        2 of 2 items in 671 s
+   * - ``53af4f9``
+     - pass
+     - 16 min 23 s
+     - the filled M8 and M9 grid placed through global placement, niced beside a running ``make signoff``;
+       mutants 2 of 2 items in 601 s
 
 .. code-block:: text
 
