@@ -513,10 +513,12 @@ before the test clocks start. Each crossing and asynchronous input is bounded by
 
 Each clock has its own tree of BUFx12 cells, and its wires are estimated on M5, where the tree is
 routed. The macro clock pins are held out of the tree builder, which would give them a tree of their
-own, and each is then joined to the leaf net of the nearest register on the same clock. The
-configuration tree has far fewer sinks than the core tree, so delay buffers at the ``cfg_clk`` root
-bring its mean arrival at the registers to within about one buffer delay (20 ps) of the core's, and
-the crossing keeps nearly its full core period.
+own. Each then gets a BUFx12 of its own beside its clock pin, fed from the leaf net of the same
+clock whose buffer stands nearest. The SRAM clock pins sit at the macros' outer corners, up to about
+100 um from the nearest leaf buffer, and a direct leaf wire of that length gave about 160 ps of delay
+and 365 ps of slew at the fast corner. The configuration tree has far fewer sinks than the core
+tree, so delay buffers at the ``cfg_clk`` root bring its mean arrival at the registers to within
+about one buffer delay (20 ps) of the core's, and the crossing keeps nearly its full core period.
 
 Resets
 ======
