@@ -108,14 +108,24 @@ in ps. Overflow is the global router's.
      - 
      - not run
      - VDD drop 55.4 to 14.3 mV (estimate)
+   * - ``sixth_run``
+     - 53af4f9, fresh clone
+     - GDS and the whole sign-off run
+     - -65.1 (reset gates to AXI4-Lite outputs), +11.5 (registers)
+     - -323 over 5 endpoints
+     - -1.3 at FF on one endpoint, after 5,809 and 347 hold buffers
+     - 0
+     - 0 after routing; DRC passes in the sampled windows
+     - 11,394 um2 of standard cells, 76,535 placed logic cells
 
 ``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it.
 ``ci_clean_clone.rst`` records the CI runs on fresh clones, the first of which failed.
 
 The layout picture ``layout_place.png`` is made by ``make picture`` from the global-route database of
 the third run of ``first_pass``. ``layout_routed.png``, the drop maps ``ir_vdd.png`` and
-``ir_vss.png`` and ``ir_summary.txt`` are made by ``make pictures`` from the fourth run, whose final
+``ir_vss.png`` and ``ir_summary.txt`` are made by ``make pictures`` from the sixth run, whose final
 database also gives ``scan_chains.rst`` (``make scan-report``). ``signoff_failures.rst`` lists the
-failures of the fourth run's sign-off report by class. ``signoff.csv`` holds the main figures for the
-``record`` check. It was written by a second whole run, ``signoff run signoff/dethead.toml --record``,
-on the fourth run's final database, which gave the same verdict with the same six checks failed.
+failures of the sixth run's sign-off report by class (``make failures``). ``signoff.csv`` holds the
+main figures for the ``record`` check. It was written by a second whole run, ``signoff run
+signoff/dethead.toml --record``, on the fourth run's final database, which gave the same verdict with
+the same six checks failed.

@@ -9,7 +9,7 @@ AXI4-Lite, and an IEEE 1149.1 TAP starts the March C- memory BIST and sets scan 
 flat ASAP7 design with 13 SRAM macros, timed at 1.06 GHz at SS (0.63 V, 100 C). It is the only level, so
 its own timing is the flat timing.
 
-![routed layout, fourth run](runs/layout_routed.png)
+![routed layout, sixth run](runs/layout_routed.png)
 
 The documents are in `doc/`: the *dethead design specification*, the *dethead interface
 specification* (ports and registers), the *dethead design review* (findings and their fixes) and the
@@ -18,35 +18,35 @@ specification* (ports and registers), the *dethead design review* (findings and 
 ## Status
 
 The design is not signed off. The RTL is frozen at commit `2323de8` (`runs/rtl_freeze.rst`). The
-figures below come from the fourth run of the first full pass, `make signoff` on a fresh clone of
-`63cf085` with an empty `build/`, which reached GDS, the whole sign-off run in all four modes and the
-own checks in 4 h 41 min (`runs/first_pass.rst`). Its verdict is SIGNOFF FAIL, with 22 checks passed
-and seven failed (`runs/signoff_failures.rst`). Every miss stands in `signoff/pending`. Rows that name
-another run say so.
+figures below come from the sixth run, `make signoff` on a fresh clone of `53af4f9` with an empty
+`build/`, which reached GDS, the whole sign-off run in all four modes and the own checks in 4 h 54 min
+(`runs/sixth_run.rst`). Its verdict is SIGNOFF FAIL with 23 checks passed. Slack and slew miss, and
+IR, clocks, routing and DRC fail only on the pending rows that the run cleared, which are now removed
+(`runs/signoff_failures.rst`). Every remaining miss stands in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | 378 cycles a location | 378 | bench `workload`, fourth run |
-| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | bench `nms_worst`, fourth run |
-| rank latency | D/16 + 2 = 5 | 4 | bench `rank`, fourth run |
-| coverage | 90% of lines and branches | pass, one exclusion with its reason | fourth run (`coverage`) |
-| mutants | 26 of 30 and 14 of 20 caught | pass | fourth run (`mutants`) |
-| synthesized cells | at most 1.5 x 50,000 logic cells | 67,659 cells | fourth run (`size`) |
-| equivalence, crossings, structure, gate-level bench | pass | all pass; 13 of 41,872 RTL compare points by random cycles | fourth run |
-| setup, func and mbist | 0 | -64.9 ps at SS on the five AXI4-Lite reset-gate outputs, a conflict of two limits; +27.2 ps on register paths | fourth run (`slack`) |
-| setup, shift and tap | 0 | +189.4 ps at SS | fourth run |
-| hold, every mode | 0 | +2.9 ps at FF | fourth run |
-| slew | 320 ps (Liberty) | 92 pins over at SS, worst 381 ps | fourth run (`electrical`) |
-| clock slew | 60 ps at TT | 218.8 ps on the 30 TAP seed and mask registers | fourth run (`clocks`) |
-| routing | no violation | 2 M4 spacing faults at the stacked box SRAMs | fourth run (`routing`) |
-| DRC | no class beyond a stock block's | 207 M6.W.2 and 23 V7.M7.EN.1 markers on the M5 to M8 via stacks of the power grid, in a sample of 132 of 660 windows | fourth run (`drc`) |
-| LVS | pass | pass, SRAMs as black boxes | fourth run (`lvs`) |
-| IR drop | 2.4% | VDD 7.9% (55.4 mV), VSS 5.0% (34.9 mV), both at `u_payload_store.u_p0`; estimates, typical-only SRAM power | fourth run (`ir`, `runs/ir_summary.txt`) |
-| power | none | 97.8 mW at TT, 85.4 mW of it in the SRAMs (estimate) | fourth run (`power`) |
-| BIST through the TAP | 50,000 core cycles, no errors | 2,704 from request to done, no errors on 13 macros | `make bist-tap`, fourth run's final netlist |
-| scan chains | 16 chains within 2 flops, lockups at every change of branch | 776 to 777 flops, 256 lockups; shift clean through all 16 in 801 cycles | `make scan-report`, `make shift-sim`, fourth run |
-| SLVT share | at most 35% | 9.0% of 77,084 placed logic cells | `make slvt-share`, fourth run |
-| four-state reset | no control output unknown | pass | `make xcheck`, fourth run |
+| throughput | 378 cycles a location | 378 | bench `workload`, sixth run |
+| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | bench `nms_worst`, sixth run |
+| rank latency | D/16 + 2 = 5 | 4 | bench `rank`, sixth run |
+| coverage | 90% of lines and branches | pass, one exclusion with its reason | sixth run (`coverage`) |
+| mutants | 26 of 30 and 14 of 20 caught | pass | sixth run (`mutants`) |
+| synthesized cells | at most 1.5 x 50,000 logic cells | 67,659 cells | sixth run (`size`) |
+| equivalence, crossings, structure, gate-level bench | pass | all pass; 13 of 41,871 RTL compare points by random cycles | sixth run |
+| setup, func and mbist | 0 | -65.1 ps at SS on the five AXI4-Lite reset-gate outputs, a conflict of two limits; +11.5 ps on register paths | sixth run (`slack`) |
+| setup, shift and tap | 0 | +176.9 ps at SS | sixth run |
+| hold, every mode | 0 | -1.3 ps at FF on one core_clk to cfg_clk endpoint | sixth run (`slack`) |
+| slew | 320 ps (Liberty) | 41 pins over at SS (worst 343.5 ps), 16 at TT, 90 at FF | sixth run (`electrical`) |
+| clock slew | 60 ps at TT | pass | sixth run (`clocks`) |
+| routing | no violation | pass, 0 router violations | sixth run (`routing`) |
+| DRC | no class beyond a stock block's | pass in the 132 sampled windows of 660 | sixth run (`drc`) |
+| LVS | pass | pass, SRAMs as black boxes | sixth run (`lvs`) |
+| IR drop | 2.4% | VDD 2.02% (14.15 mV) at `u_payload_store.u_p0`, VSS 1.28% (8.97 mV); estimates, SRAM power from Liberty plus the locked figures | sixth run (`ir`, `runs/ir_summary.txt`) |
+| power | none | 97.8 mW at TT, 85.4 mW of it in the SRAMs (estimate) | sixth run (`power`) |
+| BIST through the TAP | 50,000 core cycles, no errors | 2,704 from request to done, no errors on 13 macros | `make bist-tap`, sixth run's final netlist |
+| scan chains | 16 chains within 2 flops, lockups at every change of branch | 776 to 777 flops, 256 lockups; shift clean through all 16 in 801 cycles | `make scan-report`, `make shift-sim`, sixth run |
+| SLVT share | at most 35% | 9.0% of 76,535 placed logic cells | `make slvt-share`, sixth run |
+| four-state reset | no control output unknown | pass | `make xcheck`, sixth run |
 | outline | frozen | die 293.976 x 210.6 um (61,911 um^2), core 291.816 x 208.44 um (60,826 um^2), 54.6% utilization | fourth run |
 
 Timing figures on paths that touch the SRAMs are estimates, as the SRAM views are typical only.
@@ -79,29 +79,22 @@ the block off.
 
 ## Open items
 
-Each failure of the fourth run's sign-off report stands in `signoff/pending` with its figure.
+Each miss of the sixth run's sign-off report stands in `signoff/pending` with its figure.
 
-- Slew over the Liberty limit on 92 pins after routing. The flow now repairs slew 20% under the limit
-  (`SLEW_MARGIN`), which is not measured yet. A scripted ECO stage on the routed database is not
-  written yet.
-- Clock slew of 218.8 ps on the TAP's seed and mask registers, whose clock gate the tree builder did
-  not reach. The tree stage now gives them a leaf buffer (23.6 ps in a rerun of that stage).
-- DRC markers of two rules on the M5 to M8 via stacks of the power grid (M6.W.2, V7.M7.EN.1), from a
-  sample of a fifth of the die. The stacks now keep six rows of cuts, which clears the M6 width at the
-  floorplan. V7.M7.EN.1 and the effect on IR drop are not measured yet.
-- IR drop of 7.9% on VDD and 5.0% on VSS at the southeast box SRAMs, against 2.4%. No change for it
-  has been made yet.
-- Two M4 spacing faults between stacked box SRAMs. The floorplan now spaces the boxes two rows apart.
-- The changes above take effect in the next `make signoff` run, which starts again from the floorplan.
+- Slew over the Liberty limit on 41 pins at SS and 90 at FF after routing, and one hold miss of 1.3 ps
+  at FF on a core_clk to cfg_clk path. Both are for a scripted ECO stage on the routed database, which
+  is not written yet.
 - The AXI4-Lite reset-gate paths of review case R6 cannot meet the 943 ps bound on reset pins once the
-  output delay of half the configuration period is subtracted (-64.9 ps at SS). It is a conflict of two
+  output delay of half the configuration period is subtracted (-65.1 ps at SS). It is a conflict of two
   limits of the specification, listed under `slack` in `signoff/pending`.
-- Detailed routing takes about three hours on eight threads and 36 GB, most of a `make signoff` run of
-  4 h 41 min.
+- The IR drop is judged with each SRAM at its Liberty power plus the figure of the locked limits
+  (85.4 mW for 13 macros), while the specification takes the SRAMs at 46.5 mW in all
+  (`runs/trial_grid.rst`). The drop meets the limit either way.
+- Detailed routing takes 3 h 31 min on eight threads and 37.6 GB, most of a `make signoff` run of
+  4 h 54 min. Its first pass leaves about 25,700 violations, most on M2.
 - Placed instance count above the planned 50,000 at every accepted list depth.
 - The frozen outline joins the locked limits as a goal on `die_area_um2`.
 - The nine bench runs take 29 to 54 s together depending on the host's load, around the 40 s that the
   sign-off tool aims at; the workload run is most of it.
-- CI, coverage included, passed in 19 minutes on a clean clone of `f522d1b` with an empty HOME, and in
-  17 minutes on one of `f576b0e`; earlier clean clones took 20 to 26 minutes, around the 20 minutes
-  aimed at.
+- CI, coverage included, passed in 16 minutes on a clean clone of `53af4f9` with an empty HOME; earlier
+  clean clones took 17 to 26 minutes, around the 20 minutes aimed at.
