@@ -5,8 +5,8 @@ Sixth run: filled supply mesh and buffered SRAM clocks
 run it carries the two-row gap between the box SRAMs, six cut rows in the M5 to M8 stacks, the TAP leaf
 buffer, slew repair 20% under the Liberty limit, a buffer at each SRAM clock pin
 (``fifth_run_tree.rst``) and the filled M8/M9 mesh with tighter M5 pairs over the SRAMs
-(``trial_grid.rst``). The flow took 4 h 15 min to GDS, the whole sign-off run 36 min and the own checks 4 min, 4 h 54 min
-in all.
+(``trial_grid.rst``). The flow took 4 h 15 min to GDS, the whole sign-off run 36 min and the own
+checks 4 min, 4 h 54 min in all.
 
 Flow
 ----
@@ -43,9 +43,10 @@ Flow
      - 7 min 22 s
      - 
 
-Detailed routing took 25 minutes longer than in the fourth run (3 h 5 min 34 s). Its first pass left nearly the same
-violations (25,692 against 25,917), most of them on M2, and the passes after it ran about 25% slower,
-which points at the doubled M5 to M8 stacks. The two M4 spacing faults at the box SRAMs are gone.
+Detailed routing took 25 minutes longer than in the fourth run (3 h 5 min 34 s). Its first pass left
+nearly the same violations (25,692 against 25,917), most of them on M2, and the passes after it ran
+about 25% slower. The doubled M5 to M8 stacks are a likely cause, which was not tested. The two M4
+spacing faults at the box SRAMs are gone.
 
 .. code-block:: text
 

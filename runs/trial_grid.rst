@@ -8,7 +8,8 @@ standard cell beside it dropped 31.2 mV.
 Each variant below was built with pdngen on the fourth run's final database, after its supply wires
 and pins were removed, and OpenROAD's ``analyze_power_grid`` was run with that run's instance powers
 (85.4 mW of it in the 13 SRAMs) and the bump feed points of the variant. Signal wires stayed as
-routed, so these figures are estimates. The sign-off figures come from the next whole run.
+routed, so these figures are estimates. The sign-off figures come from the next whole run: 14.15 mV (2.02%) on VDD and 8.97 mV
+(1.28%) on VSS in the sixth run (``sixth_run.rst``).
 
 Where the drop is
 -----------------
@@ -75,6 +76,17 @@ Variants
    * - M6 straps added over the SRAMs (not kept)
      - 23.4 mV (3.35%)
      - not run
+
+The committed grid, from the analysis log:
+
+.. code-block:: text
+
+   Net              : VDD
+   Total power      : 9.78e-02 W
+   Supply voltage   : 7.00e-01 V
+   Average IR drop  : 2.79e-03 V
+   Worstcase IR drop: 1.43e-02 V
+   Percentage drop  : 2.04 %
 
 The six cut rows that keep the M6 landings under 640 nm (M6.W.2) cost 10.7 mV on the old mesh and
 0.4 mV on the filled one. With the committed grid the worst standard cell drops 10.8 mV, and the worst
