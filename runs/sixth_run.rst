@@ -129,6 +129,18 @@ The slew misses sit on nets that the flow repaired at placement and global routi
 routing lengthened. Both are left for a scripted ECO stage on the routed database, which is not written
 yet. The AXI4-Lite paths are the conflict of two limits that stands in ``signoff/pending``.
 
+With the updated ``signoff/pending``, ``signoff run signoff/dethead.toml --only
+slack,electrical,clocks,routing,drc,ir`` on the same database gave:
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 25 items passed, 415 s
+   OPEN  slack        74 of 84 items passed, 418 s
+   PASS  clocks       38 of 38 items passed, 1056 s
+   PASS  drc          3 of 3 items passed, 1287 s
+   PASS  routing      6 of 6 items passed, 1671 s
+   PASS  ir           2 of 2 items passed, 2250 s
+
 The own checks on the final database: 16 chains of 776 to 777 flops with 256 lockup latches, shift
 clean through all 16 in 801 cycles, BIST through the TAP done in 2,704 core cycles with no errors on
 13 macros, SLVT 9.0% of 76,535 placed logic cells, floorplan clean and the four-state reset check
