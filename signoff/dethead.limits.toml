@@ -106,3 +106,14 @@ max = 0
 figure = "rank_over_budget"            # rank settled within six cycles of scoring for 64 entries
 value = "bench_rank_cycles - (bench_list_depth / 16 + 2)"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"                # outline frozen at RTL freeze: 293.976 x 210.6 um
+min = 61900
+max = 61920
+
+[[goal]]
+figure = "core_aspect"                 # rectangular outline at 1.4:1
+value = "core_width_um / core_height_um"
+min = 1.395
+max = 1.405
