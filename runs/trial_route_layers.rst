@@ -1,0 +1,55 @@
+Global-route layer adjustments for detailed-routing time
+========================================================
+
+The sixth run spent 3 h 31 min in detailed routing on 8 threads, at 37.6 GB. Its first pass took 57 min
+and left 25,692 markers, two thirds of them on M2, while global routing had used M2 at 30% and M4 to M7
+at 2 to 21% of their capacity:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1409      0    240      0    116      0     25      0      5      0      1
+   Metal Spacing      188    677      0   1346      0    291      0     73      0     63      0      1
+   Recheck             16   4797      0   2719      0    463      0     75      0     16      0      0
+   Short                0   2439     67    539     14    279     10    114      7    106      2      5
+   eolKeepOut           0   7653      0    767      0    548      0    162      0     16      0      3
+
+M2 carries the pin escapes of every row, so each guide that global routing adds there competes with pin
+access. The markers of that first pass were not saved (the flow writes them every fifth pass), so where
+they cluster against cell and pin density is not yet mapped. The next run writes them after every pass.
+
+Trial
+-----
+
+``global_route`` alone on the sixth run's tree database (``4_cts.odb``), 4 threads, with the adjustment
+of M2 and M3 raised and the other layers as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustment M2 / M3
+     - M2 demand
+     - M3 demand
+     - M4 demand
+     - M5 demand
+     - Overflow
+     - Wire length
+   * - 0.25 / 0.25 (sixth run)
+     - 307,304 (29.9%)
+     - 345,672 (25.1%)
+     - 220,671 (20.9%)
+     - 117,596 (10.1%)
+     - 0
+     - 845,641 um
+   * - 0.60 / 0.45
+     - 190,308 (37.6%)
+     - 294,750 (31.4%)
+     - 297,028 (28.1%)
+     - 175,029 (15.0%)
+     - 0
+     - 861,163 um
+
+M2 demand falls by 38% and M3 by 15%, for 1.8% more global wire and no overflow. The setting is in
+``flow/scripts/route_layers.tcl`` for the next run. Whether it shortens detailed routing is judged by
+that run's first pass against the sixth run's 57 min and 25,692 markers. Timing after global routing was
+not measured in this trial, since the repair that follows it was not run.
