@@ -105,9 +105,10 @@ set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 set_input_delay -clock tck 0 [get_ports trst_n]
 set reset_pins [get_ports {core_rst_n cfg_rst_n trst_n}]
-# reset pins are asserted asynchronously and released through reset_sync, or directly at the TAP. every path from
-# them, to the synchronizers, the TAP flops, the handshake gates u_gate_* and, in scan mode, through the synchronizer
-# bypass, gets one core period and no hold check
+# reset pins change at any time. core_rst_n and cfg_rst_n end at the D pin of the first reset_sync flop, which
+# samples both edges, and trst_n at the TAP flops' asynchronous reset. the u_gate_* cells take the synchronized
+# resets, so no reset pin reaches an output outside scan mode. one core period with no hold check keeps each pin's
+# wire to its first flop short, and in scan mode it also bounds the synchronizer bypass into the domains
 set_max_delay $max_delay -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 

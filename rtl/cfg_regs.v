@@ -74,8 +74,8 @@ module cfg_regs #(
   localparam [31:0] ID_VALUE = 32'hde7d0100;
 
   // core reset seen from this domain
-  // it asserts without regard to cfg_clk, so it is synchronized here for
-  // the control flow
+  // every decision on the core's state takes this one flop, so that no two
+  // of them can see the reset differently in a cycle
   wire core_running;
 
   sync_2ff u_core_reset_sync (
@@ -161,10 +161,7 @@ module cfg_regs #(
   wire commit_start = hit_weight_cmd & ~core_in_reset & word_valid & ~wgt_ack;
   wire commit_end   = commit & (wgt_ack | core_in_reset);
 
-  // the response code takes the unsynchronized core reset, so a commit whose
-  // acknowledge arrives after core_rst_n has fallen still ends with SLVERR.
-  // it feeds only the bresp flop, which has the whole cycle to settle.
-  wire commit_okay = wgt_ack & core_rst_sync_n;
+  wire commit_okay = wgt_ack & ~core_in_reset;
 
   reg write_error;
 
@@ -431,20 +428,25 @@ module cfg_regs #(
   endgenerate
 
   // frame events
-  // a core reset clears the toggles, so a change is ignored while the
-  // unsynchronized core reset is low. it feeds only the sticky flops, which
-  // have the whole cycle to settle. the last values follow the toggles
-  // through a configuration reset, so that reset raises no event either.
-  reg done_toggle_last;
-  reg error_toggle_last;
+  // a core reset clears the toggles one core edge after its synchronized
+  // reset falls. they pass two flops, the depth of u_core_reset_sync, so
+  // that change reaches the compare only once core_running is low. the
+  // copies follow the toggles through a configuration reset, so that reset
+  // raises no event either.
+  reg [1:0] done_toggle_seen;
+  reg [1:0] error_toggle_seen;
+  reg       done_toggle_last;
+  reg       error_toggle_last;
 
   always @(posedge clk) begin
-    done_toggle_last  <= frame_done_toggle;
-    error_toggle_last <= frame_error_toggle;
+    done_toggle_seen  <= {done_toggle_seen[0], frame_done_toggle};
+    error_toggle_seen <= {error_toggle_seen[0], frame_error_toggle};
+    done_toggle_last  <= done_toggle_seen[1];
+    error_toggle_last <= error_toggle_seen[1];
   end
 
-  wire done_event  = (frame_done_toggle != done_toggle_last) & core_rst_sync_n;
-  wire error_event = (frame_error_toggle != error_toggle_last) & core_rst_sync_n;
+  wire done_event  = (done_toggle_seen[1] != done_toggle_last) & ~core_in_reset;
+  wire error_event = (error_toggle_seen[1] != error_toggle_last) & ~core_in_reset;
   wire clear_done  = hit_status & write_strobe[0] & write_data[1];
   wire clear_error = hit_status & write_strobe[0] & write_data[2];
 

@@ -147,34 +147,36 @@ module dethead #(
     .frame_error_toggle  (frame_error_toggle)
   );
 
-  // handshake outputs cut off by the raw reset pins
+  // handshake outputs held low while their domain is in reset. the flops
+  // clear one edge after the synchronized reset falls, and the gate keeps a
+  // handshake from completing on that edge.
   reset_gate u_gate_s_axil_awready (
     .a     (awready_q),
-    .rst_n (cfg_rst_n),
+    .rst_n (cfg_rst_sync_n),
     .y     (s_axil_awready)
   );
 
   reset_gate u_gate_s_axil_wready (
     .a     (wready_q),
-    .rst_n (cfg_rst_n),
+    .rst_n (cfg_rst_sync_n),
     .y     (s_axil_wready)
   );
 
   reset_gate u_gate_s_axil_bvalid (
     .a     (bvalid_q),
-    .rst_n (cfg_rst_n),
+    .rst_n (cfg_rst_sync_n),
     .y     (s_axil_bvalid)
   );
 
   reset_gate u_gate_s_axil_arready (
     .a     (arready_q),
-    .rst_n (cfg_rst_n),
+    .rst_n (cfg_rst_sync_n),
     .y     (s_axil_arready)
   );
 
   reset_gate u_gate_s_axil_rvalid (
     .a     (rvalid_q),
-    .rst_n (cfg_rst_n),
+    .rst_n (cfg_rst_sync_n),
     .y     (s_axil_rvalid)
   );
 
@@ -314,7 +316,7 @@ module dethead #(
 
   reset_gate u_gate_s_axis_tready (
     .a     (s_axis_tready_q),
-    .rst_n (core_rst_n),
+    .rst_n (core_rst_sync_n),
     .y     (s_axis_tready)
   );
 
@@ -634,7 +636,7 @@ module dethead #(
 
   reset_gate u_gate_m_axis_tvalid (
     .a     (m_axis_tvalid_q),
-    .rst_n (core_rst_n),
+    .rst_n (core_rst_sync_n),
     .y     (m_axis_tvalid)
   );
 

@@ -8,12 +8,13 @@ module reset_sync (
   wire first_qn;
   wire second_qn;
 
-  // both cells have qn only. in reset the first stage shows 1 and the
-  // second 0, and after release the output rises on the second edge.
+  // the pin enters at D, so the domain enters and leaves reset on one timed
+  // edge. both cells have qn only, and the second restores the polarity. the
+  // kit cell with set and reset tied off stays out of the scan swap.
   DFFASRHQNx1_ASAP7_75t_R u_first (
     .CLK    (clk),
-    .D      (1'b1),
-    .RESETN (rst_n_in),
+    .D      (rst_n_in),
+    .RESETN (1'b1),
     .SETN   (1'b1),
     .QN     (first_qn)
   );
@@ -22,7 +23,7 @@ module reset_sync (
     .CLK    (clk),
     .D      (first_qn),
     .RESETN (1'b1),
-    .SETN   (rst_n_in),
+    .SETN   (1'b1),
     .QN     (second_qn)
   );
 

@@ -78,7 +78,7 @@ reason = "the tester holds the functional inputs and the resets steady in the te
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func", "mbist"]
-reason = "asserted asynchronously and released through reset_sync in each domain"
+reason = "each pin reaches only the first flop of its reset_sync, a two-flop synchronizer on its own clock that samples both edges; the handshake gates u_gate_* and cfg_regs take the synchronized resets"
 
 [[crossing]]
 scheme = "other"
