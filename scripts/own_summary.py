@@ -18,6 +18,7 @@ checks = [
     ("shift", "shift-sim", args.own / "shift.txt", r"^shift (PASS|FAIL)\b.*"),
     ("bist", "bist-tap", args.own / "bist.txt", r"^bist (PASS|FAIL)\b.*"),
     ("slvt", "slvt-share", args.own / "slvt.txt", r"^slvt (PASS|FAIL)\b.*"),
+    ("clock_tree", "clock-tree", args.own / "clock_tree.txt", r"^clock_tree (PASS|FAIL)\b.*"),
     ("floorplan", "check-floorplan", args.floorplan_log, r"^check_floorplan: (floorplan clean|\d+ failures)$"),
     ("xcheck", "xcheck", args.xcheck_log, r"^XCHECK (PASS|FAIL)\b.*"),
 ]
