@@ -4,8 +4,9 @@ dethead design review
 
 The plan was reviewed against the requirements by working concrete cases through it and by
 recomputing its budgets. Findings R1 to R10 came from that review. A second review of the resets, the
-BIST start and the frame parameters gave S1 to S5. Each finding was fixed in the plan, and the table
-gives the test or run that covers it.
+BIST start and the frame parameters gave S1 to S5. R11 and R12 came from the sixth run's slack report
+and the reset change that followed it. Each finding was fixed in the plan, and the table gives the
+test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -58,10 +59,12 @@ gives the test or run that covers it.
        are accepted and lost, ``m_axis_tvalid`` stays high as long, and a weight write is accepted for
        a core that loses it.
      - medium
-     - Each handshake output is gated by its raw reset pin in a ``reset_gate`` cell, with the
-       pin-to-output paths bounded by ``set_max_delay``. S1 later limited the AXI4-Lite gate to
-       ``cfg_rst_n``.
-     - bench ``resets``, each reset asserted in mid-transfer, no handshake from the pin-fall cycle
+     - Each handshake output passes a ``reset_gate`` cell driven by the synchronized reset of its own
+       domain (R11), so no handshake completes on the edge at which the logic behind the port clears.
+       A handshake before the domain enters reset completes normally. S1 later limited the AXI4-Lite
+       gates to the configuration reset.
+     - bench ``resets``, each reset asserted in mid-transfer, no handshake while the domain is in
+       reset
    * - R7
      - The tester drives TMS 0, 1, 1, 0, 0 right after the TRST release. A synchronized release holds
        the TAP two edges longer, the IR keeps IDCODE and the MBIST_CTRL scan starts nothing.
@@ -95,8 +98,9 @@ gives the test or run that covers it.
      - A core reset alone also gated the AXI4-Lite outputs. A B or R response of a configuration side
        that was not in reset was lost, and the master waited for it forever.
      - high
-     - The AXI4-Lite outputs are gated by ``cfg_rst_n`` only. WEIGHT_CMD returns SLVERR while the core
-       is in reset, and a commit pending at the reset ends with SLVERR.
+     - The AXI4-Lite outputs are gated by the configuration reset only. WEIGHT_CMD returns SLVERR
+       while CORE_RESET reads 1, and a commit still pending then ends with SLVERR, which is held
+       until BREADY.
      - bench ``resets`` and ``axil``
    * - S2
      - A core reset during the BIST handshake clears the acknowledge while the TAP request is still
@@ -125,6 +129,29 @@ gives the test or run that covers it.
      - The list stores no arrival number. Its tie rule (the new or evicted bit of R3) holds no count
        and cannot wrap.
      - bench ``ties`` and ``workload``, against the stable sort of the reference model
+   * - R11
+     - The raw ``cfg_rst_n`` reached the five AXI4-Lite ready and valid outputs through the AND2 of
+       ``u_gate_s_axil_*``. With the output delay of half the configuration period and the 943 ps
+       bound on reset pins, these pin-to-port paths missed setup by 65.1 ps at SS in the sixth run,
+       in func and mbist modes. The raw pin also opened the ports two edges before ``cfg_regs`` left
+       its synchronized reset, and the two stream gates took the raw ``core_rst_n`` in the same way.
+     - high
+     - Every ``u_gate_*`` takes the synchronized reset of its port's domain, so its paths start at
+       flops, and a port opens only once its logic has left reset.
+     - signoff ``slack`` output_setup in func and mbist, bench ``resets``
+   * - R12
+     - ``reset_sync`` asserted through the asynchronous set and reset pins of its flops, but every
+       flop behind it uses the reset synchronously. A pin falling just before an edge cleared some
+       flops of a domain on that edge and not others, for example in the middle of a weight commit.
+       ``cfg_regs`` also sampled the core reset in three flop groups (its ``sync_2ff``, the response
+       code of a commit and the frame events), which could disagree in a cycle.
+     - high
+     - Both synchronizers take the pin at D and use no asynchronous set or reset, so each domain
+       enters and leaves reset on one timed edge. ``cfg_regs`` takes every decision on the core's
+       reset from the output flop of its ``sync_2ff``, and the frame toggles pass two flops before
+       their compare to stay behind it.
+     - bench ``resets``, core and configuration reset in each core cycle of a weight commit,
+       signoff ``crossings`` with scheme reset, ``make xcheck``
 
 The review also recomputed the figures below and found them sound: 19,220 locations and 7.27 million
 cycles a frame, the 384-word weight map with its bias words, the 21-cycle accumulator interval, the

@@ -517,28 +517,87 @@ own. Each then gets a BUFx12 of its own beside its clock pin, fed from the leaf 
 clock whose buffer stands nearest. The SRAM clock pins sit at the macros' outer corners, up to about
 100 um from the nearest leaf buffer, and a direct leaf wire of that length gave about 160 ps of delay
 and 365 ps of slew at the fast corner. The configuration tree has far fewer sinks than the core
-tree, so delay buffers at the ``cfg_clk`` root bring its mean arrival at the registers to within
-about one buffer delay (20 ps) of the core's, and the crossing keeps nearly its full core period.
+tree, so delay buffers at the ``cfg_clk`` root bring its mean arrival at the registers close to the
+core's, and the crossing keeps nearly its full core period.
+
+The trees of the final database are measured by an own check (``make clock-tree``), in one OpenSTA
+session for each corner on the sign-off extraction and without the OCV derates. It reports the latency
+of every register and SRAM clock pin for each clock, with the minimum, maximum, mean and skew of each
+group. It passes when every register and SRAM clock pin is reached by a propagated clock and every
+driver on the clock paths carries extracted wires. The specification sets no limit on the figures.
+
+.. list-table:: Clock arrival in the sixth run, in ps
+   :header-rows: 1
+
+   * - clock, sinks
+     - SS min to max
+     - SS mean
+     - SS skew
+     - FF mean
+     - FF skew
+   * - ``core_clk``, 12,090 registers
+     - 353 to 456
+     - 390
+     - 103
+     - 232
+     - 63
+   * - ``core_clk``, 13 SRAMs
+     - 313 to 484
+     - 409
+     - 171
+     - 250
+     - 99
+   * - ``cfg_clk``, 604 registers
+     - 411 to 492
+     - 420
+     - 81
+     - 243
+     - 20
+   * - ``tck``, 390 registers
+     - 116 to 239
+     - 210
+     - 123
+     - 121
+     - 64
+
+The configuration tree's mean arrival sits 30 ps after the core's at SS, 19 ps at TT and 11 ps at FF.
+The tree builder divides the core tree into a clock-gate level and a register level, and the nearest
+leaf of an SRAM can belong to either. An SRAM fed from a clock-gate leaf arrives up to 77 ps before the
+registers' mean at SS, and one fed from a register leaf up to 95 ps after it. The length of the feed
+adds little: 68 to 74 ps for the line-buffer SRAMs at about 100 um, against 42 to 58 ps for the others.
+Left on the tree, the SRAM pins would be reached on the builder's macro tree with the clock gates,
+which is not balanced to the registers.
 
 Resets
 ======
 
 Each clock has its own reset pin. ``core_rst_n`` and ``cfg_rst_n`` each pass through a ``reset_sync``
-in their domain, built from two non-scan flops with asynchronous assertion and synchronous release.
-The core and configuration flops that need a reset use the synchronized reset synchronously,
-because the ASAP7 scan flops have no asynchronous reset. Datapath flops that need no reset have
-none. In scan mode the synchronizer is bypassed and its output follows the pin.
+in their domain, two flops in series with the pin at the D input of the first. Both edges of the
+reset are sampled, so every flop of a domain enters and leaves reset on the same timed edge. The core
+and configuration flops that need a reset use the synchronized reset synchronously, because the
+ASAP7 scan flops have no asynchronous reset. Datapath flops that need no reset have none. The
+synchronizer flops are DFFASRHQNx1 cells with their set and reset inputs tied high, which the scan
+swap leaves alone. In scan mode the synchronizer is bypassed and its output follows the pin.
 
 The TAP flops are not scanned and take ``trst_n`` directly as their asynchronous reset. A synchronized
 release would hold the TAP in Test-Logic-Reset for two more ``tck`` edges and lose the first TMS
 values that IEEE 1149.1 lets a tester drive after the release. With TMS high, Test-Logic-Reset is its
 own next state, so an asynchronous release is safe.
 
-The synchronized reset reaches the handshake flops two edges late. Each handshake output is therefore
-gated by its raw reset pin in a ``reset_gate`` cell (``u_gate_*``): ``s_axis_tready`` and
-``m_axis_tvalid`` by ``core_rst_n``, and the AXI4-Lite ready and valid outputs by ``cfg_rst_n``
-alone. No handshake completes from the cycle in which a reset pin falls, and the pin-to-output paths
-are bounded by ``set_max_delay``.
+A synchronized reset falls just after a clock edge and the flops clear at the next edge. A ready or
+valid flop that is high would let a handshake complete on that edge while the logic behind it
+resets, so each handshake output passes a ``reset_gate`` cell (``u_gate_*``) driven by the
+synchronized reset of its own domain: ``s_axis_tready`` and ``m_axis_tvalid`` by the core's, and the
+AXI4-Lite ready and valid outputs by the configuration side's. A port therefore works as usual until
+its synchronized reset falls, two or three edges after the pin, and shows ready and valid low from
+then until its logic raises them again after the release. The gates sit on ordinary register-to-port
+paths, and no path runs from a reset pin to an output outside scan mode.
+
+``cfg_regs`` sees the core's reset through its own ``sync_2ff`` on ``cfg_clk``, and every decision
+that depends on it (``STATUS.CORE_RESET``, the WEIGHT_CMD refusal, the end and the response code of
+a commit, and the frame events) takes that one output flop. The frame toggles pass two
+configuration flops before their compare, the same depth as the reset, so the change that a core
+reset makes to them arrives no earlier than ``CORE_RESET``.
 
 Effect of each reset
 --------------------
@@ -580,56 +639,58 @@ after the release. The core takes a low request as seen only from the third edge
 to avoid starting a run on a request that was never dropped.
 
 The frame events reach the configuration side as toggles, and a reset of either domain changes the
-toggle or its reference copy. To avoid a false ``FRAME_DONE`` or ``FRAME_ERROR``, the configuration
-side takes the current toggle values as its reference while either domain is in reset. Neither reset
-sets these bits.
+toggle or its reference copy. To avoid a false ``FRAME_DONE`` or ``FRAME_ERROR``, the reference copy
+follows the toggle through a configuration reset, and no event is taken while ``CORE_RESET`` is 1.
+Neither reset sets these bits. The two flops of delay add two configuration cycles between a trailer
+and ``FRAME_DONE``.
 
 Minimum reset lengths
 ---------------------
 
-Each reset pin must stay low long enough to clear the pipelines and handshakes that depend on it.
-The release through ``reset_sync`` adds two more edges, which are not counted.
+The clocks run during reset. A pin held low for N cycles of its own clock is sampled cleanly at N - 1
+edges at least, because the first edge can fall inside the flop's setup window, so the synchronized
+reset is low for at least N - 1 cycles. One such cycle clears every flop of the domain, those behind
+clock gates included, because the gate's enable includes the inverted reset and opens in time for
+the next edge. The core reset needs more, because the configuration side must end a pending commit
+before the core leaves reset. The release through ``reset_sync`` adds two or three edges, which are
+not counted.
 
-.. list-table:: ``core_rst_n``, 8 core cycles
+.. list-table:: ``core_rst_n``, 7 core cycles
    :header-rows: 1
    :widths: 80 20
 
    * - step
      - core cycles
-   * - The pin is asynchronous and can miss the first edge, so the second edge is the first that
-       certainly clears the core flops.
-     - 2
-   * - Register groups behind clock gates clear one edge later, because the reset opens their gate
-       through the ICG latch.
+   * - The first core edge can miss the pin, so the synchronized reset can be one cycle shorter than
+       the pin's low time.
      - 1
-   * - The configuration side samples ``CORE_RESET`` at its next edge, which comes every second core
-       edge.
+   * - The ``sync_2ff`` in ``cfg_regs`` samples the reset at the next configuration edge, at most two
+       core edges later, and shows ``CORE_RESET`` one configuration edge after that.
+     - 4
+   * - At its next edge the configuration side ends a pending commit with SLVERR and drops
+       ``wgt_req``. The core must still be in reset at that edge, so no stale commit is written
+       after the release.
      - 2
-   * - The configuration side ends a pending commit with SLVERR and drops ``wgt_req`` at its following
-       edge.
-     - 2
-   * - The core sees ``wgt_req`` low while still in reset, so no stale commit is written after the
-       release.
-     - 1
    * - total
-     - 8
+     - 7
 
-.. list-table:: ``cfg_rst_n``, 4 configuration cycles
+The frame toggles clear at the first edge of the core reset and reach their compare no earlier than
+``CORE_RESET`` reads 1, provided the pin stays low for at least four core cycles, which the figure
+above covers.
+
+.. list-table:: ``cfg_rst_n``, 3 configuration cycles
    :header-rows: 1
    :widths: 80 20
 
    * - step
      - cfg cycles
-   * - The pin can miss the first configuration edge, so the second edge is the first that certainly
-       clears the configuration flops.
+   * - The first edge can miss the pin, so the second edge is the first that certainly samples it.
      - 2
-   * - Register groups behind clock gates clear one edge later.
-     - 1
    * - The core sees ``wgt_req`` low and drops ``wgt_ack``, and the configuration side sees the
        acknowledge low before it leaves reset.
      - 1
    * - total
-     - 4
+     - 3
 
 ``trst_n`` acts directly on the TAP flops, which need only the minimum pulse width of the flop and its
 recovery time before the next rising ``tck`` edge. The request that it drops stays low after the
@@ -697,10 +758,10 @@ the database with the chains and have no RTL module. The clock gates are ICG cel
      - reason
    * - ``reset_sync`` of ``core_rst_n``
      - 2
-     - asynchronous assertion, bypassed in scan mode
+     - synchronizer of an asynchronous pin, bypassed in scan mode
    * - ``reset_sync`` of ``cfg_rst_n``
      - 2
-     - asynchronous assertion, bypassed in scan mode
+     - synchronizer of an asynchronous pin, bypassed in scan mode
    * - ``sync_2ff`` of the BIST request in the core
      - 2
      - crossing from ``tck``
