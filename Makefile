@@ -164,13 +164,6 @@ $(GATE)/obj/Vgate_tb: $(GATE)/dethead.v $(GATE)/cells.v tests/gate/gate_tb.sv $(
 	timeout 1800 $(GATE_VERILATOR) -Mdir $(GATE)/obj $(GATE_SOURCES) $(GATE)/cells.v $(GATE)/dethead.v \
 	  tests/gate/gate_tb.sv > $(GATE)/build.log 2>&1 || (tail -20 $(GATE)/build.log; exit 1)
 
-# the chain lengths and parities come from a fresh trace of the same database
-$(GATE)/chains.txt: FORCE
-	mkdir -p $(GATE)
-	rm -f $@
-	SCAN_ODB=$(FINAL_ODB) SCAN_TRACE=$(GATE)/scan_trace.tsv $(OWN_OPENROAD) scripts/scan_chains.tcl > $(GATE)/scan_chains.log
-	-python3 scripts/scan_report.py $(GATE)/scan_trace.tsv --figures $(GATE)/scan_chains.txt --table $@
-
 shift-sim: $(GATE)/obj/Vgate_tb $(GATE)/chains.txt
 	rm -f $(OWN)/shift.txt
 	$(GATE_RUN) $(GATE)/obj/Vgate_tb +test=shift +chains=$(GATE)/chains.txt +figures=$(OWN)/shift.txt $(GATE_START) \
@@ -250,3 +243,6 @@ RUN_NAME ?= the last whole run
 .PHONY: failures
 failures:
 	python3 scripts/failure_classes.py $(SIGNOFF_REPORT) "$(RUN_NAME)" runs/signoff_failures.rst
+
+# stages and targets in files of their own: eco, clock tree figures, hand-off views
+include $(wildcard mk/*.mk)

@@ -36,7 +36,7 @@ ready and valid outputs of both AXI interfaces comes from a flop.
      - 1
      - none
      - south
-     - asynchronous, 0.943 ns to ``reset_sync`` and to the gated outputs
+     - asynchronous, 0.943 ns to the first flop of ``reset_sync``
    * - ``cfg_clk``
      - in
      - 1
@@ -48,7 +48,7 @@ ready and valid outputs of both AXI interfaces comes from a flop.
      - 1
      - none
      - north
-     - asynchronous, 0.943 ns to ``reset_sync`` and to the gated outputs
+     - asynchronous, 0.943 ns to the first flop of ``reset_sync``
    * - ``s_axis_tdata``
      - in
      - 128
@@ -507,10 +507,16 @@ the candidates ranked before the abort.
 Test access port
 ================
 
-The TAP has a 4-bit instruction register. Capture-IR loads 0b0001, and both ``trst_n`` and the
-Test-Logic-Reset state select IDCODE. Each register shifts bit 0 out first on ``tdo``. ``tdo`` and
-``tdo_en`` change on the falling edge of ``tck``, and ``tdo_en`` is 1 in Shift-IR and Shift-DR.
-Boundary scan is not implemented.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and five data registers. Boundary scan
+is not implemented. Every register shifts bit 0 out first on ``tdo``, and ``tdi`` enters at the top
+bit of the selected register. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, and
+``tdo_en`` is 1 in Shift-IR and Shift-DR. ``trst_n`` and the Test-Logic-Reset state select IDCODE.
+
+Instructions
+------------
+
+Capture-IR loads 0b0001. An instruction is shifted in with its bit 0 first, so 0x9 is shifted as 1,
+0, 0, 1.
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +537,7 @@ Boundary scan is not implemented.
    * - 0x9
      - MBIST_CTRL
      - 30
-     - Update-DR with the start bit set raises the BIST request, and Capture-DR loads the mask and seed
+     - Update-DR loads the seed and mask and can start a run, and Capture-DR loads the mask and seed
        with the busy flag in bit 0
    * - 0xA
      - MBIST_STATUS
@@ -542,20 +548,47 @@ Boundary scan is not implemented.
      - 1
      - Capture-DR loads 0
 
+.. list-table:: IDCODE
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - version
+     - 0x1
+   * - 27:12
+     - part number
+     - 0xDE7D
+   * - 11:1
+     - manufacturer identity
+     - 0x000
+   * - 0
+     - fixed by IEEE 1149.1
+     - 1
+
+Scan mode is set and cleared on the falling ``tck`` edge in Update-DR with SCAN_MODE selected. It is
+cleared as well by ``trst_n`` and in Test-Logic-Reset. It must stay 0 while a BIST runs, because it
+bypasses the reset synchronizers.
+
+BIST registers
+--------------
+
 .. list-table:: MBIST_CTRL
    :header-rows: 1
 
    * - bits
      - field
    * - 0
-     - start
+     - start on update, busy (request high) on capture
    * - 16:1
      - seed, 0 is taken as 1
    * - 29:17
      - macro mask, bit 17 + m set excludes macro m
 
-An Update-DR with start = 1 raises the request only while no request is pending. The seed and mask
-must not change while the request is high.
+An Update-DR of MBIST_CTRL takes effect only while no request is pending. It then loads the seed and
+mask, and with start = 1 it raises the request, provided that the acknowledge of the previous run has
+gone. The seed and mask cannot change while the request is high.
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1
@@ -600,14 +633,32 @@ must not change while the request is high.
      - 304
 
 A read counts as failing when any bit of the word differs from the expected data, and each failing
-read counts once. A masked macro reports zeros. The macro fields are valid only while done is 1. A
-single stuck bit at one address of an otherwise good macro gives a count of 3 when its stuck value is
-the complement of that bit's background and 2 otherwise, with that address as the first failing
-address.
+read counts once. A masked macro reports zeros. The macro fields read 0 until done is 1. A single stuck
+bit at one address of an otherwise good macro gives a count of 3 when its stuck value is the
+complement of that bit's background and 2 otherwise, with that address as the first failing address.
 
-A run is started with an Update-DR of MBIST_CTRL with start = 1. The done bit becomes 1 when the TAP sees
-the acknowledge, and the TAP then drops the request. After a run the core refuses frames until a core
-reset, and the weights must be loaded again after that reset.
+The done bit becomes 1 when the TAP sees the acknowledge, and the TAP then drops the request. After a
+run the core refuses frames until a core reset, and the weights must be loaded again after that reset.
+
+Running the BIST
+----------------
+
+The core must be out of reset with ``core_clk`` running at speed. Every scan below starts and ends in
+Run-Test/Idle. An instruction scan takes 10 ``tck`` cycles and a data scan of n bits n + 5.
+
+1. Leave Test-Logic-Reset with ``tms`` low.
+2. Load MBIST_CTRL (0x9).
+3. Shift 30 bits with start = 1, the seed and the mask, 0 to test all 13 macros. The falling ``tck``
+   edge in Update-DR raises the request.
+4. Load MBIST_STATUS (0xA).
+5. Poll with one-bit data scans, each of which captures the register and shifts out done, until done
+   is 1.
+6. Shift out all 329 bits and check done = 1, pass = 1, aborted = 0 and the 13 macro fields.
+
+On the sixth run's final netlist, with ``tck`` at 20 ns, ``core_clk`` at 943 ps and the seed 0xACE1, a
+run took 2,704 core cycles from the Update-DR of step 3 to the Capture-DR that first loaded done = 1,
+and reported no error on the 13 macros (``make bist-tap``). The limit is 50,000. The March C- itself
+takes 2,560 cycles for the 256-word macros, and each poll adds up to six ``tck`` cycles of delay.
 
 Concurrent requests
 ===================
@@ -664,29 +715,48 @@ Concurrent requests
 Resets during traffic
 ---------------------
 
-The minimum length of each reset is given in the dethead design specification. A transfer offered in
-the first cycle after a release waits with ready low until its domain has left reset, and then
-completes normally.
+Each reset pin is sampled by a two-flop synchronizer on its own clock, and its domain enters reset
+two edges after the pin falls, or three when the first edge misses it. Until then the ports of that
+domain work as usual and a handshake on those edges completes normally. From the edge at which the
+domain enters reset, its ready and valid outputs are held low. The domain leaves reset two or three
+edges after the pin rises, and its ready and valid outputs stay low until its logic raises them at
+the earliest one edge later. A transfer offered in the first cycle after the release waits with ready
+low and then completes normally.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - pin
+     - low for at least
+   * - ``core_rst_n``
+     - 7 core cycles
+   * - ``cfg_rst_n``
+     - 3 configuration cycles
+   * - ``trst_n``
+     - one ``tck`` period (20 ns)
 
 .. list-table::
    :header-rows: 1
    :widths: 14 43 43
 
    * - reset
-     - from the cycle in which the pin falls
+     - from the edge at which the domain enters reset
      - after the release
    * - ``core_rst_n``
      - ``s_axis_tready`` and ``m_axis_tvalid`` are 0. A beat on offer is not accepted, and an output
-       beat on offer is withdrawn, so the frame ends with no trailer. While the core is in reset,
-       CORE_RESET reads 1, the core-side registers read their reset values, and FRAME_DONE,
-       FRAME_ERROR and ``irq`` keep their values. The AXI4-Lite port and the TAP work as usual.
+       beat on offer is withdrawn, so the frame ends with no trailer. A WEIGHT_CMD commit still
+       pending then ends with SLVERR, and one that the core wrote before it entered reset ends with
+       OKAY. CORE_RESET reads 1 from the second configuration edge after this edge to the second
+       configuration edge after the core leaves reset. Meanwhile the core-side registers read their
+       reset values, and FRAME_DONE, FRAME_ERROR and ``irq`` keep their values. The AXI4-Lite port
+       and the TAP work as usual.
      - The block is idle. The first frame has number 0, and beats before its level-0 start beat are
        discarded and reported in bit 33 of its trailer. The weights are kept unless a BIST ran.
    * - ``cfg_rst_n``
      - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
-       ``s_axil_rvalid`` are 0, and an outstanding response is lost. ``irq`` falls within three
-       configuration cycles. The frame in progress continues on both streams and ends with its
-       trailer, and no new frame starts, because ENABLE reads 0.
+       ``s_axil_rvalid`` are 0, and an outstanding response is lost. ``irq`` falls within four
+       configuration cycles of the pin. The frame in progress continues on both streams and ends with
+       its trailer, and no new frame starts, because ENABLE reads 0.
      - The registers hold their reset values and the AXI4-Lite port accepts transfers. The reset sets
        neither FRAME_DONE nor FRAME_ERROR.
    * - ``trst_n``

@@ -1,0 +1,259 @@
+Hand-off views of the sixth run
+===============================
+
+``make handoff handoff-fault`` was run on the sixth run's final database and sign-off folder, with
+``FINAL_ODB``, ``SIGNOFF_DIR`` and ``HANDOFF`` pointing outside ``build/``. In 6 min 28 s it wrote every
+view, read each one back and then saw each read-back fail on a broken copy of its view. Writing the
+views took about 4 min of it, the three model sessions a minute or so each. ``make handoff-compare``
+timed the ports through the models and flat at SS and FF. Once the library list had moved into a
+script of its own, ``make handoff handoff-compare`` rebuilt the models and repeated every check and the
+comparison in 8 min 57 s with the same results, and ``make handoff-fault`` failed each check again.
+The chain description drove ``make shift-sim``, its fault twin and ``make bist-tap`` on the same
+database.
+
+Views and read-back
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - view
+     - read back by
+     - result
+   * - ``dethead.lef``
+     - OpenROAD, with the kit's LEFs
+     - 424 signal pins on their edges, on M4 west and east and M5 north and south; VDD and VSS on M8
+       and M9; obstruction over the outline on M1 to M7 only
+   * - ``dethead.physical.v``
+     - OpenROAD, linked against the LEFs
+     - 424 ports, equal to the abstract's pins; 76,535 logic cells, 13 macros, 99,978 decap, 47,602
+       filler and 6,144 tap cells
+   * - ``dethead.v``
+     - OpenSTA, linked against the SS libraries
+     - 76,548 instances and 78,480 nets, each instance with a timing view
+   * - ``spef/dethead.SS.spef``, ``FF``, ``TT``
+     - OpenSTA, on ``dethead.v``
+     - 1,044 drivers unannotated in each, none of them with a load
+   * - ``lib/dethead_SS.lib``, ``FF``, ``TT``
+     - OpenSTA
+     - 424 pins, equal to the abstract's; setup, hold and clock-to-output arcs on each of the three
+       clocks
+   * - ``dethead.gds``
+     - klayout
+     - top cell ``dethead`` of 293.976 x 210.6 um, shapes on M1 to M9, 4, 6 and 3 instances of the
+       three SRAMs
+   * - ``sdc/dethead.MODE.CORNER.sdc``
+     - OpenSTA, in the comparison below
+     - the 12 files of sign-off, in ns and fF
+   * - ``scan_chains.tsv``
+     - the shift simulation
+     - 16 chains, 12,430 flops, 256 lockup latches
+
+Five things in the views needed a fix or a rule in the read-back.
+
+* ``write_abstract_lef`` gave VDD and VSS pins on M9 only, because pdngen makes the pins from the top
+  straps. The 33 M8 straps of each net are added to the pin in the writing session, which does not
+  save the database.
+* With ``-bloat_occupied_layers`` the abstract blocked every occupied layer, the implant layers and M8
+  and M9 included, so the supply pins lay under an obstruction. ``scripts/handoff_lef.py`` keeps the
+  whole-outline obstruction on M1 to M7 and drops the others. Without the option the abstract held
+  4.5 MB of merged shapes.
+* Sign-off writes its SDC in ns and fF, while the ASAP7 libraries count in ps. Read as written, the
+  first trial model took the clocks as 0.943 ps and reported 5.1 ps of setup slack on ``tdi`` against
+  a 20 ns clock, with no error. Every script now runs ``set_cmd_units -time ns -capacitance fF`` before
+  ``read_sdc``, and the delivered SDC files begin with ``set_units``.
+* The 1,044 drivers without parasitics are the outputs of 1,040 dummy loads of the clock tree
+  (``clkload*``) and the four unread address inputs ``s_axil_araddr[1:0]`` and ``s_axil_awaddr[1:0]``.
+  None drives a load, so the check counts only drivers with a load.
+* The three SRAM cells are empty in the GDS, as the kit ships no layout for them and the platform
+  allows empty ``fakeram.*`` cells in the merge. The check requires every other cell to have a layout.
+
+.. code-block:: text
+
+   layout views: macro 293.976 x 210.6 um, 424 signal pins, 424 netlist ports, instances decap 99978 filler 47602 tapcell 6144 logic 76535 macro 13
+   handoff_check_layout PASS
+   handoff_check_liberty PASS
+   spef .../dethead.TT.spef: 1044 unannotated and 0 partially annotated drivers, 0 of them with a load
+   handoff_check_spef PASS
+   empty cells: fakeram7_128x64, fakeram7_256x256, fakeram7_64x256
+   handoff_check_gds PASS
+
+Each check failed on its broken view:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - broken view
+     - result
+   * - abstract without the VDD pin
+     - ``handoff_check_layout FAIL supply pin VDD is not on M8 and M9``
+   * - netlist cut 2,000 lines short
+     - ``[ERROR STA-0171] .../dethead.physical.v line 505921, syntax error``
+   * - SS model cut at 200 kB
+     - ``Error: .../dethead_SS.lib: Error: 164 ... line 5228, syntax error``
+   * - SS SPEF cut at 60 MB
+     - ``handoff_check_spef FAIL .../dethead.SS.spef cannot be read: ... line 2123130, syntax error``
+   * - GDS cut at 50 MB
+     - ``handoff_check_gds FAIL .../dethead.gds cannot be read: Unexpected end-of-file``
+
+Models against flat timing
+--------------------------
+
+Each port was timed twice with the func-mode constraints of the corner, once through the flat netlist
+with sign-off's SPEF and once through a top that holds one instance of the model. In both the port
+delays were set to 0 at the clock pin, with no reference pin and no driving cell, so that a port's
+slack is the negated setup, hold or clock-to-output time that it needs. The table gives the worst
+slack of each group and the largest difference, model minus flat, over its ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 12 12 12 12 12 12
+
+   * - ports
+     - count
+     - setup flat, SS
+     - setup model - flat, SS
+     - hold model - flat, SS
+     - setup flat, FF
+     - setup model - flat, FF
+     - hold model - flat, FF
+   * - stream input
+     - 134
+     - 909.5
+     - +33.3
+     - +32.9
+     - 950.9
+     - +19.2
+     - +19.1
+   * - ``s_axis_tready``
+     - 1
+     - 231.5
+     - +33.2
+     - +50.9
+     - 520.2
+     - +19.4
+     - +28.8
+   * - stream output
+     - 130
+     - 317.0
+     - +28.8
+     - +50.6
+     - 575.0
+     - +16.9
+     - +27.7
+   * - ``m_axis_tready``
+     - 1
+     - 882.1
+     - +21.0
+     - +23.4
+     - 940.6
+     - +12.2
+     - +13.7
+   * - AXI4-Lite inputs
+     - 73
+     - 1,912.9
+     - +31.8
+     - +29.9
+     - 1,918.7
+     - +17.5
+     - +16.8
+   * - AXI4-Lite outputs and ``irq``
+     - 42
+     - 888.3
+     - +32.0
+     - +48.3
+     - 909.7
+     - +19.1
+     - +26.4
+   * - ``tms``, ``tdi``
+     - 2
+     - 19,873.4
+     - +17.4
+     - +13.2
+     - 19,929.0
+     - +9.9
+     - +8.0
+   * - ``tdo``, ``tdo_en``
+     - 2
+     - 9,668.4
+     - +14.8
+     - +23.6
+     - 9,801.2
+     - +8.6
+     - +12.7
+   * - ``scan_in``
+     - 16
+     - 1,028.8
+     - +27.5
+     - +27.6
+     - 974.9
+     - +18.1
+     - +18.1
+   * - ``scan_out``
+     - 16
+     - 209.7
+     - +48.7
+     - +52.8
+     - 471.2
+     - +39.3
+     - +24.5
+   * - resets
+     - 3
+     - 609.0
+     - +99.3
+     - 
+     - 720.4
+     - +87.1
+     - 
+
+Every difference is positive, so the models are optimistic throughout, and none is within a few ps.
+There are three causes.
+
+* ``write_timing_model`` applies no ``set_timing_derate``. In one flat session at SS with the derates
+  removed by ``unset_timing_derate``, ``s_axis_tvalid`` read +981.2 ps setup and -191.6 ps hold slack,
+  exactly as through the model, and ``s_axis_tready`` and ``irq`` read setup slacks within 1.4 ps of
+  the model's. The 5% derates on clock and data make up the setup differences and the hold
+  differences at the inputs, and they grow with the length of the path, most on ``scan_out``.
+* A model has one clock-to-output arc per edge, taken from the late path, and a top uses it for hold
+  as well. At the outputs the hold difference therefore holds the spread between the early and late
+  path on top of the derate, 20 ps at SS on ``s_axis_tready``.
+* The reset pins are bounded by ``set_max_delay -ignore_clock_latency``, which counts no clock latency.
+  The model holds the latency inside its arcs, where a top cannot remove it, so the reset figures
+  differ by up to 99 ps and the model does not represent that bound.
+
+The models stay as ``write_timing_model`` writes them. The integration notes, section Hand-off views,
+send the SoC to the flat netlist and SPEF for timing closure and give the margins for the models.
+
+The driving cell was left out of the models' constraints on purpose. A trial SS model written from
+sign-off's SDC as it stands, with a BUFx4 on every input, read hold at ``s_axis_tready`` and
+``scan_out[5]`` a further 33.4 and 30.7 ps better than the delivered model, since the driver's delay on
+``core_clk`` went into every clock-to-output arc.
+
+Chain description and simulations
+---------------------------------
+
+The description lists 16 chains of 776 and 777 flops, 12,430 in all, with 256 lockup latches, every
+flop on ``core_clk`` or ``cfg_clk``. The chain table that the shift bench reads is counted from the
+description and equals the one of the sixth run's own checks, which came from the scan report.
+
+.. code-block:: text
+
+   handoff_chains: 16 chains, 12430 flops, 256 lockup latches in .../scan_chains.tsv
+   shift PASS 16 chains of 777 flops at most, 801 shift cycles
+   shift FAIL chain 5 length 777 parity 1 fail, 13 wrong bits, the pattern never comes out
+   bist PASS 2704 core cycles from start to done, no errors on 13 macros
+
+The second line is ``make shift-sim``, the third its fault twin on the netlist with chain 5 cut. With
+two adjacent flops of chain 3 deleted from a copy of the description, the table gave chain 3 a length
+of 775, and the bench failed on that chain alone with the pattern coming out after 777 edges. With a
+single flop deleted, the table step refused the copy, because the rows after the gap no longer
+followed in position and polarity.
+
+Not checked
+-----------
+
+The GDS was neither run through DRC nor LVS here, and the abstract was not placed and routed in a
+top. The models cover the func mode only, and TT was not compared with flat timing. The views come
+from the sixth run's database, which is not the one that will be handed off.
