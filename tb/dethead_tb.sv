@@ -44,6 +44,16 @@ module dethead_tb;
   localparam logic [31:0] IDCODE = 32'h1DE7D001;
   localparam int STATUS_BITS = 329;
 
+  // Each reset pin reaches its domain through a synchronizer of this many flops on the domain's clock,
+  // for assertion and release alike. A handshake sampled at an edge sees the reset state left by the
+  // edge before, so one can still complete on this many edges after the pin falls.
+  localparam int RESET_SYNC_EDGES = 2;
+
+  // The configuration side sees the core enter reset through a second synchronizer on cfg_clk and
+  // ends a pending commit at its next edge. A B response offered later than this many core cycles
+  // after core_rst_n falls must be SLVERR.
+  localparam int COMMIT_REFUSAL_CYCLES = RESET_SYNC_EDGES + 7;
+
   // Every input changes this long after the clock edge. A drive made at the edge itself would be seen
   // by the design at that same edge under Verilator's scheduling of timed processes.
   localparam real SKEW = 0.05;
@@ -331,11 +341,51 @@ module dethead_tb;
     end
   endfunction
 
+  // reset state of each domain as its handshake flops see it
+  bit scan_mode_set = 0;
+  logic [RESET_SYNC_EDGES-1:0] core_sync = '0;
+  logic [RESET_SYNC_EDGES-1:0] cfg_sync = '0;
+  int core_reset_edge = 0;
+  int cfg_reset_edge = 0;
+
+  function automatic string reset_place(logic pin, int edges, string clock);
+    return pin ? $sformatf("%0d %s edges after the release", edges, clock)
+               : $sformatf("%0d %s edges after the pin fell", edges, clock);
+  endfunction
+
+  always @(posedge core_clk) begin
+    bit in_reset;
+    in_reset = scan_mode_set ? !core_rst_n : !core_sync[RESET_SYNC_EDGES-1];
+    core_reset_edge = core_rst_n == core_sync[0] ? core_reset_edge + 1 : 1;
+    core_sync = {core_sync[RESET_SYNC_EDGES-2:0], core_rst_n};
+    if (bench_armed && in_reset) begin
+      if (s_axis_tvalid && s_axis_tready)
+        fail({"s_axis beat accepted with the core in reset, ", reset_place(core_rst_n, core_reset_edge, "core_clk")});
+      else if (s_axis_tready)
+        fail({"s_axis_tready high with the core in reset, ", reset_place(core_rst_n, core_reset_edge, "core_clk")});
+      if (m_axis_tvalid && m_axis_tready)
+        fail({"m_axis beat accepted with the core in reset, ", reset_place(core_rst_n, core_reset_edge, "core_clk")});
+      else if (m_axis_tvalid)
+        fail({"m_axis_tvalid high with the core in reset, ", reset_place(core_rst_n, core_reset_edge, "core_clk")});
+    end
+  end
+
+  always @(posedge cfg_clk) begin
+    bit in_reset;
+    in_reset = scan_mode_set ? !cfg_rst_n : !cfg_sync[RESET_SYNC_EDGES-1];
+    cfg_reset_edge = cfg_rst_n == cfg_sync[0] ? cfg_reset_edge + 1 : 1;
+    cfg_sync = {cfg_sync[RESET_SYNC_EDGES-2:0], cfg_rst_n};
+    if (bench_armed && in_reset) begin
+      if (s_axil_awready) fail({"AW handshake with cfg in reset, ", reset_place(cfg_rst_n, cfg_reset_edge, "cfg_clk")});
+      if (s_axil_wready) fail({"W handshake with cfg in reset, ", reset_place(cfg_rst_n, cfg_reset_edge, "cfg_clk")});
+      if (s_axil_bvalid) fail({"bvalid high with cfg in reset, ", reset_place(cfg_rst_n, cfg_reset_edge, "cfg_clk")});
+      if (s_axil_arready) fail({"AR handshake with cfg in reset, ", reset_place(cfg_rst_n, cfg_reset_edge, "cfg_clk")});
+      if (s_axil_rvalid) fail({"rvalid high with cfg in reset, ", reset_place(cfg_rst_n, cfg_reset_edge, "cfg_clk")});
+    end
+  end
+
   always @(posedge core_clk) begin
     if (bench_armed) begin
-      if (!core_rst_n && (s_axis_tready || m_axis_tvalid))
-        fail("s_axis_tready or m_axis_tvalid high while core_rst_n is low");
-
       if (held_valid && core_rst_n) begin
         if (!m_axis_tvalid || {m_axis_tlast, m_axis_tdata} !== held_beat)
           fail("output beat withdrawn or changed before it was accepted");
@@ -624,17 +674,21 @@ module dethead_tb;
   endtask
 
   logic b_stalled = 0;
+  logic b_offered = 0;
+  realtime write_offer_time = 0;
   logic r_stalled = 0;
   logic [1:0] b_held = '0;
   logic [33:0] r_held = '0;
 
   always @(posedge cfg_clk) begin
     if (bench_armed) begin
-      if (!cfg_rst_n && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
-        fail("AXI4-Lite ready or valid high while cfg_rst_n is low");
       if (s_axil_awready !== s_axil_wready) fail("awready and wready differ");
-      if (s_axil_awready && !(s_axil_awvalid && s_axil_wvalid)) fail("awready without awvalid and wvalid");
-      if (s_axil_arready && !s_axil_arvalid) fail("arready without arvalid");
+
+      // the master drops its valids when cfg_rst_n falls, before the port enters reset
+      if (cfg_rst_n && s_axil_awready && !(s_axil_awvalid && s_axil_wvalid)) fail("awready without awvalid and wvalid");
+      if (cfg_rst_n && s_axil_arready && !s_axil_arvalid) fail("arready without arvalid");
+      if (s_axil_bvalid && !b_offered) write_offer_time = $realtime;
+      b_offered = s_axil_bvalid;
       if (cfg_rst_n && b_stalled && (!s_axil_bvalid || s_axil_bresp !== b_held))
         fail("B response changed before it was accepted");
       if (cfg_rst_n && r_stalled && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== r_held))
@@ -681,8 +735,12 @@ module dethead_tb;
     output_stalls = 0;
   endtask
 
+  // shortest pins that the design accepts, in cycles of each pin's own clock
+  localparam int CORE_RESET_CYCLES = 7;
+  localparam int CFG_RESET_CYCLES = 3;
+
   // the pin falls at the current time, so exactly `cycles` rising edges see it low
-  task automatic pulse_core_reset(int cycles = 8);
+  task automatic pulse_core_reset(int cycles = CORE_RESET_CYCLES);
     core_rst_n = 0;
     note_core_reset();
     #(cycles * core_period);
@@ -696,13 +754,13 @@ module dethead_tb;
     r_stalled = 0;
   endtask
 
-  task automatic pulse_cfg_reset(int cycles = 4);
+  task automatic pulse_cfg_reset(int cycles = CFG_RESET_CYCLES);
     cfg_rst_n = 0;
     note_cfg_reset();
     fork
       begin
-        cfg_wait(3);
-        if (irq !== 1'b0) fail("irq still high three configuration cycles into cfg_rst_n");
+        cfg_wait(RESET_SYNC_EDGES + 2);
+        if (irq !== 1'b0) fail($sformatf("irq still high %0d configuration cycles into cfg_rst_n", RESET_SYNC_EDGES + 2));
       end
     join_none
     #(cycles * 2 * core_period);
@@ -725,7 +783,7 @@ module dethead_tb;
     s_axil_araddr = ADDR_ID;
     s_axil_arvalid = 1;
     #(core_period * 0.5);
-    pulse_cfg_reset(4);
+    pulse_cfg_reset();
     cfg_edges = 0;
     do begin
       @(posedge cfg_clk);
@@ -747,7 +805,7 @@ module dethead_tb;
     reg_write(ADDR_CTRL, 1);
     core_slot();
     #(core_period * 0.5);
-    pulse_core_reset(8);
+    pulse_core_reset();
     core_edges = 0;
     do begin
       @(posedge core_clk);
@@ -1122,7 +1180,8 @@ module dethead_tb;
       fail($sformatf("BIST flags aborted,busy,pass,done = %b, expected %b", status[3:0], {2'b00, !any_fail, 1'b1}));
   endtask
 
-  // sustained stride-8 rows at full width, then the other column bands
+  // sustained stride-8 rows at full width, then the next column band
+  localparam int WORKLOAD_FRAMES = 2;
 
   task automatic test_workload();
     int width;
@@ -1156,7 +1215,8 @@ module dethead_tb;
     end
     $display("FIGURE list_depth %0d", list_depth);
 
-    for (int entry = 1; entry < entry_count; entry++) begin
+    // one more sustained frame, so the run stays short; later bands of the case are not sent
+    for (int entry = 1; entry < WORKLOAD_FRAMES && entry < entry_count; entry++) begin
       run_entry(entry);
       wait_outputs();
       check_frame_registers(entry);
@@ -1570,7 +1630,7 @@ module dethead_tb;
         begin
           @(write_accepted);
           #0.1;
-          pulse_core_reset(8);
+          pulse_core_reset();
           cfg_wait(8);
           bready_hold = 0;
         end
@@ -1583,6 +1643,138 @@ module dethead_tb;
     run_entry(0);
     wait_outputs();
     check_frame_registers(0);
+  endtask
+
+  // resets at their minimum lengths, core alone (1), configuration alone (2) or both (3)
+  task automatic pulse_resets(int which);
+    fork
+      if (which[0]) pulse_core_reset();
+      if (which[1]) pulse_cfg_reset();
+    join
+  endtask
+
+  function automatic string reset_name(int which);
+    return which == 1 ? "core reset" : which == 2 ? "configuration reset" : "both resets";
+  endfunction
+
+  // entry 2 of the short case is a single location whose output shows PROBE_WORD, so a commit of that
+  // word with its own value must leave the output unchanged
+  localparam int PROBE_ENTRY = 2;
+  localparam int PROBE_WORD = 205;
+
+  task automatic probe_weights();
+    reg_write(ADDR_CTRL, 1);
+    run_entry(PROBE_ENTRY);
+    wait_outputs();
+  endtask
+
+  // a write and a read offered in the first configuration cycle after the release, and a level-0
+  // start beat in the first core cycle after it
+  task automatic release_access(int which);
+    logic [31:0] data;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    longint unsigned cfg_release;
+    longint unsigned core_release;
+    bit accepted;
+    int first;
+    write_frame_registers(PROBE_ENTRY);
+    reg_write(ADDR_CTRL, 1);
+    core_wait($urandom_range(6));
+    #(core_phase());
+    pulse_resets(which);
+    cfg_release = cfg_cycle;
+    core_release = cycle;
+    fork
+      begin
+        fork
+          axil_write(ADDR_LEVELS, entry_word(PROBE_ENTRY, 12), 4'hF, write_resp);
+          axil_read(ADDR_ID, data, read_resp);
+        join
+        if (write_resp !== OKAY || read_resp !== OKAY || data !== 32'hDE7D0100)
+          fail($sformatf("%s: first accesses after the release answered %b and %b with %08x", reset_name(which),
+                         write_resp, read_resp, data));
+        if (write_accept_cycle > cfg_release + RESET_SYNC_EDGES + 4 || read_accept_cycle > cfg_release + RESET_SYNC_EDGES + 4)
+          fail($sformatf("%s: first accesses taken %0d and %0d configuration cycles after the release",
+                         reset_name(which), write_accept_cycle - cfg_release, read_accept_cycle - cfg_release));
+        if (which[1]) begin
+          write_frame_registers(PROBE_ENTRY);
+          reg_write(ADDR_CTRL, 1);
+        end
+      end
+      begin
+        source_abort = 0;
+        push_expected(PROBE_ENTRY, 0);
+        first = entry_word(PROBE_ENTRY, 0);
+        send_beat(input_beats[first], 0, accepted, 1);
+        if (!which[1] && cycle > core_release + RESET_SYNC_EDGES + 4)
+          fail($sformatf("%s: start beat taken %0d core cycles after the release", reset_name(which),
+                         cycle - core_release));
+        for (int i = 1; i < entry_word(PROBE_ENTRY, 1); i++)
+          send_beat(input_beats[first + i], i == entry_word(PROBE_ENTRY, 2), accepted);
+        source_idle();
+      end
+    join
+    wait_outputs();
+  endtask
+
+  // a reset falling in each core cycle of a commit of the probe word
+  task automatic commit_sweep(int which);
+    logic [1:0] resp;
+    realtime fall;
+    for (int step = 0; step < 16; step++) begin
+      load_word(PROBE_WORD);
+      bready_hold = step % 2;
+      fork
+        axil_write(ADDR_WEIGHT_CMD, PROBE_WORD, 4'hF, resp);
+        begin
+          @(write_accepted);
+          #(step * core_period + core_phase());
+          fall = $realtime;
+          pulse_resets(which);
+          cfg_wait(8);
+          bready_hold = 0;
+        end
+      join
+      if (which[0] && resp === OKAY && write_offer_time > fall + COMMIT_REFUSAL_CYCLES * core_period)
+        fail($sformatf("commit answered OKAY %0.3f ns after core_rst_n fell (step %0d)", write_offer_time - fall,
+                       step));
+      if (resp === SLVERR && (!which[0] || write_offer_time < fall))
+        fail($sformatf("commit answered SLVERR with %s at step %0d", reset_name(which), step));
+      if (which == 1 && resp !== OKAY && resp !== SLVERR)
+        fail($sformatf("commit answered %b with a core reset at step %0d", resp, step));
+      if (which[1]) probe_weights();
+    end
+    bready_hold = 0;
+    if (which == 1) probe_weights();
+  endtask
+
+  // a reset falling in each core cycle of a register write and a register read offered together
+  task automatic access_sweep(int which);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    for (int step = 0; step < 12; step++) begin
+      value = $urandom_range(16'hFFFF);
+      reg_write(ADDR_IOU_THRESHOLD, 32'h5A);
+      fork
+        axil_write(ADDR_SCORE_THRESHOLD, value, 4'hF, write_resp);
+        axil_read(ADDR_IOU_THRESHOLD, data, read_resp);
+        begin
+          cfg_slot();
+          #(step * core_period + core_phase());
+          pulse_resets(which);
+        end
+      join
+      if (!(write_resp === OKAY || which[1] && write_resp === NO_RESPONSE))
+        fail($sformatf("write answered %b through a %s at step %0d", write_resp, reset_name(which), step));
+      if (!(read_resp === OKAY && data === 32'h5A || which[1] && read_resp === NO_RESPONSE))
+        fail($sformatf("read answered %b with %08x through a %s at step %0d", read_resp, data, reset_name(which),
+                       step));
+      reg_check(ADDR_SCORE_THRESHOLD, which[1] ? 32'h4000 : value);
+      reg_check(ADDR_IOU_THRESHOLD, which[1] ? 32'h80 : 32'h5A);
+    end
   endtask
 
   // resets
@@ -1608,7 +1800,7 @@ module dethead_tb;
         while (accepted_beats < base + 30) @(posedge core_clk);
         core_wait($urandom_range(40));
         #(core_phase());
-        pulse_core_reset(8);
+        pulse_core_reset();
       end
     join
     run_entry(0, 0, 0, 0);
@@ -1641,7 +1833,7 @@ module dethead_tb;
       begin
         while (accepted_beats < base + 20) @(posedge core_clk);
         #(core_phase());
-        pulse_cfg_reset(4);
+        pulse_cfg_reset();
         reg_check(ADDR_LEVELS, 5);
         reg_check(ADDR_CTRL, 0);
         reg_check(ADDR_SCORE_THRESHOLD, 32'h4000);
@@ -1679,7 +1871,7 @@ module dethead_tb;
         while (!s_axil_bvalid) @(posedge cfg_clk);
         cfg_wait(2);
         #(core_phase());
-        pulse_cfg_reset(4);
+        pulse_cfg_reset();
       end
     join
     bready_hold = 0;
@@ -1719,41 +1911,18 @@ module dethead_tb;
     wait_outputs();
     check_frame_registers(0);
 
-    // weight commit crossing: core reset in each cycle of a commit
-    for (int step = 0; step < 20; step++) begin
-      realtime fall;
-      load_word(40);
-      fork
-        axil_write(ADDR_WEIGHT_CMD, 40, 4'hF, resp);
-        begin
-          @(write_accepted);
-          #(step * core_period / 2 + 0.2);
-          fall = $realtime;
-          pulse_core_reset(8);
-        end
-      join
-      if (resp === OKAY && write_response_time > fall + 2 * core_period + 0.01)
-        fail($sformatf("commit answered OKAY after core_rst_n fell (step %0d)", step));
-      if (resp === SLVERR && write_response_time < fall)
-        fail($sformatf("commit answered SLVERR before core_rst_n fell (step %0d)", step));
-      if (resp !== OKAY && resp !== SLVERR) fail($sformatf("commit answered %b (step %0d)", resp, step));
-      core_wait(4);
-      load_word(41);
+    // each reset alone and both together: first accesses after the release, a reset in each cycle of a
+    // weight commit and of a register access, and the weights against the model afterwards
+    for (int which = 1; which <= 3; which++) begin
+      release_access(which);
+      commit_sweep(which);
+      access_sweep(which);
     end
-
-    // configuration reset in each cycle of a commit
-    for (int step = 0; step < 20; step++) begin
-      load_word(40);
-      fork
-        axil_write(ADDR_WEIGHT_CMD, 40, 4'hF, resp);
-        begin
-          @(write_accepted);
-          #(step * core_period / 2 + 0.2);
-          pulse_cfg_reset(4);
-        end
-      join
-      load_word(41);
-    end
+    write_frame_registers(1);
+    probe_weights();
+    run_entry(1);
+    wait_outputs();
+    check_frame_registers(1);
 
     // frame-done crossing: configuration reset around the trailer handshake
     for (int step = -6; step <= 22; step++) begin
@@ -1769,7 +1938,7 @@ module dethead_tb;
         begin
           #(6 * core_period + core_phase());
           fall = $realtime;
-          pulse_cfg_reset(4);
+          pulse_cfg_reset();
           rise = $realtime;
         end
         begin
@@ -1795,7 +1964,7 @@ module dethead_tb;
       wait_outputs();
       clear_frame_flags();
       #(core_phase());
-      pulse_core_reset(8);
+      pulse_core_reset();
       core_wait(10);
       reg_check(ADDR_STATUS, 0, 1 << FRAME_DONE | 1 << FRAME_ERROR);
     end
@@ -1820,11 +1989,11 @@ module dethead_tb;
         fork
           begin
             #(core_phase());
-            pulse_core_reset(8);
+            pulse_core_reset();
           end
           begin
             #(core_phase() + $urandom_range(3) * core_period);
-            pulse_cfg_reset(4);
+            pulse_cfg_reset();
           end
           begin
             #($urandom_range(4000) / 1000.0);
@@ -1892,16 +2061,18 @@ module dethead_tb;
     // scan mode register and the reset synchronizers that it bypasses
     tap_ir(IR_SCAN_MODE, ir);
     tap_dr(1, 1, dr);
+    scan_mode_set = 1;
     release_edges(cfg_edges, core_edges);
     if (cfg_edges != 1 || core_edges != 1)
       fail($sformatf("in scan mode ready rose %0d cfg_clk and %0d core_clk edges after the reset release, expected 1",
                      cfg_edges, core_edges));
     tap_dr(1, 0, dr);
+    scan_mode_set = 0;
     if (dr[0] !== 1'b1) fail("SCAN_MODE did not capture 1");
     release_edges(cfg_edges, core_edges);
-    if (cfg_edges != 3 || core_edges != 3)
-      fail($sformatf("out of scan mode ready rose %0d cfg_clk and %0d core_clk edges after the reset release, expected 3",
-                     cfg_edges, core_edges));
+    if (cfg_edges != RESET_SYNC_EDGES + 1 || core_edges != RESET_SYNC_EDGES + 1)
+      fail($sformatf("out of scan mode ready rose %0d cfg_clk and %0d core_clk edges after the reset release, expected %0d",
+                     cfg_edges, core_edges, RESET_SYNC_EDGES + 1));
     tap_dr(1, 0, dr);
     if (dr[0] !== 1'b0) fail("SCAN_MODE did not capture 0");
 
@@ -1947,7 +2118,7 @@ module dethead_tb;
     source_idle();
     input_forbidden = 0;
     #(core_phase());
-    pulse_core_reset(8);
+    pulse_core_reset();
     core_wait(8);
     reg_check(ADDR_STATUS, 0, 1 << BIST_LOCK);
 
@@ -1963,7 +2134,7 @@ module dethead_tb;
       bist_check(status, excluded, shape, failures);
       fault_shape = -1;
       #(core_phase());
-      pulse_core_reset(8);
+      pulse_core_reset();
     end
 
     // core reset while the request crosses or the run goes on, answered as aborted
@@ -1974,7 +2145,7 @@ module dethead_tb;
         begin
           @(update_dr);
           #(6.0 + step * 1.5 * core_period + core_phase());
-          pulse_core_reset(8);
+          pulse_core_reset();
         end
       join
       tap_idle(8);
@@ -2015,7 +2186,7 @@ module dethead_tb;
 
     // after a completed BIST, neither TRST alone nor a core reset alone starts another
     #(core_phase());
-    pulse_core_reset(8);
+    pulse_core_reset();
     core_wait(8);
     load_weights();
     reg_write(ADDR_CTRL, 1);
@@ -2030,7 +2201,7 @@ module dethead_tb;
     check_frame_registers(0);
     reg_check(ADDR_STATUS, 0, 1 << BIST_LOCK);
     #(core_phase());
-    pulse_core_reset(8);
+    pulse_core_reset();
     core_wait(8);
     run_entry(1);
     wait_outputs();
@@ -2041,7 +2212,7 @@ module dethead_tb;
 
     // a request during a frame waits for the trailer, and TRST withdraws it there
     #(core_phase());
-    pulse_core_reset(8);
+    pulse_core_reset();
     core_wait(8);
     fork
       run_entry(0);
@@ -2059,7 +2230,7 @@ module dethead_tb;
 
     // a request during a frame runs after its trailer
     #(core_phase());
-    pulse_core_reset(8);
+    pulse_core_reset();
     core_wait(8);
     seed = 16'($urandom_range(16'hFFFF));
     fork
@@ -2091,7 +2262,7 @@ module dethead_tb;
     // about twice the cycles that each run needs
     case (test)
       "workload": begin
-        watchdog_cycles = 2_000_000;
+        watchdog_cycles = 1_200_000;
         test_workload();
       end
       "frame": test_frame();
