@@ -136,8 +136,48 @@ balanced at the pins like two branches of one tree.
 Insertion delay and skew
 ------------------------
 
-The insertion delay and skew of each clock at each corner are given here once the clock-tree check of
-the project reports them.
+The figures below are the own clock-tree check (``make clock-tree``) on the sixth run's final
+database, with sign-off's extraction and without the OCV derates. Latency counts from the clock pin of
+the block to the clock pin of each register or SRAM. Skew is the spread of the group.
+
+.. list-table:: Clock latency at the sinks in ps (sixth run)
+   :header-rows: 1
+
+   * - clock, sinks
+     - SS min to max
+     - SS mean
+     - SS skew
+     - FF mean
+     - FF skew
+   * - ``core_clk``, 12,090 registers
+     - 353 to 456
+     - 390
+     - 103
+     - 232
+     - 63
+   * - ``core_clk``, 13 SRAMs
+     - 313 to 484
+     - 409
+     - 171
+     - 250
+     - 99
+   * - ``cfg_clk``, 604 registers
+     - 411 to 492
+     - 420
+     - 81
+     - 243
+     - 20
+   * - ``tck``, 390 registers
+     - 116 to 239
+     - 210
+     - 123
+     - 121
+     - 64
+
+The port budgets below count from sign-off's mean arrival, which is 6 to 8 ps lower than the check's
+mean because sign-off takes the midpoint of early and late arrival. From the seventh run on, each SRAM
+clock buffer is fed from the leaf whose arrival matches the registers that drive the SRAM's inputs,
+which changes the SRAM figures. They are given here again from the closing run.
 
 Port budgets
 ============
@@ -202,8 +242,32 @@ on ``cfg_clk``.
 Resets
 ======
 
-The reset rules and the minimum reset lengths are given here once the change to two-flop synchronizers
-in both directions is complete. Until then the design specification, section Resets, applies.
+``core_rst_n`` and ``cfg_rst_n`` are sampled on both edges by a two-flop synchronizer on their own
+clock, so the clocks must run while a reset is low. ``trst_n`` resets the TAP directly. The three
+resets can be asserted and released in any order, alone or together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - minimum low time
+     - ports while low
+   * - ``core_rst_n``
+     - 7 ``core_clk`` cycles
+     - ``s_axis_tready`` and ``m_axis_tvalid`` low from the second or third core edge after the fall
+       until the core raises them after the release
+   * - ``cfg_rst_n``
+     - 3 ``cfg_clk`` cycles
+     - the AXI4-Lite ready and valid outputs low from the second or third configuration edge after the
+       fall, outstanding transfers dropped, ``irq`` low within four configuration cycles
+   * - ``trst_n``
+     - 20 ns
+     - ``tdo_en`` low, TAP in Test-Logic-Reset
+
+A handshake may still complete in the first two edges after a pin falls, and an access offered in the
+first cycle after the release completes normally. A core reset keeps the SRAM contents, and
+``WEIGHT_CMD`` answers SLVERR while ``STATUS.CORE_RESET`` reads 1. The effect of each reset on each
+domain and the derivation of the lengths are in the dethead design specification, section Resets.
 
 Modes
 =====
