@@ -53,3 +53,45 @@ M2 demand falls by 38% and M3 by 15%, for 1.8% more global wire and no overflow.
 ``flow/scripts/route_layers.tcl`` for the next run. Whether it shortens detailed routing is judged by
 that run's first pass against the sixth run's 57 min and 25,692 markers. Timing after global routing was
 not measured in this trial, since the repair that follows it was not run.
+
+First pass of the seventh run
+-----------------------------
+
+The seventh run (fresh clone of ``d6a5f5c``, tree stage from ``b534b83``) routed with these adjustments.
+It also carries the reset change, the 25 ps hold margin and the fanout limit, so it has 83,537 cells
+after global routing against the sixth run's 76,535 and 84,708 routed nets against 78,078. Global
+routing ended with no overflow. The first detailed-route pass on 8 threads:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19588.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0      0    671      0     89      0     93      0     35      0      9      0      4
+   Metal Spacing      218      0    376      0    879      0    361      0    121      0     96      0     14
+   Recheck             17      0   4130      0   2532      0    648      0    178      0     26      0      0
+   Short                0      1   1091     18    208     15    309     27    158     14    148      1      7
+   eolKeepOut           0      0   5439      0    316      0    486      0    240      0     45      0     13
+   [INFO DRT-0267] cpu time = 07:28:50, elapsed time = 01:03:02, memory = 33450.23 (MB), peak = 34794.23 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - routed nets
+     - first-pass markers
+     - of them on M2
+     - first pass
+   * - sixth (0.25 / 0.25)
+     - 78,078
+     - 25,692
+     - 16,975
+     - 57 min
+   * - seventh (0.60 / 0.45)
+     - 84,708
+     - 19,588
+     - 11,707
+     - 63 min
+
+The M2 markers fell by 31% and all markers by 24% with 8.5% more nets, but the pass itself took 6
+minutes longer, so the time of a pass follows the size of the block more than its markers. Whether the
+later passes, which took 2 h 34 min in the sixth run, converge faster is read from the end of this run.
