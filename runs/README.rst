@@ -117,14 +117,54 @@ in ps. Overflow is the global router's.
      - 0
      - 0 after routing; DRC passes in the sampled windows
      - 11,394 um2 of standard cells, 76,535 placed logic cells
+   * - ``trial_route_layers``
+     - 53af4f9
+     - global routing alone on the sixth run's tree database
+     - 
+     - 
+     - 
+     - 0 at M2 / M3 adjustments of 0.60 / 0.45
+     - not run
+     - M2 demand 307,304 to 190,308
+   * - ``eco_trial``
+     - 87d2564 on the sixth run's block
+     - repair done, detailed route crashed on write-back
+     - -65.1 (reset gates), unchanged
+     - 
+     - +15.0 at FF in the stage's figures, 379 hold buffers
+     - 
+     - clean after pass 3 before the crash
+     - 504 new or resized cells
+   * - ``trial_sram_feed``
+     - b534b83 on the seventh run's placement
+     - tree stage
+     - 
+     - 
+     - -11.1 after 12,090 hold buffers, against -76.9 after 10,624
+     - not run
+     - not run
+     - not read
+   * - seventh run (``trial_sram_feed``, ``trial_route_layers``)
+     - d6a5f5c, fresh clone; tree stage and later from b534b83
+     - detailed routing when this state landed
+     - +0.3 after global routing (flow estimate)
+     - 0
+     - +25.0 after global routing, after 12,090 and 673 hold buffers
+     - 0
+     - 19,588 after the first pass
+     - 83,537 cells after global routing
 
-``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it.
+``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it, and
+``rtl_reset_change.rst`` the reset change made after it. ``hold_spread.rst`` and ``slew_causes.rst``
+measure the sixth run's hold drift and slew misses, ``clock_tree.rst`` its clock trees and
+``handoff_views.rst`` the hand-off views built from its final database.
 ``ci_clean_clone.rst`` records the CI runs on fresh clones, the first of which failed.
 
 The layout picture ``layout_place.png`` is made by ``make picture`` from the global-route database of
 the third run of ``first_pass``. ``layout_routed.png``, the drop maps ``ir_vdd.png`` and
 ``ir_vss.png`` and ``ir_summary.txt`` are made by ``make pictures`` from the sixth run, whose final
-database also gives ``scan_chains.rst`` (``make scan-report``). ``signoff_failures.rst`` lists the
+database also gives ``scan_chains.rst`` (``make scan-report``) and ``layout_final.png`` (``make
+picture-final``). ``signoff_failures.rst`` lists the
 failures of the sixth run's sign-off report by class (``make failures``). ``signoff.csv`` holds the
 main figures for the ``record`` check. It was written by a second whole run, ``signoff run
 signoff/dethead.toml --record``, on the fourth run's final database, which gave the same verdict with

@@ -11,43 +11,63 @@ its own timing is the flat timing.
 
 ![routed layout, sixth run](runs/layout_routed.png)
 
+![final database of the sixth run without wires](runs/layout_final.png)
+
+The second picture is the sixth run's final database drawn by `make picture-final`: the 13 SRAMs in
+grey, the northeast keep-out in red and the logic-cell density in 2.7 um tiles from white (empty) to
+dark blue (full). Wires, the supply mesh, fill, decap and well-tap cells are left out.
+
 The documents are in `doc/`: the *dethead design specification*, the *dethead interface
-specification* (ports and registers), the *dethead design review* (findings and their fixes) and the
-*dethead integration notes* for the SoC's test and integration teams.
+specification* (ports, registers, TAP and BIST), the *dethead design review* (findings and their
+fixes) and the *dethead integration notes* for the SoC's test and integration teams.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `2323de8` (`runs/rtl_freeze.rst`). The
-figures below come from the sixth run, `make signoff` on a fresh clone of `53af4f9` with an empty
-`build/`, which reached GDS, the whole sign-off run in all four modes and the own checks in 4 h 54 min
-(`runs/sixth_run.rst`). Its verdict is SIGNOFF FAIL with 23 checks passed. Slack and slew miss, and
-IR, clocks, routing and DRC fail only on the pending rows that the run cleared, which are now removed
-(`runs/signoff_failures.rst`). Every remaining miss stands in `signoff/pending`.
+The design is not signed off. The last whole sign-off run is the sixth run, `make signoff` on a fresh
+clone of `53af4f9` with an empty `build/`, whose verdict was SIGNOFF FAIL with 23 checks passed
+(`runs/sixth_run.rst`). Its misses were setup on the five AXI4-Lite reset-gate outputs, one hold path
+of 1.3 ps at FF and slew over the Liberty limit, and each stands in `signoff/pending`.
 
-| target | limit | measured | run |
+After it the RTL was changed once more, after freeze, for a fault in the reset scheme
+(`d6a5f5c`, `runs/rtl_reset_change.rst`). Both resets are now synchronized on both edges, and every
+handshake gate takes its own domain's synchronized reset, which removes the reset-to-output paths.
+The flow took a 25 ps hold margin, a fanout limit of 64, the extraction's RC on M5 to M7 and larger
+global-route adjustments on M2 and M3 from the sixth run's figures (`runs/hold_spread.rst`,
+`runs/slew_causes.rst`, `runs/trial_route_layers.rst`), and each SRAM clock is now fed from the leaf
+that matches its launching registers (`runs/trial_sram_feed.rst`).
+
+The seventh run, `make layout` on a fresh clone of `d6a5f5c` with an empty `build/`, restarted from
+the tree stage at `b534b83`, had passed global routing with no overflow, +0.3 ps of setup and +25.0 ps
+of hold in the flow's own estimate, and was in detailed routing when this state landed. It has no
+sign-off figures yet. The ECO stage on the routed block (`runs/eco_trial.rst`) does not yet write a
+database, so `make signoff` does not run it.
+
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 378 cycles a location | 378 | bench `workload`, sixth run |
-| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | bench `nms_worst`, sixth run |
-| rank latency | D/16 + 2 = 5 | 4 | bench `rank`, sixth run |
-| coverage | 90% of lines and branches | pass, one exclusion with its reason | sixth run (`coverage`) |
-| mutants | 26 of 30 and 14 of 20 caught | pass | sixth run (`mutants`) |
-| synthesized cells | at most 1.5 x 50,000 logic cells | 67,659 cells | sixth run (`size`) |
-| equivalence, crossings, structure, gate-level bench | pass | all pass; 13 of 41,871 RTL compare points by random cycles | sixth run |
-| setup, func and mbist | 0 | -65.1 ps at SS on the five AXI4-Lite reset-gate outputs, a conflict of two limits; +11.5 ps on register paths | sixth run (`slack`) |
-| setup, shift and tap | 0 | +176.9 ps at SS | sixth run |
-| hold, every mode | 0 | -1.3 ps at FF on one core_clk to cfg_clk endpoint | sixth run (`slack`) |
-| slew | 320 ps (Liberty) | 41 pins over at SS (worst 343.5 ps), 16 at TT, 90 at FF | sixth run (`electrical`) |
-| clock slew | 60 ps at TT | pass | sixth run (`clocks`) |
-| routing | no violation | pass, 0 router violations | sixth run (`routing`) |
-| DRC | no class beyond a stock block's | pass in the 132 sampled windows of 660 | sixth run (`drc`) |
-| LVS | pass | pass, SRAMs as black boxes | sixth run (`lvs`) |
-| IR drop | 2.4% | VDD 2.02% (14.15 mV) at `u_payload_store.u_p0`, VSS 1.28% (8.97 mV); estimates, SRAM power from Liberty plus the locked figures | sixth run (`ir`, `runs/ir_summary.txt`) |
-| power | none | 97.8 mW at TT, 85.4 mW of it in the SRAMs (estimate) | sixth run (`power`) |
-| BIST through the TAP | 50,000 core cycles, no errors | 2,704 from request to done, no errors on 13 macros | `make bist-tap`, sixth run's final netlist |
-| scan chains | 16 chains within 2 flops, lockups at every change of branch | 776 to 777 flops, 256 lockups; shift clean through all 16 in 801 cycles | `make scan-report`, `make shift-sim`, sixth run |
+| throughput | 378 cycles a location | 378 | `make bench`, `c78b969` |
+| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | `make bench`, `c78b969` |
+| rank latency | D/16 + 2 = 5 | 4 | `make bench`, `c78b969` |
+| bench time | 40 s aimed at | 34.7 s for the nine runs | `make bench`, `c78b969` |
+| coverage | 90% of lines and branches | pass, one exclusion with its reason | sixth run, `53af4f9`; not run since the reset change |
+| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | `signoff --only lock,design,bench,mutants` on the tree of `b6b4158` |
+| synthesized cells | at most 1.5 x 50,000 logic cells | 67,788 cells after synthesis | seventh run, `d6a5f5c` (synthesis report) |
+| equivalence, crossings, structure, gate-level bench | pass | all pass | sixth run, `53af4f9`; crossings on the new reset scheme pass on the synthesized netlist in func, mbist and tap |
+| setup, func and mbist | 0 | sixth run: -65.1 ps at SS on the reset-gate outputs, paths removed since; seventh run: +0.3 ps in the flow's estimate after global routing | `53af4f9`; `b534b83` |
+| setup, shift and tap | 0 | +176.9 ps at SS | sixth run, `53af4f9` |
+| hold, every mode | 0 | sixth run: -1.3 ps at FF on one endpoint; seventh run: +25.0 ps in the flow's estimate | `53af4f9`; `b534b83` |
+| slew | 320 ps (Liberty) | sixth run: 41 pins over at SS, 16 at TT, 90 at FF | sixth run, `53af4f9` |
+| clock slew | 60 ps at TT | pass | sixth run, `53af4f9` |
+| routing | no violation | pass, 0 router violations | sixth run, `53af4f9` |
+| DRC | no class beyond a stock block's | pass in the 132 sampled windows of 660 | sixth run, `53af4f9` |
+| LVS | pass | pass, SRAMs as black boxes | sixth run, `53af4f9` |
+| IR drop | 2.4% | VDD 2.02% (14.15 mV), VSS 1.28% (8.97 mV); estimates | sixth run, `53af4f9` (`runs/ir_summary.txt`) |
+| power | none | 97.8 mW at TT, 85.4 mW of it in the SRAMs (estimate) | sixth run, `53af4f9` |
+| outline | die 61,900 to 61,920 um^2, core aspect 1.395 to 1.405 | 61,911 um^2, 1.40 | `signoff --only lock,design,placement,goals` on the sixth run's database, `4670158` |
+| BIST through the TAP | 50,000 core cycles, no errors | 2,704, no errors on 13 macros | `make bist-tap`, sixth run's final netlist |
+| scan chains | 16 chains within 2 flops, lockups at every change of branch | 776 to 777 flops, 256 lockups; shift through all 16 in 801 cycles | `make scan-report`, `make shift-sim`, sixth run |
 | SLVT share | at most 35% | 9.0% of 76,535 placed logic cells | `make slvt-share`, sixth run |
-| four-state reset | no control output unknown | pass | `make xcheck`, sixth run |
-| outline | frozen | die 293.976 x 210.6 um (61,911 um^2), core 291.816 x 208.44 um (60,826 um^2), 54.6% utilization | fourth run |
+| four-state reset | no control output unknown | pass | `make xcheck`, `85acd5e` |
+| clock trees | no limit | core_clk registers 390 ps mean and 103 ps skew at SS, SRAM pins 409 ps and 171 ps | `make clock-tree`, sixth run |
 
 Timing figures on paths that touch the SRAMs are estimates, as the SRAM views are typical only.
 
@@ -70,6 +90,11 @@ the block off.
 | `make layout` | the flow to GDS. A stage is kept while the content of its inputs is unchanged (`scripts/flow_stamps.py`), and redone with all after it once they change |
 | `make signoff` | `make layout`, then the whole `signoff run signoff/dethead.toml` and `make own-checks` on the final database; it ends with the verdict and fails if either fails |
 | `make own-checks` | the project's own checks on the final database: chain trace and report (`runs/scan_chains.rst`), shift through all 16 chains and BIST through the TAP in a gate-level Verilator model, SLVT share, floorplan and the four-state reset check. A miss needs a row without a colon in `signoff/pending` |
+| `make clock-tree` | insertion delay and skew per clock and corner for register sinks and SRAM clock pins, one OpenSTA session a corner on sign-off's extraction; part of `make own-checks` |
+| `make handoff` | the hand-off views under `build/handoff/` (GDS, LEF abstract, Liberty models at SS, TT and FF, netlists with and without physical cells, SPEF per corner, each mode's SDC, the ordered chain description), each read back in the tool that consumes it; none is committed |
+| `make eco` | the ECO stage on the routed block in a flow variant of its own (`flow/scripts/eco.tcl`); not yet part of `make signoff` |
+| `make drc-map` | detailed-route markers of one pass against cell and pin density, with `make drc-map-picture` for `runs/` |
+| `make picture-final` | the final database without wires, mesh or fill, as `runs/layout_final.png` |
 | `make pictures` | the routed layout and the drop maps of the last whole sign-off run, under `runs/` |
 | `make failures` | the failing items of the last whole sign-off run by class, in `runs/signoff_failures.rst` |
 | `make xcheck` | Icarus four-state run in which no control output may stay unknown after reset |
@@ -81,20 +106,29 @@ the block off.
 
 Each miss of the sixth run's sign-off report stands in `signoff/pending` with its figure.
 
-- Slew over the Liberty limit on 41 pins at SS and 90 at FF after routing, and one hold miss of 1.3 ps
-  at FF on a core_clk to cfg_clk path. Both are for a scripted ECO stage on the routed database, which
-  is not written yet.
-- The AXI4-Lite reset-gate paths of review case R6 cannot meet the 943 ps bound on reset pins once the
-  output delay of half the configuration period is subtracted (-65.1 ps at SS). It is a conflict of two
-  limits of the specification, listed under `slack` in `signoff/pending`.
+- The five AXI4-Lite reset-gate paths (-65.1 ps at SS in the sixth run) are removed by the reset change
+  of `d6a5f5c`. Their pending rows stay until a sign-off run shows the paths gone.
+- Slew (41 pins at SS, 90 at FF) and one hold miss of 1.3 ps at FF in the sixth run. The flow now
+  repairs their causes (`runs/slew_causes.rst`, `runs/hold_spread.rst`). The seventh run has not reached
+  sign-off.
+- The ECO stage repairs the sixth run's misses in its own figures, but its detailed route either
+  reworks the whole block or, with the unchanged nets held, crashes while writing back
+  (`runs/eco_trial.rst`). A route-free mode with threshold-flavour swaps is being tried.
+- Detailed routing takes about 3.5 hours on eight threads and 35 to 37 GB. The larger M2 and M3
+  adjustments cut the first pass's markers by 24% (31% on M2), but not its time
+  (`runs/trial_route_layers.rst`). The router writes no marker file for its first pass, so the marker
+  map (`make drc-map`) is of the second.
+- The 25 ps hold margin costs about 12,000 hold buffers at the tree stage, against 5,809 with 15 ps.
+- The resets run compares the weight words only through frames of the short case, which notice a
+  zeroed word for 191 of 381 words. A case that checks every word needs a new generated case.
+- The workload run sends two of its four frames. Columns 80 to 159 are no longer forced to rank first
+  in it.
+- The Liberty models of the hand-off are optimistic against flat timing by up to 53 ps, because
+  `write_timing_model` leaves out the OCV derate (`runs/handoff_views.rst`). The integration notes say
+  to close timing on the flat netlist.
 - The IR drop is judged with each SRAM at its Liberty power plus the figure of the locked limits
   (85.4 mW for 13 macros), while the specification takes the SRAMs at 46.5 mW in all
   (`runs/trial_grid.rst`). The drop meets the limit either way.
-- Detailed routing takes 3 h 31 min on eight threads and 37.6 GB, most of a `make signoff` run of
-  4 h 54 min. Its first pass leaves about 25,700 violations, most on M2.
 - Placed instance count above the planned 50,000 at every accepted list depth.
-- The frozen outline joins the locked limits as a goal on `die_area_um2`.
-- The nine bench runs take 29 to 54 s together depending on the host's load, around the 40 s that the
-  sign-off tool aims at; the workload run is most of it.
-- CI, coverage included, passed in 16 minutes on a clean clone of `53af4f9` with an empty HOME; earlier
-  clean clones took 17 to 26 minutes, around the 20 minutes aimed at.
+- CI, coverage included, passed in 16 minutes on a clean clone of `53af4f9` with an empty HOME. Its
+  flow part on a clean clone of `85acd5e` took 24 minutes on a loaded host.
