@@ -106,7 +106,7 @@ picture:
 	python3 scripts/layout_picture.py build/layout_boxes.txt runs/layout_place.png
 
 # own checks on the final database, with their figures in build/own
-FINAL_ODB ?= build/flow/results/asap7/dethead/base/6_final.odb
+FINAL_ODB ?= build/flow/results/asap7/dethead/eco/6_final.odb
 OWN ?= build/own
 OWN_OPENROAD = openroad -exit -no_splash -threads 4
 SCAN_RST ?= runs/scan_chains.rst
@@ -216,18 +216,18 @@ own-checks:
 	python3 scripts/own_summary.py --own $(OWN) --make-log $(OWN)/own_checks.log \
 	  --floorplan-log $(WORK)/logs/asap7/dethead/base/check_floorplan.log --xcheck-log $(XCHECK)/reset_x.log
 
-# the whole sign-off from a routed block, then the own checks on the same database. the verdict and the own
+# the whole sign-off of the ECO stage's block, then the own checks on the same database. the verdict and the own
 # results end the output, and either one failing fails the target
 .PHONY: signoff
-signoff: layout
+signoff: eco
 	mkdir -p build/signoff $(OWN)
 	$(SIGNOFF) > build/signoff/dethead.log 2>&1; echo $$? > build/signoff/dethead.status
-	$(MAKE) --no-print-directory own-checks PLACED_ODB=6_final.odb; echo $$? > $(OWN)/own_checks.status
+	$(MAKE) --no-print-directory own-checks PLACED_ODB=../eco/6_final.odb; echo $$? > $(OWN)/own_checks.status
 	grep -v '^\s*$$' build/signoff/dethead.log | grep '^FAIL\|^PASS\|^N/A\|^OPEN\|^SIGNOFF'
 	test "$$(cat build/signoff/dethead.status)" = 0 && test "$$(cat $(OWN)/own_checks.status)" = 0
 
 # pictures of the routed block and of the drop maps of the last whole sign-off run, for runs/
-FINAL_GDS ?= build/flow/results/asap7/dethead/base/6_final.gds
+FINAL_GDS ?= build/flow/results/asap7/dethead/eco/6_final.gds
 IR_FOLDER ?= build/signoff/dethead/ir
 # sign-off judges the drop at its power corner, the typical one (0.7 V)
 IR_SUPPLY = 0.7

@@ -1,5 +1,6 @@
 # ECO stage on the routed block, in a flow variant of its own: slew, capacitance and hold repair against
-# sign-off's extraction of base/6_final.odb, then the stock final report and GDS merge on the result
+# sign-off's extraction of base/6_final.odb, by threshold-flavour swaps first and buffers after, then the stock
+# final report and GDS merge on the result
 ECO = $(ORFS) FLOW_VARIANT=eco NUM_CORES=4
 ECO_RESULTS = $(WORK)/results/asap7/dethead/eco
 ECO_EXTRACT = build/signoff/eco_extract
@@ -11,6 +12,10 @@ ECO_SPEFS = $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
 # where only the nets that it changes carry estimates: at 25 ps it found 9,886 endpoints to repair on the sixth
 # run's block, at 15 ps 393
 ECO_HOLD_MARGIN = 15
+
+# misses that flavour swaps leave go to buffers and a detailed route of the changed nets. with 0 the stage
+# stops after the swaps and writes a block with the same wires
+ECO_REROUTE ?= 1
 
 .PHONY: eco do-eco
 
@@ -26,12 +31,12 @@ eco: layout
 # stage is judged by the database it writes
 do-eco:
 	@for input in $(ECO_SOURCES) $(ECO_SPEFS); do test -f $$input || { echo "eco: $$input is missing"; exit 1; }; done
-	key=$$( { cat $(ECO_SOURCES); grep -hv '^\*DATE' $(ECO_SPEFS); } | sha256sum | cut -d' ' -f1); \
+	key=$$( { echo $(ECO_REROUTE); cat $(ECO_SOURCES); grep -hv '^\*DATE' $(ECO_SPEFS); } | sha256sum | cut -d' ' -f1); \
 	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$key" = "$$(cat $(WORK)/stamps/eco.key 2>/dev/null)" ]; then \
 	  echo "flow stage kept: eco"; exit 0; \
 	fi; \
 	rm -rf $(ECO_RESULTS) $(WORK)/stamps/eco.key; \
-	$(ECO) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
+	$(ECO) ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REROUTE=$(ECO_REROUTE) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  && test -f $(ECO_RESULTS)/6_1_fill.odb \
 	  && $(ECO) do-6_report && $(ECO) do-gds \
 	  && test -f $(ECO_RESULTS)/6_final.gds \

@@ -140,3 +140,150 @@ No ECO database was written, so ``6_report``, the GDS merge, the stage's stamp a
 result (``--only slack,electrical,routing,drc``) did not run, and the after figures above are the
 stage's own, with placement estimates on the 963 changed nets. The DRT-1231 retry and the
 ``insert_buffer`` step for RSZ-0064 leftovers were never reached.
+
+Second trial: flavour swaps first
+---------------------------------
+
+The stage now clears slew and hold misses by swapping threshold flavours before it inserts any buffer. The
+kit draws every cell in its R, L and SL flavours with the same size, pins and routing-layer obstructions,
+and only the implant layers differ (all 212 macros of the three standard-cell LEF files were compared). A
+swap therefore changes the master and nothing else. Each trial swap is timed at both scenes against
+sign-off's extraction, and it is kept only if the miss it aims at improves and no setup, hold, slew or
+capacitance miss at either scene is new or worse. Slew misses take a faster driver first, then faster cells
+ahead of the driver's inputs, then slower loads with setup slack to spare, since those have less input
+capacitance. Hold misses take a slower flavour of the path's cells, those with the most setup slack first.
+With ``ECO_REROUTE`` at 0 the stage writes the swapped block as its result. Otherwise what the swaps leave
+goes to the buffer path of the first trial, with the route described below.
+
+The trial ran on a copy of the sixth run's block with the sixth run's sign-off extraction, in
+``/var/cache/dethead/eco_trial2``. The stage took 3 min 55 s, ``6_report`` 8 min 40 s and the GDS merge 18 s.
+
+.. code-block:: text
+
+   make do-eco WORK=/var/cache/dethead/eco_trial2/flow ECO_REROUTE=0 \
+     ECO_PARASITICS=/var/cache/dethead/r6_build/signoff/dethead/parasitics
+
+Swaps
+~~~~~
+
+.. code-block:: text
+
+   swap place8217 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL for slew at slow on place8216/A, -23.48 to 0.00 ps
+   swap place8336 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL for slew at slow on place8335/A, -19.89 to 0.00 ps
+   swap place9903 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL for slew at slow on _076527_/A, -7.88 to 0.00 ps
+   swap _069067_ OAI22x1_ASAP7_75t_R to OAI22x1_ASAP7_75t_L for slew at slow on _069069_/B, -6.93 to 0.00 ps
+   swap place9503 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL for slew at fast on _070648_/A2, -8.92 to -5.83 ps
+   swap u_axis_out.frame_error_toggle$_SDFF_PN0_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R for hold at fast
+     on u_cfg_regs.error_toggle_last$_DFF_P_/D, -1.33 to 0.00 ps
+   eco swapped slow: setup -65.1 ps, hold -3.3 ps, slew over the limit at 0 pins, capacitance at 0
+   eco swapped fast: setup -37.9 ps, hold -0.7 ps, slew over the limit at 83 pins, capacitance at 0
+
+Sign-off ran on the result with a copy of the project's configuration whose ``[files]`` name the trial's
+``6_final.odb`` and ``6_final.gds`` and the sixth run's synthesised netlist.
+
+.. code-block:: text
+
+   signoff run /var/cache/dethead/eco_trial2/dethead.toml --only slack,electrical -j 1 \
+     --out /var/cache/dethead/eco_trial2/signoff
+   fail slew/func/FF: 83 pins over; worst _076527_/A 0.332 ns (at most 0.32), _076528_/A1 0.3319 ns (at most 0.32)
+   fail pending/hold/*: nothing fails under the pending row dethead:slack:hold/*: remove the row
+   figures: period_ns=0.943 setup_slack_ns=-0.06514 hold_slack_ns=0.001043
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off, sixth run
+     - stage, after six swaps
+     - sign-off, after six swaps
+   * - setup at SS / TT / FF
+     - -65.1 / -47.3 / -37.9 ps
+     - -65.1 / not timed / -37.9 ps
+     - -65.1 / -47.3 / -37.9 ps
+   * - worst hold, every mode and corner
+     - -1.3 ps (FF)
+     - -3.3 ps (SS), -0.7 ps (FF)
+     - +1.0 ps (FF)
+   * - slew over 320 ps at SS / TT / FF
+     - 41 / 16 / 90 pins
+     - 0 / not timed / 83 pins
+     - 0 / 0 / 83 pins
+   * - worst slew at SS / TT / FF
+     - 343.5 / 322.9 / 335.4 ps
+     - under 320 / not timed / 332.0 ps
+     - 317.5 / 317.1 / 332.0 ps
+   * - capacitance over the limit
+     - 0
+     - 0
+     - 0
+
+Swaps alone cleared every slew miss at SS and TT, on the three long M6 nets and the wide ``net9902``, and
+the hold miss at FF. The setup misses are the reset-gate paths that stand in ``signoff/pending``. The 83
+pins left at FF are all on the two wide nets, with ``net9902`` at -12.0 ps and ``net9502`` at -5.8 ps.
+Their drivers are SL already, and their loads are R already (one of the 111 loads of ``net9902`` and none
+of the 150 of ``net9502`` has a slower flavour), so no swap lowers the pin load. These two nets need
+buffers. The hold figures left in the stage (-3.3 ps at SS, -0.66 ps at FF on a scan input)
+are not misses at sign-off, since the flow's constraints leave ``scan_en`` free.
+
+The result has the same wires as the sixth run's block. The stage compares the wire count and length of every
+net before and after the swaps, and ``6_final.def`` differs from the sixth run's only in the six
+``COMPONENTS`` lines of the swapped cells.
+
+Route of the buffer path
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write-back crash was reproduced on a small example block of the flow (405 cells and 470 nets, routed
+to ``6_final`` in a scratch folder), where the stage's buffer path added 23 hold buffers. Held as in the
+first trial, the route stopped at the write-back with the same SIGSEGV in ``dbITerm::setAccessPoint`` and, in
+a second run, with DRT-0300 (preferred access point not found). Pin access leaves special nets out, and the
+held pins kept their access points from the first route. With those cleared the route finished, but every
+held net had lost its wires. The router drops the regular wires of special nets and routes as if they were
+not there. Once the held wires were put back, the router's checker (``drt::check_drc``) found 188 markers
+against them, 132 of them shorts. The first trial's clean route on the full block was made the same way,
+so its new wires most likely cross the held ones too, which was not checked there.
+
+The stage now holds each unchanged net with a copy of its shapes as special wires, detaches its own wire
+for the route and attaches it again afterwards, and clears the access points of its pins. Nets with an M1 or
+M2 shape over a new or moved cell are rerouted with the changed nets. The checker runs on the block before
+repair and after each route, and every net of a new marker is routed again, up to three routes. The router
+flags some copied shapes against their own net and spends its later passes on them, so each route stops
+after pass 4. On the small block one route was enough. The checker's markers after it were the nine of the
+block as read, the held nets' wires in the DEF equalled the routed block's, and the stock final report and
+GDS merge ran on the result. The two small-block times below were taken under different loads of the
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - block and route
+     - threads
+     - time
+   * - small block, full route in the flow
+     - 4
+     - 81 s
+   * - small block, 67 nets routed and 428 held
+     - 4
+     - 76 s (12 s pin access, 64 s for passes 0 to 4)
+   * - sixth run's block, full route in the flow
+     - 8
+     - 3 h 23 min
+   * - sixth run's block, first trial, 963 nets with the held wires lost
+     - 4
+     - 46 min
+
+The route time follows the block and not the change, because every pass still visits the whole die. On the
+sixth run's block the buffer path should be expected to take about as long as the first trial's route,
+plus the checker runs.
+
+Not checked in the second trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No detailed route ran on the full block, so the buffer path with the held-wire route, the checker's time and
+memory on 76,535 cells and the two wide nets' buffers are untested there. The stage times only SS and FF,
+and TT is left to sign-off.
+
+Sign-off's routing check was started on the result and stopped, because its session reached 8 GB while the
+full route of another run held 36 GB and the machine's free memory fell to 2 GB. Routing and drc were
+not run on the result. The wires are those of the sixth run's block, whose routing passed, and the GDS
+differs only in the six cell references. The lvs check passed on the result (``signoff run ... --only lvs``, 7 of 7
+items, 256 s).

@@ -4,10 +4,14 @@ patience = 4
 # cfg_clk is core_clk divided by two in the SoC, rising edges aligned
 related_clocks = [["cfg_clk", "core_clk"]]
 
+# the ECO stage's block is the one signed off; its extraction reads the routed block with -D variant=base
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/asap7/dethead/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/dethead/base/6_final.odb"
-gds = "build/flow/results/asap7/dethead/base/6_final.gds"
+odb = "build/flow/results/asap7/dethead/$variant/6_final.odb"
+gds = "build/flow/results/asap7/dethead/$variant/6_final.gds"
 
 [power]
 # feed points written by scripts/gen_bumps.py

@@ -39,8 +39,10 @@ that matches its launching registers (`runs/trial_sram_feed.rst`).
 The seventh run, `make layout` on a fresh clone of `d6a5f5c` with an empty `build/`, restarted from
 the tree stage at `b534b83`, had passed global routing with no overflow, +0.3 ps of setup and +25.0 ps
 of hold in the flow's own estimate, and was in detailed routing when this state landed. It has no
-sign-off figures yet. The ECO stage on the routed block (`runs/eco_trial.rst`) does not yet write a
-database, so `make signoff` does not run it.
+sign-off figures yet. `make signoff` now runs the ECO stage on the routed block and signs off its
+result (`runs/eco_trial.rst`). On the sixth run's block, threshold-flavour swaps alone, with no new
+wire, cleared every slew miss at SS and TT and the hold miss, and left 83 pins at FF on two wide nets
+that the flow's new fanout limit now splits.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -88,11 +90,11 @@ the block off.
 | `make bench` | `signoff run signoff/dethead.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, with a database saved after each under `build/flow/results/` |
 | `make layout` | the flow to GDS. A stage is kept while the content of its inputs is unchanged (`scripts/flow_stamps.py`), and redone with all after it once they change |
-| `make signoff` | `make layout`, then the whole `signoff run signoff/dethead.toml` and `make own-checks` on the final database; it ends with the verdict and fails if either fails |
+| `make signoff` | `make layout` and `make eco`, then the whole `signoff run signoff/dethead.toml` and `make own-checks` on the final database; it ends with the verdict and fails if either fails |
 | `make own-checks` | the project's own checks on the final database: chain trace and report (`runs/scan_chains.rst`), shift through all 16 chains and BIST through the TAP in a gate-level Verilator model, SLVT share, floorplan and the four-state reset check. A miss needs a row without a colon in `signoff/pending` |
 | `make clock-tree` | insertion delay and skew per clock and corner for register sinks and SRAM clock pins, one OpenSTA session a corner on sign-off's extraction; part of `make own-checks` |
 | `make handoff` | the hand-off views under `build/handoff/` (GDS, LEF abstract, Liberty models at SS, TT and FF, netlists with and without physical cells, SPEF per corner, each mode's SDC, the ordered chain description), each read back in the tool that consumes it; none is committed |
-| `make eco` | the ECO stage on the routed block in a flow variant of its own (`flow/scripts/eco.tcl`); not yet part of `make signoff` |
+| `make eco` | the ECO stage on the routed block in a flow variant of its own (`flow/scripts/eco.tcl`): sign-off's extraction of the routed block, threshold-flavour swaps against slew and hold misses, buffers and a route of the changed nets for what swaps leave, then the final report and GDS |
 | `make drc-map` | detailed-route markers of one pass against cell and pin density, with `make drc-map-picture` for `runs/` |
 | `make picture-final` | the final database without wires, mesh or fill, as `runs/layout_final.png` |
 | `make pictures` | the routed layout and the drop maps of the last whole sign-off run, under `runs/` |
@@ -111,9 +113,10 @@ Each miss of the sixth run's sign-off report stands in `signoff/pending` with it
 - Slew (41 pins at SS, 90 at FF) and one hold miss of 1.3 ps at FF in the sixth run. The flow now
   repairs their causes (`runs/slew_causes.rst`, `runs/hold_spread.rst`). The seventh run has not reached
   sign-off.
-- The ECO stage repairs the sixth run's misses in its own figures, but its detailed route either
-  reworks the whole block or, with the unchanged nets held, crashes while writing back
-  (`runs/eco_trial.rst`). A route-free mode with threshold-flavour swaps is being tried.
+- The ECO stage's buffer path routes only the changed nets on a small example block of the flow, but
+  it has not run on this block, and its route time follows the size of the block
+  (`runs/eco_trial.rst`). Swaps alone have been tried on the sixth run's block, and routing and DRC were
+  not run on that result.
 - Detailed routing takes about 3.5 hours on eight threads and 35 to 37 GB. The larger M2 and M3
   adjustments cut the first pass's markers by 24% (31% on M2), but not its time
   (`runs/trial_route_layers.rst`). The router writes no marker file for its first pass, so the marker
