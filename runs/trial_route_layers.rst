@@ -93,5 +93,38 @@ routing ended with no overflow. The first detailed-route pass on 8 threads:
      - 63 min
 
 The M2 markers fell by 31% and all markers by 24% with 8.5% more nets, but the pass itself took 6
-minutes longer, so the time of a pass follows the size of the block more than its markers. Whether the
-later passes, which took 2 h 34 min in the sixth run, converge faster is read from the end of this run.
+minutes longer, so the time of a pass follows the size of the block more than its markers. The later
+passes converged faster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - sixth run, markers after / time
+     - seventh run, markers after / time
+   * - 1
+     - 25,692 / 57 min
+     - 19,588 / 63 min
+   * - 2
+     - 3,518 / 79 min
+     - 1,968 / 78 min
+   * - 3
+     - 2,383 / 38 min
+     - 969 / 33 min
+   * - 4
+     - 80 / 18 min
+     - 13 / 14 min
+   * - whole route
+     - 0 after 3 h 31 min, 37.6 GB
+     - 0 after 3 h 21 min, 38.1 GB
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Took 12051 seconds: detailed_route ... -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1
+   Total wire length = 704887 um.
+
+The route took 10 minutes less with 8.5% more nets, and ended clean with 704,887 um of wire against
+711,637 um. The first two passes, 2 h 21 min of the 3 h 21 min, are hardly shorter, so the setting
+does not bring the route near the length of a working session by itself.
