@@ -146,12 +146,12 @@ in ps. Overflow is the global router's.
      - not read
    * - seventh run (``trial_sram_feed``, ``trial_route_layers``)
      - d6a5f5c, fresh clone; tree stage and later from b534b83
-     - detailed routing when this state landed
+     - GDS; no sign-off run yet
      - +0.3 after global routing (flow estimate)
      - 0
      - +25.0 after global routing, after 12,090 and 673 hold buffers
      - 0
-     - 19,588 after the first pass
+     - 19,588 after the first pass, 0 after 3 h 21 min
      - 83,537 cells after global routing
 
 ``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it, and

@@ -37,9 +37,10 @@ global-route adjustments on M2 and M3 from the sixth run's figures (`runs/hold_s
 that matches its launching registers (`runs/trial_sram_feed.rst`).
 
 The seventh run, `make layout` on a fresh clone of `d6a5f5c` with an empty `build/`, restarted from
-the tree stage at `b534b83`, had passed global routing with no overflow, +0.3 ps of setup and +25.0 ps
-of hold in the flow's own estimate, and was in detailed routing when this state landed. It has no
-sign-off figures yet. `make signoff` now runs the ECO stage on the routed block and signs off its
+the tree stage at `b534b83`, passed global routing with no overflow, +0.3 ps of setup and +25.0 ps of
+hold in the flow's own estimate, and reached GDS with a clean detailed route (0 violations after
+3 h 21 min, 704,887 um of wire). It has no sign-off figures yet: the ECO stage and the whole sign-off
+run on it are the next step. `make signoff` now runs the ECO stage on the routed block and signs off its
 result (`runs/eco_trial.rst`). On the sixth run's block, threshold-flavour swaps alone, with no new
 wire, cleared every slew miss at SS and TT and the hold miss, and left 83 pins at FF on two wide nets
 that the flow's new fanout limit now splits.
@@ -117,8 +118,8 @@ Each miss of the sixth run's sign-off report stands in `signoff/pending` with it
   it has not run on this block, and its route time follows the size of the block
   (`runs/eco_trial.rst`). Swaps alone have been tried on the sixth run's block, and routing and DRC were
   not run on that result.
-- Detailed routing takes about 3.5 hours on eight threads and 35 to 37 GB. The larger M2 and M3
-  adjustments cut the first pass's markers by 24% (31% on M2), but not its time
+- Detailed routing takes about 3.5 hours on eight threads and 35 to 38 GB. The larger M2 and M3
+  adjustments cut the first pass's markers by 24% (31% on M2) and the whole route by 10 minutes
   (`runs/trial_route_layers.rst`). The router writes no marker file for its first pass, so the marker
   map (`make drc-map`) is of the second.
 - The 25 ps hold margin costs about 12,000 hold buffers at the tree stage, against 5,809 with 15 ps.
