@@ -144,7 +144,7 @@ in ps. Overflow is the global router's.
      - not run
      - not run
      - not read
-   * - seventh run (``trial_sram_feed``, ``trial_route_layers``)
+   * - ``seventh_run``
      - d6a5f5c, fresh clone; tree stage and later from b534b83
      - GDS; no sign-off run yet
      - +0.3 after global routing (flow estimate)
@@ -161,10 +161,10 @@ measure the sixth run's hold drift and slew misses, ``clock_tree.rst`` its clock
 ``ci_clean_clone.rst`` records the CI runs on fresh clones, the first of which failed.
 
 The layout picture ``layout_place.png`` is made by ``make picture`` from the global-route database of
-the third run of ``first_pass``. ``layout_routed.png``, the drop maps ``ir_vdd.png`` and
-``ir_vss.png`` and ``ir_summary.txt`` are made by ``make pictures`` from the sixth run, whose final
-database also gives ``scan_chains.rst`` (``make scan-report``) and ``layout_final.png`` (``make
-picture-final``). ``signoff_failures.rst`` lists the
+the third run of ``first_pass``. The drop maps ``ir_vdd.png`` and ``ir_vss.png`` and ``ir_summary.txt``
+are made by ``make pictures`` from the sixth run's sign-off. ``layout_routed.png`` (the GDS picture of
+``make pictures``), ``layout_final.png`` (``make picture-final``) and ``scan_chains.rst`` (``make
+scan-report``) come from the seventh run's final database. ``signoff_failures.rst`` lists the
 failures of the sixth run's sign-off report by class (``make failures``). ``signoff.csv`` holds the
 main figures for the ``record`` check. It was written by a second whole run, ``signoff run
 signoff/dethead.toml --record``, on the fourth run's final database, which gave the same verdict with

@@ -9,11 +9,11 @@ AXI4-Lite, and an IEEE 1149.1 TAP starts the March C- memory BIST and sets scan 
 flat ASAP7 design with 13 SRAM macros, timed at 1.06 GHz at SS (0.63 V, 100 C). It is the only level, so
 its own timing is the flat timing.
 
-![routed layout, sixth run](runs/layout_routed.png)
+![routed layout, seventh run](runs/layout_routed.png)
 
-![final database of the sixth run without wires](runs/layout_final.png)
+![final database of the seventh run without wires](runs/layout_final.png)
 
-The second picture is the sixth run's final database drawn by `make picture-final`: the 13 SRAMs in
+The second picture is the seventh run's final database drawn by `make picture-final`: the 13 SRAMs in
 grey, the northeast keep-out in red and the logic-cell density in 2.7 um tiles from white (empty) to
 dark blue (full). Wires, the supply mesh, fill, decap and well-tap cells are left out.
 
@@ -39,7 +39,8 @@ that matches its launching registers (`runs/trial_sram_feed.rst`).
 The seventh run, `make layout` on a fresh clone of `d6a5f5c` with an empty `build/`, restarted from
 the tree stage at `b534b83`, passed global routing with no overflow, +0.3 ps of setup and +25.0 ps of
 hold in the flow's own estimate, and reached GDS with a clean detailed route (0 violations after
-3 h 21 min, 704,887 um of wire). It has no sign-off figures yet: the ECO stage and the whole sign-off
+3 h 21 min, 704,887 um of wire; `runs/seventh_run.rst`). Its 16 chains hold 777 to 778 flops
+with 256 lockups (`make scan-report`). It has no sign-off figures yet: the ECO stage and the whole sign-off
 run on it are the next step. `make signoff` now runs the ECO stage on the routed block and signs off its
 result (`runs/eco_trial.rst`). On the sixth run's block, threshold-flavour swaps alone, with no new
 wire, cleared every slew miss at SS and TT and the hold miss, and left 83 pins at FF on two wide nets
