@@ -68,7 +68,7 @@ that the flow's new fanout limit now splits.
 | power | none | 97.8 mW at TT, 85.4 mW of it in the SRAMs (estimate) | sixth run, `53af4f9` |
 | outline | die 61,900 to 61,920 um^2, core aspect 1.395 to 1.405 | 61,911 um^2, 1.40 | `signoff --only lock,design,placement,goals` on the sixth run's database, `4670158` |
 | BIST through the TAP | 50,000 core cycles, no errors | 2,704, no errors on 13 macros | `make bist-tap`, sixth run's final netlist |
-| scan chains | 16 chains within 2 flops, lockups at every change of branch | 776 to 777 flops, 256 lockups; shift through all 16 in 801 cycles | `make scan-report`, `make shift-sim`, sixth run |
+| scan chains | 16 chains within 2 flops, lockups at every change of branch | seventh run: 777 to 778 flops, 256 lockups; sixth run: shift through all 16 in 801 cycles | `make scan-report` on the seventh run, `make shift-sim` on the sixth |
 | SLVT share | at most 35% | 9.0% of 76,535 placed logic cells | `make slvt-share`, sixth run |
 | four-state reset | no control output unknown | pass | `make xcheck`, `85acd5e` |
 | clock trees | no limit | core_clk registers 390 ps mean and 103 ps skew at SS, SRAM pins 409 ps and 171 ps | `make clock-tree`, sixth run |
