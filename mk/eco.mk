@@ -13,9 +13,11 @@ ECO_SPEFS = $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
 # run's block, at 15 ps 393
 ECO_HOLD_MARGIN = 15
 
-# misses that flavour swaps leave go to buffers and a detailed route of the changed nets. with 0 the stage
-# stops after the swaps and writes a block with the same wires
-ECO_REROUTE ?= 1
+# misses that flavour swaps leave go to buffers and a detailed route of the changed nets with ECO_REROUTE = 1.
+# that path has run only on a small example block, and the stage times hold with scan_en free, where sign-off
+# holds it per mode, so on the sixth run's block it read hold misses on scan inputs that sign-off did not.
+# make signoff therefore stops after the swaps, and what they leave stands as a miss at sign-off
+ECO_REROUTE ?= 0
 
 .PHONY: eco do-eco
 
