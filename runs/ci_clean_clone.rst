@@ -52,3 +52,12 @@ The flow's make is now called with ``-j1`` (commit ``3dcbd89``). The next attemp
 The early sign-off run on the CI's placed database judged lock, placement (taps), constrained,
 exceptions and sdc in every mode. The run time is above the 20 minutes aimed at: the mutants take
 about 9.5 minutes and the placement without timing passes about 16, side by side.
+
+Clean clone of ``307e8ed``
+--------------------------
+
+``.ci/run`` on a fresh clone of ``307e8ed`` with an empty HOME, after the reset change, the bench
+changes and the ECO, clock-tree, hand-off and marker-map targets, ended with ``rc 0`` in 15 min 41 s
+(``real 15m41.435s``). The planted faults of the floorplan, SDC and flow checks and of the four-state
+reset check failed as they must. The commits after it touch ``mk/eco.mk``, ``README.md`` and
+``runs/`` only, and ``make -n ci`` reads the same.

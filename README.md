@@ -135,5 +135,4 @@ Each miss of the sixth run's sign-off report stands in `signoff/pending` with it
   (85.4 mW for 13 macros), while the specification takes the SRAMs at 46.5 mW in all
   (`runs/trial_grid.rst`). The drop meets the limit either way.
 - Placed instance count above the planned 50,000 at every accepted list depth.
-- CI, coverage included, passed in 16 minutes on a clean clone of `53af4f9` with an empty HOME. Its
-  flow part on a clean clone of `85acd5e` took 24 minutes on a loaded host.
+- CI passed in 15 min 41 s on a clean clone of `307e8ed` with an empty HOME (`runs/ci_clean_clone.rst`).
