@@ -216,15 +216,21 @@ own-checks:
 	python3 scripts/own_summary.py --own $(OWN) --make-log $(OWN)/own_checks.log \
 	  --floorplan-log $(WORK)/logs/asap7/dethead/base/check_floorplan.log --xcheck-log $(XCHECK)/reset_x.log
 
-# the whole sign-off of the ECO stage's block, then the own checks on the same database. the verdict and the own
-# results end the output, and either one failing fails the target
+# SIGNOFF_FLAGS=--record for the closing run, --release for the release run
+SIGNOFF_FLAGS ?=
+
+# the whole sign-off of the ECO stage's block, then the own checks and the hand-off views on the same database.
+# the verdict and the own results end the output, and any of the three failing fails the target
 .PHONY: signoff
 signoff: eco
 	mkdir -p build/signoff $(OWN)
-	$(SIGNOFF) > build/signoff/dethead.log 2>&1; echo $$? > build/signoff/dethead.status
+	$(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/dethead.log 2>&1; echo $$? > build/signoff/dethead.status
 	$(MAKE) --no-print-directory own-checks PLACED_ODB=../eco/6_final.odb; echo $$? > $(OWN)/own_checks.status
+	$(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; echo $$? > build/signoff/handoff.status
+	-grep '^handoff_check\|^liberty\|^netlist\|^spef\|^layout' build/signoff/handoff.log
 	grep -v '^\s*$$' build/signoff/dethead.log | grep '^FAIL\|^PASS\|^N/A\|^OPEN\|^SIGNOFF'
-	test "$$(cat build/signoff/dethead.status)" = 0 && test "$$(cat $(OWN)/own_checks.status)" = 0
+	test "$$(cat build/signoff/dethead.status)" = 0 && test "$$(cat $(OWN)/own_checks.status)" = 0 \
+	  && test "$$(cat build/signoff/handoff.status)" = 0
 
 # pictures of the routed block and of the drop maps of the last whole sign-off run, for runs/
 FINAL_GDS ?= build/flow/results/asap7/dethead/eco/6_final.gds

@@ -165,6 +165,14 @@ proc try_swap {pairs scene kind pin} {
   return 0
 }
 
+# the reports give pins by their sta names, in which odb's escaped brackets are bare, so findITerm misses
+# every pin of a bused register. a pin that sta can't find either stops the stage
+proc db_term {name} {
+  set pin [sta::find_pin $name]
+  if {$pin in {"" NULL}} { error "eco: no pin $name in the block" }
+  return [sta::sta_to_db_pin $pin]
+}
+
 proc signal_driver {net} {
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { return NULL }
   foreach term [$net getITerms] {
@@ -212,7 +220,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set tried [dict create]
     foreach pin [dict keys [dict get $misses $scene slew]] {
       if {![dict exists $misses $scene slew $pin]} continue
-      set term [$block findITerm $pin]
+      set term [db_term $pin]
       if {$term eq "NULL"} continue
       set driver [expr {[$term isOutputSignal] ? [$term getInst] : [signal_driver [$term getNet]]}]
       if {$driver eq "NULL" || [dict exists $tried [$driver getName]]} continue
@@ -258,7 +266,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set candidates {}
       foreach path_pin [[[lindex $ends 0] path] pins] {
         if {[$path_pin is_top_level_port] || ![$path_pin is_driver]} continue
-        set term [$block findITerm [get_full_name $path_pin]]
+        set term [sta::sta_to_db_pin $path_pin]
         if {$term eq "NULL" || [signal_driver [$term getNet]] eq "NULL"} continue
         set inst [$term getInst]
         if {[flavour_step $inst -1] eq "NULL"} continue
@@ -360,7 +368,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set pin [$end pin]
     if {[$pin is_top_level_port]} continue
     set name [get_full_name $pin]
-    lassign [[$block findITerm $name] getAvgXY] found x y
+    lassign [[db_term $name] getAvgXY] found x y
     set buffer eco_hold_[llength [$block getInsts]]
     insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $name -buffer_name $buffer -net_name ${buffer}_net \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
