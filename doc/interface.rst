@@ -756,7 +756,9 @@ low and then completes normally.
      - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
        ``s_axil_rvalid`` are 0, and an outstanding response is lost. ``irq`` falls within four
        configuration cycles of the pin. The frame in progress continues on both streams and ends with
-       its trailer, and no new frame starts, because ENABLE reads 0.
+       its trailer. ``s_axis_tready`` is registered from ENABLE, so it falls one core edge after this
+       edge, and a level-0 start beat on offer at that edge is still accepted and starts a frame on
+       the registers' reset values. No later frame starts, because ENABLE reads 0.
      - The registers hold their reset values and the AXI4-Lite port accepts transfers. The reset sets
        neither FRAME_DONE nor FRAME_ERROR.
    * - ``trst_n``

@@ -40,7 +40,66 @@ floorplan and placement were kept by their stamps.
 
 The flow's final report skips timing (``SKIP_REPORT_METRICS = 1``), so the run has no slack figure after
 global routing. The flow's own drop analysis at the slow corner read 10.86%. It uses its own power and
-layer resistances, and only sign-off's ``ir`` counts. Neither the ECO stage nor sign-off has run on the
-result: the next step is ``make signoff`` in this clone at the landed commit, which keeps every stage up
-to GDS. The chain count grew by four flops, the two frame-toggle stages of the reset change for each
-toggle. ``layout_routed.png``, ``layout_final.png`` and ``scan_chains.rst`` come from this run.
+layer resistances, and only sign-off's ``ir`` counts. The chain count grew by four flops, the two
+frame-toggle stages of the reset change for each toggle. ``layout_routed.png``, ``layout_final.png`` and
+``scan_chains.rst`` come from this run.
+
+First sign-off
+--------------
+
+``make signoff`` with ``--record`` in the same clone at ``8110cd6`` kept every stage up to GDS by its
+stamp, ran the ECO stage with swaps only and signed off its block. The verdict was SIGNOFF FAIL with 24
+checks passed. Setup and hold passed in every mode, so the reset-gate output paths and the FF hold path
+of the sixth run are gone.
+
+.. code-block:: text
+
+   FAIL  slack        84 of 87 items passed
+         fail pending/output_setup/func/*: nothing fails under the pending row ...: remove the row
+         fail pending/output_setup/mbist/*: nothing fails under the pending row ...: remove the row
+         fail pending/hold/*: nothing fails under the pending row dethead:slack:hold/*: remove the row
+   OPEN  electrical   21 of 25 items passed
+         fail slew/func/SS: 1 pins over; worst u_axis_in.word_q[200]$_DFF_P_/D 0.3204 ns (at most 0.32)
+   FAIL  clocks       34 of 38 items passed
+         fail slew/func/TT: 121.98 ps (at most 60), u_line_buffer.bank[2].u_sram.read_pending$_DFF_P_/CLK;
+              1 of 13088 pins over
+   figures: setup_slack_ns=0.041365 hold_slack_ns=0.006894 wire_length_um=7.0489e+05 power_mw=97.753
+            ir_drop_pct=2.02 clock_skew_ns=0.127
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth run
+     - seventh run, first sign-off
+   * - setup, worst mode, SS
+     - -65.1 ps (reset-gate outputs)
+     - +41.4 ps
+   * - hold, worst mode, FF
+     - -1.3 ps
+     - +6.9 ps
+   * - data slew over 320 ps
+     - 41 pins at SS, 16 at TT, 90 at FF
+     - 1 pin at SS, 0.4 ps over
+   * - clock slew over 60 ps at TT
+     - none
+     - 1 pin, 122.0 ps
+   * - IR drop, VDD
+     - 2.02%
+     - 2.02%
+
+The one slew pin was left by a fault in the ECO stage. It looked up each miss pin by its report name with
+``findITerm``, which misses every pin of a bused register, since odb keeps their brackets escaped, and
+went on to the next pin without a word. The stage now finds the pin through OpenSTA, and stops if it
+can't (``f95a875``). Run again on the same block it swapped the driver of the pin, ``_077083_``, from
+``INVx1_ASAP7_75t_R`` to ``_L``, and left no slew miss at either corner.
+
+The clock-slew pin is a register of the line buffer's bank 2 wrapper that the tree builder hung on the
+level-2 net ``clknet_2_0_0_core_clk_regs`` together with seven leaf buffers, 99 um from the net's
+driver. It was on that net from the tree stage's database on. No other
+register sits on a net with two or more tree buffers farther than 5 um from its driver. The nearest leaf
+buffer of its tree is 66 um away, and the SRAM feed of its own bank 37 um. The ECO stage now moves a
+register from such a net to the sink net of the same tree whose driver is nearest, when that is under
+half the distance, and routes both nets again (``6bfa353``). The move put it on ``sram_clock_76793_y``
+and took the stage's FF hold from +9.4 to +6.9 ps. Its route runs the detailed router over the whole
+block with every other net held: 42 GB and four threads.

@@ -306,10 +306,23 @@ module dethead_tb;
     end
   end
 
+  bit capture_output = 0;
+  logic [128:0] captured [$];
+
   function automatic void check_output(logic [128:0] beat);
     logic [128:0] expected;
     int discard;
     int tag;
+    if (capture_output) begin
+      captured.push_back(beat);
+      if (beat[128]) begin
+        trailers_since_reset++;
+        last_trailer = beat[127:0];
+        port_busy = 0;
+        input_closed = 0;
+      end
+      return;
+    end
     if (expect_queue.size() == 0) begin
       fail($sformatf("unexpected output beat %033x", beat));
       return;
@@ -704,14 +717,18 @@ module dethead_tb;
 
   logic [31:0] staged [8] = '{default: '0};
 
-  task automatic load_word(int word, logic [1:0] expected = OKAY);
+  task automatic commit_word(int word, logic [255:0] value, logic [1:0] expected = OKAY);
     for (int k = 0; k < 8; k++) begin
-      if (staged[k] !== weight_words[word][32 * k +: 32]) begin
-        reg_write(ADDR_WEIGHT_DATA + 16'(4 * k), weight_words[word][32 * k +: 32]);
-        staged[k] = weight_words[word][32 * k +: 32];
+      if (staged[k] !== value[32 * k +: 32]) begin
+        reg_write(ADDR_WEIGHT_DATA + 16'(4 * k), value[32 * k +: 32]);
+        staged[k] = value[32 * k +: 32];
       end
     end
     reg_write(ADDR_WEIGHT_CMD, word, expected);
+  endtask
+
+  task automatic load_word(int word, logic [1:0] expected = OKAY);
+    commit_word(word, weight_words[word], expected);
     if (expected == OKAY && write_response_cycle - write_accept_cycle > 50)
       fail($sformatf("weight word %0d took %0d configuration cycles", word,
                      write_response_cycle - write_accept_cycle));
@@ -1657,7 +1674,7 @@ module dethead_tb;
     return which == 1 ? "core reset" : which == 2 ? "configuration reset" : "both resets";
   endfunction
 
-  // entry 2 of the short case is a single location whose output shows PROBE_WORD, so a commit of that
+  // entry 2 of the resets case is a single location whose output shows PROBE_WORD, so a commit of that
   // word with its own value must leave the output unchanged
   localparam int PROBE_ENTRY = 2;
   localparam int PROBE_WORD = 205;
@@ -1668,8 +1685,137 @@ module dethead_tb;
     wait_outputs();
   endtask
 
-  // a write and a read offered in the first configuration cycle after the release, and a level-0
-  // start beat in the first core cycle after it
+  // Entry 3 of the resets case is a 4 x 3 level whose output changes with every used weight word. Location
+  // (1, 1) shows each class and the centerness logit on its own score and the distances 0 and 2 in x,
+  // location (1, 2) shows the distances 1 and 3 in y, and each has zero-area boxes.
+  localparam int WEIGHT_ENTRY = 3;
+  localparam int USED_WORDS = 381;
+
+  int zero_word = -1;
+  int flip_word = -1;
+
+  task automatic weight_frame(output bit same, output logic [128:0] result [$]);
+    int first;
+    int waited;
+    bit accepted;
+    write_frame_registers(WEIGHT_ENTRY);
+    reg_write(ADDR_CTRL, 1);
+    captured.delete();
+    capture_output = 1;
+    source_abort = 0;
+    first = entry_word(WEIGHT_ENTRY, 0);
+    for (int i = 0; i < entry_word(WEIGHT_ENTRY, 1); i++) begin
+      send_beat(input_beats[first + i], i == entry_word(WEIGHT_ENTRY, 2), accepted);
+      if (!accepted) break;
+    end
+    source_idle();
+    waited = 0;
+    while (!(captured.size() != 0 && captured[$][128]) && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    capture_output = 0;
+    result = captured;
+    first = entry_word(WEIGHT_ENTRY, 4 + 2 * depth_index);
+    same = result.size() == entry_word(WEIGHT_ENTRY, 5 + 2 * depth_index);
+    for (int i = 0; same && i < result.size(); i++) begin
+      logic [128:0] expected;
+      expected = expect_beats[first + i];
+      if (expected[128]) expected[31:16] = result[i][31:16];
+      same = result[i] === expected;
+    end
+  endtask
+
+  // detection of the entry at a location and class, or 0
+  function automatic logic [128:0] detection(logic [128:0] beats [$], int y, int x, int cls);
+    foreach (beats[i])
+      if (!beats[i][128] && beats[i][111:104] == y && beats[i][103:96] == x && beats[i][83:80] == cls)
+        return beats[i];
+    return '0;
+  endfunction
+
+  function automatic logic [128:0] any_detection(logic [128:0] beats [$], int y, int x);
+    foreach (beats[i])
+      if (!beats[i][128] && beats[i][111:104] == y && beats[i][103:96] == x) return beats[i];
+    return '0;
+  endfunction
+
+  // the output whose accumulator differs, from the fields of the two locations
+  function automatic int changed_output(logic [128:0] result [$]);
+    logic [128:0] expected [$];
+    logic [128:0] wide_expected;
+    logic [128:0] wide_result;
+    logic [128:0] tall_expected;
+    logic [128:0] tall_result;
+    int first;
+    int classes;
+    int last_class;
+    first = entry_word(WEIGHT_ENTRY, 4 + 2 * depth_index);
+    for (int i = 0; i < entry_word(WEIGHT_ENTRY, 5 + 2 * depth_index); i++) expected.push_back(expect_beats[first + i]);
+    wide_expected = any_detection(expected, 1, 1);
+    wide_result = any_detection(result, 1, 1);
+    tall_expected = any_detection(expected, 1, 2);
+    tall_result = any_detection(result, 1, 2);
+    if (wide_result !== '0 && wide_result[15:0] !== wide_expected[15:0]) return 17;
+    if (wide_result !== '0 && wide_result[47:32] !== wide_expected[47:32]) return 19;
+    if (tall_result !== '0 && tall_result[31:16] !== tall_expected[31:16]) return 18;
+    if (tall_result !== '0 && tall_result[63:48] !== tall_expected[63:48]) return 20;
+    classes = 0;
+    last_class = -1;
+    for (int c = 0; c < 16; c++)
+      if (detection(result, 1, 1, c) !== detection(expected, 1, 1, c)) begin
+        classes++;
+        last_class = c;
+      end
+    return classes == 1 ? last_class : classes > 1 ? 16 : -1;
+  endfunction
+
+  function automatic string word_name(int word);
+    return word >= 378 ? $sformatf("%0d (biases %0d to %0d)", word, 8 * (word - 378), 8 * (word - 378) + 7)
+                       : $sformatf("%0d (tap %0d, half %0d, output %0d)", word, word / 42, word / 21 % 2, word % 21);
+  endfunction
+
+  // Every used weight word against the model. On a difference each word that feeds the changed output is
+  // written again with the model's value until the frame matches, which names the word.
+  task automatic check_weights(string when);
+    bit same;
+    logic [128:0] result [$];
+    int output_index;
+    weight_frame(same, result);
+    if (same) return;
+    output_index = changed_output(result);
+    if (output_index < 0) begin
+      fail({"weight frame differs from the model after ", when, ", in no field that names an output"});
+      return;
+    end
+    for (int t = 0; t <= 18; t++) begin
+      int word;
+      word = t == 18 ? 378 + output_index / 8 : t * 21 + output_index;
+      load_word(word);
+      weight_frame(same, result);
+      if (same) begin
+        fail({"weight word ", word_name(word), " differs from the model after ", when});
+        return;
+      end
+    end
+    fail($sformatf("weight frame differs from the model after %s, and no word of output %0d restores it", when,
+                   output_index));
+  endtask
+
+  // fault twins, off unless +zero_word or +flip_word is given
+  task automatic corrupt_weights();
+    logic [255:0] value;
+    if (zero_word >= 0) commit_word(zero_word, '0);
+    if (flip_word >= 0) begin
+      value = weight_words[flip_word];
+      value[248] = !value[248];
+      commit_word(flip_word, value);
+    end
+  endtask
+
+  bit accessed = 0;
+
+  // first accesses and start beat after a shortest reset
   task automatic release_access(int which);
     logic [31:0] data;
     logic [1:0] write_resp;
@@ -1685,12 +1831,14 @@ module dethead_tb;
     pulse_resets(which);
     cfg_release = cfg_cycle;
     core_release = cycle;
+    accessed = 0;
     fork
       begin
         fork
           axil_write(ADDR_LEVELS, entry_word(PROBE_ENTRY, 12), 4'hF, write_resp);
           axil_read(ADDR_ID, data, read_resp);
         join
+        accessed = 1;
         if (write_resp !== OKAY || read_resp !== OKAY || data !== 32'hDE7D0100)
           fail($sformatf("%s: first accesses after the release answered %b and %b with %08x", reset_name(which),
                          write_resp, read_resp, data));
@@ -1699,10 +1847,19 @@ module dethead_tb;
                          reset_name(which), write_accept_cycle - cfg_release, read_accept_cycle - cfg_release));
         if (which[1]) begin
           write_frame_registers(PROBE_ENTRY);
+          input_forbidden = 0;
           reg_write(ADDR_CTRL, 1);
         end
       end
       begin
+        // A shortest configuration reset can clear ENABLE on the last configuration edge before the pin
+        // rises, and s_axis_tready follows one core edge later. With the core running, the start beat
+        // therefore waits for the first accesses, after which ENABLE is certainly 0 until it is written.
+        if (which == 2) begin
+          wait (accessed);
+          core_slot();
+          input_forbidden = 1;
+        end
         source_abort = 0;
         push_expected(PROBE_ENTRY, 0);
         first = entry_word(PROBE_ENTRY, 0);
@@ -1743,10 +1900,10 @@ module dethead_tb;
         fail($sformatf("commit answered SLVERR with %s at step %0d", reset_name(which), step));
       if (which == 1 && resp !== OKAY && resp !== SLVERR)
         fail($sformatf("commit answered %b with a core reset at step %0d", resp, step));
-      if (which[1]) probe_weights();
+      if (which == 1 && step == 0) corrupt_weights();
+      check_weights($sformatf("%s at commit step %0d", reset_name(which), step));
     end
     bready_hold = 0;
-    if (which == 1) probe_weights();
   endtask
 
   // a reset falling in each core cycle of a register write and a register read offered together
@@ -1775,6 +1932,7 @@ module dethead_tb;
       reg_check(ADDR_SCORE_THRESHOLD, which[1] ? 32'h4000 : value);
       reg_check(ADDR_IOU_THRESHOLD, which[1] ? 32'h80 : 32'h5A);
     end
+    check_weights($sformatf("the %s access sweep", reset_name(which)));
   endtask
 
   // resets
@@ -1786,7 +1944,9 @@ module dethead_tb;
     logic [511:0] dr;
     int base;
 
-    load_case("short");
+    void'($value$plusargs("zero_word=%d", zero_word));
+    void'($value$plusargs("flip_word=%d", flip_word));
+    load_case("resets");
     start_up(0);
     load_weights();
     reg_write(ADDR_CTRL, 3);
@@ -2271,7 +2431,10 @@ module dethead_tb;
       "ties": test_ties();
       "stream": test_stream();
       "axil": test_axil();
-      "resets": test_resets();
+      "resets": begin
+        watchdog_cycles = 800_000;
+        test_resets();
+      end
       "tap": test_tap();
       default: fail({"unknown test ", test});
     endcase
