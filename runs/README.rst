@@ -145,11 +145,12 @@ in ps. Overflow is the global router's.
      - not run
      - not read
    * - ``seventh_run``
-     - d6a5f5c, fresh clone; tree stage and later from b534b83
-     - GDS; no sign-off run yet
-     - +0.3 after global routing (flow estimate)
+     - d6a5f5c, fresh clone; tree stage and later from b534b83; sign-off at 8110cd6
+     - whole sign-off of the ECO stage's block (swaps only): SIGNOFF FAIL, 24 checks passed, one data
+       slew pin and one clock slew pin over
+     - +41.4 at sign-off (+0.3 after global routing)
      - 0
-     - +25.0 after global routing, after 12,090 and 673 hold buffers
+     - +6.9 at sign-off (+25.0 after global routing, after 12,090 and 673 hold buffers)
      - 0
      - 19,588 after the first pass, 0 after 3 h 21 min
      - 83,537 cells after global routing
@@ -162,10 +163,9 @@ measure the sixth run's hold drift and slew misses, ``clock_tree.rst`` its clock
 
 The layout picture ``layout_place.png`` is made by ``make picture`` from the global-route database of
 the third run of ``first_pass``. The drop maps ``ir_vdd.png`` and ``ir_vss.png`` and ``ir_summary.txt``
-are made by ``make pictures`` from the sixth run's sign-off. ``layout_routed.png`` (the GDS picture of
+are made by the drop-map step of ``make pictures`` from the seventh run's first sign-off. ``layout_routed.png`` (the GDS picture of
 ``make pictures``), ``layout_final.png`` (``make picture-final``) and ``scan_chains.rst`` (``make
 scan-report``) come from the seventh run's final database. ``signoff_failures.rst`` lists the
-failures of the sixth run's sign-off report by class (``make failures``). ``signoff.csv`` holds the
-main figures for the ``record`` check. It was written by a second whole run, ``signoff run
-signoff/dethead.toml --record``, on the fourth run's final database, which gave the same verdict with
-the same six checks failed.
+failures of the seventh run's first sign-off by class (``make failures``). ``signoff.csv`` holds the
+main figures for the ``record`` check, written by the seventh run's first sign-off (``signoff run signoff/dethead.toml --record`` inside ``make
+signoff``).
