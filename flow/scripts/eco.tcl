@@ -316,7 +316,8 @@ foreach net [$block getNets] {
 # the tree builder can hang a register on a net between tree levels, far from its driver. the seventh run had
 # one 99 um from a level-2 buffer, with 122 ps of clock slew at TT against the limit of 60. such a register
 # moves to the sink net of the same tree whose driver is nearest, if that is under half the distance, and both
-# nets are routed again. sink nets are those with no buffer among their loads, the SRAM feeds among them
+# nets are routed again. sink nets are those with no buffer among their loads, the SRAM feeds among them.
+# the tree stage moves such registers before routing, and this covers a block routed without that
 proc tree_buffer {inst} {
   return [expr {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
 }
@@ -378,6 +379,14 @@ foreach net [$block getNets] {
     lassign $nearest sink distance
     set name [get_full_name [sta::find_pin [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]]]
     set before [format %.1f [get_property [get_pins $name] slew_max]]
+
+    # the route of the two nets runs the detailed router over the whole block, which took over three hours
+    # on the seventh run's block, so the move waits for ECO_REROUTE
+    if {!$::env(ECO_REROUTE)} {
+      puts [format "clock %s left on %s, %.1f um from its driver, slew %s ps: a move to %s needs ECO_REROUTE=1" \
+        $name [$net getName] [expr {$current / 1000.0}] $before [$sink getName]]
+      continue
+    }
     $term disconnect
     $term connect $sink
     lappend clock_moves $net $sink
