@@ -103,3 +103,32 @@ register from such a net to the sink net of the same tree whose driver is neares
 half the distance, and routes both nets again (``6bfa353``). The move put it on ``sram_clock_76793_y``
 and took the stage's FF hold from +9.4 to +6.9 ps. Its route runs the detailed router over the whole
 block with every other net held: 42 GB and four threads.
+
+The route of the moved register's two nets ran the detailed router over the whole block, since it has
+no option to work in an area. With every other net held it took 42 GB on four threads, and the first
+pass alone 1 h 43 min, ending with 1,525 markers, most against held shapes. It was stopped ten minutes
+into the second pass. The ECO stage now reports such a register and moves it only with
+``ECO_REROUTE=1`` (``a55d643``).
+
+.. code-block:: text
+
+   route 1: 4 nets routed, 85492 held
+   [INFO DRT-0267] cpu time = 00:45:23, elapsed time = 00:11:22, memory = 42045.46 (MB)   (pin access)
+   [INFO DRT-0199]   Number of violations = 1525.
+   [INFO DRT-0267] cpu time = 06:44:58, elapsed time = 01:42:37, memory = 42644.34 (MB), peak = 43572.64 (MB)
+
+The cause is now met at the tree stage, before routing: ``cts_post.tcl`` moves a register from a net
+with two or more tree buffers to the nearest sink net of its tree, under the same rule. The tree stage
+alone, run on the seventh run's placement in a build of its own with four threads, moved the same
+register to its bank's SRAM feed, 38.8 um away, and otherwise ended as the seventh run's did.
+
+.. code-block:: text
+
+   register u_line_buffer.bank\[2\].u_sram.read_pending$_DFF_P_ moved from branch net
+     clknet_2_0_0_core_clk_regs, 99.0 um from its driver, to sram_clock_76793_y, 38.8 um
+   registers moved off branch nets: 1
+   setup final | ... |  3.686 | -5529.7 | ... | u_axis_in.u_skid_gate.u_icg/ENA       (seventh run: the same)
+   [INFO RSZ-0032] Inserted 12069 hold buffers.                                     (seventh run: 12090)
+   hold  final | ... | -11.144 | -538.049 | u_cfg_regs.write_word[7]$_DFF_P_/D        (seventh run: -11.144)
+
+No run from the tree stage through routing and sign-off has been made with it.
