@@ -8,9 +8,10 @@ the east edge, is configured through AXI4-Lite on the north edge and is tested t
 sixteen scan chains on the south edge. The ports, registers and TAP are given in the dethead interface
 specification, and the design, clocking, resets and floorplan in the dethead design specification.
 
-Unless stated otherwise, the figures below come from the sixth run (``make signoff`` on commit
-``53af4f9``), from its sign-off report or from the own checks and hand-off targets run on its final
-database.
+Unless stated otherwise, the figures below come from the seventh run's second sign-off (the ECO
+stage and ``signoff run`` at ``a55d643`` on the seventh run's routed block), from its report or from
+the own checks and hand-off targets run on its final database. The comparison of the timing models
+with flat timing comes from the sixth run.
 
 Outline and pins
 ================
@@ -97,9 +98,9 @@ is 3% at 1.25 times that workload. The SoC's own drop adds to it.
    * - item
      - figure
    * - VDD drop
-     - 14.15 mV (2.02%), at ``u_payload_store.u_p0``
+     - 14.16 mV (2.02%), at (284.5, 11.9)
    * - VSS drop
-     - 8.97 mV (1.28%), at (43.7, 209.5)
+     - 8.99 mV (1.28%), at (43.7, 209.5)
    * - power at TT
      - 97.8 mW, of which 85.4 mW in the 13 SRAMs
    * - SRAM power assumed in the drop
@@ -109,7 +110,7 @@ The design specification budgets the 13 SRAMs at 46.5 mW, each accessed every cy
 was computed with the higher 85.4 mW and meets the limit with either figure. Both are estimates, as
 the SRAM views are typical only.
 
-Of the 76,535 placed logic cells, 9.0% are SLVT (7.3% of their area), against a limit of 35%
+Of the 83,537 placed logic cells, 5.8% are SLVT (4.8% of their area), against a limit of 35%
 (``make slvt-share``).
 
 Clocks
@@ -136,11 +137,12 @@ balanced at the pins like two branches of one tree.
 Insertion delay and skew
 ------------------------
 
-The figures below are the own clock-tree check (``make clock-tree``) on the sixth run's final
-database, with sign-off's extraction and without the OCV derates. Latency counts from the clock pin of
-the block to the clock pin of each register or SRAM. Skew is the spread of the group.
+The figures below are the own clock-tree check (``make clock-tree``) on the seventh run's final
+database (second sign-off, ``a55d643``), with sign-off's extraction and without the OCV derates.
+Latency counts from the clock pin of the block to the clock pin of each register or SRAM. Skew is the
+spread of the group.
 
-.. list-table:: Clock latency at the sinks in ps (sixth run)
+.. list-table:: Clock latency at the sinks in ps (seventh run)
    :header-rows: 1
 
    * - clock, sinks
@@ -150,34 +152,34 @@ the block to the clock pin of each register or SRAM. Skew is the spread of the g
      - FF mean
      - FF skew
    * - ``core_clk``, 12,090 registers
-     - 353 to 456
-     - 390
-     - 103
-     - 232
-     - 63
+     - 343 to 471
+     - 388
+     - 129
+     - 230
+     - 67
    * - ``core_clk``, 13 SRAMs
-     - 313 to 484
+     - 301 to 391
+     - 338
+     - 90
+     - 208
+     - 53
+   * - ``cfg_clk``, 608 registers
+     - 390 to 476
      - 409
-     - 171
-     - 250
-     - 99
-   * - ``cfg_clk``, 604 registers
-     - 411 to 492
-     - 420
-     - 81
-     - 243
-     - 20
+     - 86
+     - 236
+     - 28
    * - ``tck``, 390 registers
-     - 116 to 239
-     - 210
-     - 123
-     - 121
+     - 122 to 245
+     - 219
+     - 124
+     - 127
      - 64
 
-The port budgets below count from sign-off's mean arrival, which is 6 to 8 ps lower than the check's
-mean because sign-off takes the midpoint of early and late arrival. From the seventh run on, each SRAM
-clock buffer is fed from the leaf whose arrival matches the registers that drive the SRAM's inputs,
-which changes the SRAM figures. They are given here again from the closing run.
+Each SRAM clock buffer is fed from the leaf whose arrival matches the registers that drive the SRAM's
+inputs. At SS the SRAM pins sit 50 ps before the registers' mean, the two line-buffer SRAMs of banks 0
+and 1 76 ps before it. The port budgets below count from sign-off's mean arrival, which is a few ps
+lower than the check's mean because sign-off takes the midpoint of early and late arrival.
 
 Port budgets
 ============
@@ -216,7 +218,7 @@ each input until the clock has reached the registers, and each output can change
      - ``core_clk``
      - 5 ns, half the 10 ns shift period
 
-.. list-table:: Mean clock arrival at the registers in ps (sixth run, sign-off report, every mode)
+.. list-table:: Mean clock arrival at the registers in ps (seventh run, second sign-off, every mode)
    :header-rows: 1
 
    * - clock
@@ -224,17 +226,17 @@ each input until the clock has reached the registers, and each output can change
      - TT
      - FF
    * - ``core_clk``
-     - 382
-     - 283
-     - 228
+     - 381
+     - 281
+     - 226
    * - ``cfg_clk``
-     - 413
-     - 303
-     - 239
+     - 402
+     - 295
+     - 233
    * - ``tck``
-     - 205
-     - 149
-     - 118
+     - 214
+     - 155
+     - 124
 
 The budgets assume a BUFx4 driving each input and 5 fF on each output. ``irq`` is a registered level
 on ``cfg_clk``.

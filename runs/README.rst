@@ -145,9 +145,10 @@ in ps. Overflow is the global router's.
      - not run
      - not read
    * - ``seventh_run``
-     - d6a5f5c, fresh clone; tree stage and later from b534b83; sign-off at 8110cd6
-     - whole sign-off of the ECO stage's block (swaps only): SIGNOFF FAIL, 24 checks passed, one data
-       slew pin and one clock slew pin over
+     - d6a5f5c, fresh clone; tree stage and later from b534b83; sign-off at 8110cd6 and a55d643
+     - whole sign-off of the ECO stage's block (swaps only): at 8110cd6 SIGNOFF FAIL, 24 checks
+       passed, one data slew pin and one clock slew pin over; at a55d643 SIGNOFF OPEN, 27 passed, the
+       clock pin pending, and the release run SIGNOFF FAIL on clocks and rtl
      - +41.4 at sign-off (+0.3 after global routing)
      - 0
      - +6.9 at sign-off (+25.0 after global routing, after 12,090 and 673 hold buffers)

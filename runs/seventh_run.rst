@@ -132,3 +132,45 @@ register to its bank's SRAM feed, 38.8 um away, and otherwise ended as the seven
    hold  final | ... | -11.144 | -538.049 | u_cfg_regs.write_word[7]$_DFF_P_/D        (seventh run: -11.144)
 
 No run from the tree stage through routing and sign-off has been made with it.
+
+Second sign-off
+---------------
+
+At ``a55d643`` the ECO stage ran again in the same clone with the lookup fixed and the register left
+in place: two swaps, no slew miss at either corner in its own timing, and the register reported.
+
+.. code-block:: text
+
+   swap _077069_ INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_L for slew at slow on u_axis_in.word_q[214]$_DFF_P_/D, -9.59 to 0.00 ps
+   swap _077083_ INVx1_ASAP7_75t_R to INVx1_ASAP7_75t_L for slew at slow on u_axis_in.word_q[200]$_DFF_P_/D, -0.41 to 0.00 ps
+   clock u_line_buffer.bank[2].u_sram.read_pending$_DFF_P_/CLK left on clknet_2_0_0_core_clk_regs, 99.0 um from
+     its driver, slew 133.7 ps: a move to sram_clock_76793_y needs ECO_REROUTE=1
+   eco without new metal: 2 swaps, 0 misses left
+
+Its block was signed off twice, side by side on seven cores each: ``signoff run
+signoff/dethead.toml`` and ``signoff run signoff/dethead.toml --release``. A first try of both in
+one run stopped at once, since sign-off writes the record only in a run of its own.
+
+.. code-block:: text
+
+   OPEN  clocks       34 of 38 items passed
+         fail slew/func/TT: 121.98 ps (at most 60), u_line_buffer.bank[2].u_sram.read_pending$_DFF_P_/CLK;
+              1 of 13088 pins over [open: ...]
+   PASS  electrical, slack, drc, lvs, routing, ir, power, mutants, ... (27 checks)
+   SIGNOFF OPEN dethead (not signed off): 27 passed; open: clocks
+   release run:
+   FAIL  rtl          5 of 6 items passed
+         fail registers: 275 of 13324 registers' next states differ from the RTL: u_box_decode.e2_y_room[10], ...
+   SIGNOFF FAIL dethead (not signed off): 26 passed; failed: rtl, clocks
+
+Setup (+41.4 ps at SS) and hold (+6.9 ps at FF) are as in the first sign-off, and the data slew passes
+at every corner. The own checks and the hand-off views of ``make signoff`` ran on the same block
+afterwards, and every own check passed: 16 chains of 777 to 778 flops with 256 lockups, shift
+through all 16 in 802 cycles, BIST through the TAP in 2,704 core cycles with no errors, SLVT 5.8% of
+83,537 cells, the floorplan, the four-state reset check and the clock trees (core_clk registers 388 ps
+mean and 129 ps skew at SS, SRAM pins 338 ps and 90 ps).
+
+The release run's ``rtl`` check listed 34 registers of ``u_box_decode`` (``e2_y_room``, ``e4_y1``,
+``e4_y2``) as differing and 241 without a partner, and 22 points undecided. The ordinary run's
+``rtl`` check on the same block and netlist passed 7 of 7, with 13 points left to random cycles.
+Why the two results differ was not looked into, so the item is open without a cause.
