@@ -10,8 +10,7 @@ specification, and the design, clocking, resets and floorplan in the dethead des
 
 Unless stated otherwise, the figures below come from the seventh run's second sign-off (the ECO
 stage and ``signoff run`` at ``a55d643`` on the seventh run's routed block), from its report or from
-the own checks and hand-off targets run on its final database. The comparison of the timing models
-with flat timing comes from the sixth run.
+the own checks and hand-off targets run on its final database.
 
 Outline and pins
 ================
@@ -450,10 +449,11 @@ without any ``set_driving_cell``, one corner per session, with sign-off's parasi
 a clock port would be counted into every arc and then again by the SoC's own clock driver. Against
 flat timing of the same corner and mode, the models are optimistic because ``write_timing_model``
 applies no on-chip-variation derate and has a single clock-to-output arc for both the early and late
-path. Through the models the interface ports read up to 49 ps more setup slack and 53 ps more hold
-slack than flat at SS, and up to 39 and 29 ps more at FF, the most on ``scan_out``. The reset pins,
-whose bound counts no clock latency, differ by up to 99 ps (run record Hand-off views of the sixth
-run). The SoC should therefore close its timing to the block on the flat netlist with the SPEF, and
+path. On the seventh run's models the interface ports read up to 50 ps more setup slack than flat at
+SS, the most on ``scan_out``. The hold of the handshake outputs reads up to 295 ps more
+(``s_axil_rvalid``), and the reset pins, whose bound counts no clock latency, differ by up to 383 ps
+(run record Hand-off views, seventh run). The cause of these two larger differences has not been
+found. The SoC should therefore close its timing to the block on the flat netlist with the SPEF, and
 use the models for planning only, with those margins added.
 
 The SRAM timing views are typical only, so every timing figure that involves a macro is an estimate.

@@ -257,3 +257,27 @@ Not checked
 The GDS was neither run through DRC nor LVS here, and the abstract was not placed and routed in a
 top. The models cover the func mode only, and TT was not compared with flat timing. The views come
 from the sixth run's database, which is not the one that will be handed off.
+
+Seventh run
+-----------
+
+``make handoff`` (inside ``make signoff``) built every view again from the final database of the
+seventh run's second sign-off (``a55d643``), and each read-back check passed. ``make
+handoff-compare`` then timed the ports through the models and flat, in the same way as above:
+
+.. code-block:: text
+
+   SS	stream input ready	1	194.1	229.0	+34.9 (s_axis_tready)	547.8	671.3	+123.5 (s_axis_tready)
+   SS	stream output	130	278.3	308.9	+30.6 (m_axis_tvalid)	385.4	426.5	+107.1 (m_axis_tvalid)
+   SS	AXI4-Lite outputs and irq	42	993.8	1035.4	+41.6 (s_axil_wready)	448.8	490.8	+294.6 (s_axil_rvalid)
+   SS	scan outputs	16	202.1	251.8	+49.7 (scan_out[13])	408.3	449.7	+51.5 (scan_out[8])
+   SS	resets	3	613.4	811.1	+382.9 (cfg_rst_n)	-	-	-
+   FF	AXI4-Lite outputs and irq	42	1378.8	1402.0	+23.2 (s_axil_awready)	253.3	275.2	+156.0 (s_axil_rvalid)
+
+Setup at the ports and hold at the inputs differ by 9 to 50 ps, as in the sixth run. Three kinds of
+difference are new, and all three are larger. The hold of the handshake outputs differs by up to
+294.6 ps (``s_axil_rvalid``), 123.5 ps (``s_axis_tready``) and 107.1 ps (``m_axis_tvalid``). The reset
+pins differ by up to 382.9 ps. These outputs and pins changed with the reset change, since every gate
+now takes its domain's synchronized reset. The cause of the larger differences was not found in this
+session. The integration notes' rule stands: close timing on the flat netlist. ``make handoff-fault`` failed
+each read-back check again on its broken view.

@@ -72,6 +72,7 @@ row says otherwise.
 | SLVT share | at most 35% | 5.8% of 83,537 placed logic cells | `make slvt-share`, second sign-off, `a55d643` |
 | four-state reset | no control output unknown | pass | `make xcheck`, second sign-off, `a55d643` |
 | clock trees | no limit | core_clk registers 388 ps mean and 129 ps skew at SS, SRAM pins 338 ps mean and 90 ps skew (50 ps before the registers) | `make clock-tree`, second sign-off, `a55d643` |
+| hand-off views | read back by their consumers | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of four modes, chain description: every read-back check passes | `make handoff`, second sign-off, `a55d643` |
 
 Timing figures on paths that touch the SRAMs are estimates, as the SRAM views are typical only.
 
@@ -132,9 +133,11 @@ the block off.
   ECO route, against the 40 s aimed at.
 - The workload run sends two of its four frames. Columns 80 to 159 are no longer forced to rank first
   in it.
-- The Liberty models of the hand-off are optimistic against flat timing by up to 53 ps, because
-  `write_timing_model` leaves out the OCV derate (`runs/handoff_views.rst`). The integration notes say
-  to close timing on the flat netlist.
+- The Liberty models of the hand-off are optimistic against flat timing. On the seventh run's models
+  setup at the ports reads up to 50 ps better, since `write_timing_model` leaves out the OCV derate,
+  and the hold of the handshake outputs up to 295 ps better and the reset pins up to 383 ps, for a
+  cause not yet found (`runs/handoff_views.rst`). The integration notes say to close timing on the flat
+  netlist.
 - The IR drop is judged with each SRAM at its Liberty power plus the figure of the locked limits
   (85.4 mW for 13 macros), while the specification takes the SRAMs at 46.5 mW in all
   (`runs/trial_grid.rst`). The drop meets the limit either way.
