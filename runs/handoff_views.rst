@@ -278,6 +278,5 @@ Setup at the ports and hold at the inputs differ by 9 to 50 ps, as in the sixth 
 difference are new, and all three are larger. The hold of the handshake outputs differs by up to
 294.6 ps (``s_axil_rvalid``), 123.5 ps (``s_axis_tready``) and 107.1 ps (``m_axis_tvalid``). The reset
 pins differ by up to 382.9 ps. These outputs and pins changed with the reset change, since every gate
-now takes its domain's synchronized reset. The cause of the larger differences was not found in this
-session. The integration notes' rule stands: close timing on the flat netlist. ``make handoff-fault`` failed
+now takes its domain's synchronized reset. The cause of the larger differences has not been found. The integration notes' rule stands: close timing on the flat netlist. ``make handoff-fault`` failed
 each read-back check again on its broken view.

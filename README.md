@@ -44,8 +44,9 @@ M5 to M7, the larger M2 and M3 global-route adjustments (`runs/hold_spread.rst`,
 `runs/slew_causes.rst`, `runs/trial_route_layers.rst`) and the SRAM clock feed chosen by arrival
 (`runs/trial_sram_feed.rst`). It routed with no violation in 3 h 21 min (704,887 um of wire). Its
 first sign-off, at `8110cd6`, also left one data-slew pin 0.4 ps over, which an ECO-stage lookup fault
-had skipped (`f95a875`). The figures below come from the second sign-off and its own checks unless a
-row says otherwise.
+had skipped (`f95a875`). The figures below come from the second sign-off at `a55d643` and its own
+checks unless a row says otherwise. Later commits change the tree stage (`3b0405c`), so `make signoff`
+on a fresh clone of the current commit rebuilds from the tree stage, and that run has not been made.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
