@@ -278,5 +278,8 @@ Setup at the ports and hold at the inputs differ by 9 to 50 ps, as in the sixth 
 difference are new, and all three are larger. The hold of the handshake outputs differs by up to
 294.6 ps (``s_axil_rvalid``), 123.5 ps (``s_axis_tready``) and 107.1 ps (``m_axis_tvalid``). The reset
 pins differ by up to 382.9 ps. These outputs and pins changed with the reset change, since every gate
-now takes its domain's synchronized reset. The cause of the larger differences has not been found. The integration notes' rule stands: close timing on the flat netlist. ``make handoff-fault`` failed
+now takes its domain's synchronized reset. The flat hold path of ``s_axil_rvalid`` at SS runs from
+``u_cfg_regs.rvalid`` through an inverter and the gate's AND2 to the port. A single clock-to-output
+arc that carries the late path, as noted above, would give such a difference if the late path now
+comes through the reset synchronizer, but that was not checked, so the cause is open. The integration notes' rule stands: close timing on the flat netlist. ``make handoff-fault`` failed
 each read-back check again on its broken view.
