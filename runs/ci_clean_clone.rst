@@ -61,3 +61,12 @@ changes and the ECO, clock-tree, hand-off and marker-map targets, ended with ``r
 (``real 15m41.435s``). The planted faults of the floorplan, SDC and flow checks and of the four-state
 reset check failed as they must. The commits after it touch ``mk/eco.mk``, ``README.md`` and
 ``runs/`` only, and ``make -n ci`` reads the same.
+
+Clean clone of ``7b8334b``
+--------------------------
+
+``.ci/run`` on a fresh clone of ``7b8334b`` with an empty HOME, after the all-word weight check of the
+resets run, the ECO-stage changes and the hand-off in ``make signoff``, ended with ``rc 0`` in 15 min
+49 s (949 s). Bench 14 of 14 items in 212 s, coverage 4 of 4, mutants 2 of 2 items in 582 s with no
+survivor noted, and the planted faults of the floorplan, SDC, flow and four-state reset checks failed
+as they must. The commits after it touch ``README.md``, ``doc/`` and ``runs/`` only.

@@ -119,6 +119,9 @@ the block off.
   `ECO_REROUTE=1`, but the route of the two nets runs the detailed router over the whole block with
   every other net held: its first pass took 1 h 43 min on four threads with 42 GB, and it was stopped
   in the second.
+- The release run's `rtl` check failed on the same block whose ordinary run passed it: 34 registers of
+  `u_box_decode` (`e2_y_room`, `e4_y1`, `e4_y2`) differ and 241 have no partner. The cause has not
+  been looked into.
 - The ECO stage's buffer path for hold and slew misses that swaps leave (`ECO_REROUTE=1`) has not run
   on this block. It shares the held-net route above.
 - Detailed routing takes about 3.5 hours on eight threads and 35 to 38 GB. The larger M2 and M3
@@ -143,4 +146,4 @@ the block off.
   (85.4 mW for 13 macros), while the specification takes the SRAMs at 46.5 mW in all
   (`runs/trial_grid.rst`). The drop meets the limit either way.
 - Placed instance count above the planned 50,000 at every accepted list depth.
-- CI passed in 15 min 41 s on a clean clone of `307e8ed` with an empty HOME (`runs/ci_clean_clone.rst`).
+- CI passed in 15 min 49 s on a clean clone of `7b8334b` with an empty HOME (`runs/ci_clean_clone.rst`).
