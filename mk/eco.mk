@@ -5,7 +5,7 @@ ECO = $(ORFS) FLOW_VARIANT=eco NUM_CORES=4
 ECO_RESULTS = $(WORK)/results/asap7/dethead/eco
 ECO_EXTRACT = build/signoff/eco_extract
 ECO_PARASITICS ?= $(ECO_EXTRACT)/parasitics
-ECO_SOURCES = flow/scripts/eco.tcl mk/eco.mk flow/scripts/global_connect.tcl $(WORK)/stamps/base.json
+ECO_SOURCES = flow/scripts/eco.tcl flow/scripts/clock_branch.tcl mk/eco.mk flow/scripts/global_connect.tcl $(WORK)/stamps/base.json
 ECO_SPEFS = $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef
 
 # the flow's 25 ps covers the drift from global routing to sign-off. the ECO times on sign-off's own extraction,

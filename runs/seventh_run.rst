@@ -164,7 +164,15 @@ one run stopped at once, since sign-off writes the record only in a run of its o
    SIGNOFF FAIL dethead (not signed off): 26 passed; failed: rtl, clocks
 
 Setup (+41.4 ps at SS) and hold (+6.9 ps at FF) are as in the first sign-off, and the data slew passes
-at every corner. The own checks and the hand-off views of ``make signoff`` ran on the same block
+at every corner. The worst paths of func mode in sign-off's reports (slack in ns, start, end):
+
+.. code-block:: text
+
+   setup, SS   0.0414  u_cand_list.g_bank[0].u_bank.out_score[1]   u_cand_list.g_bank[1].u_bank.out_score[11]
+               0.0429  u_score_unit.cand_score[0]                  u_cand_list.g_bank[0].u_bank.score[12][3]
+   hold, FF    0.0069  scan_in[7]                                  u_line_buffer.scoreboard[29].busy[9]
+               0.0104  scan_in[10]                                 u_mac_array.low_q[5]
+               0.0104  u_score_unit.box_dist[3][13]                u_payload_store.u_p0.u_macro The own checks and the hand-off views of ``make signoff`` ran on the same block
 afterwards, and every own check passed: 16 chains of 777 to 778 flops with 256 lockups, shift
 through all 16 in 802 cycles, BIST through the TAP in 2,704 core cycles with no errors, SLVT 5.8% of
 83,537 cells, the floorplan, the four-state reset check and the clock trees (core_clk registers 388 ps

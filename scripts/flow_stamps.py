@@ -20,7 +20,7 @@ STAGES = [
                "flow/scripts/scan_stitch.tcl", "flow/scripts/global_connect.tcl", "flow/scripts/set_rc.tcl",
                "flow/scripts/fanout_limit.tcl"],
      ["3_"], "3_place.odb"),
-    ("cts", ["flow/cts.mk", "flow/scripts/cts_pre.tcl", "flow/scripts/cts_post.tcl"],
+    ("cts", ["flow/cts.mk", "flow/scripts/cts_pre.tcl", "flow/scripts/cts_post.tcl", "flow/scripts/clock_branch.tcl"],
      ["4_"], "4_cts.odb"),
     ("grt", ["flow/route.mk", "flow/scripts/route_*.tcl"],
      ["5_1_"], "5_1_grt.odb"),

@@ -135,69 +135,16 @@ foreach entry $::sram_clock_sinks {
 }
 estimate_parasitics -placement
 
-# registers on a branch net of a tree
-# the tree builder can hang a register on a net between tree levels. in the seventh run one sat on a level-2
-# net 99 um from its driver, with 122 ps of clock slew at TT against 60, and a move after routing needs a
-# detailed route of the whole block. such a register moves to the sink net of its tree whose driver is
-# nearest, if that is under half the distance. sink nets have no buffer among their loads, the SRAM feeds too
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} { return $term }
-  }
-  return NULL
-}
-proc is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
-}
-proc clock_root {net} {
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} { return $net }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-proc sink_nets {net} {
-  set sinks {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [is_buffer [$term getInst]]} {
-      set output [[[$term getInst] findITerm Y] getNet]
-      if {$output ne "NULL"} { lappend sinks {*}[sink_nets $output] }
-    }
-  }
-  if {![llength $sinks]} { return [list $net] }
-  return $sinks
-}
-proc distance_to {net x y} {
-  lassign [[net_driver $net] getAvgXY] found driver_x driver_y
-  return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-}
+# registers on a branch net of a tree move to a sink net before routing, where a move costs no route
+source flow/scripts/clock_branch.tcl
 set branch_moves 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq "NULL"} continue
-  set branches 0
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {[$term isInputSignal] && [string match clkbuf_* [$inst getName]] && [is_buffer $inst]} { incr branches }
-  }
-  if {$branches < 2} continue
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal] || ![regexp {DFF|SDF|DHL|DLL} [[[$term getInst] getMaster] getName]]} continue
-    lassign [$term getAvgXY] found x y
-    set current [distance_to $net $x $y]
-    set nearest {}
-    foreach sink [sink_nets [clock_root $net]] {
-      if {[net_driver $sink] eq "NULL"} continue
-      set distance [distance_to $sink $x $y]
-      if {$nearest eq {} || $distance < [lindex $nearest 1]} { set nearest [list $sink $distance] }
-    }
-    if {$nearest eq {} || [lindex $nearest 1] > $current / 2} continue
-    lassign $nearest sink distance
-    $term disconnect
-    $term connect $sink
-    incr branch_moves
-    puts [format "register %s moved from branch net %s, %.1f um from its driver, to %s, %.1f um" \
-      [[$term getInst] getName] [$net getName] [expr {$current / 1000.0}] [$sink getName] [expr {$distance / 1000.0}]]
-  }
+foreach entry [branch_registers $block] {
+  lassign $entry term net sink current distance
+  $term disconnect
+  $term connect $sink
+  incr branch_moves
+  puts [format "register %s moved from branch net %s, %.1f um from its driver, to %s, %.1f um" \
+    [[$term getInst] getName] [$net getName] [expr {$current / 1000.0}] [$sink getName] [expr {$distance / 1000.0}]]
 }
 puts "registers moved off branch nets: $branch_moves"
 estimate_parasitics -placement

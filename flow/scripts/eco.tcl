@@ -313,86 +313,25 @@ foreach net [$block getNets] {
 }
 
 # registers on a branch net of a clock tree
-# the tree builder can hang a register on a net between tree levels, far from its driver. the seventh run had
-# one 99 um from a level-2 buffer, with 122 ps of clock slew at TT against the limit of 60. such a register
-# moves to the sink net of the same tree whose driver is nearest, if that is under half the distance, and both
-# nets are routed again. sink nets are those with no buffer among their loads, the SRAM feeds among them.
-# the tree stage moves such registers before routing, and this covers a block routed without that
-proc tree_buffer {inst} {
-  return [expr {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
-}
-proc net_driver {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} { return $term }
-  }
-  return NULL
-}
-proc buffer_loads {net} {
-  set buffers {}
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
-      lappend buffers [$term getInst]
-    }
-  }
-  return $buffers
-}
-proc clock_root {net} {
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return $net }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-proc sink_nets {net} {
-  set buffers [buffer_loads $net]
-  if {![llength $buffers]} { return [list $net] }
-  set sinks {}
-  foreach buffer $buffers {
-    set output [[$buffer findITerm Y] getNet]
-    if {$output ne "NULL"} { lappend sinks {*}[sink_nets $output] }
-  }
-  return $sinks
-}
-proc distance_to {net x y} {
-  lassign [[net_driver $net] getAvgXY] found driver_x driver_y
-  return [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-}
+# the tree stage moves them before routing, and this covers a block routed without that. both nets are routed
+# again, so the move waits for ECO_REROUTE: on the seventh run's block the router's first pass over the whole
+# block took 1 h 43 min, and the route was stopped in its second pass
+source flow/scripts/clock_branch.tcl
 set clock_moves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq "NULL"} continue
-  set branches 0
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [tree_buffer [$term getInst]]} { incr branches }
+foreach entry [branch_registers $block] {
+  lassign $entry term net sink current distance
+  set name [get_full_name [sta::find_pin [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]]]
+  set before [format %.1f [get_property [get_pins $name] slew_max]]
+  if {!$::env(ECO_REROUTE)} {
+    puts [format "clock %s left on %s, %.1f um from its driver, slew %s ps: a move to %s needs ECO_REROUTE=1" \
+      $name [$net getName] [expr {$current / 1000.0}] $before [$sink getName]]
+    continue
   }
-  if {$branches < 2} continue
-  foreach term [$net getITerms] {
-    if {![$term isInputSignal] || ![regexp {DFF|SDF|DHL|DLL} [[[$term getInst] getMaster] getName]]} continue
-    lassign [$term getAvgXY] found x y
-    set current [distance_to $net $x $y]
-    set nearest {}
-    foreach sink [sink_nets [clock_root $net]] {
-      if {[net_driver $sink] eq "NULL"} continue
-      set distance [distance_to $sink $x $y]
-      if {$nearest eq {} || $distance < [lindex $nearest 1]} { set nearest [list $sink $distance] }
-    }
-    if {$nearest eq {} || [lindex $nearest 1] > $current / 2} continue
-    lassign $nearest sink distance
-    set name [get_full_name [sta::find_pin [string map {\\ {}} "[[$term getInst] getName]/[[$term getMTerm] getName]"]]]
-    set before [format %.1f [get_property [get_pins $name] slew_max]]
-
-    # the route of the two nets runs the detailed router over the whole block, which took over three hours
-    # on the seventh run's block, so the move waits for ECO_REROUTE
-    if {!$::env(ECO_REROUTE)} {
-      puts [format "clock %s left on %s, %.1f um from its driver, slew %s ps: a move to %s needs ECO_REROUTE=1" \
-        $name [$net getName] [expr {$current / 1000.0}] $before [$sink getName]]
-      continue
-    }
-    $term disconnect
-    $term connect $sink
-    lappend clock_moves $net $sink
-    puts [format "clock %s moved from %s, %.1f um from its driver, to %s, %.1f um, slew %s ps before" $name \
-      [$net getName] [expr {$current / 1000.0}] [$sink getName] [expr {$distance / 1000.0}] $before]
-  }
+  $term disconnect
+  $term connect $sink
+  lappend clock_moves $net $sink
+  puts [format "clock %s moved from %s, %.1f um from its driver, to %s, %.1f um, slew %s ps before" $name \
+    [$net getName] [expr {$current / 1000.0}] [$sink getName] [expr {$distance / 1000.0}] $before]
 }
 if {[llength $clock_moves]} {
   set misses [all_misses]
