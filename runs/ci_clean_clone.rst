@@ -69,4 +69,6 @@ Clean clone of ``7b8334b``
 resets run, the ECO-stage changes and the hand-off in ``make signoff``, ended with ``rc 0`` in 15 min
 49 s (949 s). Bench 14 of 14 items in 212 s, coverage 4 of 4, mutants 2 of 2 items in 582 s with no
 survivor noted, and the planted faults of the floorplan, SDC, flow and four-state reset checks failed
-as they must. The commits after it touch ``README.md``, ``doc/`` and ``runs/`` only.
+as they must. The commits after it touch ``README.md``, ``doc/`` and ``runs/``, and ``901528f`` moves
+the branch-register search into ``flow/scripts/clock_branch.tcl`` and names that file in
+``scripts/flow_stamps.py`` and ``mk/eco.mk``.
