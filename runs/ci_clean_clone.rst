@@ -72,3 +72,9 @@ survivor noted, and the planted faults of the floorplan, SDC, flow and four-stat
 as they must. The commits after it touch ``README.md``, ``doc/`` and ``runs/``, and ``901528f`` moves
 the branch-register search into ``flow/scripts/clock_branch.tcl`` and names that file in
 ``scripts/flow_stamps.py`` and ``mk/eco.mk``.
+
+Clean clone of ``976d345``
+--------------------------
+
+After ``901528f`` the same run on a fresh clone of ``976d345`` with an empty HOME ended with ``rc 0``
+in 16 min 57 s (1,017 s).
