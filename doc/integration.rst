@@ -452,8 +452,12 @@ applies no on-chip-variation derate and has a single clock-to-output arc for bot
 path. On the seventh run's models the interface ports read up to 50 ps more setup slack than flat at
 SS, the most on ``scan_out``. The hold of the handshake outputs reads up to 295 ps more
 (``s_axil_rvalid``), and the reset pins, whose bound counts no clock latency, differ by up to 383 ps
-(run record Hand-off views, seventh run). The cause of these two larger differences has not been
-found. The SoC should therefore close its timing to the block on the flat netlist with the SPEF, and
-use the models for planning only, with those margins added.
+(run record Hand-off views, seventh run). The reset pins' bound counts no clock latency, while the
+model keeps the latency inside its arcs. At the three handshake outputs the late path starts at the
+second stage of the domain's reset synchronizer and the early path at the port's own register, and the
+model's single arc carries the late one. At SS on the seventh run the earliest flat arrivals, counted
+from the clock edge at the port, were 506.4 ps at ``s_axil_rvalid``, 555.8 ps at ``s_axis_tready`` and
+488.7 ps at ``m_axis_tvalid``. The SoC should therefore close its timing to the block on the flat
+netlist with the SPEF, and use the models for planning only, with those margins added.
 
 The SRAM timing views are typical only, so every timing figure that involves a macro is an estimate.

@@ -279,7 +279,54 @@ difference are new, and all three are larger. The hold of the handshake outputs 
 294.6 ps (``s_axil_rvalid``), 123.5 ps (``s_axis_tready``) and 107.1 ps (``m_axis_tvalid``). The reset
 pins differ by up to 382.9 ps. These outputs and pins changed with the reset change, since every gate
 now takes its domain's synchronized reset. The flat hold path of ``s_axil_rvalid`` at SS runs from
-``u_cfg_regs.rvalid`` through an inverter and the gate's AND2 to the port. A single clock-to-output
-arc that carries the late path, as noted above, would give such a difference if the late path now
-comes through the reset synchronizer, but that was not checked, so the cause is open. The integration notes' rule stands: close timing on the flat netlist. ``make handoff-fault`` failed
+``u_cfg_regs.rvalid`` through an inverter and the gate's AND2 to the port. ``make handoff-fault`` failed
 each read-back check again on its broken view.
+
+Cause of the output hold differences
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The late and the early path to each of the three outputs were read afterwards in one flat OpenSTA
+session at SS, with the hand-off netlist, sign-off's SS SPEF and the flat SDC of ``make handoff-compare``
+(``report_checks -to`` the port, ``-path_delay max`` and ``min``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - late path from
+     - late arrival, ps
+     - early path from
+     - early arrival, ps
+     - spread, ps
+     - model - flat hold, ps
+   * - ``s_axil_rvalid``
+     - ``u_cfg_reset_sync.u_second``
+     - 861.6
+     - ``u_cfg_regs.rvalid``
+     - 506.4
+     - 355.2
+     - +294.6
+   * - ``s_axis_tready``
+     - ``u_core_reset_sync.u_second``
+     - 720.9
+     - ``u_axis_in.s_axis_tready_q``
+     - 555.8
+     - 165.1
+     - +123.5
+   * - ``m_axis_tvalid``
+     - ``u_core_reset_sync.u_second``
+     - 636.7
+     - ``u_axis_out.m_axis_tvalid_q``
+     - 488.7
+     - 148.0
+     - +107.1
+
+The late path of each starts at the second stage of its domain's reset synchronizer and runs through
+the gate's enable logic to the AND2; the early path starts at the port's own register. The SS model of
+``s_axil_rvalid`` has one arc from ``cfg_clk``, 790 to 1,022 ps on the rise over its load index, which
+is the late path. ``write_timing_model`` (OpenSTA 3.1.0: options ``-scene``, ``-library_name`` and
+``-cell_name`` only) writes no separate early arc, so a top that reads the model times hold on these
+outputs from the late path. The difference between the spread and the model's figure is the 5% derate
+and the load, as in the sixth run. That is the cause. The model is left as written, and the
+integration notes give the early paths, so that a top closes hold on these outputs against the flat
+netlist.

@@ -120,8 +120,15 @@ the block off.
   every other net held: its first pass took 1 h 43 min on four threads with 42 GB, and it was stopped
   in the second.
 - The release run's `rtl` check failed on the same block whose ordinary run passed it: 34 registers of
-  `u_box_decode` (`e2_y_room`, `e4_y1`, `e4_y2`) differ and 241 have no partner. The cause has not
-  been looked into.
+  `u_box_decode` (`e2_y_room`, `e4_y1`, `e4_y2`) differ and 241 have no partner. Its folder shows
+  that the release run reads the RTL four ways, by `read_slang` and `read_verilog`, each as written
+  and once more optimised (`synth -run coarse:fine`, `opt -full`), and that it runs no random cycles.
+  The ordinary run read it as written only, and left 13 points to 64 random runs of 20,000 cycles:
+  the low two bits of the box centres `e1_cx` and `e1_cy` and their copies down the pipeline, which
+  the left shift by at least two holds at 0. The release run's list of points was written after its
+  optimised `read_slang` reading, and its counterexample file holds no case. Whether the differing
+  registers come from start states of registers that lost their partner in the optimised readings
+  was not proved, so the cause is still open.
 - The ECO stage's buffer path for hold and slew misses that swaps leave (`ECO_REROUTE=1`) has not run
   on this block. It shares the held-net route above.
 - Detailed routing takes about 3.5 hours on eight threads and 35 to 38 GB. The larger M2 and M3
@@ -139,9 +146,11 @@ the block off.
   in it.
 - The Liberty models of the hand-off are optimistic against flat timing. On the seventh run's models
   setup at the ports reads up to 50 ps better, since `write_timing_model` leaves out the OCV derate,
-  and the hold of the handshake outputs up to 295 ps better and the reset pins up to 383 ps, for a
-  cause not yet found (`runs/handoff_views.rst`). The integration notes say to close timing on the flat
-  netlist.
+  and the hold of the handshake outputs up to 295 ps better and the reset pins up to 383 ps. At those
+  three outputs the late path starts at the domain's reset synchronizer and the early one at the port's
+  register, and `write_timing_model` writes one arc, from the late path; the reset pins' bound counts
+  no clock latency, which the model keeps in its arcs (`runs/handoff_views.rst`). The integration notes
+  give the early arrivals and say to close timing on the flat netlist.
 - The IR drop is judged with each SRAM at its Liberty power plus the figure of the locked limits
   (85.4 mW for 13 macros), while the specification takes the SRAMs at 46.5 mW in all
   (`runs/trial_grid.rst`). The drop meets the limit either way.
