@@ -155,6 +155,16 @@ in ps. Overflow is the global router's.
      - 0
      - 19,588 after the first pass, 0 after 3 h 21 min
      - 83,537 cells after global routing
+   * - ``eighth_run``
+     - 97283bc, fresh clone with an empty build; sign-off at d598eef
+     - ``make signoff`` with ``--record``: SIGNOFF FAIL, 26 checks passed, ``rtl`` failed; the release
+       run beside it SIGNOFF PASS, 28 passed, ``rtl`` with 13 points on random cycles
+     - +38.4 at sign-off
+     - 0
+     - +7.4 at sign-off (+25.0 after global routing, after 12,069 and 681 hold buffers)
+     - 0
+     - 19,460 after the first pass, 0 after 3 h 10 min
+     - 83,521 cells at sign-off
 
 ``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it, and
 ``rtl_reset_change.rst`` the reset change made after it. ``hold_spread.rst`` and ``slew_causes.rst``
@@ -168,5 +178,6 @@ are made by the drop-map step of ``make pictures`` from the seventh run's first 
 ``make pictures``), ``layout_final.png`` (``make picture-final``) and ``scan_chains.rst`` (``make
 scan-report``) come from the seventh run's final database. ``signoff_failures.rst`` lists the
 failures of the seventh run's first sign-off by class (``make failures``). ``signoff.csv`` holds the
-main figures for the ``record`` check, written by the seventh run's first sign-off (``signoff run signoff/dethead.toml --record`` inside ``make
-signoff``).
+main figures for the ``record`` check, written by the eighth run's sign-off (``signoff run
+signoff/dethead.toml --record`` inside ``make signoff``). ``eighth_run.rst`` also reads the ``rtl``
+folders of the seventh run's two sign-off runs and records the trial recode of ``box_decode``.

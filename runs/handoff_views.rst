@@ -330,3 +330,19 @@ outputs from the late path. The difference between the spread and the model's fi
 and the load, as in the sixth run. That is the cause. The model is left as written, and the
 integration notes give the early paths, so that a top closes hold on these outputs against the flat
 netlist.
+
+Eighth run
+----------
+
+``make handoff`` (inside ``make signoff``) built every view from the eighth run's final database
+(``d598eef``), and each read-back check passed. ``make handoff-compare`` on the same views gave the
+same picture as on the seventh run: setup at the ports within 50.1 ps, the handshake outputs' hold up to
+294.2 ps (``s_axil_rvalid``), 123.4 ps (``s_axis_tready``) and 106.7 ps (``m_axis_tvalid``) better
+through the models at SS, and the reset pins up to 383.2 ps, for the causes given above.
+
+.. code-block:: text
+
+   SS	AXI4-Lite outputs and irq	42	991.6	1033.2	+41.6 (s_axil_awready)	449.3	491.5	+294.2 (s_axil_rvalid)
+   SS	scan outputs	16	171.1	221.2	+50.1 (scan_out[13])	410.9	452.6	+52.3 (scan_out[8])
+   SS	resets	3	604.1	802.9	+383.2 (cfg_rst_n)	-	-	-
+   FF	AXI4-Lite outputs and irq	42	1377.6	1400.9	+23.3 (s_axil_wready)	253.7	275.5	+156.4 (s_axil_rvalid)

@@ -172,7 +172,9 @@ at every corner. The worst paths of func mode in sign-off's reports (slack in ns
                0.0429  u_score_unit.cand_score[0]                  u_cand_list.g_bank[0].u_bank.score[12][3]
    hold, FF    0.0069  scan_in[7]                                  u_line_buffer.scoreboard[29].busy[9]
                0.0104  scan_in[10]                                 u_mac_array.low_q[5]
-               0.0104  u_score_unit.box_dist[3][13]                u_payload_store.u_p0.u_macro The own checks and the hand-off views of ``make signoff`` ran on the same block
+               0.0104  u_score_unit.box_dist[3][13]                u_payload_store.u_p0.u_macro/wd_in[61]
+
+The own checks and the hand-off views of ``make signoff`` ran on the same block
 afterwards, and every own check passed: 16 chains of 777 to 778 flops with 256 lockups, shift
 through all 16 in 802 cycles, BIST through the TAP in 2,704 core cycles with no errors, SLVT 5.8% of
 83,537 cells, the floorplan, the four-state reset check and the clock trees (core_clk registers 388 ps
@@ -181,4 +183,5 @@ mean and 129 ps skew at SS, SRAM pins 338 ps and 90 ps).
 The release run's ``rtl`` check listed 34 registers of ``u_box_decode`` (``e2_y_room``, ``e4_y1``,
 ``e4_y2``) as differing and 241 without a partner, and 22 points undecided. The ordinary run's
 ``rtl`` check on the same block and netlist passed 7 of 7, with 13 points left to random cycles.
-Why the two results differ was not looked into, so the item is open without a cause.
+Why the two results differ was not looked into here. The folders were read later, and
+``runs/eighth_run.rst`` gives what they show.

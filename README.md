@@ -23,57 +23,57 @@ fixes) and the *dethead integration notes* for the SoC's test and integration te
 
 ## Status
 
-The design is not signed off, and release 1.0 is not made. The last whole sign-off runs are the
-seventh run's second sign-off at `a55d643`: `signoff run signoff/dethead.toml` and, beside it,
-`signoff run signoff/dethead.toml --release`, both on the ECO stage's block of `make signoff` in the
-clone that built the seventh run, with every flow stage kept by its stamp (`runs/seventh_run.rst`).
-The first gave SIGNOFF OPEN with 27 checks passed: every check passed except one clock pin over the
-clock-slew limit (122.0 ps at TT against 60), which stands in `signoff/pending`. The tree builder
-hung that register on a level-2 net 99 um from its driver. The tree stage now moves such a register
-before routing (`3b0405c`), which needs a run from the tree stage that has not been made.
+The design is not signed off, and release 1.0 is not made. The closing run of the closure is the
+eighth run: `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of `97283bc` with an empty
+`build/`, brought to `d598eef` before its sign-off began, where only records and `signoff/pending`
+had changed (`runs/eighth_run.rst`). It routed with no violation, and its sign-off gave SIGNOFF FAIL
+with 26 checks passed and one failed, `rtl`. Setup, hold, slew, clock slew, IR, DRC, LVS, routing,
+equivalence and the rest passed, so the clock pin that was open in the seventh run is gone and
+no row is left in `signoff/pending`, which is removed. The release run beside it (`signoff run signoff/dethead.toml --release`, same block) gave SIGNOFF PASS with 28 checks passed, its `rtl` check among them. The two verdicts differ on the same block in `rtl` alone, as described below.
 
-The release run gave SIGNOFF FAIL with 26 checks passed. It failed `clocks` on that open item, and
-`rtl`: there 34 registers of `u_box_decode` had next states that differ from the RTL's and 241 had
-no partner, while the first run on the same block matched them and left 13 points to random cycles.
-The cause of that difference has not been looked into.
+The `rtl` check of the record run proved every output, clock, reset and macro input, and failed on
+registers of `u_box_decode`. Its folder shows two RTL readings optimised by synthesis beside the two
+as written, the `read_slang` one among them, and no random runs. The release run's `rtl` check, on the
+same block, has the written readings and the optimised `read_verilog` one only, proved all but 13
+points and left those to 64 random runs of 20,000 cycles, and passed. The seventh run gave the same
+split: its ordinary run passed `rtl` with the same 13 points on random cycles, and its release run,
+which had the optimised `read_slang` reading, failed as here. So the verdict of `rtl` on this design
+is not repeatable from run to run, and the block is not counted as signed off. The 13 points are
+registers whose low bits are 0 in every reachable state (the box centres shifted left by at least
+two, and their copies). A recode of `box_decode` that leaves those bits out of the registers made the
+ordinary `rtl` check a full proof on a floorplan database, and the bench passed on it
+(`runs/eighth_run.rst`). It is an RTL change and needs a run of its own from synthesis.
 
-The seventh run is `make layout` on a fresh clone of `d6a5f5c` with an empty `build/`, restarted
-from the tree stage at `b534b83`. It carries the reset change after freeze (`d6a5f5c`,
-`runs/rtl_reset_change.rst`), the 25 ps hold margin, the fanout limit of 64, the extraction's RC on
-M5 to M7, the larger M2 and M3 global-route adjustments (`runs/hold_spread.rst`,
-`runs/slew_causes.rst`, `runs/trial_route_layers.rst`) and the SRAM clock feed chosen by arrival
-(`runs/trial_sram_feed.rst`). It routed with no violation in 3 h 21 min (704,887 um of wire). Its
-first sign-off, at `8110cd6`, also left one data-slew pin 0.4 ps over, which an ECO-stage lookup fault
-had skipped (`f95a875`). The figures below come from the second sign-off at `a55d643` and its own
-checks unless a row says otherwise. Later commits change the tree stage (`3b0405c`), so `make signoff`
-on a fresh clone of the current commit rebuilds from the tree stage, and that run has not been made.
+The figures below come from the eighth run's sign-off at `d598eef` and its own checks, unless a row
+says otherwise.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 378 cycles a location | 378 | second sign-off, `a55d643` |
-| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | second sign-off, `a55d643` |
-| rank latency | D/16 + 2 = 5 | 4 | second sign-off, `a55d643` |
-| bench time | 40 s aimed at | 31.6 s for the nine runs, beside a second sign-off run | second sign-off, `a55d643` |
-| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | second sign-off, `a55d643` |
-| mutants | 26 of 30 and 14 of 20 caught | all caught | second sign-off, `a55d643` |
-| synthesized cells | at most 1.5 x 50,000 logic cells | 67,775 cells, 63,011 of them logic | second sign-off, `a55d643` |
-| equivalence, crossings, structure, gate-level bench | pass | all pass | second sign-off, `a55d643` |
-| setup, every mode | 0 | +41.4 ps at SS (func and mbist), +212.5 ps (shift and tap) | second sign-off, `a55d643` |
-| hold, every mode | 0 | +6.9 ps at FF | second sign-off, `a55d643` |
-| slew | 320 ps (Liberty) | pass at SS, TT and FF | second sign-off, `a55d643` |
-| clock slew | 60 ps at TT | 1 of 13,088 pins at 122.0 ps, pending | second sign-off, `a55d643` |
-| routing | no violation | pass, 0 router violations | second sign-off, `a55d643` |
-| DRC | no class beyond a stock block's | pass in the 132 sampled windows of 660 | second sign-off, `a55d643` |
-| LVS | pass | pass, SRAMs as black boxes | second sign-off, `a55d643` |
-| IR drop | 2.4% | VDD 2.02% (14.16 mV), VSS 1.28% (8.99 mV); estimates (`runs/ir_summary.txt`) | second sign-off, `a55d643` (drop maps from the first sign-off, the same block) |
-| power | none | 97.8 mW at TT, 85.4 mW of it in the SRAMs (estimate) | second sign-off, `a55d643` |
-| outline | die 61,900 to 61,920 um^2, core aspect 1.395 to 1.405 | 61,911 um^2, 1.40 | second sign-off, `a55d643` |
-| BIST through the TAP | 50,000 core cycles, no errors | 2,704 core cycles, no errors on 13 macros | `make bist-tap` on the final netlist, second sign-off, `a55d643` |
-| scan chains | 16 chains within 2 flops, lockups at every change of branch | 16 chains of 777 to 778 flops, 256 lockups; shift through all 16 in 802 cycles | `make scan-report`, `make shift-sim`, second sign-off, `a55d643` |
-| SLVT share | at most 35% | 5.8% of 83,537 placed logic cells | `make slvt-share`, second sign-off, `a55d643` |
-| four-state reset | no control output unknown | pass | `make xcheck`, second sign-off, `a55d643` |
-| clock trees | no limit | core_clk registers 388 ps mean and 129 ps skew at SS, SRAM pins 338 ps mean and 90 ps skew (50 ps before the registers) | `make clock-tree`, second sign-off, `a55d643` |
-| hand-off views | read back by their consumers | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of four modes, chain description: every read-back check passes | `make handoff`, second sign-off, `a55d643` |
+| throughput | 378 cycles a location | 378 | eighth run, `d598eef` |
+| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | eighth run, `d598eef` |
+| rank latency | D/16 + 2 = 5 | 4 | eighth run, `d598eef` |
+| bench time | 40 s aimed at | 42.1 s for the nine runs, beside the release run (31.6 s in the seventh run's second sign-off) | eighth run, `d598eef` |
+| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | eighth run, `d598eef` |
+| mutants | 26 of 30 and 14 of 20 caught | all caught | eighth run, `d598eef` |
+| synthesized cells | at most 1.5 x 50,000 logic cells | 67,775 cells, 63,011 of them logic | eighth run, `d598eef` |
+| equivalence, crossings, structure, gate-level bench | pass | all pass | eighth run, `d598eef` |
+| netlist against the RTL (`rtl`) | pass | fail: 282 of 13,324 registers reported as differing or without a partner, all outputs, clocks, resets and macro inputs proved | eighth run, `d598eef` |
+| setup, every mode | 0 | +38.4 ps at SS (func and mbist), +202.0 ps (shift and tap) | eighth run, `d598eef` |
+| hold, every mode | 0 | +7.4 ps at FF | eighth run, `d598eef` |
+| slew | 320 ps (Liberty) | pass at SS, TT and FF | eighth run, `d598eef` |
+| clock slew | 60 ps at TT | pass, worst pin 32.8 ps | eighth run, `d598eef` |
+| routing | no violation | pass, 0 router violations, 705,056 um of wire | eighth run, `d598eef` |
+| DRC | no class beyond a stock block's | pass in the 132 sampled windows of 660 | eighth run, `d598eef` |
+| LVS | pass | pass, SRAMs as black boxes | eighth run, `d598eef` |
+| IR drop | 2.4% | VDD 2.02% (14.2 mV), VSS 1.30% (9.1 mV); estimates | eighth run, `d598eef` (drop maps in `runs/` from the seventh run's first sign-off) |
+| power | none | 97.8 mW at TT, 85.4 mW of it in the SRAMs (estimate) | eighth run, `d598eef` |
+| outline | die 61,900 to 61,920 um^2, core aspect 1.395 to 1.405 | 61,911 um^2, 1.40 | eighth run, `d598eef` |
+| BIST through the TAP | 50,000 core cycles, no errors | 2,704 core cycles, no errors on 13 macros | `make bist-tap` on the final netlist, eighth run, `d598eef` |
+| scan chains | 16 chains within 2 flops, lockups at every change of branch | 16 chains of 777 to 778 flops, 256 lockups; shift through all 16 in 802 cycles | `make scan-report`, `make shift-sim`, eighth run, `d598eef` |
+| SLVT share | at most 35% | 5.8% of 83,521 placed logic cells | `make slvt-share`, eighth run, `d598eef` |
+| four-state reset | no control output unknown | pass | `make xcheck`, eighth run, `d598eef` |
+| clock trees | no limit | core_clk registers 394 ps mean and 128 ps skew at SS, SRAM pins 345 ps mean and 86 ps skew (49 ps before the registers) | `make clock-tree`, eighth run, `d598eef` |
+| hand-off views | read back by their consumers | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of four modes, chain description: every read-back check passes | `make handoff`, eighth run, `d598eef` |
 
 Timing figures on paths that touch the SRAMs are estimates, as the SRAM views are typical only.
 
@@ -110,28 +110,27 @@ the block off.
 
 ## Open items
 
-- One clock pin of the seventh run is over the clock-slew limit (122.0 ps at TT against 60), and stands
-  in `signoff/pending`. The tree builder hung the register on a level-2 net 99 um from its driver. The
-  tree stage now moves such a register to the nearest sink net of its tree before routing
-  (`3b0405c`, `runs/seventh_run.rst`). On the seventh run's placement, in a run of the tree stage
-  alone, it took this one to its bank's SRAM feed, 39 um away. A run from the tree stage through
-  routing and sign-off with it has not been made. The ECO stage can make the same move on a routed block with
-  `ECO_REROUTE=1`, but the route of the two nets runs the detailed router over the whole block with
-  every other net held: its first pass took 1 h 43 min on four threads with 42 GB, and it was stopped
-  in the second.
-- The release run's `rtl` check failed on the same block whose ordinary run passed it: 34 registers of
-  `u_box_decode` (`e2_y_room`, `e4_y1`, `e4_y2`) differ and 241 have no partner. Its folder shows
-  that the release run reads the RTL four ways, by `read_slang` and `read_verilog`, each as written
-  and once more optimised (`synth -run coarse:fine`, `opt -full`), and that it runs no random cycles.
-  The ordinary run read it as written only, and left 13 points to 64 random runs of 20,000 cycles:
+- The verdict of `rtl` is not repeatable on this design. It failed in the eighth run's record run and
+  in the seventh run's release run, and passed in the eighth run's release run and the seventh run's
+  ordinary run, on the same RTL and, within each run, the same block. The failing runs read the RTL
+  with `read_slang` optimised by synthesis (`synth -run coarse:fine`, `opt -full`) and ran no random
+  cycles. There 36 registers of `u_box_decode` (`e2_y_room`, `e4_y1`, `e4_y2`) are reported as
+  differing, 246 have no partner and 14 points are undecided, and the counterexample file holds no
+  case. The passing runs proved all but 13 points and left those to 64 random runs of 20,000 cycles:
   the low two bits of the box centres `e1_cx` and `e1_cy` and their copies down the pipeline, which
-  the left shift by at least two holds at 0. The release run's list of points was written after its
-  optimised `read_slang` reading, and its counterexample file holds no case. Whether the differing
-  registers come from start states of registers that lost their partner in the optimised readings
-  was not proved, so the cause is still open.
+  the left shift by at least two holds at 0. Why a run takes the optimised `read_slang` reading is not
+  known. A trial recode of `box_decode` without those always-zero register bits made the ordinary
+  check a full proof on a floorplan database (`runs/eighth_run.rst`), and needs a run from synthesis.
+  The other undecided points of the failing runs (the MBIST collars' `error_3`,
+  `u_nms_unit.s2_width_raw`, `s2_height_raw`, `s6_hit`) are not touched by it.
+- The ECO stage can move a register that the tree builder hangs on a branch net only with
+  `ECO_REROUTE=1`, whose route of the changed nets runs the detailed router over the whole block with
+  every other net held: its first pass took 1 h 43 min on four threads with 42 GB on the seventh run's
+  block, and it was stopped in the second. The tree stage makes that move before routing, and did so in
+  the eighth run.
 - The ECO stage's buffer path for hold and slew misses that swaps leave (`ECO_REROUTE=1`) has not run
   on this block. It shares the held-net route above.
-- Detailed routing takes about 3.5 hours on eight threads and 35 to 38 GB. The larger M2 and M3
+- Detailed routing takes 3 h 10 min to 3.5 hours on eight threads and 35 to 38.5 GB. The larger M2 and M3
   adjustments cut the first pass's markers by 24% (31% on M2) and the whole route by 10 minutes
   (`runs/trial_route_layers.rst`). The router writes no marker file for its first pass, so the marker
   map (`make drc-map`) is of the second.
@@ -140,8 +139,9 @@ the block off.
   cycle after a shortest configuration reset is not checked. Such a beat can still be taken, since
   `s_axis_tready` follows ENABLE one core edge late, and starts a frame on the reset values (interface
   specification, Resets during traffic). The all-word check lengthens the resets run from 1.8 s to
-  about 10 s, and the nine runs took 31.6 s in the second sign-off and 45 s on a host loaded by an
-  ECO route, against the 40 s aimed at.
+  about 10 s, and the nine runs took 31.6 s in the seventh run's second sign-off, 45 s on a host loaded
+  by an ECO route and 42.1 s in the eighth run's sign-off beside a release run, against the 40 s aimed
+  at.
 - The workload run sends two of its four frames. Columns 80 to 159 are no longer forced to rank first
   in it.
 - The Liberty models of the hand-off are optimistic against flat timing. On the seventh run's models
