@@ -159,8 +159,8 @@ Every hand-off view was built from the final database and each read-back check p
 Liberty at SS, TT and FF, netlist and SPEF, GDS).
 
 
-Release run's rtl check
------------------------
+The rtl check's two paths and a recode
+--------------------------------------
 
 The seventh run's release run failed ``rtl`` on a block whose ordinary run passed it. The tool's
 folders of the two runs show the difference in method. The ordinary run reads the RTL by
