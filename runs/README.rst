@@ -174,9 +174,9 @@ measure the sixth run's hold drift and slew misses, ``clock_tree.rst`` its clock
 
 The layout picture ``layout_place.png`` is made by ``make picture`` from the global-route database of
 the third run of ``first_pass``. The drop maps ``ir_vdd.png`` and ``ir_vss.png`` and ``ir_summary.txt``
-are made by the drop-map step of ``make pictures`` from the seventh run's first sign-off. ``layout_routed.png`` (the GDS picture of
+are made by the drop-map step of ``make pictures`` from the eighth run's sign-off. ``layout_routed.png`` (the GDS picture of
 ``make pictures``), ``layout_final.png`` (``make picture-final``) and ``scan_chains.rst`` (``make
-scan-report``) come from the seventh run's final database. ``signoff_failures.rst`` lists the
+scan-report``) come from the eighth run's final database. ``signoff_failures.rst`` still lists the
 failures of the seventh run's first sign-off by class (``make failures``). ``signoff.csv`` holds the
 main figures for the ``record`` check, written by the eighth run's sign-off (``signoff run
 signoff/dethead.toml --record`` inside ``make signoff``). ``eighth_run.rst`` also reads the ``rtl``

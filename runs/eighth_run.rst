@@ -7,7 +7,8 @@ moves a register that the tree builder hung on a branch net to the nearest sink 
 (``3b0405c``, ``901528f``). Synthesis, floorplan and placement came out bit for bit as in the seventh
 run (the placed database's SHA-1 begins ``7ecd73e5`` in both). The row of the clock pin was taken out
 of ``signoff/pending`` at ``d598eef``, once the tree stage had made the move, and the clone was brought
-to that commit before its sign-off began. Only records and documents changed in between.
+to that commit before its sign-off began. Only records, documents and ``signoff/pending`` changed in
+between.
 
 .. code-block:: text
 
@@ -46,6 +47,7 @@ to that commit before its sign-off began. Only records and documents changed in 
 The ECO stage found no register on a branch net this time, so no move waited for ``ECO_REROUTE=1``.
 The first pass of detailed routing left 19,460 markers against the seventh run's 19,588, and the route
 ended clean after seven passes in 11,323 s against 12,051 s.
+
 Sign-off
 --------
 
@@ -130,11 +132,12 @@ The worst paths of func mode (slack in ns, endpoint, start):
 
 The bench took 42.1 s with two sign-off runs on the host (a load of about 24 on 15 cores), over the
 40 s aimed at, and the tool noted it.
+
 Own checks and hand-off views
 -----------------------------
 
 ``make signoff`` then ran the own checks and ``make handoff`` on the same block, and ended at 00:28
-after 5 h 37 min, with its exit status 2 from the sign-off verdict. Every own check passed:
+after 5 h 37 min. It exited with status 2 because the sign-off verdict was FAIL. Every own check passed:
 
 .. code-block:: text
 
@@ -158,14 +161,13 @@ after 5 h 37 min, with its exit status 2 from the sign-off verdict. Every own ch
 Every hand-off view was built from the final database and each read-back check passed (layout,
 Liberty at SS, TT and FF, netlist and SPEF, GDS).
 
-
 The rtl check's two paths and a recode
 --------------------------------------
 
 The seventh run's release run failed ``rtl`` on a block whose ordinary run passed it. The tool's
-folders of the two runs show the difference in method. The ordinary run reads the RTL by
-``read_slang`` and by ``read_verilog`` as written, proves all but 13 compare points and leaves those
-to 64 random runs of 20,000 cycles. The release run runs no random cycles, and reads the RTL twice
+folders of the two runs show the difference in method. The ordinary run read the RTL by
+``read_slang`` and by ``read_verilog`` as written, proved all but 13 compare points and left those
+to 64 random runs of 20,000 cycles. The release run ran no random cycles, and read the RTL twice
 more, optimised by ``synth -run coarse:fine`` and ``opt -full``. Its list of points was written after
 the optimised ``read_slang`` reading, and its count of 275 failing registers is the 34 that differ
 plus the 241 without a partner. The counterexample file holds no case.

@@ -9,11 +9,11 @@ AXI4-Lite, and an IEEE 1149.1 TAP starts the March C- memory BIST and sets scan 
 flat ASAP7 design with 13 SRAM macros, timed at 1.06 GHz at SS (0.63 V, 100 C). It is the only level, so
 its own timing is the flat timing.
 
-![routed layout, seventh run](runs/layout_routed.png)
+![routed layout, eighth run](runs/layout_routed.png)
 
-![final database of the seventh run without wires](runs/layout_final.png)
+![final database of the eighth run without wires](runs/layout_final.png)
 
-The second picture is the seventh run's final database drawn by `make picture-final`: the 13 SRAMs in
+The second picture is the eighth run's final database drawn by `make picture-final`: the 13 SRAMs in
 grey, the northeast keep-out in red and the logic-cell density in 2.7 um tiles from white (empty) to
 dark blue (full). Wires, the supply mesh, fill, decap and well-tap cells are left out.
 
@@ -28,21 +28,16 @@ eighth run: `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of `97283bc` 
 `build/`, brought to `d598eef` before its sign-off began, where only records and `signoff/pending`
 had changed (`runs/eighth_run.rst`). It routed with no violation, and its sign-off gave SIGNOFF FAIL
 with 26 checks passed and one failed, `rtl`. Setup, hold, slew, clock slew, IR, DRC, LVS, routing,
-equivalence and the rest passed, so the clock pin that was open in the seventh run is gone and
-no row is left in `signoff/pending`, which is removed. The release run beside it (`signoff run signoff/dethead.toml --release`, same block) gave SIGNOFF PASS with 28 checks passed, its `rtl` check among them. The two verdicts differ on the same block in `rtl` alone, as described below.
+equivalence and the rest passed, so the clock pin that was open in the seventh run is gone, and its
+row is out of `signoff/pending`. The release run beside it (`signoff run signoff/dethead.toml --release`, same block) gave SIGNOFF PASS with 28 checks passed, its `rtl` check among them. The two verdicts differ on the same block in `rtl` alone, as described below.
 
 The `rtl` check of the record run proved every output, clock, reset and macro input, and failed on
-registers of `u_box_decode`. Its folder shows two RTL readings optimised by synthesis beside the two
-as written, the `read_slang` one among them, and no random runs. The release run's `rtl` check, on the
-same block, has the written readings and the optimised `read_verilog` one only, proved all but 13
-points and left those to 64 random runs of 20,000 cycles, and passed. The seventh run gave the same
-split: its ordinary run passed `rtl` with the same 13 points on random cycles, and its release run,
-which had the optimised `read_slang` reading, failed as here. So the verdict of `rtl` on this design
-is not repeatable from run to run, and the block is not counted as signed off. The 13 points are
-registers whose low bits are 0 in every reachable state (the box centres shifted left by at least
-two, and their copies). A recode of `box_decode` that leaves those bits out of the registers made the
-ordinary `rtl` check a full proof on a floorplan database, and the bench passed on it
-(`runs/eighth_run.rst`). It is an RTL change and needs a run of its own from synthesis.
+registers of `u_box_decode`, while the release run's passed on the same block. Its verdict is not
+repeatable on this design (Open items), so the block is not counted as signed off, and the miss stands
+in `signoff/pending`. The flow carries the reset change after freeze (`runs/rtl_reset_change.rst`), the
+25 ps hold margin, the fanout limit of 64, the extraction's RC on M5 to M7, the larger M2 and M3
+global-route adjustments, the SRAM clock feed chosen by arrival and the tree stage's move of registers
+off branch nets (`runs/seventh_run.rst`).
 
 The figures below come from the eighth run's sign-off at `d598eef` and its own checks, unless a row
 says otherwise.
@@ -65,7 +60,7 @@ says otherwise.
 | routing | no violation | pass, 0 router violations, 705,056 um of wire | eighth run, `d598eef` |
 | DRC | no class beyond a stock block's | pass in the 132 sampled windows of 660 | eighth run, `d598eef` |
 | LVS | pass | pass, SRAMs as black boxes | eighth run, `d598eef` |
-| IR drop | 2.4% | VDD 2.02% (14.2 mV), VSS 1.30% (9.1 mV); estimates | eighth run, `d598eef` (drop maps in `runs/` from the seventh run's first sign-off) |
+| IR drop | 2.4% | VDD 2.02% (14.2 mV), VSS 1.30% (9.1 mV); estimates | eighth run, `d598eef` (`runs/ir_summary.txt`, drop maps in `runs/`) |
 | power | none | 97.8 mW at TT, 85.4 mW of it in the SRAMs (estimate) | eighth run, `d598eef` |
 | outline | die 61,900 to 61,920 um^2, core aspect 1.395 to 1.405 | 61,911 um^2, 1.40 | eighth run, `d598eef` |
 | BIST through the TAP | 50,000 core cycles, no errors | 2,704 core cycles, no errors on 13 macros | `make bist-tap` on the final netlist, eighth run, `d598eef` |
