@@ -176,8 +176,8 @@ The layout picture ``layout_place.png`` is made by ``make picture`` from the glo
 the third run of ``first_pass``. The drop maps ``ir_vdd.png`` and ``ir_vss.png`` and ``ir_summary.txt``
 are made by the drop-map step of ``make pictures`` from the eighth run's sign-off. ``layout_routed.png`` (the GDS picture of
 ``make pictures``), ``layout_final.png`` (``make picture-final``) and ``scan_chains.rst`` (``make
-scan-report``) come from the eighth run's final database. ``signoff_failures.rst`` still lists the
-failures of the seventh run's first sign-off by class (``make failures``). ``signoff.csv`` holds the
+scan-report``) come from the eighth run's final database. ``signoff_failures.rst`` lists the
+failures of the eighth run's sign-off by class (``make failures``). ``signoff.csv`` holds the
 main figures for the ``record`` check, written by the eighth run's sign-off (``signoff run
 signoff/dethead.toml --record`` inside ``make signoff``). ``eighth_run.rst`` also reads the ``rtl``
 folders of the seventh run's two sign-off runs and records the trial recode of ``box_decode``.
