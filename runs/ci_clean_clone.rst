@@ -78,3 +78,11 @@ Clean clone of ``976d345``
 
 After ``901528f`` the same run on a fresh clone of ``976d345`` with an empty HOME ended with ``rc 0``
 in 16 min 57 s (1,017 s).
+
+Clean clone of ``02dc516``
+--------------------------
+
+``.ci/run`` on a fresh clone of ``02dc516`` (the eighth run's records and the ``rtl`` row in
+``signoff/pending``) with an empty HOME ended with ``rc 0`` in 15 min 14 s (914 s), run while the
+eighth run's pictures were drawn. Bench 14 of 14 and mutants 2 of 2 passed. The commits after it
+change only README.md and files under ``runs/``.

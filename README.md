@@ -150,4 +150,4 @@ the block off.
   (85.4 mW for 13 macros), while the specification takes the SRAMs at 46.5 mW in all
   (`runs/trial_grid.rst`). The drop meets the limit either way.
 - Placed instance count above the planned 50,000 at every accepted list depth.
-- CI passed in 16 min 57 s on a clean clone of `976d345` with an empty HOME (`runs/ci_clean_clone.rst`).
+- CI passed in 15 min 14 s on a clean clone of `02dc516` with an empty HOME (`runs/ci_clean_clone.rst`).
