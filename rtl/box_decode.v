@@ -18,37 +18,37 @@ module box_decode (
   output     [19:0] box_area
 );
 
-  reg  [10:0]  frame_width;
-  reg  [9:0]   frame_height;
+  reg  [10:3]  frame_width;
+  reg  [9:3]   frame_height;
   reg  [79:0]  box_scale;
   reg          e1_valid;
   reg          e1_second;
   reg  [31:0]  e1_pair;
   reg  [31:0]  e1_hold;
   reg  [15:0]  e1_scale;
-  reg  [15:0]  e1_cx;
-  reg  [15:0]  e1_cy;
+  reg  [15:2]  e1_cx;
+  reg  [15:2]  e1_cy;
   reg          e2_valid;
   reg          e2_second;
   reg  [63:0]  e2_sum;
   reg  [63:0]  e2_carry;
-  reg  [15:0]  e2_cx;
-  reg  [15:0]  e2_cy;
-  reg  [16:0]  e2_x_excess;
-  reg  [16:0]  e2_y_excess;
-  reg  [16:0]  e2_x_room;
-  reg  [16:0]  e2_y_room;
+  reg  [15:2]  e2_cx;
+  reg  [15:2]  e2_cy;
+  reg  [16:2]  e2_x_excess;
+  reg  [16:2]  e2_y_excess;
+  reg  [16:2]  e2_x_room;
+  reg  [16:2]  e2_y_room;
   reg          e3_valid;
   reg  [23:0]  e3_dist_left;
   reg  [23:0]  e3_dist_top;
   reg  [23:0]  e3_dist_right;
   reg  [23:0]  e3_dist_bottom;
-  reg  [15:0]  e3_cx;
-  reg  [15:0]  e3_cy;
-  reg  [16:0]  e3_x_excess;
-  reg  [16:0]  e3_y_excess;
-  reg  [16:0]  e3_x_room;
-  reg  [16:0]  e3_y_room;
+  reg  [15:2]  e3_cx;
+  reg  [15:2]  e3_cy;
+  reg  [16:2]  e3_x_excess;
+  reg  [16:2]  e3_y_excess;
+  reg  [16:2]  e3_x_room;
+  reg  [16:2]  e3_y_room;
   reg          e4_valid;
   reg  [10:0]  e4_x1;
   reg  [9:0]   e4_y1;
@@ -69,11 +69,18 @@ module box_decode (
   reg  [20:0]  e6_sum;
   reg  [20:0]  e6_carry;
   wire [2:0]   level;
-  wire [3:0]   center_shift;
   reg  [15:0]  scale;
   wire [63:0]  product_sum;
   wire [63:0]  product_carry;
   wire [31:0]  product [0:1];
+  wire [10:0]  width;
+  wire [9:0]   height;
+  wire [15:0]  center_x;
+  wire [15:0]  center_y;
+  wire [16:0]  x_excess;
+  wire [16:0]  y_excess;
+  wire [16:0]  x_room;
+  wire [16:0]  y_room;
   wire [10:0]  left;
   wire [9:0]   top;
   wire [10:0]  right;
@@ -99,6 +106,8 @@ module box_decode (
   wire         e2_enable;
 
   // frame parameters
+  // Frame sizes are multiples of eight and centers multiples of four, so
+  // the registers leave out the low bits, which are always zero.
   clock_gate u_cg_param (
     .clk         (clk),
     .enable      (frame_start),
@@ -107,8 +116,8 @@ module box_decode (
   );
 
   always @(posedge param_clk) begin
-    frame_width <= {cfg_width, 3'b000};
-    frame_height <= {cfg_height, 3'b000};
+    frame_width <= cfg_width;
+    frame_height <= cfg_height;
     box_scale <= cfg_box_scale;
   end
 
@@ -137,7 +146,6 @@ module box_decode (
 
   // location center and level scale
   assign level = pay_rd_p1[22:20];
-  assign center_shift = {1'b0, level} + 4'd2;
 
   always @(*) begin
     case (level)
@@ -159,8 +167,8 @@ module box_decode (
   always @(posedge e1_clk) begin
     e1_hold <= pay_rd_p0[63:32];
     e1_scale <= scale;
-    e1_cx <= {7'd0, pay_rd_p1[30:23], 1'b1} << center_shift;
-    e1_cy <= {8'd0, pay_rd_p1[37:31], 1'b1} << center_shift;
+    e1_cx <= {5'd0, pay_rd_p1[30:23], 1'b1} << level;
+    e1_cy <= {6'd0, pay_rd_p1[37:31], 1'b1} << level;
   end
 
   // scaled distances, two per cycle
@@ -219,10 +227,10 @@ module box_decode (
   always @(posedge side_clk) begin
     e2_cx <= e1_cx;
     e2_cy <= e1_cy;
-    e2_x_excess <= {1'b0, e1_cx} - {6'd0, frame_width};
-    e2_y_excess <= {1'b0, e1_cy} - {7'd0, frame_height};
-    e2_x_room <= {6'd0, frame_width} - {1'b0, e1_cx};
-    e2_y_room <= {7'd0, frame_height} - {1'b0, e1_cy};
+    e2_x_excess <= {1'b0, e1_cx} - {6'd0, frame_width, 1'b0};
+    e2_y_excess <= {1'b0, e1_cy} - {7'd0, frame_height, 1'b0};
+    e2_x_room <= {6'd0, frame_width, 1'b0} - {1'b0, e1_cx};
+    e2_y_room <= {7'd0, frame_height, 1'b0} - {1'b0, e1_cy};
   end
 
   // scaled distances
@@ -266,15 +274,24 @@ module box_decode (
   // The excess and room values are signed, so the clip tests are compares
   // against the distance. An unclipped corner lies inside the frame, so its
   // sum or difference only needs the low bits.
-  assign left = e3_cx[10:0] - e3_dist_left[10:0];
-  assign top = e3_cy[9:0] - e3_dist_top[9:0];
-  assign right = e3_cx[10:0] + e3_dist_right[10:0];
-  assign bottom = e3_cy[9:0] + e3_dist_bottom[9:0];
+  assign width = {frame_width, 3'b000};
+  assign height = {frame_height, 3'b000};
+  assign center_x = {e3_cx, 2'b00};
+  assign center_y = {e3_cy, 2'b00};
+  assign x_excess = {e3_x_excess, 2'b00};
+  assign y_excess = {e3_y_excess, 2'b00};
+  assign x_room = {e3_x_room, 2'b00};
+  assign y_room = {e3_y_room, 2'b00};
 
-  assign x1 = ((|e3_dist_left[23:16]) || ({8'd0, e3_cx} <= e3_dist_left)) ? 11'd0 : ((!e3_x_excess[16] && ({7'd0, e3_x_excess} > e3_dist_left)) ? frame_width : left);
-  assign y1 = ((|e3_dist_top[23:16]) || ({8'd0, e3_cy} <= e3_dist_top)) ? 10'd0 : ((!e3_y_excess[16] && ({7'd0, e3_y_excess} > e3_dist_top)) ? frame_height : top);
-  assign x2 = (e3_x_room[16] || ({7'd0, e3_x_room} < e3_dist_right)) ? frame_width : right;
-  assign y2 = (e3_y_room[16] || ({7'd0, e3_y_room} < e3_dist_bottom)) ? frame_height : bottom;
+  assign left = center_x[10:0] - e3_dist_left[10:0];
+  assign top = center_y[9:0] - e3_dist_top[9:0];
+  assign right = center_x[10:0] + e3_dist_right[10:0];
+  assign bottom = center_y[9:0] + e3_dist_bottom[9:0];
+
+  assign x1 = ((|e3_dist_left[23:16]) || ({8'd0, center_x} <= e3_dist_left)) ? 11'd0 : ((!x_excess[16] && ({7'd0, x_excess} > e3_dist_left)) ? width : left);
+  assign y1 = ((|e3_dist_top[23:16]) || ({8'd0, center_y} <= e3_dist_top)) ? 10'd0 : ((!y_excess[16] && ({7'd0, y_excess} > e3_dist_top)) ? height : top);
+  assign x2 = (x_room[16] || ({7'd0, x_room} < e3_dist_right)) ? width : right;
+  assign y2 = (y_room[16] || ({7'd0, y_room} < e3_dist_bottom)) ? height : bottom;
 
   clock_gate u_cg_e4 (
     .clk         (clk),
