@@ -5,8 +5,8 @@ dethead design review
 The plan was reviewed against the requirements by working concrete cases through it and by
 recomputing its budgets. Findings R1 to R10 came from that review. A second review of the resets, the
 BIST start and the frame parameters gave S1 to S5. R11 and R12 came from the sixth run's slack report
-and the reset change that followed it. Each finding was fixed in the plan, and the table gives the
-test or run that covers it.
+and the reset change that followed it, and R13 from the ``rtl`` check of the seventh and eighth runs.
+Each finding was fixed in the plan, and the table gives the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +152,16 @@ test or run that covers it.
        their compare to stay behind it.
      - bench ``resets``, core and configuration reset in each core cycle of a weight commit,
        signoff ``crossings`` with scheme reset, ``make xcheck``
+   * - R13
+     - ``box_decode`` kept the low bits of the frame sizes and box centres in registers, although they
+       are 0 in every reachable state (sizes are multiples of 8, centres multiples of 4). The equivalence
+       engine of the ``rtl`` check could not decide 13 of these bits and left them to random cycles,
+       and in the runs that read the RTL optimised it reported 34 registers fed by them as differing.
+       The ``rtl`` verdict on one block thus depended on the reading that a run took.
+     - medium
+     - The registers leave out the always-zero bits, and the full-width values are wires with zeros
+       appended. The outputs are unchanged.
+     - signoff ``rtl`` and ``bench``, ``make xcheck``
 
 The review also recomputed the figures below and found them sound: 19,220 locations and 7.27 million
 cycles a frame, the 384-word weight map with its bias words, the 21-cycle accumulator interval, the

@@ -36,3 +36,28 @@ and the test-mode holds and the TAP reset as ``other`` with their reasons), and 
 its 256 lockup latches, 38 constant outputs and 4 unread inputs listed. Coverage is 100% of lines and branches.
 Equivalence, gate-level simulation and the routed timing come from the whole sign-off run, which is
 recorded in ``runs/first_pass.rst``.
+
+Changes after freeze
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - called for by
+   * - Both reset synchronizers take the pin at D, every ``u_gate_*`` takes the synchronized reset of
+       its port's domain, and ``cfg_regs`` decides on the core's reset from one flop (design review
+       R11, R12). Its record is the reset-change record beside this one.
+     - the sixth run's setup report on the five AXI4-Lite ready and valid outputs (-65.1 ps at SS), and
+       the reading of the reset logic that followed it
+   * - ``box_decode`` leaves out of its registers the bits that are 0 in every reachable state: the
+       low three bits of ``frame_width`` and ``frame_height``, and the low two bits of the centres
+       ``e1_cx``, ``e1_cy`` and their copies and of the room and excess differences (design review
+       R13). The full-width values are wires with zeros appended.
+     - the ``rtl`` check of the seventh and eighth runs, which failed in the two sign-off runs that
+       read the RTL optimised and passed in the two that did not, on the same blocks. The eighth run's
+       record gives the trial on a floorplan database, in which the ordinary check proved 12,832 of
+       12,832 registers against 12,864 of 12,877 before.
+
+The bench (all nine runs, 14 of 14 items, same figures) and the four-state reset check passed on the
+``box_decode`` change before the ninth run. The ninth run is the first from synthesis with it.
