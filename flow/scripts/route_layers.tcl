@@ -12,3 +12,6 @@ set_global_routing_layer_adjustment M6-M7 0.10
 
 # the repair after global routing keeps the placement's fanout limit
 source flow/scripts/fanout_limit.tcl
+
+# the legalizations after the repairs of this stage reach over the SRAM rows
+source flow/scripts/route_legalize.tcl
