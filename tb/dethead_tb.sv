@@ -785,7 +785,10 @@ module dethead_tb;
     axil_abort = 0;
   endtask
 
+  int trst_pulses = 0;
+
   task automatic pulse_trst(real length = 20.0);
+    trst_pulses++;
     trst_n = 0;
     tap_position = TLR;
     #(length);
@@ -994,6 +997,8 @@ module dethead_tb;
 
   task automatic tap_ir(input logic [3:0] instruction, output logic [3:0] captured);
     logic bit_out;
+    int pulses;
+    pulses = trst_pulses;
     tap_to_idle();
     tap_step(1, 0, bit_out);
     tap_step(1, 0, bit_out);
@@ -1005,7 +1010,9 @@ module dethead_tb;
     end
     tap_step(1, 0, bit_out);
     tap_step(0, 0, bit_out);
-    if (captured !== 4'b0001) fail($sformatf("Capture-IR gave %b", captured));
+
+    // A TRST pulse from another thread can cut the scan short, and the capture is then not checked.
+    if (captured !== 4'b0001 && trst_pulses == pulses) fail($sformatf("Capture-IR gave %b", captured));
   endtask
 
   task automatic tap_dr(input int length, input logic [511:0] data_in, output logic [511:0] data_out);
@@ -1875,15 +1882,21 @@ module dethead_tb;
     wait_outputs();
   endtask
 
-  // a reset falling in each core cycle of a commit of the probe word
+  // a reset falling in each core cycle of a weight commit
+  // Each step commits another word with its own value, so a word damaged by one step is not rewritten
+  // before the whole memory is compared after the last step.
+  localparam int SWEEP_STRIDE = 23;
+
   task automatic commit_sweep(int which);
     logic [1:0] resp;
     realtime fall;
+    int word;
     for (int step = 0; step < 16; step++) begin
-      load_word(PROBE_WORD);
+      word = (PROBE_WORD + SWEEP_STRIDE * step) % USED_WORDS;
+      load_word(word);
       bready_hold = step % 2;
       fork
-        axil_write(ADDR_WEIGHT_CMD, PROBE_WORD, 4'hF, resp);
+        axil_write(ADDR_WEIGHT_CMD, word, 4'hF, resp);
         begin
           @(write_accepted);
           #(step * core_period + core_phase());
@@ -1900,10 +1913,10 @@ module dethead_tb;
         fail($sformatf("commit answered SLVERR with %s at step %0d", reset_name(which), step));
       if (which == 1 && resp !== OKAY && resp !== SLVERR)
         fail($sformatf("commit answered %b with a core reset at step %0d", resp, step));
-      if (which == 1 && step == 0) corrupt_weights();
-      check_weights($sformatf("%s at commit step %0d", reset_name(which), step));
     end
     bready_hold = 0;
+    if (which == 1) corrupt_weights();
+    check_weights($sformatf("the %s commit sweep", reset_name(which)));
   endtask
 
   // a reset falling in each core cycle of a register write and a register read offered together
@@ -2078,7 +2091,6 @@ module dethead_tb;
       commit_sweep(which);
       access_sweep(which);
     end
-    write_frame_registers(1);
     probe_weights();
     run_entry(1);
     wait_outputs();
