@@ -256,6 +256,37 @@ def case_frame():
     levels = random_pixels(rng, regs)
     regs["score_threshold"] = tuned_threshold(levels, words, regs, 40)
     case.add_frame("level 1 wider than the frame, boxes clipped", regs, levels)
+
+    # levels 3 and 4 reach past y 512 and x 1024 of an 8 x 8 frame
+    # only an unclipped edge shows the high bits of the centre, so the last location of each level
+    # is pushed up the ranking and its box scale puts its top or left edge inside the frame
+    regs = registers(**sizes((1, 1), (1, 1), (1, 1), (1, 9), (9, 1)), iou_threshold=0xFF, cls_shift=7,
+                     box_shift=7)
+    levels = random_pixels(rng, regs)
+    kernel, bias = model.unpack_weights(words)
+    lean = kernel[4, :, 0] + kernel[4, :, 16] + kernel[4, :, 17] + kernel[4, :, 18]
+    targets = ((3, 8, 0, 1), (4, 0, 8, 0))
+    for level, y, x, side in targets:
+        levels[level][y, x] = np.where(lean >= 0, 127, -128)
+    for level, y, x, side in targets:
+        center = ((x, y)[side] * 2 + 1) << (level + 2)
+        distance = int(model.convolve(levels[level], kernel, bias)[y, x, 17 + side]) >> regs["box_shift"]
+        scale = next(s for s in range(1, 1 << 16) if (distance * s) >> 8 >= center - 4)
+        assert (distance * scale) >> 8 < center
+        regs["box_scale"][level] = scale
+    regs["score_threshold"] = tuned_threshold(levels, words, regs, 40)
+    params = model.FrameParameters(regs)
+    candidates = []
+    for level, pixels in enumerate(levels):
+        model.score_level(model.convolve(pixels, kernel, bias), params, level, SIGMOID, candidates)
+    for depth in model.LIST_DEPTHS:
+        beats = model.rank_and_suppress(candidates, params, depth)
+        for level, y, x, side in targets:
+            edge = [beat >> (16 * side) & 0xFFFF for beat in beats
+                    if (beat >> 84 & 7, beat >> 104 & 0xFF, beat >> 96 & 0xFF) == (level, y, x)]
+            assert edge and 0 < edge[0] < 8, f"level {level} edge {edge} clipped or lost"
+    case.add_frame("levels 3 and 4 beyond an 8 x 8 frame, edges from centres at y 544 and x 1088",
+                   regs, levels)
     return case
 
 
