@@ -8,9 +8,9 @@ the east edge, is configured through AXI4-Lite on the north edge and is tested t
 sixteen scan chains on the south edge. The ports, registers and TAP are given in the dethead interface
 specification, and the design, clocking, resets and floorplan in the dethead design specification.
 
-Unless stated otherwise, the figures below come from the seventh run's second sign-off (the ECO
-stage and ``signoff run`` at ``a55d643`` on the seventh run's routed block), from its report or from
-the own checks and hand-off targets run on its final database.
+Unless stated otherwise, the figures below come from the ninth run, the closing run of release 1.0
+(``make signoff`` with ``--record`` at ``0db2799``), from its sign-off report or from the own checks
+and hand-off targets run on its final database.
 
 Outline and pins
 ================
@@ -97,11 +97,11 @@ is 3% at 1.25 times that workload. The SoC's own drop adds to it.
    * - item
      - figure
    * - VDD drop
-     - 14.16 mV (2.02%), at (284.5, 11.9)
+     - 14.17 mV (2.02%), at (284.5, 11.9)
    * - VSS drop
-     - 8.99 mV (1.28%), at (43.7, 209.5)
+     - 9.71 mV (1.39%), at (197.9, 171.2)
    * - power at TT
-     - 97.8 mW, of which 85.4 mW in the 13 SRAMs
+     - 97.9 mW, of which 85.4 mW in the 13 SRAMs
    * - SRAM power assumed in the drop
      - 85.4 mW, each macro at its Liberty power plus the figure of the locked limits
 
@@ -109,7 +109,7 @@ The design specification budgets the 13 SRAMs at 46.5 mW, each accessed every cy
 was computed with the higher 85.4 mW and meets the limit with either figure. Both are estimates, as
 the SRAM views are typical only.
 
-Of the 83,537 placed logic cells, 5.8% are SLVT (4.8% of their area), against a limit of 35%
+Of the 83,963 placed logic cells, 8.5% are SLVT (7.2% of their area), against a limit of 35%
 (``make slvt-share``).
 
 Clocks
@@ -136,12 +136,12 @@ balanced at the pins like two branches of one tree.
 Insertion delay and skew
 ------------------------
 
-The figures below are the own clock-tree check (``make clock-tree``) on the seventh run's final
-database (second sign-off, ``a55d643``), with sign-off's extraction and without the OCV derates.
+The figures below are the own clock-tree check (``make clock-tree``) on the ninth run's final
+database (``0db2799``), with sign-off's extraction and without the OCV derates.
 Latency counts from the clock pin of the block to the clock pin of each register or SRAM. Skew is the
 spread of the group.
 
-.. list-table:: Clock latency at the sinks in ps (seventh run)
+.. list-table:: Clock latency at the sinks in ps (ninth run)
    :header-rows: 1
 
    * - clock, sinks
@@ -150,35 +150,36 @@ spread of the group.
      - SS skew
      - FF mean
      - FF skew
-   * - ``core_clk``, 12,090 registers
-     - 343 to 471
-     - 388
-     - 129
-     - 230
-     - 67
+   * - ``core_clk``, 12,069 registers
+     - 345 to 475
+     - 392
+     - 130
+     - 232
+     - 70
    * - ``core_clk``, 13 SRAMs
-     - 301 to 391
-     - 338
-     - 90
-     - 208
-     - 53
+     - 307 to 416
+     - 347
+     - 109
+     - 215
+     - 67
    * - ``cfg_clk``, 608 registers
-     - 390 to 476
-     - 409
-     - 86
-     - 236
-     - 28
+     - 392 to 495
+     - 414
+     - 103
+     - 240
+     - 36
    * - ``tck``, 390 registers
-     - 122 to 245
-     - 219
-     - 124
-     - 127
-     - 64
+     - 120 to 242
+     - 218
+     - 122
+     - 126
+     - 61
 
 Each SRAM clock buffer is fed from the leaf whose arrival matches the registers that drive the SRAM's
-inputs. At SS the SRAM pins sit 50 ps before the registers' mean, the two line-buffer SRAMs of banks 0
-and 1 76 ps before it. The port budgets below count from sign-off's mean arrival, which is a few ps
-lower than the check's mean because sign-off takes the midpoint of early and late arrival.
+inputs. At SS the SRAM pins sit 45 ps before the registers' mean on average, the weight SRAMs 60 to
+85 ps before it and the line-buffer SRAMs of banks 2 and 3 24 ps after it. The port budgets below
+count from sign-off's mean arrival, which is a few ps lower than the check's mean because sign-off
+takes the midpoint of early and late arrival.
 
 Port budgets
 ============
@@ -217,7 +218,7 @@ each input until the clock has reached the registers, and each output can change
      - ``core_clk``
      - 5 ns, half the 10 ns shift period
 
-.. list-table:: Mean clock arrival at the registers in ps (seventh run, second sign-off, every mode)
+.. list-table:: Mean clock arrival at the registers in ps (ninth run, sign-off, every mode)
    :header-rows: 1
 
    * - clock
@@ -225,17 +226,17 @@ each input until the clock has reached the registers, and each output can change
      - TT
      - FF
    * - ``core_clk``
-     - 381
-     - 281
-     - 226
+     - 384
+     - 284
+     - 228
    * - ``cfg_clk``
-     - 402
-     - 295
-     - 233
+     - 408
+     - 299
+     - 237
    * - ``tck``
-     - 214
-     - 155
-     - 124
+     - 212
+     - 154
+     - 123
 
 The budgets assume a BUFx4 driving each input and 5 fF on each output. ``irq`` is a registered level
 on ``cfg_clk``.
@@ -449,15 +450,16 @@ without any ``set_driving_cell``, one corner per session, with sign-off's parasi
 a clock port would be counted into every arc and then again by the SoC's own clock driver. Against
 flat timing of the same corner and mode, the models are optimistic because ``write_timing_model``
 applies no on-chip-variation derate and has a single clock-to-output arc for both the early and late
-path. On the seventh run's models the interface ports read up to 50 ps more setup slack than flat at
-SS, the most on ``scan_out``. The hold of the handshake outputs reads up to 295 ps more
-(``s_axil_rvalid``), and the reset pins, whose bound counts no clock latency, differ by up to 383 ps
-(run record Hand-off views, seventh run). The reset pins' bound counts no clock latency, while the
-model keeps the latency inside its arcs. At the three handshake outputs the late path starts at the
-second stage of the domain's reset synchronizer and the early path at the port's own register, and the
-model's single arc carries the late one. At SS on the seventh run the earliest flat arrivals, counted
-from the clock edge at the port, were 506.4 ps at ``s_axil_rvalid``, 555.8 ps at ``s_axis_tready`` and
-488.7 ps at ``m_axis_tvalid``. The SoC should therefore close its timing to the block on the flat
-netlist with the SPEF, and use the models for planning only, with those margins added.
+path. On the ninth run's models the interface ports read up to 49 ps more setup slack than flat at
+SS, the most on ``scan_out``. The hold of the handshake outputs reads up to 177 ps more
+(``m_axis_tvalid``, and 175 ps at ``s_axil_wready``), and the reset pins differ by up to 408 ps (run
+record Hand-off views, ninth run). The reset pins' bound counts no clock latency, while the model keeps
+the latency inside its arcs. At the handshake outputs, as read on the seventh run, the late path starts
+at the second stage of the domain's reset synchronizer and the early path at the port's own register,
+and the model's single arc carries the late one. At SS on the ninth run the earliest flat arrivals,
+counted from the clock edge at the port, were 529.2 ps at ``s_axil_wready``, 527.6 ps at
+``s_axil_rvalid``, 589.5 ps at ``s_axis_tready`` and 509.0 ps at ``m_axis_tvalid``. The SoC should
+therefore close its timing to the block on the flat netlist with the SPEF, and use the models for
+planning only, with those margins added.
 
 The SRAM timing views are typical only, so every timing figure that involves a macro is an estimate.

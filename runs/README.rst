@@ -165,6 +165,16 @@ in ps. Overflow is the global router's.
      - 0
      - 19,460 after the first pass, 0 after 3 h 10 min
      - 83,521 cells at sign-off
+   * - ``ninth_run``
+     - 2d98794, fresh clone with an empty build; restarted at 8448443, sign-off at 0db2799
+     - ``make signoff`` with ``--record``: SIGNOFF PASS, 27 checks passed, ``rtl`` a full proof; own
+       checks and hand-off views pass
+     - +9.3 at sign-off (+0.6 after global routing)
+     - 0
+     - +8.7 at sign-off (+25.0 after global routing, after 11,916 and 796 hold buffers)
+     - 0
+     - 19,824 after the first pass, 0 after 3 h 23 min
+     - 83,963 cells at sign-off
 
 ``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it, and
 ``rtl_reset_change.rst`` the reset change made after it. ``hold_spread.rst`` and ``slew_causes.rst``
@@ -174,10 +184,10 @@ measure the sixth run's hold drift and slew misses, ``clock_tree.rst`` its clock
 
 The layout picture ``layout_place.png`` is made by ``make picture`` from the global-route database of
 the third run of ``first_pass``. The drop maps ``ir_vdd.png`` and ``ir_vss.png`` and ``ir_summary.txt``
-are made by the drop-map step of ``make pictures`` from the eighth run's sign-off. ``layout_routed.png`` (the GDS picture of
-``make pictures``), ``layout_final.png`` (``make picture-final``) and ``scan_chains.rst`` (``make
-scan-report``) come from the eighth run's final database. ``signoff_failures.rst`` lists the
-failures of the eighth run's sign-off by class (``make failures``). ``signoff.csv`` holds the
-main figures for the ``record`` check, written by the eighth run's sign-off (``signoff run
-signoff/dethead.toml --record`` inside ``make signoff``). ``eighth_run.rst`` also reads the ``rtl``
+are made by the drop-map step of ``make pictures`` from the ninth run's sign-off.
+``layout_routed.png`` (the GDS picture of ``make pictures``), ``layout_final.png`` (``make
+picture-final``) and ``scan_chains.rst`` (``make scan-report``) come from the ninth run's final
+database. ``signoff_failures.rst`` lists the failures of the ninth run's sign-off by class (``make
+failures``), none. ``signoff.csv`` holds the main figures for the ``record`` check, written by the
+ninth run's sign-off (``signoff run signoff/dethead.toml --record`` inside ``make signoff``). ``eighth_run.rst`` also reads the ``rtl``
 folders of the seventh run's two sign-off runs and records the trial recode of ``box_decode``.

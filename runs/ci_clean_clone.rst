@@ -86,3 +86,9 @@ Clean clone of ``02dc516``
 ``signoff/pending``) with an empty HOME ended with ``rc 0`` in 15 min 14 s (914 s), run while the
 eighth run's pictures were drawn. Bench 14 of 14 and mutants 2 of 2 passed. The commits after it
 change only README.md and files under ``runs/``.
+
+``.ci/run`` on a fresh clone of ``0db2799`` (the ``box_decode`` change, the global-route
+legalization reach, the shorter resets run and the frame run's new last frame), with an empty HOME
+and the locked limits beside the checkout, ended with ``rc 0`` in 21 min 18 s (1,278 s), run beside
+the ninth run's detailed route. Bench 14 of 14, coverage 4 of 4, mutants 2 of 2 and the placement
+checks passed, and every planted fault failed its check.

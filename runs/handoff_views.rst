@@ -346,3 +346,35 @@ through the models at SS, and the reset pins up to 383.2 ps, for the causes give
    SS	scan outputs	16	171.1	221.2	+50.1 (scan_out[13])	410.9	452.6	+52.3 (scan_out[8])
    SS	resets	3	604.1	802.9	+383.2 (cfg_rst_n)	-	-	-
    FF	AXI4-Lite outputs and irq	42	1377.6	1400.9	+23.3 (s_axil_wready)	253.7	275.5	+156.4 (s_axil_rvalid)
+
+Ninth run
+---------
+
+``make handoff`` (inside ``make signoff``) built every view from the ninth run's final database
+(``0db2799``), and each read-back check passed. ``make handoff-compare`` on the same views gave setup at
+the ports within 49.0 ps and the reset pins within 407.8 ps. The hold of the handshake outputs reads up
+to 176.5 ps (``m_axis_tvalid``), 174.6 ps (``s_axil_wready``) and 126.0 ps (``s_axis_tready``) better
+through the models at SS, so the largest difference has moved from ``s_axil_rvalid`` to these ports.
+
+.. code-block:: text
+
+   SS	stream input ready	1	147.5	184.6	+37.1 (s_axis_tready)	581.5	707.5	+126.0 (s_axis_tready)
+   SS	stream output	130	176.6	212.1	+35.5 (m_axis_tvalid)	421.7	466.2	+176.5 (m_axis_tvalid)
+   SS	AXI4-Lite outputs and irq	42	1107.9	1144.0	+36.2 (s_axil_awready)	474.2	514.5	+174.6 (s_axil_wready)
+   SS	scan outputs	16	216.7	265.7	+49.0 (scan_out[8])	413.1	451.1	+48.9 (scan_out[8])
+   SS	resets	3	653.4	834.9	+407.8 (cfg_rst_n)	-	-	-
+   FF	AXI4-Lite outputs and irq	42	1435.3	1455.8	+20.6 (s_axil_awready)	268.4	288.6	+97.8 (s_axil_wready)
+
+An OpenSTA session at SS with the hand-off netlist, sign-off's SS SPEF and the flat SDC of ``make
+handoff-compare`` gave the late and early arrival at each handshake output (``find_timing_paths -to``
+the port, ``-path_delay max`` and ``min``):
+
+.. code-block:: text
+
+   s_axil_wready  late 750.1  early 529.2  spread 220.9
+   s_axil_rvalid  late 745.5  early 527.6  spread 217.9
+   s_axis_tready  late 767.5  early 589.5  spread 178.0
+   m_axis_tvalid  late 738.4  early 509.0  spread 229.4
+
+The spreads are larger than the model differences by the derate and the load, as before. The start
+points of these paths were not read in this run.

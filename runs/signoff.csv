@@ -6,19 +6,19 @@ dethead,bench_nms_cycles,1149
 dethead,bench_rank_cycles,4
 dethead,bench_steady_end_ns,188986
 dethead,bench_steady_start_ns,131953
-dethead,cell_area_um2,11917
+dethead,cell_area_um2,11953.8
 dethead,core_area_um2,60826.1
 dethead,core_aspect,1.4
 dethead,die_area_um2,61911.3
 dethead,excepted_endpoints,12778
 dethead,exceptions,10
-dethead,hold_slack_ns,0.007414
+dethead,hold_slack_ns,0.008682
 dethead,max_delays_ns,0.943
 dethead,nms_over_budget,-3
 dethead,period_ns,0.943
-dethead,power_mw,97.7509
+dethead,power_mw,97.9079
 dethead,rank_over_budget,-1
-dethead,setup_slack_ns,0.038392
-dethead,synth_cells,67775
-dethead,timed_endpoints,116760
-dethead,wire_length_um,705056
+dethead,setup_slack_ns,0.009255
+dethead,synth_cells,68310
+dethead,timed_endpoints,116608
+dethead,wire_length_um,708528
