@@ -98,7 +98,7 @@ well as the two written ones:
    SIGNOFF PASS dethead: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 ``lock`` is N/A because the clone has no copy of the locked limits beside it. The project's copy was
-compared with them at the start of the session and is equal.
+compared with them by content after the run (``rsync -n -c``) and is equal.
 
 .. list-table::
    :header-rows: 1
@@ -136,6 +136,16 @@ compared with them at the start of the session and is equal.
    * - bench, nine runs
      - 42.1 s, beside the release run
      - 36.7 s, beside the release run
+
+``signoff run signoff/dethead.toml --release -j 6 --out build/signoff/release`` ran beside it on the
+same block from 06:38 to 07:55 and gave SIGNOFF PASS, with ``record`` compared with the figures that
+the record run had just written:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 4535 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS dethead: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 The worst paths of func mode (slack in ns, endpoint, start):
 

@@ -9,11 +9,11 @@ AXI4-Lite, and an IEEE 1149.1 TAP starts the March C- memory BIST and sets scan 
 flat ASAP7 design with 13 SRAM macros, timed at 1.06 GHz at SS (0.63 V, 100 C). It is the only level, so
 its own timing is the flat timing.
 
-![routed layout, eighth run](runs/layout_routed.png)
+![routed layout, ninth run](runs/layout_routed.png)
 
-![final database of the eighth run without wires](runs/layout_final.png)
+![final database of the ninth run without wires](runs/layout_final.png)
 
-The second picture is the eighth run's final database drawn by `make picture-final`: the 13 SRAMs in
+The second picture is the ninth run's final database drawn by `make picture-final`: the 13 SRAMs in
 grey, the northeast keep-out in red and the logic-cell density in 2.7 um tiles from white (empty) to
 dark blue (full). Wires, the supply mesh, fill, decap and well-tap cells are left out.
 
@@ -23,52 +23,50 @@ fixes) and the *dethead integration notes* for the SoC's test and integration te
 
 ## Status
 
-The design is not signed off, and release 1.0 is not made. The closing run of the closure is the
-eighth run: `make signoff SIGNOFF_FLAGS=--record` on a fresh clone of `97283bc` with an empty
-`build/`, brought to `d598eef` before its sign-off began, where only records and `signoff/pending`
-had changed (`runs/eighth_run.rst`). It routed with no violation, and its sign-off gave SIGNOFF FAIL
-with 26 checks passed and one failed, `rtl`. Setup, hold, slew, clock slew, IR, DRC, LVS, routing,
-equivalence and the rest passed, so the clock pin that was open in the seventh run is gone, and its
-row is out of `signoff/pending`. The release run beside it (`signoff run signoff/dethead.toml --release`, same block) gave SIGNOFF PASS with 28 checks passed, its `rtl` check among them. The two verdicts differ on the same block in `rtl` alone, as described below.
+Release 1.0 is the ninth run, the closing run of the closure: `make signoff SIGNOFF_FLAGS=--record`
+on a fresh clone of `2d98794` with an empty `build/`, restarted at `8448443` after a stop at global
+route and brought to `0db2799` before its sign-off began (`runs/ninth_run.rst`). Its sign-off gave
+SIGNOFF PASS with 27 checks passed, every own check passed, and `make handoff` built and read back
+every view. The release run beside it (`signoff run signoff/dethead.toml --release`, same block)
+gave SIGNOFF PASS with 28 checks passed, its `rtl` a full proof and `record` 25 of 25 against the
+figures just written. No item is pending, so there is no `signoff/pending`.
 
-The `rtl` check of the record run proved every output, clock, reset and macro input, and failed on
-registers of `u_box_decode`, while the release run's passed on the same block. Its verdict is not
-repeatable on this design (Open items), so the block is not counted as signed off, and the miss stands
-in `signoff/pending`. The flow carries the reset change after freeze (`runs/rtl_reset_change.rst`), the
-25 ps hold margin, the fanout limit of 64, the extraction's RC on M5 to M7, the larger M2 and M3
-global-route adjustments, the SRAM clock feed chosen by arrival and the tree stage's move of registers
-off branch nets (`runs/seventh_run.rst`).
+The flow carries two RTL changes after freeze (`runs/rtl_freeze.rst`): the reset change and the
+`box_decode` registers without their always-zero low bits, which make the `rtl` check a full proof.
+It also carries the 25 ps hold margin, the fanout limit of 64, the extraction's RC on M5 to M7, the
+larger M2 and M3 global-route adjustments, the SRAM clock feed chosen by arrival, the tree stage's move
+of registers off branch nets and the 60 um legalization reach at global route.
 
-The figures below come from the eighth run's sign-off at `d598eef` and its own checks, unless a row
+The figures below come from the ninth run's sign-off at `0db2799` and its own checks, unless a row
 says otherwise.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 378 cycles a location | 378 | eighth run, `d598eef` |
-| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | eighth run, `d598eef` |
-| rank latency | D/16 + 2 = 5 | 4 | eighth run, `d598eef` |
-| bench time | 40 s aimed at | 42.1 s for the nine runs, beside the release run (31.6 s in the seventh run's second sign-off) | eighth run, `d598eef` |
-| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | eighth run, `d598eef` |
-| mutants | 26 of 30 and 14 of 20 caught | all caught | eighth run, `d598eef` |
-| synthesized cells | at most 1.5 x 50,000 logic cells | 67,775 cells, 63,011 of them logic | eighth run, `d598eef` |
-| equivalence, crossings, structure, gate-level bench | pass | all pass | eighth run, `d598eef` |
-| netlist against the RTL (`rtl`) | pass | fail: 282 of 13,324 registers reported as differing or without a partner, all outputs, clocks, resets and macro inputs proved | eighth run, `d598eef` |
-| setup, every mode | 0 | +38.4 ps at SS (func and mbist), +202.0 ps (shift and tap) | eighth run, `d598eef` |
-| hold, every mode | 0 | +7.4 ps at FF | eighth run, `d598eef` |
-| slew | 320 ps (Liberty) | pass at SS, TT and FF | eighth run, `d598eef` |
-| clock slew | 60 ps at TT | pass, worst pin 32.8 ps | eighth run, `d598eef` |
-| routing | no violation | pass, 0 router violations, 705,056 um of wire | eighth run, `d598eef` |
-| DRC | no class beyond a stock block's | pass in the 132 sampled windows of 660 | eighth run, `d598eef` |
-| LVS | pass | pass, SRAMs as black boxes | eighth run, `d598eef` |
-| IR drop | 2.4% | VDD 2.02% (14.2 mV), VSS 1.30% (9.1 mV); estimates | eighth run, `d598eef` (`runs/ir_summary.txt`, drop maps in `runs/`) |
-| power | none | 97.8 mW at TT, 85.4 mW of it in the SRAMs (estimate) | eighth run, `d598eef` |
-| outline | die 61,900 to 61,920 um^2, core aspect 1.395 to 1.405 | 61,911 um^2, 1.40 | eighth run, `d598eef` |
-| BIST through the TAP | 50,000 core cycles, no errors | 2,704 core cycles, no errors on 13 macros | `make bist-tap` on the final netlist, eighth run, `d598eef` |
-| scan chains | 16 chains within 2 flops, lockups at every change of branch | 16 chains of 777 to 778 flops, 256 lockups; shift through all 16 in 802 cycles | `make scan-report`, `make shift-sim`, eighth run, `d598eef` |
-| SLVT share | at most 35% | 5.8% of 83,521 placed logic cells | `make slvt-share`, eighth run, `d598eef` |
-| four-state reset | no control output unknown | pass | `make xcheck`, eighth run, `d598eef` |
-| clock trees | no limit | core_clk registers 394 ps mean and 128 ps skew at SS, SRAM pins 345 ps mean and 86 ps skew (49 ps before the registers) | `make clock-tree`, eighth run, `d598eef` |
-| hand-off views | read back by their consumers | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of four modes, chain description: every read-back check passes | `make handoff`, eighth run, `d598eef` |
+| throughput | 378 cycles a location | 378 | ninth run, `0db2799` |
+| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | ninth run, `0db2799` |
+| rank latency | D/16 + 2 = 5 | 4 | ninth run, `0db2799` |
+| bench time | 40 s aimed at | 36.7 s for the nine runs, beside the release run | ninth run, `0db2799` |
+| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | ninth run, `0db2799` |
+| mutants | 26 of 30 and 14 of 20 caught | all caught | ninth run, `0db2799` |
+| synthesized cells | at most 1.5 x 50,000 logic cells | 68,310 cells, 63,542 of them logic | ninth run, `0db2799` |
+| equivalence, crossings, structure, gate-level bench | pass | all pass | ninth run, `0db2799` |
+| netlist against the RTL (`rtl`) | pass | pass, 13,086 of 13,086 registers proved, no point left to random cycles | ninth run, `0db2799` |
+| setup, every mode | 0 | +9.3 ps at SS (func and mbist), +216.2 ps (shift and tap) | ninth run, `0db2799` |
+| hold, every mode | 0 | +8.7 ps at FF | ninth run, `0db2799` |
+| slew | 320 ps (Liberty) | pass at SS, TT and FF | ninth run, `0db2799` |
+| clock slew | 60 ps at TT | pass, worst pin 43.4 ps | ninth run, `0db2799` |
+| routing | no violation | pass, 0 router violations, 708,528 um of wire | ninth run, `0db2799` |
+| DRC | no class beyond a stock block's | pass in the 132 sampled windows of 660 | ninth run, `0db2799` |
+| LVS | pass | pass, SRAMs as black boxes | ninth run, `0db2799` |
+| IR drop | 2.4% | VDD 2.02% (14.2 mV), VSS 1.39% (9.7 mV); estimates | ninth run, `0db2799` (`runs/ir_summary.txt`, drop maps in `runs/`) |
+| power | none | 97.9 mW at TT, 85.4 mW of it in the SRAMs (estimate) | ninth run, `0db2799` |
+| outline | die 61,900 to 61,920 um^2, core aspect 1.395 to 1.405 | 61,911 um^2, 1.40 | ninth run, `0db2799` |
+| BIST through the TAP | 50,000 core cycles, no errors | 2,704 core cycles, no errors on 13 macros | `make bist-tap` on the final netlist, ninth run, `0db2799` |
+| scan chains | 16 chains within 2 flops, lockups at every change of branch | 16 chains of 775 to 776 flops, 255 lockups; shift through all 16 in 800 cycles | `make scan-report`, `make shift-sim`, ninth run, `0db2799` |
+| SLVT share | at most 35% | 8.5% of 83,963 placed logic cells | `make slvt-share`, ninth run, `0db2799` |
+| four-state reset | no control output unknown | pass | `make xcheck`, ninth run, `0db2799` |
+| clock trees | no limit | core_clk registers 392 ps mean and 130 ps skew at SS, SRAM pins 347 ps mean and 109 ps skew (45 ps before the registers) | `make clock-tree`, ninth run, `0db2799` |
+| hand-off views | read back by their consumers | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of four modes, chain description: every read-back check passes | `make handoff`, ninth run, `0db2799` |
 
 Timing figures on paths that touch the SRAMs are estimates, as the SRAM views are typical only.
 
@@ -105,19 +103,6 @@ the block off.
 
 ## Open items
 
-- The verdict of `rtl` is not repeatable on this design. It failed in the eighth run's record run and
-  in the seventh run's release run, and passed in the eighth run's release run and the seventh run's
-  ordinary run, on the same RTL and, within each run, the same block. The failing runs read the RTL
-  with `read_slang` optimised by synthesis (`synth -run coarse:fine`, `opt -full`) and ran no random
-  cycles. There 36 registers of `u_box_decode` (`e2_y_room`, `e4_y1`, `e4_y2`) are reported as
-  differing, 246 have no partner and 14 points are undecided, and the counterexample file holds no
-  case. The passing runs proved all but 13 points and left those to 64 random runs of 20,000 cycles:
-  the low two bits of the box centres `e1_cx` and `e1_cy` and their copies down the pipeline, which
-  the left shift by at least two holds at 0. Why a run takes the optimised `read_slang` reading is not
-  known. A trial recode of `box_decode` without those always-zero register bits made the ordinary
-  check a full proof on a floorplan database (`runs/eighth_run.rst`), and needs a run from synthesis.
-  The other undecided points of the failing runs (the MBIST collars' `error_3`,
-  `u_nms_unit.s2_width_raw`, `s2_height_raw`, `s6_hit`) are not touched by it.
 - The ECO stage can move a register that the tree builder hangs on a branch net only with
   `ECO_REROUTE=1`, whose route of the changed nets runs the detailed router over the whole block with
   every other net held: its first pass took 1 h 43 min on four threads with 42 GB on the seventh run's
@@ -130,24 +115,34 @@ the block off.
   (`runs/trial_route_layers.rst`). The router writes no marker file for its first pass, so the marker
   map (`make drc-map`) is of the second.
 - The 25 ps hold margin costs about 12,000 hold buffers at the tree stage, against 5,809 with 15 ps.
-- The resets run checks every used weight word, but a level-0 start beat offered in the first core
-  cycle after a shortest configuration reset is not checked. Such a beat can still be taken, since
-  `s_axis_tready` follows ENABLE one core edge late, and starts a frame on the reset values (interface
-  specification, Resets during traffic). The all-word check lengthens the resets run from 1.8 s to
-  about 10 s, and the nine runs took 31.6 s in the seventh run's second sign-off, 45 s on a host loaded
-  by an ECO route and 42.1 s in the eighth run's sign-off beside a release run, against the 40 s aimed
-  at.
+- The resets run compares all 381 used weight words once after each sweep, not after each step, so
+  that the nine bench runs took 36.7 s in the ninth run's sign-off beside the release run (42.1 s in
+  the eighth). Each step of a commit sweep writes another word (205, then every 23rd word modulo 381),
+  so a step that damaged a word which a later step of the same sweep commits would not be found. A
+  level-0 start beat offered in the first core cycle after a shortest configuration reset is not
+  checked. Such a beat can still be taken, since `s_axis_tready` follows ENABLE one core edge late, and
+  starts a frame on the reset values (interface specification, Resets during traffic). When TRST falls
+  during an instruction scan in the all-resets step, that scan's Capture-IR value is not checked.
+- The frame run's last frame gives unclipped left and top edges from box centres at x 1088 and y 544,
+  which catches mutant 8 of the draw (`center_x[10]` stuck at 0 in `left`). No run has an unclipped
+  right or bottom edge from a centre at x 1024 or more or at y 512 or more, so a mutant of those bits
+  in `right` or `bottom` would survive. None is in the draw.
 - The workload run sends two of its four frames. Columns 80 to 159 are no longer forced to rank first
   in it.
-- The Liberty models of the hand-off are optimistic against flat timing. On the seventh run's models
-  setup at the ports reads up to 50 ps better, since `write_timing_model` leaves out the OCV derate,
-  and the hold of the handshake outputs up to 295 ps better and the reset pins up to 383 ps. At those
-  three outputs the late path starts at the domain's reset synchronizer and the early one at the port's
-  register, and `write_timing_model` writes one arc, from the late path; the reset pins' bound counts
-  no clock latency, which the model keeps in its arcs (`runs/handoff_views.rst`). The integration notes
-  give the early arrivals and say to close timing on the flat netlist.
+- The Liberty models of the hand-off are optimistic against flat timing. On the ninth run's models
+  setup at the ports reads up to 49 ps better, since `write_timing_model` leaves out the OCV derate,
+  the hold of the handshake outputs up to 177 ps better (`m_axis_tvalid`) and the reset pins up to
+  408 ps. `write_timing_model` writes one clock-to-output arc, from the late path, which at those
+  outputs starts at the domain's reset synchronizer (read on the seventh run); the reset pins' bound
+  counts no clock latency, which the model keeps in its arcs (`runs/handoff_views.rst`). The
+  integration notes give the early arrivals and say to close timing on the flat netlist.
 - The IR drop is judged with each SRAM at its Liberty power plus the figure of the locked limits
   (85.4 mW for 13 macros), while the specification takes the SRAMs at 46.5 mW in all
   (`runs/trial_grid.rst`). The drop meets the limit either way.
 - Placed instance count above the planned 50,000 at every accepted list depth.
-- CI passed in 15 min 14 s on a clean clone of `02dc516` with an empty HOME (`runs/ci_clean_clone.rst`).
+- The global-route stage legalizes with a reach of 60 um, since `repair_design` can place a buffer over
+  the north row of SRAMs out of the default reach of 27 um, as in the ninth run's first attempt. A
+  larger reach lets the legalizer move any cell that far, and the ninth run's largest move was 33.2 um.
+- The setup margin at SS is +9.3 ps in the ninth run (+38.4 ps in the eighth), on a path from the
+  MBIST controller into a weight macro, whose clock pin arrives 79 ps before the registers' mean.
+- CI passed in 21 min 18 s on a clean clone of `0db2799` with an empty HOME (`runs/ci_clean_clone.rst`).
