@@ -109,14 +109,18 @@ def direct_weights():
     return pack_weights(kernel, np.zeros(model.OUTPUTS, dtype=np.int64))
 
 
-def scores_of(levels, words, regs):
+def candidates_of(levels, words, params):
     kernel, bias = model.unpack_weights(words)
-    params = model.FrameParameters(regs)
     candidates = []
-    params.score_threshold = 0
     for level, pixels in enumerate(levels):
         model.score_level(model.convolve(pixels, kernel, bias), params, level, SIGMOID, candidates)
-    return sorted((c.score for c in candidates), reverse=True)
+    return candidates
+
+
+def scores_of(levels, words, regs):
+    params = model.FrameParameters(regs)
+    params.score_threshold = 0
+    return sorted((c.score for c in candidates_of(levels, words, params)), reverse=True)
 
 
 def tuned_threshold(levels, words, regs, count):
@@ -276,9 +280,7 @@ def case_frame():
         regs["box_scale"][level] = scale
     regs["score_threshold"] = tuned_threshold(levels, words, regs, 40)
     params = model.FrameParameters(regs)
-    candidates = []
-    for level, pixels in enumerate(levels):
-        model.score_level(model.convolve(pixels, kernel, bias), params, level, SIGMOID, candidates)
+    candidates = candidates_of(levels, words, params)
     for depth in model.LIST_DEPTHS:
         beats = model.rank_and_suppress(candidates, params, depth)
         for level, y, x, side in targets:
