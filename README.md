@@ -146,3 +146,5 @@ the block off.
 - The setup margin at SS is +9.3 ps in the ninth run (+38.4 ps in the eighth), on a path from the
   MBIST controller into a weight macro, whose clock pin arrives 79 ps before the registers' mean.
 - CI passed in 21 min 18 s on a clean clone of `0db2799` with an empty HOME (`runs/ci_clean_clone.rst`).
+  The commits after it change records, documents and the case generator, whose output is unchanged
+  byte for byte; CI was not run again on them.
