@@ -223,6 +223,43 @@ def case_workload(name, bands):
     return case
 
 
+def pushed_edges(rng, words, regs, targets):
+    """Random levels in which each target (level, y, x, side) leads the ranking and the box scale of its
+    level brings that edge of its box just inside the frame. Sides 0 to 3 are left, top, right and bottom."""
+    levels = random_pixels(rng, regs)
+    kernel, bias = model.unpack_weights(words)
+    sides = sorted({side for level, y, x, side in targets})
+    lean = kernel[4, :, 0] + kernel[4, :, 16] + sum(kernel[4, :, 17 + side] for side in sides)
+    for level, y, x, side in targets:
+        levels[level][y, x] = np.where(lean >= 0, 127, -128)
+    limits = {}
+    for level, y, x, side in targets:
+        axis = side % 2
+        center = ((x, y)[axis] * 2 + 1) << (level + 2)
+        size = 8 * (regs["width"], regs["height"])[axis][0]
+        distance = int(model.convolve(levels[level], kernel, bias)[y, x, 17 + side]) >> regs["box_shift"]
+        if side < 2:
+            scale = next(s for s in range(1, 1 << 16) if (distance * s) >> 8 >= center - 4)
+            assert (distance * scale) >> 8 < center
+            limits[level, y, x] = (0, 8)
+        else:
+            scale = next(s for s in range(1, 1 << 16) if (distance * s) >> 8 >= 1)
+            assert center + ((distance * scale) >> 8) < size
+            limits[level, y, x] = (center, size)
+        regs["box_scale"][level] = scale
+    regs["score_threshold"] = tuned_threshold(levels, words, regs, 40)
+    params = model.FrameParameters(regs)
+    candidates = candidates_of(levels, words, params)
+    for depth in model.LIST_DEPTHS:
+        beats = model.rank_and_suppress(candidates, params, depth)
+        for level, y, x, side in targets:
+            low, high = limits[level, y, x]
+            edge = [beat >> (16 * side) & 0xFFFF for beat in beats
+                    if (beat >> 84 & 7, beat >> 104 & 0xFF, beat >> 96 & 0xFF) == (level, y, x)]
+            assert edge and low < edge[0] < high, f"level {level} edge {edge} clipped or lost"
+    return levels
+
+
 def case_frame():
     rng = np.random.default_rng(202)
     words = random_weights(rng, 4, 3000, 6000)
@@ -266,29 +303,19 @@ def case_frame():
     # is pushed up the ranking and its box scale puts its top or left edge inside the frame
     regs = registers(**sizes((1, 1), (1, 1), (1, 1), (1, 9), (9, 1)), iou_threshold=0xFF, cls_shift=7,
                      box_shift=7)
-    levels = random_pixels(rng, regs)
-    kernel, bias = model.unpack_weights(words)
-    lean = kernel[4, :, 0] + kernel[4, :, 16] + kernel[4, :, 17] + kernel[4, :, 18]
-    targets = ((3, 8, 0, 1), (4, 0, 8, 0))
-    for level, y, x, side in targets:
-        levels[level][y, x] = np.where(lean >= 0, 127, -128)
-    for level, y, x, side in targets:
-        center = ((x, y)[side] * 2 + 1) << (level + 2)
-        distance = int(model.convolve(levels[level], kernel, bias)[y, x, 17 + side]) >> regs["box_shift"]
-        scale = next(s for s in range(1, 1 << 16) if (distance * s) >> 8 >= center - 4)
-        assert (distance * scale) >> 8 < center
-        regs["box_scale"][level] = scale
-    regs["score_threshold"] = tuned_threshold(levels, words, regs, 40)
-    params = model.FrameParameters(regs)
-    candidates = candidates_of(levels, words, params)
-    for depth in model.LIST_DEPTHS:
-        beats = model.rank_and_suppress(candidates, params, depth)
-        for level, y, x, side in targets:
-            edge = [beat >> (16 * side) & 0xFFFF for beat in beats
-                    if (beat >> 84 & 7, beat >> 104 & 0xFF, beat >> 96 & 0xFF) == (level, y, x)]
-            assert edge and 0 < edge[0] < 8, f"level {level} edge {edge} clipped or lost"
+    levels = pushed_edges(rng, words, regs, ((3, 8, 0, 1), (4, 0, 8, 0)))
     case.add_frame("levels 3 and 4 beyond an 8 x 8 frame, edges from centres at y 544 and x 1088",
                    regs, levels)
+
+    # the right and bottom edges need a frame wider than 1024 or taller than 512, so level 0 alone
+    # takes the last column or row
+    regs = registers(**sizes((129, 1)), iou_threshold=0xFF, cls_shift=7, box_shift=7)
+    levels = pushed_edges(rng, words, regs, ((0, 0, 128, 2),))
+    case.add_frame("level 0 of 129 x 1, right edge from the centre at x 1028", regs, levels)
+
+    regs = registers(**sizes((1, 65)), iou_threshold=0xFF, cls_shift=7, box_shift=7)
+    levels = pushed_edges(rng, words, regs, ((0, 64, 0, 3),))
+    case.add_frame("level 0 of 1 x 65, bottom edge from the centre at y 516", regs, levels)
     return case
 
 

@@ -44,10 +44,15 @@ module dethead_tb;
   localparam logic [31:0] IDCODE = 32'h1DE7D001;
   localparam int STATUS_BITS = 329;
 
-  // Each reset pin reaches its domain through a synchronizer of this many flops on the domain's clock,
-  // for assertion and release alike. A handshake sampled at an edge sees the reset state left by the
-  // edge before, so one can still complete on this many edges after the pin falls.
+  // Each reset pin reaches its domain and the domain's handshake gates through a synchronizer of this
+  // many flops on the domain's clock, for assertion and release alike. A handshake sampled at an edge
+  // sees the reset state left by the edge before, so one can still complete on this many edges after
+  // the pin falls, and none from the next edge until this many edges after the release.
   localparam int RESET_SYNC_EDGES = 2;
+
+  // Scan mode hands the pin straight to the domain. The gates then take it through the stages after
+  // the second, which scan mode leaves in place.
+  localparam int SCAN_GATE_EDGES = RESET_SYNC_EDGES - 2;
 
   // The configuration side sees the core enter reset through a second synchronizer on cfg_clk and
   // ends a pending commit at its next edge. A B response offered later than this many core cycles
@@ -354,56 +359,73 @@ module dethead_tb;
     end
   endfunction
 
-  // reset state of each domain as its handshake flops see it
+  // reset state of each domain at its handshake gates
+  // The pin histories move with nonblocking assignments, so every process at an edge reads the state
+  // that the edge before left.
   bit scan_mode_set = 0;
-  logic [RESET_SYNC_EDGES-1:0] core_sync = '0;
-  logic [RESET_SYNC_EDGES-1:0] cfg_sync = '0;
-  int core_reset_edge = 0;
-  int cfg_reset_edge = 0;
+  logic [RESET_SYNC_EDGES-1:0] core_pins = '0;
+  logic [RESET_SYNC_EDGES-1:0] cfg_pins = '0;
+  int core_pin_edges = 0;
+  int cfg_pin_edges = 0;
 
-  function automatic string reset_place(logic pin, int edges, string clock);
+  function automatic bit gate_closed(logic pin, logic [RESET_SYNC_EDGES-1:0] pins);
+    int edges;
+    edges = scan_mode_set ? SCAN_GATE_EDGES : RESET_SYNC_EDGES;
+    return edges == 0 ? !pin : !pins[edges - 1];
+  endfunction
+
+  function automatic bit core_closed();
+    return gate_closed(core_rst_n, core_pins);
+  endfunction
+
+  function automatic bit cfg_closed();
+    return gate_closed(cfg_rst_n, cfg_pins);
+  endfunction
+
+  // edges of the pin's clock since it last changed, this one included
+  function automatic string reset_place(logic pin, logic last, int edges, string clock);
+    edges = pin == last ? edges + 1 : 1;
     return pin ? $sformatf("%0d %s edges after the release", edges, clock)
                : $sformatf("%0d %s edges after the pin fell", edges, clock);
   endfunction
 
+  function automatic string core_place();
+    return reset_place(core_rst_n, core_pins[0], core_pin_edges, "core_clk");
+  endfunction
+
+  function automatic string cfg_place();
+    return reset_place(cfg_rst_n, cfg_pins[0], cfg_pin_edges, "cfg_clk");
+  endfunction
+
   always @(posedge core_clk) begin
-    bit in_reset;
-    in_reset = scan_mode_set ? !core_rst_n : !core_sync[RESET_SYNC_EDGES-1];
-    core_reset_edge = core_rst_n == core_sync[0] ? core_reset_edge + 1 : 1;
-    core_sync = {core_sync[RESET_SYNC_EDGES-2:0], core_rst_n};
-    if (bench_armed && in_reset) begin
-      if (s_axis_tvalid && s_axis_tready)
-        fail({"s_axis beat accepted with the core in reset, ", reset_place(core_rst_n, core_reset_edge, "core_clk")});
-      else if (s_axis_tready)
-        fail({"s_axis_tready high with the core in reset, ", reset_place(core_rst_n, core_reset_edge, "core_clk")});
-      if (m_axis_tvalid && m_axis_tready)
-        fail({"m_axis beat accepted with the core in reset, ", reset_place(core_rst_n, core_reset_edge, "core_clk")});
-      else if (m_axis_tvalid)
-        fail({"m_axis_tvalid high with the core in reset, ", reset_place(core_rst_n, core_reset_edge, "core_clk")});
+    core_pin_edges <= core_rst_n == core_pins[0] ? core_pin_edges + 1 : 1;
+    core_pins <= {core_pins[RESET_SYNC_EDGES-2:0], core_rst_n};
+    if (bench_armed && core_closed()) begin
+      if (s_axis_tvalid && s_axis_tready) fail({"s_axis beat accepted with the core in reset, ", core_place()});
+      else if (s_axis_tready) fail({"s_axis_tready high with the core in reset, ", core_place()});
+      if (m_axis_tvalid && m_axis_tready) fail({"m_axis beat accepted with the core in reset, ", core_place()});
+      else if (m_axis_tvalid) fail({"m_axis_tvalid high with the core in reset, ", core_place()});
     end
   end
 
   always @(posedge cfg_clk) begin
-    bit in_reset;
-    in_reset = scan_mode_set ? !cfg_rst_n : !cfg_sync[RESET_SYNC_EDGES-1];
-    cfg_reset_edge = cfg_rst_n == cfg_sync[0] ? cfg_reset_edge + 1 : 1;
-    cfg_sync = {cfg_sync[RESET_SYNC_EDGES-2:0], cfg_rst_n};
-    if (bench_armed && in_reset) begin
-      if (s_axil_awready) fail({"AW handshake with cfg in reset, ", reset_place(cfg_rst_n, cfg_reset_edge, "cfg_clk")});
-      if (s_axil_wready) fail({"W handshake with cfg in reset, ", reset_place(cfg_rst_n, cfg_reset_edge, "cfg_clk")});
-      if (s_axil_bvalid) fail({"bvalid high with cfg in reset, ", reset_place(cfg_rst_n, cfg_reset_edge, "cfg_clk")});
-      if (s_axil_arready) fail({"AR handshake with cfg in reset, ", reset_place(cfg_rst_n, cfg_reset_edge, "cfg_clk")});
-      if (s_axil_rvalid) fail({"rvalid high with cfg in reset, ", reset_place(cfg_rst_n, cfg_reset_edge, "cfg_clk")});
+    cfg_pin_edges <= cfg_rst_n == cfg_pins[0] ? cfg_pin_edges + 1 : 1;
+    cfg_pins <= {cfg_pins[RESET_SYNC_EDGES-2:0], cfg_rst_n};
+    if (bench_armed && cfg_closed()) begin
+      if (s_axil_awready) fail({"AW handshake with cfg in reset, ", cfg_place()});
+      if (s_axil_wready) fail({"W handshake with cfg in reset, ", cfg_place()});
+      if (s_axil_bvalid) fail({"bvalid high with cfg in reset, ", cfg_place()});
+      if (s_axil_arready) fail({"AR handshake with cfg in reset, ", cfg_place()});
+      if (s_axil_rvalid) fail({"rvalid high with cfg in reset, ", cfg_place()});
     end
   end
 
   always @(posedge core_clk) begin
     if (bench_armed) begin
-      if (held_valid && core_rst_n) begin
-        if (!m_axis_tvalid || {m_axis_tlast, m_axis_tdata} !== held_beat)
-          fail("output beat withdrawn or changed before it was accepted");
-      end
-      held_valid = core_rst_n && m_axis_tvalid && !m_axis_tready;
+      // a beat on offer stays until the core enters reset
+      if (held_valid && !core_closed() && (!m_axis_tvalid || {m_axis_tlast, m_axis_tdata} !== held_beat))
+        fail({"output beat withdrawn or changed before it was accepted", core_rst_n ? "" : {", ", core_place()}});
+      held_valid = m_axis_tvalid && !m_axis_tready;
       held_beat = {m_axis_tlast, m_axis_tdata};
       if (held_valid) output_stalls++;
 
@@ -608,8 +630,10 @@ module dethead_tb;
         if (axil_abort) break;
       end
       while (bready_hold && !axil_abort) @(posedge cfg_clk);
-      cfg_slot();
-      s_axil_bready = 1;
+      if (!axil_abort) begin
+        cfg_slot();
+        s_axil_bready = 1;
+      end
       while (!axil_abort) begin
         @(posedge cfg_clk);
         if (s_axil_bvalid) begin
@@ -649,8 +673,10 @@ module dethead_tb;
         if (axil_abort) break;
       end
       while (rready_hold && !axil_abort) @(posedge cfg_clk);
-      cfg_slot();
-      s_axil_rready = 1;
+      if (!axil_abort) begin
+        cfg_slot();
+        s_axil_rready = 1;
+      end
       while (!axil_abort) begin
         @(posedge cfg_clk);
         if (s_axil_rvalid) begin
@@ -702,12 +728,13 @@ module dethead_tb;
       if (cfg_rst_n && s_axil_arready && !s_axil_arvalid) fail("arready without arvalid");
       if (s_axil_bvalid && !b_offered) write_offer_time = $realtime;
       b_offered = s_axil_bvalid;
-      if (cfg_rst_n && b_stalled && (!s_axil_bvalid || s_axil_bresp !== b_held))
-        fail("B response changed before it was accepted");
-      if (cfg_rst_n && r_stalled && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== r_held))
-        fail("R response changed before it was accepted");
-      b_stalled = cfg_rst_n && s_axil_bvalid && !s_axil_bready;
-      r_stalled = cfg_rst_n && s_axil_rvalid && !s_axil_rready;
+      // a response on offer stays until the configuration side enters reset
+      if (b_stalled && !cfg_closed() && (!s_axil_bvalid || s_axil_bresp !== b_held))
+        fail({"B response changed before it was accepted", cfg_rst_n ? "" : {", ", cfg_place()}});
+      if (r_stalled && !cfg_closed() && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== r_held))
+        fail({"R response changed before it was accepted", cfg_rst_n ? "" : {", ", cfg_place()}});
+      b_stalled = s_axil_bvalid && !s_axil_bready;
+      r_stalled = s_axil_rvalid && !s_axil_rready;
       b_held = s_axil_bresp;
       r_held = {s_axil_rresp, s_axil_rdata};
     end
@@ -748,7 +775,6 @@ module dethead_tb;
     trailers_since_reset = 0;
     detections_in_frame = 0;
     input_closed = 0;
-    held_valid = 0;
     output_stalls = 0;
   endtask
 
@@ -767,8 +793,6 @@ module dethead_tb;
   task automatic note_cfg_reset();
     axil_abort = 1;
     for (int k = 0; k < 8; k++) staged[k] = '0;
-    b_stalled = 0;
-    r_stalled = 0;
   endtask
 
   task automatic pulse_cfg_reset(int cycles = CFG_RESET_CYCLES);
@@ -1820,32 +1844,193 @@ module dethead_tb;
     end
   endtask
 
-  bit accessed = 0;
+  // cfg_clk edges from offering a write and a read together to their handshakes
+  task automatic handshake_edges(output int write_edges, output int read_edges);
+    write_lock.get();
+    read_lock.get();
+    cfg_slot();
+    s_axil_awaddr = ADDR_IOU_THRESHOLD;
+    s_axil_wdata = 32'h80;
+    s_axil_wstrb = 4'hF;
+    s_axil_araddr = ADDR_ID;
+    s_axil_awvalid = 1;
+    s_axil_wvalid = 1;
+    s_axil_arvalid = 1;
+    write_edges = 0;
+    read_edges = 0;
+    for (int edges = 1; edges <= 8 && (s_axil_awvalid || s_axil_arvalid); edges++) begin
+      @(posedge cfg_clk);
+      if (s_axil_awvalid && s_axil_awready) write_edges = edges;
+      if (s_axil_arvalid && s_axil_arready) read_edges = edges;
+      cfg_slot();
+      if (write_edges != 0) begin
+        s_axil_awvalid = 0;
+        s_axil_wvalid = 0;
+      end
+      if (read_edges != 0) s_axil_arvalid = 0;
+    end
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    s_axil_arvalid = 0;
+    s_axil_bready = 1;
+    s_axil_rready = 1;
+    cfg_wait(8);
+    cfg_slot();
+    s_axil_bready = 0;
+    s_axil_rready = 0;
+    read_lock.put();
+    write_lock.put();
+    if (write_edges == 0 || read_edges == 0) fail("write or read not taken within 8 configuration cycles");
+  endtask
+
+  // a write or a read whose handshake falls on the last edge before the configuration side enters reset
+  task automatic entry_offer(int which, bit read, int lead, int edges);
+    bit handshake;
+    int after;
+    string outcome;
+    after = lead + RESET_SYNC_EDGES - edges;
+    if (read) read_lock.get();
+    else write_lock.get();
+    if (after > 0) begin
+      cfg_wait(after);
+      cfg_slot();
+    end
+    if (read) begin
+      s_axil_araddr = ADDR_ID;
+      s_axil_arvalid = 1;
+    end else begin
+      s_axil_awaddr = ADDR_IOU_THRESHOLD;
+      s_axil_wdata = 32'h5A;
+      s_axil_wstrb = 4'hF;
+      s_axil_awvalid = 1;
+      s_axil_wvalid = 1;
+    end
+    for (int edge_number = 1; edge_number <= edges; edge_number++) begin
+      @(posedge cfg_clk);
+      handshake = read ? s_axil_arready : s_axil_awready && s_axil_wready;
+      if (handshake || edge_number == edges) begin
+        outcome = handshake ? "taken" : "missing";
+        if (!handshake || edge_number < edges)
+          fail($sformatf("%s: %s handshake %s on cfg_clk edge %0d after the pin fell, expected on edge %0d",
+                         reset_name(which), read ? "AR" : "AW", outcome, after + edge_number - lead,
+                         RESET_SYNC_EDGES));
+        break;
+      end
+    end
+    cfg_slot();
+    s_axil_arvalid = 0;
+    s_axil_awvalid = 0;
+    s_axil_wvalid = 0;
+    if (read) read_lock.put();
+    else write_lock.put();
+  endtask
+
+  // Resets at their minimum lengths, falling in the first or second core cycle of a configuration cycle.
+  // A configuration reset meets a write and a read offered so that their handshakes fall on the last edge
+  // before the configuration side enters reset. With a core reset, s_axis_tready, high while the core is
+  // idle with ENABLE set, must stay high until the core enters reset.
+  task automatic entry_resets(int which, int half, int write_edges, int read_edges, output realtime enable_edge);
+    int lead;
+    lead = write_edges > read_edges ? write_edges : read_edges;
+    lead = lead > RESET_SYNC_EDGES ? lead - RESET_SYNC_EDGES : 0;
+    cfg_slot();
+    fork
+      begin
+        cfg_wait(lead);
+        #(half * core_period + core_phase());
+
+        // s_axis_tready follows ENABLE one core edge after the configuration side enters reset
+        enable_edge = cfg_rise_time + (2 * RESET_SYNC_EDGES + 3) * core_period;
+        if (which[0] && !s_axis_tready) fail({reset_name(which), ": s_axis_tready low before the pin fell"});
+        pulse_resets(which);
+      end
+      if (which[0]) begin
+        wait (!core_rst_n);
+        for (int edge_number = 1; edge_number <= RESET_SYNC_EDGES; edge_number++) begin
+          @(posedge core_clk);
+          if (!s_axis_tready)
+            fail($sformatf("%s: s_axis_tready low on core_clk edge %0d after the pin fell, before the core enters reset",
+                           reset_name(which), edge_number));
+        end
+      end
+      if (which[1]) entry_offer(which, 0, lead, write_edges);
+      if (which[1]) entry_offer(which, 1, lead, read_edges);
+    join
+  endtask
+
+  // Frame started on the reset values of the registers: row 0 of level 0 is 160 pixels wide, so it
+  // must take 4 x 160 beats with tlast on the last, and three beats of row 1. A start marker on the
+  // fourth then aborts it.
+  task automatic reset_value_frame();
+    int waited;
+    int count;
+    logic [128:0] trailer;
+    count = 4 * 160 + 4;
+    waited = 0;
+    capture_output = 1;
+    captured.delete();
+    for (int i = 1; i < count; i++) begin
+      core_slot();
+      s_axis_tdata = {4{$urandom()}};
+      s_axis_tlast = i == 4 * 160 - 1;
+      s_axis_tuser = i == count - 1;
+      s_axis_tvalid = 1;
+      do begin
+        @(posedge core_clk);
+        waited++;
+      end while (!s_axis_tready && waited < 2000);
+      if (!s_axis_tready) begin
+        fail($sformatf("configuration reset: beat %0d of the frame on the reset values not taken", i));
+        break;
+      end
+    end
+    source_idle();
+    while (!(captured.size() != 0 && captured[$][128]) && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    capture_output = 0;
+    trailer = '0;
+    trailer[128] = 1;
+    trailer[127] = 1;
+    trailer[32] = 1;
+    trailer[31:16] = trailers_since_reset[15:0] - 1;
+    if (captured.size() != 1 || captured[0] !== trailer)
+      fail($sformatf("configuration reset: frame on the reset values gave %0d beats, last %033x, expected %033x",
+                     captured.size(), captured.size() != 0 ? captured[$] : '0, trailer));
+    cfg_wait(8);
+    reg_check(ADDR_STATUS, 1 << FRAME_DONE | 1 << FRAME_ERROR, 1 << FRAME_DONE | 1 << FRAME_ERROR);
+    clear_frame_flags();
+  endtask
 
   // first accesses and start beat after a shortest reset
-  task automatic release_access(int which);
+  task automatic release_access(int which, int half);
     logic [31:0] data;
     logic [1:0] write_resp;
     logic [1:0] read_resp;
     longint unsigned cfg_release;
     longint unsigned core_release;
+    realtime enable_edge;
+    int write_edges;
+    int read_edges;
     bit accepted;
+    bit ready_to_enable;
     int first;
     write_frame_registers(PROBE_ENTRY);
     reg_write(ADDR_CTRL, 1);
-    core_wait($urandom_range(6));
-    #(core_phase());
-    pulse_resets(which);
+    handshake_edges(write_edges, read_edges);
+    entry_resets(which, half, write_edges, read_edges, enable_edge);
     cfg_release = cfg_cycle;
     core_release = cycle;
-    accessed = 0;
+    source_abort = 0;
+    first = entry_word(PROBE_ENTRY, 0);
+    ready_to_enable = 0;
     fork
       begin
         fork
           axil_write(ADDR_LEVELS, entry_word(PROBE_ENTRY, 12), 4'hF, write_resp);
           axil_read(ADDR_ID, data, read_resp);
         join
-        accessed = 1;
         if (write_resp !== OKAY || read_resp !== OKAY || data !== 32'hDE7D0100)
           fail($sformatf("%s: first accesses after the release answered %b and %b with %08x", reset_name(which),
                          write_resp, read_resp, data));
@@ -1853,23 +2038,25 @@ module dethead_tb;
           fail($sformatf("%s: first accesses taken %0d and %0d configuration cycles after the release",
                          reset_name(which), write_accept_cycle - cfg_release, read_accept_cycle - cfg_release));
         if (which[1]) begin
+          wait (ready_to_enable);
           write_frame_registers(PROBE_ENTRY);
           input_forbidden = 0;
           reg_write(ADDR_CTRL, 1);
         end
       end
       begin
-        // A shortest configuration reset can clear ENABLE on the last configuration edge before the pin
-        // rises, and s_axis_tready follows one core edge later. With the core running, the start beat
-        // therefore waits for the first accesses, after which ENABLE is certainly 0 until it is written.
-        if (which == 2) begin
-          wait (accessed);
-          core_slot();
-          input_forbidden = 1;
+        // A start beat on offer at the core edge after the configuration side enters reset is still
+        // taken and starts a frame on the reset values. Later, nothing is taken until ENABLE is written.
+        if (which == 2 && $realtime < enable_edge) begin
+          {s_axis_tlast, s_axis_tuser, s_axis_tdata} = input_beats[first];
+          s_axis_tvalid = 1;
+          do @(posedge core_clk); while (!s_axis_tready && $realtime < enable_edge - SKEW);
+          if (s_axis_tready) reset_value_frame();
+          else fail("configuration reset: start beat not taken by the last core edge that sees ENABLE");
         end
-        source_abort = 0;
+        input_forbidden = which[1];
+        ready_to_enable = 1;
         push_expected(PROBE_ENTRY, 0);
-        first = entry_word(PROBE_ENTRY, 0);
         send_beat(input_beats[first], 0, accepted, 1);
         if (!which[1] && cycle > core_release + RESET_SYNC_EDGES + 4)
           fail($sformatf("%s: start beat taken %0d core cycles after the release", reset_name(which),
@@ -1884,15 +2071,26 @@ module dethead_tb;
 
   // a reset falling in each core cycle of a weight commit
   // Each step commits another word with its own value, so a word damaged by one step is not rewritten
-  // before the whole memory is compared after the last step.
+  // before the whole memory is compared after the last step. The words go in order of their number of
+  // set bits. A later step then never commits a word whose number is an earlier step's number with bits
+  // cleared, such as word 0, which is where a reset that clears part of the word number would write.
   localparam int SWEEP_STRIDE = 23;
+  localparam int SWEEP_STEPS = 16;
+
+  int sweep_words [SWEEP_STEPS];
+
+  initial begin
+    for (int step = 0; step < SWEEP_STEPS; step++)
+      sweep_words[step] = (PROBE_WORD + SWEEP_STRIDE * step) % USED_WORDS;
+    sweep_words.sort() with ($countones(item) << 9 | item);
+  end
 
   task automatic commit_sweep(int which);
     logic [1:0] resp;
     realtime fall;
     int word;
-    for (int step = 0; step < 16; step++) begin
-      word = (PROBE_WORD + SWEEP_STRIDE * step) % USED_WORDS;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      word = sweep_words[step];
       load_word(word);
       bready_hold = step % 2;
       fork
@@ -1989,7 +2187,7 @@ module dethead_tb;
     core_wait($urandom_range(8, 2));
     clear_frame_flags();
     #(core_phase());
-    pulse_core_reset(8 + $urandom_range(4));
+    pulse_core_reset();
     sink_hold = 0;
     core_wait(4);
     reg_check(ADDR_STATUS, 0, 1 << FRAME_DONE | 1 << FRAME_ERROR);
@@ -1998,6 +2196,19 @@ module dethead_tb;
     wait_outputs();
     check_frame_registers(1, 0);
     wait_irq(1);
+
+    // FRAME_DONE, FRAME_ERROR and irq are kept over a core reset
+    fork
+      begin
+        #(core_phase());
+        pulse_core_reset();
+      end
+      repeat (CORE_RESET_CYCLES + 2 * RESET_SYNC_EDGES + 8) begin
+        @(posedge cfg_clk);
+        if (irq !== 1'b1) fail({"irq fell during a core reset, ", core_place()});
+      end
+    join
+    reg_check(ADDR_STATUS, 1 << FRAME_DONE | 1 << FRAME_ERROR, 1 << FRAME_DONE | 1 << FRAME_ERROR | 1 << CORE_RESET);
 
     // configuration reset alone mid-frame, which keeps the frame parameters and drops irq
     base = accepted_beats;
@@ -2087,7 +2298,8 @@ module dethead_tb;
     // each reset alone and both together: first accesses after the release, a reset in each cycle of a
     // weight commit and of a register access, and the weights against the model afterwards
     for (int which = 1; which <= 3; which++) begin
-      release_access(which);
+      release_access(which, which == 2 ? 0 : $urandom_range(1));
+      if (which == 2) release_access(which, 1);
       commit_sweep(which);
       access_sweep(which);
     end
@@ -2140,6 +2352,31 @@ module dethead_tb;
       core_wait(10);
       reg_check(ADDR_STATUS, 0, 1 << FRAME_DONE | 1 << FRAME_ERROR);
     end
+
+    // both resets together with an output beat and a B response on offer
+    reg_write(ADDR_CTRL, 1);
+    sink_hold = 1;
+    fork
+      run_entry(PROBE_ENTRY);
+      begin
+        while (!m_axis_tvalid) @(posedge core_clk);
+        bready_hold = 1;
+        fork
+          axil_write(ADDR_SCORE_THRESHOLD, 32'h1234, 4'hF, resp);
+          begin
+            while (!s_axil_bvalid) @(posedge cfg_clk);
+            #(core_phase());
+            pulse_resets(3);
+          end
+        join
+      end
+    join
+    sink_hold = 0;
+    bready_hold = 0;
+    if (resp !== NO_RESPONSE) fail("B response accepted through both resets");
+    core_wait(10);
+    reg_check(ADDR_CTRL, 0);
+    reg_check(ADDR_SCORE_THRESHOLD, 32'h4000);
 
     // all three together at a random moment of traffic, at their minimum lengths
     write_frame_registers(0);
