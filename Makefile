@@ -39,8 +39,9 @@ ci-flow:
 	PLACED_ODB=3_3_place_gp.odb $(CI) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 
 PLACED_ODB ?= 3_place.odb
+FLOORPLAN_LOG_STEM ?= check_floorplan
 check-floorplan:
-	PLACED_ODB=$(PLACED_ODB) $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	PLACED_ODB=$(PLACED_ODB) $(ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=$(FLOORPLAN_LOG_STEM)
 
 clean-flow:
 	rm -rf $(WORK)
@@ -48,7 +49,8 @@ clean-flow:
 # sign-off and own checks
 SIGNOFF = signoff run signoff/dethead.toml
 CI_ODB = build/flow/results/asap7/dethead/ci/3_3_place_gp.odb
-XCHECK = build/xcheck
+XCHECK ?= build/xcheck
+XCHECK_SOURCE ?= .
 
 .PHONY: ci ci-function ci-early xcheck xcheck-fault check-floorplan-fault check-sdc-fault check-flow-fault bench picture
 
@@ -62,9 +64,10 @@ ci-early:
 	$(SIGNOFF) --early $(CI_ODB) --out build/signoff/ci_early
 
 # four-state reset check in Icarus: no control output unknown after reset
-$(XCHECK)/reset_x.vvp: tests/xcheck/reset_x_tb.v $(wildcard rtl/*.v models/*.v) tb/dethead_tb_pkg.sv
+XCHECK_FILES = $(XCHECK_SOURCE)/tb/dethead_tb_pkg.sv $(wildcard $(XCHECK_SOURCE)/models/*.v $(XCHECK_SOURCE)/rtl/*.v)
+$(XCHECK)/reset_x.vvp: tests/xcheck/reset_x_tb.v $(XCHECK_FILES)
 	mkdir -p $(XCHECK)
-	iverilog -g2012 -o $@ -s reset_x_tb tb/dethead_tb_pkg.sv models/*.v rtl/*.v tests/xcheck/reset_x_tb.v
+	iverilog -g2012 -o $@ -s reset_x_tb $(XCHECK_FILES) tests/xcheck/reset_x_tb.v
 
 xcheck: $(XCHECK)/reset_x.vvp
 	vvp -n $< | tee $(XCHECK)/reset_x.log
@@ -96,7 +99,7 @@ check-flow-fault:
 	grep -q "^check_flow: [0-9]* failures" $(CI_LOGS)/check_flow_fault.log
 
 ci:
-	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j3 ci-function ci-flow ci-eco1
 	$(MAKE) ci-early check-floorplan-fault check-sdc-fault check-flow-fault xcheck xcheck-fault
 
 # layout picture of the README, from the placed database
@@ -212,25 +215,50 @@ OWN_CHECKS = scan-report shift-sim bist-tap slvt-share check-floorplan xcheck
 own-checks:
 	mkdir -p $(OWN)
 	touch $(OWN)/own_checks.stamp
-	-$(MAKE) -k --no-print-directory $(OWN_CHECKS) > $(OWN)/own_checks.log 2>&1
+	-$(MAKE) -k --no-print-directory $(OWN_CHECKS) HANDOFF_DATABASE=$(FINAL_ODB) > $(OWN)/own_checks.log 2>&1
 	python3 scripts/own_summary.py --own $(OWN) --make-log $(OWN)/own_checks.log \
-	  --floorplan-log $(WORK)/logs/asap7/dethead/base/check_floorplan.log --xcheck-log $(XCHECK)/reset_x.log
+	  --floorplan-log $(WORK)/logs/asap7/dethead/base/$(FLOORPLAN_LOG_STEM).log --xcheck-log $(XCHECK)/reset_x.log
 
 # SIGNOFF_FLAGS=--record for the closing run, --release for the release run
 SIGNOFF_FLAGS ?=
 
-# the whole sign-off of the ECO stage's block, then the own checks and the hand-off views on the same database.
-# the verdict and the own results end the output, and any of the three failing fails the target
-.PHONY: signoff
+# both configurations side by side: release 1.0 (the ECO stage's block) and release 1.1 (the first ECO on it),
+# each with its whole sign-off and its own checks, and the hand-off views from release 1.1. the verdicts and the
+# own results end the output, and any failure fails the target
+ECO1_OWN = build/own_eco1
+ECO1_OWN_SETTINGS = OWN=$(ECO1_OWN) FINAL_ODB=$(ECO1_RESULTS)/6_final.odb PLACED_ODB=../eco1/6_final.odb \
+	FLOORPLAN_LOG_STEM=check_floorplan_eco1 CLOCK_SIGNOFF=build/signoff/dethead_eco1 \
+	XCHECK=build/xcheck_eco1 XCHECK_SOURCE=$(ECO1_SOURCE) SCAN_RST=$(ECO1_OWN)/scan_chains.rst HANDOFF=build/handoff
+
+# the ECO's route needs up to 41 GB, so it runs before both sign-offs rather than beside 1.0's
+.PHONY: signoff signoff-base signoff-eco1
 signoff: eco
-	mkdir -p build/signoff $(OWN)
-	$(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/dethead.log 2>&1; echo $$? > build/signoff/dethead.status
-	$(MAKE) --no-print-directory own-checks PLACED_ODB=../eco/6_final.odb; echo $$? > $(OWN)/own_checks.status
-	$(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; echo $$? > build/signoff/handoff.status
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory do-eco1-layout eco1-synth
+	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco1
 	-grep '^handoff_check\|^liberty\|^netlist\|^spef\|^layout' build/signoff/handoff.log
-	grep -v '^\s*$$' build/signoff/dethead.log | grep '^FAIL\|^PASS\|^N/A\|^OPEN\|^SIGNOFF'
+	for name in dethead dethead_eco1; do \
+	  echo "$$name:"; grep -v '^\s*$$' build/signoff/$$name.log | grep '^FAIL\|^PASS\|^N/A\|^OPEN\|^SIGNOFF'; \
+	done
 	test "$$(cat build/signoff/dethead.status)" = 0 && test "$$(cat $(OWN)/own_checks.status)" = 0 \
+	  && test "$$(cat build/signoff/dethead_eco1.status)" = 0 && test "$$(cat $(ECO1_OWN)/own_checks.status)" = 0 \
 	  && test "$$(cat build/signoff/handoff.status)" = 0
+
+signoff-base:
+	mkdir -p $(OWN)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/dethead.log 2>&1; echo $$? > build/signoff/dethead.status
+	$(MAKE) --no-print-directory own-checks PLACED_ODB=../eco/6_final.odb HANDOFF=$(OWN)/handoff \
+	  > $(OWN)/own_summary.log 2>&1; echo $$? > $(OWN)/own_checks.status
+	cat $(OWN)/own_summary.log
+
+signoff-eco1:
+	mkdir -p $(ECO1_OWN)
+	$(ECO1_SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/dethead_eco1.log 2>&1; echo $$? > build/signoff/dethead_eco1.status
+	$(MAKE) --no-print-directory own-checks $(ECO1_OWN_SETTINGS) > $(ECO1_OWN)/own_summary.log 2>&1; \
+	  echo $$? > $(ECO1_OWN)/own_checks.status
+	cat $(ECO1_OWN)/own_summary.log
+	$(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; \
+	  echo $$? > build/signoff/handoff.status
 
 # pictures of the routed block and of the drop maps of the last whole sign-off run, for runs/
 FINAL_GDS ?= build/flow/results/asap7/dethead/eco/6_final.gds

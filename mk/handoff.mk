@@ -1,7 +1,9 @@
 # hand-off views, chain description and read-back
 HANDOFF ?= build/handoff
-SIGNOFF_DIR ?= build/signoff/dethead
-HANDOFF_GDS ?= $(FINAL_ODB:.odb=.gds)
+# release 1.1's views, from the first ECO's final database and its sign-off
+HANDOFF_DATABASE ?= $(ECO1_RESULTS)/6_final.odb
+SIGNOFF_DIR ?= build/signoff/dethead_eco1
+HANDOFF_GDS ?= $(HANDOFF_DATABASE:.odb=.gds)
 HANDOFF_CORNERS = SS FF TT
 HANDOFF_MODEL_MODE = func
 HANDOFF_OPENROAD = openroad -exit -no_splash -threads 3
@@ -16,7 +18,7 @@ HANDOFF_VIEWS = $(HANDOFF)/dethead.gds $(HANDOFF)/dethead.lef $(HANDOFF)/dethead
 	$(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF)/scan_chains.tsv
 
 .PHONY: handoff handoff-views handoff-checks handoff-check-layout handoff-check-liberty handoff-check-spef \
-	handoff-check-gds handoff-fault handoff-compare
+	handoff-check-gds handoff-fault handoff-compare handoff-compare-fault
 .NOTPARALLEL: handoff handoff-views handoff-checks handoff-fault handoff-compare
 
 handoff: handoff-views
@@ -29,10 +31,10 @@ $(HANDOFF)/dethead.gds: $(HANDOFF_GDS)
 	cp $< $@
 
 # netlists and the abstract come from one session
-$(HANDOFF)/dethead.v $(HANDOFF)/dethead.physical.v $(HANDOFF_WORK)/dethead.raw.lef &: $(FINAL_ODB) \
+$(HANDOFF)/dethead.v $(HANDOFF)/dethead.physical.v $(HANDOFF_WORK)/dethead.raw.lef &: $(HANDOFF_DATABASE) \
 		scripts/handoff_views.tcl
 	mkdir -p $(HANDOFF_WORK)
-	HANDOFF_ODB=$(FINAL_ODB) HANDOFF_FOLDER=$(HANDOFF) HANDOFF_RAW_LEF=$(HANDOFF_WORK)/dethead.raw.lef \
+	HANDOFF_ODB=$(HANDOFF_DATABASE) HANDOFF_FOLDER=$(HANDOFF) HANDOFF_RAW_LEF=$(HANDOFF_WORK)/dethead.raw.lef \
 	  $(HANDOFF_OPENROAD) scripts/handoff_views.tcl > $(HANDOFF_WORK)/views.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/views.log; exit 1)
 
@@ -60,10 +62,10 @@ $(HANDOFF)/spef/dethead.%.spef: $(SIGNOFF_DIR)/parasitics/%.spef
 $(HANDOFF_WORK)/model_%.sdc: $(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/%/effective.sdc scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py model $< $@
 
-$(HANDOFF)/lib/dethead_%.lib: $(HANDOFF_WORK)/model_%.sdc $(SIGNOFF_DIR)/parasitics/%.spef $(FINAL_ODB) \
+$(HANDOFF)/lib/dethead_%.lib: $(HANDOFF_WORK)/model_%.sdc $(SIGNOFF_DIR)/parasitics/%.spef $(HANDOFF_DATABASE) \
 		scripts/handoff_model.tcl
 	mkdir -p $(@D)
-	HANDOFF_CORNER=$* HANDOFF_STA=$(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$*/sta.tcl HANDOFF_ODB=$(FINAL_ODB) \
+	HANDOFF_CORNER=$* HANDOFF_STA=$(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$*/sta.tcl HANDOFF_ODB=$(HANDOFF_DATABASE) \
 	  HANDOFF_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef HANDOFF_SDC=$< HANDOFF_LIB=$@ \
 	  $(HANDOFF_OPENROAD) scripts/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	  || (rm -f $@; tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1)
@@ -72,7 +74,7 @@ $(HANDOFF)/lib/dethead_%.lib: $(HANDOFF_WORK)/model_%.sdc $(SIGNOFF_DIR)/parasit
 $(HANDOFF)/scan_chains.tsv: FORCE
 	mkdir -p $(HANDOFF_WORK)
 	rm -f $@
-	SCAN_ODB=$(FINAL_ODB) SCAN_TRACE=$(HANDOFF_WORK)/scan_trace.tsv CHAIN_ROOTS=$(HANDOFF_WORK)/scan_roots.tsv \
+	SCAN_ODB=$(HANDOFF_DATABASE) SCAN_TRACE=$(HANDOFF_WORK)/scan_trace.tsv CHAIN_ROOTS=$(HANDOFF_WORK)/scan_roots.tsv \
 	  $(HANDOFF_OPENROAD) scripts/handoff_chains.tcl > $(HANDOFF_WORK)/chains.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/chains.log; exit 1)
 	python3 scripts/handoff_chains.py describe $(HANDOFF_WORK)/scan_trace.tsv $(HANDOFF_WORK)/scan_roots.tsv $@
@@ -146,23 +148,78 @@ handoff-fault:
 	@echo "handoff-fault: every read-back check failed on its broken view"
 
 # port slacks through the models against flat timing of the same corner and mode, with the port delays
-# counted from the clock pins
+# counted from the clock pins. HANDOFF_COMPARE_DERATES=in keeps sign-off's derates in the flat session
 HANDOFF_COMPARE = $(HANDOFF)/compare
 HANDOFF_COMPARE_CORNERS = SS FF
+HANDOFF_COMPARE_DERATES = out
+HANDOFF_COMPARE_LIMIT = 10
+HANDOFF_COMPARE_SUMMARY = python3 scripts/handoff_compare.py --derates $(HANDOFF_COMPARE_DERATES)
 
 handoff-compare: $(HANDOFF_LIBS) $(HANDOFF)/dethead.v
 	mkdir -p $(HANDOFF_COMPARE)
+	rm -f $(HANDOFF_COMPARE)/*.tsv $(HANDOFF_COMPARE)/summary.txt
 	for corner in $(HANDOFF_COMPARE_CORNERS); do \
 	  effective=$(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$$corner/effective.sdc; \
-	  python3 scripts/handoff_sdc.py flat $$effective $(HANDOFF_COMPARE)/flat_$$corner.sdc || exit 1; \
-	  python3 scripts/handoff_sdc.py wrapper $$effective $(HANDOFF_COMPARE)/model_$$corner.sdc || exit 1; \
+	  python3 scripts/handoff_sdc.py --derates $(HANDOFF_COMPARE_DERATES) flat $$effective \
+	    $(HANDOFF_COMPARE)/flat_$$corner.sdc || exit 1; \
+	  python3 scripts/handoff_sdc.py --derates $(HANDOFF_COMPARE_DERATES) wrapper $$effective \
+	    $(HANDOFF_COMPARE)/model_$$corner.sdc || exit 1; \
 	  COMPARE_KIND=model COMPARE_LIB=$(HANDOFF)/lib/dethead_$$corner.lib COMPARE_WRAPPER=$(HANDOFF_COMPARE)/top.v \
 	    COMPARE_SDC=$(HANDOFF_COMPARE)/model_$$corner.sdc COMPARE_OUT=$(HANDOFF_COMPARE)/model_$$corner.tsv \
-	    $(HANDOFF_STA) scripts/handoff_compare.tcl > $(HANDOFF_COMPARE)/model_$$corner.log 2>&1 || exit 1; \
+	    $(HANDOFF_STA) scripts/handoff_compare.tcl > $(HANDOFF_COMPARE)/model_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_COMPARE)/model_$$corner.log; exit 1; }; \
 	  COMPARE_KIND=flat COMPARE_STA=$(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$$corner/sta.tcl \
 	    COMPARE_NETLIST=$(HANDOFF)/dethead.v COMPARE_SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef \
 	    COMPARE_SDC=$(HANDOFF_COMPARE)/flat_$$corner.sdc COMPARE_OUT=$(HANDOFF_COMPARE)/flat_$$corner.tsv \
-	    $(HANDOFF_STA) scripts/handoff_compare.tcl > $(HANDOFF_COMPARE)/flat_$$corner.log 2>&1 || exit 1; \
+	    $(HANDOFF_STA) scripts/handoff_compare.tcl > $(HANDOFF_COMPARE)/flat_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF_COMPARE)/flat_$$corner.log; exit 1; }; \
 	done
-	python3 scripts/handoff_compare.py $(HANDOFF_COMPARE) $(HANDOFF_COMPARE_CORNERS) > $(HANDOFF_COMPARE)/summary.txt
-	cat $(HANDOFF_COMPARE)/summary.txt
+	$(HANDOFF_COMPARE_SUMMARY) --limit $(HANDOFF_COMPARE_LIMIT) $(HANDOFF_COMPARE) $(HANDOFF_COMPARE_CORNERS) \
+	  > $(HANDOFF_COMPARE)/summary.txt; status=$$?; cat $(HANDOFF_COMPARE)/summary.txt; exit $$status
+
+# the summary on broken copies of the reports of handoff-compare must fail, for the reason each was broken.
+# the limit of 100,000 ps leaves the fault alone to fail it
+HANDOFF_COMPARE_FAULT = $(HANDOFF_COMPARE)/fault
+HANDOFF_COMPARE_REPORTS = $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF_COMPARE)/flat_$(corner).tsv \
+	$(HANDOFF_COMPARE)/model_$(corner).tsv)
+
+handoff-compare-fault:
+	rm -rf $(HANDOFF_COMPARE_FAULT)
+	for case in whole cut missing renamed derates_held derates_lost; do \
+	  mkdir -p $(HANDOFF_COMPARE_FAULT)/$$case || exit 1; \
+	  cp $(HANDOFF_COMPARE_REPORTS) $(HANDOFF_COMPARE_FAULT)/$$case || exit 1; \
+	done
+	head -c 9000 $(HANDOFF_COMPARE)/flat_SS.tsv > $(HANDOFF_COMPARE_FAULT)/cut/flat_SS.tsv
+	rm $(HANDOFF_COMPARE_FAULT)/missing/model_FF.tsv
+	sed -i 's/^s_axis_tready\t/s_axis_ready\t/' $(HANDOFF_COMPARE_FAULT)/renamed/model_SS.tsv
+	sed -i '1s/.*/# derates 8/' $(HANDOFF_COMPARE_FAULT)/derates_held/flat_SS.tsv \
+	  $(HANDOFF_COMPARE_FAULT)/derates_held/model_SS.tsv
+	sed -i '1s/.*/# derates 0/' $(HANDOFF_COMPARE_FAULT)/derates_lost/flat_SS.tsv
+	$(HANDOFF_COMPARE_SUMMARY) --limit 100000 $(HANDOFF_COMPARE_FAULT)/whole $(HANDOFF_COMPARE_CORNERS) \
+	  > $(HANDOFF_COMPARE_FAULT)/whole.txt
+	-$(HANDOFF_COMPARE_SUMMARY) --limit 0.1 $(HANDOFF_COMPARE_FAULT)/whole $(HANDOFF_COMPARE_CORNERS) \
+	  > $(HANDOFF_COMPARE_FAULT)/limit.txt
+	grep -q "^handoff_compare FAIL [1-9][0-9]* ports\? beyond 0.1 ps .* 0 faults" $(HANDOFF_COMPARE_FAULT)/limit.txt
+	-$(HANDOFF_COMPARE_SUMMARY) --limit 100000 $(HANDOFF_COMPARE_FAULT)/cut $(HANDOFF_COMPARE_CORNERS) \
+	  > $(HANDOFF_COMPARE_FAULT)/cut.txt
+	grep -q "^fault: .*/flat_SS.tsv: \(line [0-9]* cannot be read\|the end line is missing\)" \
+	  $(HANDOFF_COMPARE_FAULT)/cut.txt
+	grep -q "^handoff_compare FAIL 0 ports beyond .* 1 fault," $(HANDOFF_COMPARE_FAULT)/cut.txt
+	-$(HANDOFF_COMPARE_SUMMARY) --limit 100000 $(HANDOFF_COMPARE_FAULT)/missing $(HANDOFF_COMPARE_CORNERS) \
+	  > $(HANDOFF_COMPARE_FAULT)/missing.txt
+	grep -q "^fault: .*/model_FF.tsv is missing" $(HANDOFF_COMPARE_FAULT)/missing.txt
+	grep -q "^handoff_compare FAIL 0 ports beyond .* 1 fault," $(HANDOFF_COMPARE_FAULT)/missing.txt
+	-$(HANDOFF_COMPARE_SUMMARY) --limit 100000 $(HANDOFF_COMPARE_FAULT)/renamed $(HANDOFF_COMPARE_CORNERS) \
+	  > $(HANDOFF_COMPARE_FAULT)/renamed.txt
+	grep -q "^fault: SS: 1 port of the netlist missing from the model: s_axis_tready$$" \
+	  $(HANDOFF_COMPARE_FAULT)/renamed.txt
+	grep -q "^handoff_compare FAIL 0 ports beyond .* 2 faults," $(HANDOFF_COMPARE_FAULT)/renamed.txt
+	-python3 scripts/handoff_compare.py --derates out --limit 100000 $(HANDOFF_COMPARE_FAULT)/derates_held \
+	  $(HANDOFF_COMPARE_CORNERS) > $(HANDOFF_COMPARE_FAULT)/derates_held.txt
+	grep -q "^fault: .*/model_SS.tsv: the session held 8 derates" $(HANDOFF_COMPARE_FAULT)/derates_held.txt
+	grep -q "^handoff_compare FAIL" $(HANDOFF_COMPARE_FAULT)/derates_held.txt
+	-python3 scripts/handoff_compare.py --derates in --limit 100000 $(HANDOFF_COMPARE_FAULT)/derates_lost \
+	  $(HANDOFF_COMPARE_CORNERS) > $(HANDOFF_COMPARE_FAULT)/derates_lost.txt
+	grep -q "^fault: .*/flat_SS.tsv: the session held no derate" $(HANDOFF_COMPARE_FAULT)/derates_lost.txt
+	grep -q "^handoff_compare FAIL" $(HANDOFF_COMPARE_FAULT)/derates_lost.txt
+	@echo "handoff-compare-fault: the summary failed on each broken report and passed on the whole ones"

@@ -43,6 +43,13 @@ if {$kind eq "flat"} {
 set_cmd_units -time ns -capacitance fF
 read_sdc $::env(COMPARE_SDC)
 
+# derates as the timer holds them, so that the summary can tell which setting was timed
+set held [file rootname $::env(COMPARE_OUT)].held.sdc
+write_sdc -no_timestamp -digits 6 $held
+set file [open $held]
+set derates [regexp -all -line {^set_timing_derate } [read $file]]
+close $file
+
 # worst setup and hold slack through each port, in ps
 proc worst {side direction port} {
   set key [expr {$direction eq "input" ? "-from" : "-to"}]
@@ -62,6 +69,8 @@ proc worst {side direction port} {
 }
 
 set out [open $::env(COMPARE_OUT) w]
+puts $out "# derates $derates"
+set count 0
 set clock_pins {}
 foreach clock [all_clocks] {
   foreach pin [$clock sources] {
@@ -74,6 +83,8 @@ foreach port [get_ports *] {
   lassign [worst max $direction $port] setup setup_clock
   lassign [worst min $direction $port] hold hold_clock
   puts $out [join [list [get_full_name $port] $direction $setup $hold $setup_clock] \t]
+  incr count
 }
+puts $out "# ports $count"
 close $out
 puts "handoff_compare: $kind slacks in $::env(COMPARE_OUT)"

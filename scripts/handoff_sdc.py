@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("kind", choices=["model", "flat", "wrapper"])
 parser.add_argument("sdc", type=pathlib.Path)
 parser.add_argument("out", type=pathlib.Path)
+parser.add_argument("--derates", choices=["in", "out"], default="in")
 args = parser.parse_args()
 
 text = args.sdc.read_text()
@@ -34,6 +35,8 @@ kept = []
 for command in commands:
     if command.startswith("set_driving_cell"):
         continue
+    if args.derates == "out" and command.startswith("set_timing_derate"):
+        continue
     if args.kind != "model" and command.startswith(("set_input_delay", "set_output_delay")):
         command = at_pin(command)
     if args.kind == "wrapper" and not at_ports(command):
@@ -43,4 +46,5 @@ for command in commands:
 # one delay a port and edge is enough once the values are equal
 unique = list(dict.fromkeys(kept))
 args.out.parent.mkdir(parents=True, exist_ok=True)
-args.out.write_text(f"# written by scripts/handoff_sdc.py ({args.kind}) from {args.sdc}\n" + "\n".join(unique) + "\n")
+setting = args.kind if args.derates == "in" else f"{args.kind}, derates out"
+args.out.write_text(f"# written by scripts/handoff_sdc.py ({setting}) from {args.sdc}\n" + "\n".join(unique) + "\n")
