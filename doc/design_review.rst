@@ -168,3 +168,88 @@ cycles a frame, the 384-word weight map with its bias words, the 21-cycle accumu
 rank latency of 6 cycles at 64 entries, 128 payload slots against 96 entries and those in flight,
 2,560 cycles of March C- on a 256-word macro, the macro fit at 38% of the core, the pin counts of each
 edge and the IR limit of 2.4% at the power of the workload itself.
+
+First ECO on release 1.0
+========================
+
+The plan of release 1.1, which takes the reset state of the handshake gates from registers beside
+them, was reviewed by reading it against the requirements, the design specification and the records
+of release 1.0, with attention to limits, errors and mode changes. E1 to E5 came from that review.
+Each fix is in the design specification or in the ECO's scripts. Where the table names the first
+ECO's record, that record has not been written yet and its figures are still to come.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - No route of a few changed nets with every other net held has finished on this block. The
+       seventh run's route of 4 changed nets with 85,492 held took 1 h 43 min and 42 GB for its
+       first pass, ended it with 1,525 markers, most against held shapes, and was stopped. The sixth
+       run's trial routed 963 nets clean and then lost the held wires when it wrote them back. This
+       change touches more nets: those from the second stage to the copies, the gates' reset inputs,
+       the bypass inputs and the clock leaves that gain a sink. A marker against a held shape pulls an
+       untouched net into the next round.
+     - high
+     - A trial route of the change's nets on 1.0's database comes first, with the ordinary
+       incremental route (``global_route -start_incremental`` and ``-end_incremental``, then
+       ``detailed_route`` on the routed block). If it does not finish cleanly, the fallback is a
+       detailed route from 1.0's kept guides with placement, pins and outline frozen. The target for
+       nets rerouted is set from what the trial measures.
+     - trial route in the first ECO's record, and the frozen check's figures for cells added and nets
+       rerouted (still to come)
+   * - E2
+     - A copy built like the synchronizer, a DFFASRHQNx1 (91.6 and 85.4 ps clock to QN at SS against
+       82.1 and 80.4 ps for SDFHx1) with its scan-mode bypass behind it in an AO22 (about 37 ps
+       against 16 ps for the handshake branch's inverter), makes the copy's path 25 to 30 ps longer
+       than the handshake register's with no skew. The model takes the later path, so the 10 ps
+       target would be missed.
+     - medium
+     - The cells from a copy to its gate match the handshake branch: a plain flop of the same drive
+       on the handshake register's clock net, and an inverter beside the branch's inverter. The scan-mode
+       bypass is taken at the copy's D input.
+     - ``make handoff-compare`` on 1.1's views with the derates out of both (first ECO's record,
+       still to come)
+   * - E3
+     - The ECO's plan gave the models' hold error as 177 ps at FF. The ninth run gives 176.5 ps
+       (``m_axis_tvalid``) and 174.6 ps (``s_axil_wready``) at SS and 97.8 ps (``s_axil_wready``) at
+       FF. Its late paths' start points were not read, so the cause rests on the seventh run's
+       reading.
+     - low
+     - The figures are stated by corner. The start points of the ninth run's late paths are read
+       before the change relies on them. They were read on the ninth run's block with the derates
+       out: every late path starts at the second stage of its domain's ``reset_sync`` and every
+       early path at the port's own register (hand-off views record, Release 1.0 without the
+       derates).
+     - the model comparison before and after, ``make handoff-compare`` on 1.1's views with the
+       derates out of both (first ECO's record, still to come)
+   * - E4
+     - The third stage might seem to call for longer minimum reset lengths. The specification counts
+       each step from the synchronized reset, and the stage delays both of its edges by one, so an
+       N-cycle pulse still gives at least N - 1 cycles of reset. Raising the lengths would add a
+       needless rule for the SoC's reset controller.
+     - low
+     - The entry and exit latencies move by one edge, and the minimum lengths stay 7 core and 3
+       configuration cycles.
+     - bench ``resets`` at the minimum lengths on the patched RTL (still to come)
+   * - E5
+     - With a third stage in ``u_cfg_regs.u_core_reset_sync`` as well, ``core_running`` would fall
+       one configuration edge after the done toggle, which passes two flops, reaches its compare. A
+       toggle change in that window sets FRAME_DONE and ``irq``, which the interface specification
+       keeps over a core reset.
+     - low
+     - Only the two ``reset_sync`` wrappers of the top get the third stage. The root takes every sink
+       of the old reset net, and the view in ``cfg_regs`` stays a two-flop ``sync_2ff`` fed by it.
+     - bench ``resets``, core reset alone with a frame done pending, FRAME_DONE, FRAME_ERROR and
+       ``irq`` compared (still to come)
+
+The review also worked through these cases and found no fault: agreement of the copies and the domain
+at every pin edge and under metastability, each reset alone and the first access after the release,
+an AXI4-Lite access that needs the core during a core reset, the BIST start through the TAP, the new
+single-cycle paths at SS and their hold at FF, the crossings, equivalence with cloned registers, and
+the scan chains with the copies off them.

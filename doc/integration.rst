@@ -8,9 +8,12 @@ the east edge, is configured through AXI4-Lite on the north edge and is tested t
 sixteen scan chains on the south edge. The ports, registers and TAP are given in the dethead interface
 specification, and the design, clocking, resets and floorplan in the dethead design specification.
 
-Unless stated otherwise, the figures below come from the ninth run, the closing run of release 1.0
-(``make signoff`` with ``--record`` at ``0db2799``), from its sign-off report or from the own checks
-and hand-off targets run on its final database.
+Release 1.1 is the first ECO on release 1.0. It keeps 1.0's outline, pins and cell placement, and changes
+only the reset synchronizers and the reset input of the handshake gates, which moves the reset
+latencies by one edge (section Resets). Unless stated otherwise, the figures below are release 1.0's.
+They come from the ninth run, the closing run of 1.0 (``make signoff`` with ``--record`` at
+``0db2799``), from its sign-off report or from the own checks and hand-off targets run on its final
+database. No figure of release 1.1 has been recorded yet.
 
 Outline and pins
 ================
@@ -244,9 +247,10 @@ on ``cfg_clk``.
 Resets
 ======
 
-``core_rst_n`` and ``cfg_rst_n`` are sampled on both edges by a two-flop synchronizer on their own
-clock, so the clocks must run while a reset is low. ``trst_n`` resets the TAP directly. The three
-resets can be asserted and released in any order, alone or together.
+``core_rst_n`` and ``cfg_rst_n`` are sampled on both edges by a synchronizer on their own clock, of
+three flops in release 1.1 and two in release 1.0, so the clocks must run while a reset is low.
+``trst_n`` resets the TAP directly. The three resets can be asserted and released in any order,
+alone or together.
 
 .. list-table::
    :header-rows: 1
@@ -256,20 +260,24 @@ resets can be asserted and released in any order, alone or together.
      - ports while low
    * - ``core_rst_n``
      - 7 ``core_clk`` cycles
-     - ``s_axis_tready`` and ``m_axis_tvalid`` low from the second or third core edge after the fall
+     - ``s_axis_tready`` and ``m_axis_tvalid`` low from the third or fourth core edge after the fall
        until the core raises them after the release
    * - ``cfg_rst_n``
      - 3 ``cfg_clk`` cycles
-     - the AXI4-Lite ready and valid outputs low from the second or third configuration edge after the
-       fall, outstanding transfers dropped, ``irq`` low within four configuration cycles
+     - the AXI4-Lite ready and valid outputs low from the third or fourth configuration edge after the
+       fall, outstanding transfers dropped, ``irq`` low within five configuration cycles
    * - ``trst_n``
      - 20 ns
      - ``tdo_en`` low, TAP in Test-Logic-Reset
 
-A handshake may still complete in the first two edges after a pin falls, and an access offered in the
-first cycle after the release completes normally. A core reset keeps the SRAM contents, and
-``WEIGHT_CMD`` answers SLVERR while ``STATUS.CORE_RESET`` reads 1. The effect of each reset on each
-domain and the derivation of the lengths are in the dethead design specification, section Resets.
+The table gives release 1.1. A handshake may still complete in the first three edges after a pin
+falls, and the domain leaves reset three or four edges after the pin rises. An access offered in the
+first cycle after the release completes normally. Release 1.0 is one edge quicker on both sides, so
+its ports go low from the second or third edge, a handshake may complete in the first two edges, and
+``irq`` is low within four configuration cycles. The minimum lengths are the same in both releases.
+A core reset keeps the SRAM contents, and ``WEIGHT_CMD`` answers SLVERR while ``STATUS.CORE_RESET``
+reads 1. The effect of each reset on each domain and the derivation of the lengths are in the
+dethead design specification, section Resets.
 
 Modes
 =====
@@ -311,8 +319,9 @@ Scan test
 =========
 
 All core and configuration flops are SDFHx1 scan flops in sixteen chains from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 13 hold 777 flops and chains 14 and 15 hold 776, 12,430 in all, with 256
-lockup latches (``make scan-report``). The scan flops have only a QN output, so each one inverts.
+``scan_out[i]``. Chains 0 to 13 hold 776 flops and chains 14 and 15 hold 775, 12,414 in all, with 255
+lockup latches (``make scan-report``). Release 1.1 adds no flop to the chains. The scan flops have
+only a QN output, so each one inverts.
 
 Test sequence
 -------------
@@ -322,7 +331,7 @@ Test sequence
    where the falling ``tck`` edge sets scan mode. Return to Run-Test/Idle and stop ``tck`` low with
    ``tms`` low.
 2. Raise ``scan_en`` and run ``core_clk`` and ``cfg_clk`` together at 10 ns. Each rising edge shifts
-   every chain by one flop, and 777 edges load or unload the longest chain.
+   every chain by one flop, and 776 edges load or unload the longest chain.
 3. Lower ``scan_en`` and give the capture edges on both clocks. Then raise ``scan_en`` again to unload
    the result while the next pattern is loaded.
 4. After the last pattern, assert ``trst_n`` to clear scan mode, and apply a core and a configuration
@@ -341,8 +350,12 @@ Capture
 -------
 
 In scan mode each reset synchronizer is bypassed, so ``core_rst_n`` and ``cfg_rst_n`` act directly as
-the synchronous resets of their domains during capture and also gate the five AXI4-Lite handshake
-outputs, ``s_axis_tready`` and ``m_axis_tvalid``. A pattern holds them high unless it tests a reset.
+the synchronous resets of their domains during capture. In release 1.0 the pins also gate the seven
+handshake outputs directly (the five AXI4-Lite ready and valid outputs, ``s_axis_tready`` and
+``m_axis_tvalid``). In release 1.1 these gates take the reset state from copies of the synchronizer's
+third stage, which take the pin at their D input in scan mode, so each gate follows its pin one
+capture edge after its domain. A pattern holds the resets high unless it tests a reset, and one that
+does must expect the ready and valid outputs of 1.1 to fall and rise one edge after the domain.
 
 Every clock gate is an ICGx1 cell with ``scan_en`` on its SE input. While ``scan_en`` is high all
 gates pass the clock. With ``scan_en`` low, a gate passes the capture edge only when its functional
@@ -350,10 +363,14 @@ enable, computed from the loaded state, is 1, and its latch takes that enable wh
 The flops behind a closed gate keep their loaded value. The chain description names the gate of every
 flop, so a test generator can model each gate with its latch.
 
-The TAP flops, the two stages of each reset synchronizer and the two stages of each BIST handshake
-synchronizer are not on the chains. The TAP flops hold while ``tck`` is stopped. The core-side stages of
-the BIST request sample the TAP's request, which stays 0 unless a BIST run is started, so they hold 0
-through shift and capture. The SRAMs are outside the chains and are tested by the memory BIST.
+The TAP flops, the stages of each reset synchronizer (three in 1.1, two in 1.0), the four copies of
+the third stage in 1.1 (``u_core_reset_west``, ``u_core_reset_east``, ``u_cfg_reset_north`` and
+``u_cfg_reset_bvalid``) and the two stages of each BIST handshake synchronizer are not on the chains.
+The TAP flops hold while ``tck`` is stopped. The reset synchronizer stages and the copies sample the
+reset pins, which the tester holds high, so they stay out of reset through shift and capture unless a
+pattern tests a reset. The core-side stages of the BIST request sample the TAP's request, which stays
+0 unless a BIST run is started, so they hold 0 through shift and capture. The SRAMs are outside the
+chains and are tested by the memory BIST.
 
 Chain description
 -----------------
@@ -450,16 +467,24 @@ without any ``set_driving_cell``, one corner per session, with sign-off's parasi
 a clock port would be counted into every arc and then again by the SoC's own clock driver. Against
 flat timing of the same corner and mode, the models are optimistic because ``write_timing_model``
 applies no on-chip-variation derate and has a single clock-to-output arc for both the early and late
-path. On the ninth run's models the interface ports read up to 49 ps more setup slack than flat at
-SS, the most on ``scan_out``. The hold of the handshake outputs reads up to 177 ps more
-(``m_axis_tvalid``, and 175 ps at ``s_axil_wready``), and the reset pins differ by up to 408 ps (run
-record Hand-off views, ninth run). The reset pins' bound counts no clock latency, while the model keeps
-the latency inside its arcs. At the handshake outputs, as read on the seventh run, the late path starts
-at the second stage of the domain's reset synchronizer and the early path at the port's own register,
-and the model's single arc carries the late one. At SS on the ninth run the earliest flat arrivals,
+path. On the ninth run's models, those of release 1.0, the interface ports read up to 49 ps more
+setup slack than flat at SS, the most on ``scan_out``. The hold of the handshake outputs reads up to
+177 ps more at SS (``m_axis_tvalid``, and 175 ps at ``s_axil_wready``) and 98 ps more at FF
+(``s_axil_wready``), and the reset pins differ by up to 408 ps (run record Hand-off views, ninth
+run). The reset pins' bound counts no clock latency, while the model keeps the latency inside its
+arcs. At the handshake outputs, as read on the seventh and ninth runs, the late path starts at the second stage
+of the domain's reset synchronizer and the early path at the port's own register, and the model's
+single arc carries the late one. At SS on the ninth run the earliest flat arrivals,
 counted from the clock edge at the port, were 529.2 ps at ``s_axil_wready``, 527.6 ps at
-``s_axil_rvalid``, 589.5 ps at ``s_axis_tready`` and 509.0 ps at ``m_axis_tvalid``. The SoC should
-therefore close its timing to the block on the flat netlist with the SPEF, and use the models for
-planning only, with those margins added.
+``s_axil_rvalid``, 589.5 ps at ``s_axis_tready`` and 509.0 ps at ``m_axis_tvalid``.
+
+Release 1.1 was made to remove the hold difference at the handshake outputs. Each gate takes its
+reset state from a copy of the synchronizer's third stage placed beside the port's register, so both
+inputs of the gate start at a register a few micrometres away through the same kind of cells. The
+target of 1.1 is every port within 10 ps of flat timing at SS and FF with the derates left out of
+both, the reset pins apart. The comparison on 1.1's models has not been run yet, and its figures will
+be in the first ECO's record. The derates stay out of the models in either release, so the SoC should
+close its timing to the block on the flat netlist with the SPEF, and use the models for planning
+only, with the margins above added.
 
 The SRAM timing views are typical only, so every timing figure that involves a macro is an estimate.

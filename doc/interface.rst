@@ -8,6 +8,11 @@ configuration clock on the north edge, and tested through an IEEE 1149.1 TAP and
 on the south edge. The arithmetic behind the fields below is given in the dethead design
 specification.
 
+Release 1.0 and release 1.1, the first ECO on 1.0, have the same ports, formats, registers and TAP.
+They differ only in reset timing. The latencies are given under Resets during traffic. In scan mode
+the ready and valid outputs of 1.1 follow their reset pin one edge after their domain does, while
+those of 1.0 follow the pin at once.
+
 Ports
 =====
 
@@ -715,13 +720,28 @@ Concurrent requests
 Resets during traffic
 ---------------------
 
-Each reset pin is sampled by a two-flop synchronizer on its own clock, and its domain enters reset
-two edges after the pin falls, or three when the first edge misses it. Until then the ports of that
-domain work as usual and a handshake on those edges completes normally. From the edge at which the
-domain enters reset, its ready and valid outputs are held low. The domain leaves reset two or three
-edges after the pin rises, and its ready and valid outputs stay low until its logic raises them at
-the earliest one edge later. A transfer offered in the first cycle after the release waits with ready
-low and then completes normally.
+Each reset pin is sampled by a synchronizer on its own clock, of three flops in release 1.1 and two
+in release 1.0, and its domain enters and leaves reset at the edges in the table below. Until the
+domain enters reset, its ports work as usual and a handshake completes normally. From the edge at
+which the domain enters reset, its ready and valid outputs are held low. After the domain leaves
+reset they stay low until its logic raises them, at the earliest one edge later. A transfer offered
+in the first cycle after the release waits with ready low and then completes normally.
+
+.. list-table:: Edges of the domain's clock from the pin's change to the domain's reset
+   :header-rows: 1
+
+   * - release
+     - pin falls to reset
+     - pin rises to release
+   * - 1.0
+     - 2, or 3 when the first edge misses the pin
+     - 2, or 3 when the first edge misses the pin
+   * - 1.1
+     - 3, or 4 when the first edge misses the pin
+     - 3, or 4 when the first edge misses the pin
+
+The minimum lengths below hold for both releases. They count from the synchronized reset, whose fall
+and rise the third stage of 1.1 delays by one edge alike.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -754,11 +774,12 @@ low and then completes normally.
        discarded and reported in bit 33 of its trailer. The weights are kept unless a BIST ran.
    * - ``cfg_rst_n``
      - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
-       ``s_axil_rvalid`` are 0, and an outstanding response is lost. ``irq`` falls within four
-       configuration cycles of the pin. The frame in progress continues on both streams and ends with
-       its trailer. ``s_axis_tready`` is registered from ENABLE, so it falls one core edge after this
-       edge, and a level-0 start beat on offer at that edge is still accepted and starts a frame on
-       the registers' reset values. No later frame starts, because ENABLE reads 0.
+       ``s_axil_rvalid`` are 0, and an outstanding response is lost. ``irq`` falls within five
+       configuration cycles of the pin in 1.1 and within four in 1.0. The frame in progress continues
+       on both streams and ends with its trailer. ``s_axis_tready`` is registered from ENABLE, so it
+       falls one core edge after this edge, and a level-0 start beat on offer at that edge is still
+       accepted and starts a frame on the registers' reset values. No later frame starts, because
+       ENABLE reads 0.
      - The registers hold their reset values and the AXI4-Lite port accepts transfers. The reset sets
        neither FRAME_DONE nor FRAME_ERROR.
    * - ``trst_n``

@@ -21,6 +21,13 @@ record in runs/).
 In this document D stands for ``LIST_DEPTH``. The ports, stream formats, registers and TAP are given
 in the dethead interface specification.
 
+Release 1.0 is the block as first signed off. Release 1.1 is the first ECO on it and differs only in
+the reset synchronizers and in the reset input of the handshake gates (section Resets). It is made on
+1.0's routed database. The RTL change is a patch applied to a copy of the 1.0 sources, and a script
+adds the new cells on free sites beside the cells they serve, legalizes only them and routes the
+changed nets. The outline, the pins and the placement of 1.0's cells are kept, apart from the fill
+under the new cells. The 1.0 sources stay as they are, so the flow still rebuilds release 1.0.
+
 Data flow
 ---------
 
@@ -72,6 +79,10 @@ Data flows from the stream input on the west edge to the stream output on the ea
    * - test access
      - ``jtag_tap``
      - IEEE 1149.1 TAP on ``tck``
+   * - resets
+     - ``reset_sync``, ``reset_copy``, ``reset_gate``
+     - a synchronizer for each reset pin, in 1.1 the copies of its last stage beside the handshake
+       gates, and the gates on the ready and valid outputs
 
 A frame begins when the level-0 start beat is accepted. The sequencer then computes the locations of
 all levels in raster order, one location every 378 cycles, as soon as the line buffer holds the
@@ -423,7 +434,15 @@ benches and the top-level bench at D = 48.
      - ``wgt_req`` to ``wgt_ack``
      - 79 cycles of wait at most
      - longest wait seen 65 cycles, ``wgt_ack`` 2 cycles after the write
-   * - ``reset_sync``, ``sync_2ff``
+   * - ``reset_sync``
+     - pin to the root of the domain's reset tree
+     - three edges in 1.1, two in 1.0
+     - two edges in 1.0, not yet measured in 1.1
+   * - ``reset_copy``
+     - pin to the gate's reset input
+     - the edge of the root
+     - not yet measured
+   * - ``sync_2ff``
      - input to output
      - two edges
      - two edges
@@ -572,32 +591,111 @@ Resets
 ======
 
 Each clock has its own reset pin. ``core_rst_n`` and ``cfg_rst_n`` each pass through a ``reset_sync``
-in their domain, two flops in series with the pin at the D input of the first. Both edges of the
-reset are sampled, so every flop of a domain enters and leaves reset on the same timed edge. The core
-and configuration flops that need a reset use the synchronized reset synchronously, because the
-ASAP7 scan flops have no asynchronous reset. Datapath flops that need no reset have none. The
-synchronizer flops are DFFASRHQNx1 cells with their set and reset inputs tied high, which the scan
-swap leaves alone. In scan mode the synchronizer is bypassed and its output follows the pin.
+in their domain, a chain of flops with the pin at the D input of the first. Release 1.1 has three
+stages and release 1.0 two, and the last stage (``u_third`` in 1.1, ``u_second`` in 1.0) is the root of
+the domain's reset tree. Both edges of the reset are sampled, so every flop of a domain enters and
+leaves reset on the same timed edge. The core and configuration flops that need a reset use the
+synchronized reset synchronously, because the ASAP7 scan flops have no asynchronous reset. Datapath
+flops that need no reset have none. The synchronizer flops are DFFASRHQNx1 cells with their set and
+reset inputs tied high, which the scan swap leaves alone. They have only a QN output, so the third
+stage samples the inverted second stage to keep the pin's polarity. In scan mode the synchronizer is
+bypassed and its output follows the pin.
+
+A synchronized reset falls just after a clock edge, and the flops clear at the next edge. The table
+counts the edges from the pin's change to the one after which the synchronized reset changes.
+
+.. list-table:: Edges of the domain's clock from the pin to the synchronized reset
+   :header-rows: 1
+
+   * - release
+     - stages
+     - pin falls to reset
+     - pin rises to release
+   * - 1.0
+     - 2
+     - 2, or 3 when the first edge misses the pin
+     - 2, or 3 when the first edge misses the pin
+   * - 1.1
+     - 3
+     - 3, or 4 when the first edge misses the pin
+     - 3, or 4 when the first edge misses the pin
 
 The TAP flops are not scanned and take ``trst_n`` directly as their asynchronous reset. A synchronized
 release would hold the TAP in Test-Logic-Reset for two more ``tck`` edges and lose the first TMS
 values that IEEE 1149.1 lets a tester drive after the release. With TMS high, Test-Logic-Reset is its
 own next state, so an asynchronous release is safe.
 
-A synchronized reset falls just after a clock edge and the flops clear at the next edge. A ready or
-valid flop that is high would let a handshake complete on that edge while the logic behind it
-resets, so each handshake output passes a ``reset_gate`` cell (``u_gate_*``) driven by the
-synchronized reset of its own domain: ``s_axis_tready`` and ``m_axis_tvalid`` by the core's, and the
-AXI4-Lite ready and valid outputs by the configuration side's. A port therefore works as usual until
-its synchronized reset falls, two or three edges after the pin, and shows ready and valid low from
-then until its logic raises them again after the release. The gates sit on ordinary register-to-port
-paths, and no path runs from a reset pin to an output outside scan mode.
+Handshake gates
+---------------
 
-``cfg_regs`` sees the core's reset through its own ``sync_2ff`` on ``cfg_clk``, and every decision
-that depends on it (``STATUS.CORE_RESET``, the WEIGHT_CMD refusal, the end and the response code of
-a commit, and the frame events) takes that one output flop. The frame toggles pass two
-configuration flops before their compare, the same depth as the reset, so the change that a core
-reset makes to them arrives no earlier than ``CORE_RESET``.
+A ready or valid flop that is high when its domain enters reset would let a handshake complete on
+the next edge while the logic behind it resets. Each handshake output therefore passes a
+``reset_gate`` cell (``u_gate_*``), which ANDs the handshake register with the reset state of its own
+domain: ``s_axis_tready`` and ``m_axis_tvalid`` take the core's, and the AXI4-Lite ready and valid
+outputs the configuration side's. A port works as usual until its domain enters reset, and shows
+ready and valid low from then until its logic raises them again after the release. The gates sit on
+ordinary register-to-port paths, and no path runs from a reset pin to an output outside scan mode.
+
+In release 1.0 every gate takes the root of its domain's reset tree. In release 1.1 each group of
+gates takes the reset state from its own copy of the third stage, a ``reset_copy`` placed beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - clock
+     - gates
+   * - ``u_core_reset_west``
+     - ``core_clk``
+     - ``s_axis_tready``
+   * - ``u_core_reset_east``
+     - ``core_clk``
+     - ``m_axis_tvalid``
+   * - ``u_cfg_reset_north``
+     - ``cfg_clk``
+     - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_rvalid``
+   * - ``u_cfg_reset_bvalid``
+     - ``cfg_clk``
+     - ``s_axil_bvalid``, whose register stands apart from the other AXI4-Lite registers
+
+A copy is a plain DFFHQNx1 flop followed by an inverter. Its D input is the settled value, taken by a
+second scan-mode mux on the second stage: the second stage's output, or the pin in scan mode. The
+third stage and the copies sample the same value on the same edge, so every gate and its domain
+agree on every edge. They sample the second stage rather than the first, because a metastable first
+stage could otherwise resolve differently in different flops. The first stage still drives only the
+second. The paths from the second stage to the third stage and to the copies are ordinary
+single-cycle paths.
+
+In scan mode the domain takes the pin directly, as in 1.0, and each copy takes the pin at its D
+input, so a gate follows the pin one edge after its domain. The tester holds the reset pins still in
+the test modes.
+
+The copies are there for the timing models. ``write_timing_model`` writes one clock-to-output arc per
+edge, taken from the late path, and a top uses that arc for hold as well. In 1.0 the late path to a
+gated output starts at the synchronizer and runs through the buffer tree of the reset net, which
+reaches every flop of the domain, while the early path starts at the handshake register beside the
+port, as read on the ninth run's block. The ninth
+run's models read the hold of ``m_axis_tvalid`` 176.5 ps and of
+``s_axil_wready`` 174.6 ps better than flat timing at SS, and of ``s_axil_wready`` 97.8 ps better at
+FF. In 1.1 each copy's flop stands beside the handshake register on the same clock net, and its
+inverter beside the inverter of the handshake branch. Both inputs of a gate then start at a register
+a few micrometres away and pass the same kind of cells, and the threshold flavours of the copy's flop
+and inverter are chosen to match the handshake branch's delay. The target for 1.1 is the setup and
+hold slack of every port through the models within 10 ps of flat timing at SS and FF, with the
+derates left out of both. The reset pins are apart, because their bound counts no clock latency
+while the models keep it inside their arcs.
+
+Core reset in the configuration domain
+--------------------------------------
+
+``cfg_regs`` sees the core's reset through its own ``sync_2ff`` on ``cfg_clk``, fed by the root of the
+core's reset tree, and every decision that depends on it (``STATUS.CORE_RESET``, the WEIGHT_CMD
+refusal, the end and the response code of a commit, and the frame events) takes that one output
+flop. The frame toggles pass two configuration flops before their compare, the same depth as the
+reset, so the change that a core reset makes to them arrives no earlier than ``CORE_RESET``. The
+``sync_2ff`` keeps two flops in 1.1. With a third flop there a done toggle could reach its compare and
+set ``FRAME_DONE`` and ``irq`` before ``CORE_RESET`` masks the events, and these bits must keep their
+values over a core reset.
 
 Effect of each reset
 --------------------
@@ -652,8 +750,13 @@ edges at least, because the first edge can fall inside the flop's setup window, 
 reset is low for at least N - 1 cycles. One such cycle clears every flop of the domain, those behind
 clock gates included, because the gate's enable includes the inverted reset and opens in time for
 the next edge. The core reset needs more, because the configuration side must end a pending commit
-before the core leaves reset. The release through ``reset_sync`` adds two or three edges, which are
-not counted.
+before the core leaves reset. The release through ``reset_sync`` adds three or four edges in 1.1 and
+two or three in 1.0, which are not counted.
+
+The lengths are the same in both releases. Every step below counts from the synchronized reset, and
+the third stage of 1.1 delays its fall and its rise by one edge alike, so a pin low for N cycles
+still gives at least N - 1 cycles of synchronized reset. Longer minimums would only add a rule for the
+SoC's reset controller.
 
 .. list-table:: ``core_rst_n``, 7 core cycles
    :header-rows: 1
@@ -664,8 +767,8 @@ not counted.
    * - The first core edge can miss the pin, so the synchronized reset can be one cycle shorter than
        the pin's low time.
      - 1
-   * - The ``sync_2ff`` in ``cfg_regs`` samples the reset at the next configuration edge, at most two
-       core edges later, and shows ``CORE_RESET`` one configuration edge after that.
+   * - The ``sync_2ff`` in ``cfg_regs`` samples the synchronized reset at the next configuration edge,
+       at most two core edges later, and shows ``CORE_RESET`` one configuration edge after that.
      - 4
    * - At its next edge the configuration side ends a pending commit with SLVERR and drops
        ``wgt_req``. The core must still be in reset at that edge, so no stale commit is written
@@ -757,11 +860,18 @@ the database with the chains and have no RTL module. The clock gates are ICG cel
      - count
      - reason
    * - ``reset_sync`` of ``core_rst_n``
-     - 2
+     - 3 in 1.1, 2 in 1.0
      - synchronizer of an asynchronous pin, bypassed in scan mode
    * - ``reset_sync`` of ``cfg_rst_n``
-     - 2
+     - 3 in 1.1, 2 in 1.0
      - synchronizer of an asynchronous pin, bypassed in scan mode
+   * - ``reset_copy`` ``u_core_reset_west`` and ``u_core_reset_east`` (1.1)
+     - 2
+     - copies of the core's third stage, plain DFFHQNx1 cells that the scan swap leaves alone, with
+       the pin at D in scan mode
+   * - ``reset_copy`` ``u_cfg_reset_north`` and ``u_cfg_reset_bvalid`` (1.1)
+     - 2
+     - copies of the configuration side's third stage, as above
    * - ``sync_2ff`` of the BIST request in the core
      - 2
      - crossing from ``tck``

@@ -58,6 +58,21 @@ Changes after freeze
        read the RTL optimised and passed in the two that did not, on the same blocks. The eighth run's
        record gives the trial on a floorplan database, in which the ordinary check proved 12,832 of
        12,832 registers against 12,864 of 12,877 before.
+   * - Release 1.1, the first ECO on release 1.0. Each of the two ``reset_sync`` wrappers of the top
+       gets a third stage ``u_third``, which roots its domain's reset tree, so every flop of a domain
+       enters and leaves reset one edge later. Copies of the third stage (``reset_copy``) beside the
+       handshake gates drive the gates' reset inputs, and the view of the core reset in ``cfg_regs``
+       stays a two-flop ``sync_2ff`` fed by the root (design review E1 to E5). The change is a patch
+       applied to a copy of the 1.0 sources and a layout script on 1.0's routed database, and the
+       1.0 sources are unchanged.
+     - ``make handoff-compare`` on the ninth run's views. The models read the hold of the gated
+       outputs 176.5 ps (``m_axis_tvalid``) and 174.6 ps (``s_axil_wready``) better than flat timing
+       at SS, and 97.8 ps (``s_axil_wready``) better at FF. A model has one clock-to-output arc per
+       edge, from the late path, which at these outputs started at the reset synchronizer and ran
+       through the reset net's buffer tree (read on the seventh and ninth runs), while the early path starts at
+       the handshake register.
 
 The bench (all nine runs, 14 of 14 items, same figures) and the four-state reset check passed on the
-``box_decode`` change before the ninth run. The ninth run is the first from synthesis with it.
+``box_decode`` change before the ninth run. The ninth run is the first from synthesis with it. No
+result of the bench or the four-state reset check on the patched RTL of release 1.1 is recorded here.
+Those results belong to the first ECO's record, which has not been written yet.
