@@ -18,8 +18,7 @@ foreach net [$block getNets] {
 }
 set start_insts [llength [$block getInsts]]
 
-# fill is taken out for the route, as in the flow, and put back as it was after it, but where a new cell stands.
-# with the fill in, the router's first pass left 1,586 markers, most of them M1 and M2 spacing
+# fill is taken out for the route, as in the flow, and put back as it was after it, but where a new cell stands
 proc is_fill {inst} {
   return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
 }
@@ -370,36 +369,89 @@ note "eco1 nets rerouted: [dict size $touched]"
 check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
 if {![design_is_routed]} { error "eco1: nets left unrouted" }
 
-# fill as it was, but under the new cells, and new fill in the gaps left beside them
-set new_boxes [dict create]
-foreach entry $added {
-  set box [[lindex $entry 0] getBBox]
-  dict lappend new_boxes [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set fill_left_out {}
-foreach fill $fills {
-  lassign $fill name master_name x y orient status
-  set master [master $master_name]
-  set right [expr {$x + [$master getWidth]}]
-  set under 0
-  if {[dict exists $new_boxes $y]} {
-    foreach span [dict get $new_boxes $y] {
-      if {$x < [lindex $span 1] && $right > [lindex $span 0]} { set under 1 }
+# fill as it was, but under the new cells, and the kit's fill cells, widest first, in the gaps left beside
+# them. filler_placement would take out and replace all the fill of the block
+proc restore_fill {} {
+  global fills added block rows
+  set new_boxes [dict create]
+  foreach entry $added {
+    set box [[lindex $entry 0] getBBox]
+    dict lappend new_boxes [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set left_out {}
+  foreach fill $fills {
+    lassign $fill name master_name x y orient status
+    set master [master $master_name]
+    set right [expr {$x + [$master getWidth]}]
+    set under 0
+    if {[dict exists $new_boxes $y]} {
+      foreach span [dict get $new_boxes $y] {
+        if {$x < [lindex $span 1] && $right > [lindex $span 0]} { set under 1 }
+      }
+    }
+    if {$under} {
+      lappend left_out $name
+      continue
+    }
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus $status
+  }
+  note "eco1 fill cells left out under the new cells: [llength $left_out], [join $left_out {, }]"
+
+  set spans [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict for {y boxes} $new_boxes {
+      if {$y < [$box yMax] && [lindex [dict get $rows $y] 3] > [$box yMin]} {
+        dict lappend spans $y [list [$box xMin] [$box xMax]]
+      }
     }
   }
-  if {$under} {
-    lappend fill_left_out $name
-    continue
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    dict for {y boxes} $new_boxes {
+      if {$y < [$box yMax] && [lindex [dict get $rows $y] 3] > [$box yMin]} {
+        dict lappend spans $y [list [$box xMin] [$box xMax]]
+      }
+    }
   }
-  set cell [odb::dbInst_create $block $master $name]
-  $cell setOrient $orient
-  $cell setLocation $x $y
-  $cell setPlacementStatus $status
+  set masters {}
+  foreach name $::env(FILL_CELLS) {
+    if {[string match *_R $name]} { lappend masters [list [master $name] [[master $name] getWidth]] }
+  }
+  set masters [lsort -integer -decreasing -index 1 $masters]
+  set count 0
+  dict for {y taken} $spans {
+    lassign [dict get $rows $y] row left right
+    set start $left
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list $right $right]]] {
+      lassign $span span_left span_right
+      # a gap narrower than a site, such as at the keep-out's edge, stays empty as in the flow
+      while {$span_left - $start > 0} {
+        set placed 0
+        foreach pair $masters {
+          lassign $pair master width
+          if {$width <= $span_left - $start} {
+            set cell [odb::dbInst_create $block $master ECO1_FILLER_$count]
+            incr count
+            $cell setOrient [$row getOrient]
+            $cell setLocation $start $y
+            $cell setPlacementStatus PLACED
+            set start [expr {$start + $width}]
+            set placed 1
+            break
+          }
+        }
+        if {!$placed} break
+      }
+      set start [expr {max($start, $span_right)}]
+    }
+  }
+  note "eco1 fill cells added beside the new cells: $count"
 }
-note "eco1 fill cells left out under the new cells: [llength $fill_left_out], [join $fill_left_out {, }]"
-set before_fill [llength [$block getInsts]]
-filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
-note "eco1 fill cells added beside the new cells: [expr {[llength [$block getInsts]] - $before_fill}]"
+restore_fill
 check_placement
 source flow/scripts/global_connect.tcl
 note "eco1 instances: $start_insts before, [llength [$block getInsts]] after"

@@ -13,9 +13,20 @@ gds = "build/flow/results/asap7/dethead/eco1/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/dethead/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_core_reset_sync.u_third*", "u_cfg_reset_sync.u_third*", "u_core_reset_west.*", "u_core_reset_east.*",
-  "u_cfg_reset_north.*", "u_cfg_reset_bvalid.*", "eco1_*", "FILLER_*", "ECO1_FILLER_*"]
-reason = "the ECO adds the third reset stages, their copies beside the handshake gates and the cells between them on free sites beside the cells they serve; the fill under them is left out and the gaps beside them get new fill"
+reason = "the ECO only adds cells, the third reset stages, their copies beside the handshake gates and the cells between them, on free sites beside the cells they serve, and no cell of release 1.0 moves"
+
+# the ECO's own targets: the cells that the change needs and no other change of placement
+[[goal]]
+figure = "cells_added"
+max = 20
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [power]
 # feed points written by scripts/gen_bumps.py
