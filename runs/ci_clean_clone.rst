@@ -92,3 +92,15 @@ legalization reach, the shorter resets run and the frame run's new last frame), 
 and the locked limits beside the checkout, ended with ``rc 0`` in 21 min 18 s (1,278 s), run beside
 the ninth run's detailed route. Bench 14 of 14, coverage 4 of 4, mutants 2 of 2 and the placement
 checks passed, and every planted fault failed its check.
+
+Clean clone of ``ae1f92f``
+--------------------------
+
+``.ci/run`` on a fresh clone of ``ae1f92f`` (the bench for both releases, the first ECO's patch,
+scripts and configuration, and the model comparison without the derates), with an empty HOME, ended
+with ``rc 0`` in 16 min 5 s (15:43:07 to 15:59:12). The clone had no locked limits beside it, so the
+lock check of both configurations read N/A. The patched copy's design and bench passed 14 of 14 items
+in 216 s, and its four-state reset check passed. For release 1.0, bench 14 of 14, coverage 4 of 4,
+mutants 2 of 2 items in 621 s and the placement checks passed, and every planted fault failed its
+check. The ECO's placement on four threads and a router check of 1.0's block, stopped after 8 min,
+ran beside it.

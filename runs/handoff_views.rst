@@ -378,3 +378,306 @@ the port, ``-path_delay max`` and ``min``):
 
 The spreads are larger than the model differences by the derate and the load, as before. The start
 points of these paths were not read in this run.
+
+Release 1.0 without the derates
+-------------------------------
+
+``make handoff-compare`` now leaves sign-off's ``set_timing_derate`` commands out of both sessions, the
+flat one and the one through the model, as the target for release 1.1 asks. ``HANDOFF_COMPARE_DERATES=in``
+keeps them in the flat session as before. Each session writes back the constraints it holds and counts
+the derates in them, and the summary fails when that count does not fit the setting. The summary lists
+every port whose setup or hold through the model differs from flat timing by more than
+``HANDOFF_COMPARE_LIMIT`` (10 ps by default) at each corner, keeps the reset pins apart and ends with
+one verdict line. A missing or unreadable report, a port on one side only and a check timed on one
+side only each fail it too. ``make handoff-compare-fault`` breaks copies of the reports and sees the
+summary fail on each of them.
+
+Release 1.0 was compared on copies of the ninth run's three models and hand-off netlist, with the ninth
+run's sign-off folder, at SS and FF in func mode. The run took 219 s. The same run with
+``HANDOFF_COMPARE_DERATES=in`` gave every port's setup and hold slack exactly as in the ninth run's
+reports, so the derates are the only change between the two.
+
+.. code-block:: text
+
+   handoff_compare FAIL 254 ports beyond 10 ps (SS 150, FF 104), 0 faults, derates out
+   handoff_compare FAIL 749 ports beyond 10 ps (SS 375, FF 374), 0 faults, derates in
+
+The table gives the largest difference of each group, model minus flat in ps, with the derates out. Of
+the 421 ports of the netlist, 43 are untimed on both sides (``scan_en`` and 36 bits of
+``m_axis_tdata`` among them) and are not compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 16 16 16 16
+
+   * - ports
+     - count
+     - setup, SS
+     - hold, SS
+     - setup, FF
+     - hold, FF
+   * - stream, AXI4-Lite, TAP and scan inputs
+     - 226
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+   * - ``s_axis_tready``
+     - 1
+     - +0.5
+     - +95.0
+     - +0.5
+     - +40.3
+   * - stream output
+     - 130
+     - +2.4
+     - +149.7
+     - +2.1
+     - +69.6
+   * - AXI4-Lite outputs and ``irq``
+     - 42
+     - +1.6
+     - +146.7
+     - +1.2
+     - +82.1
+   * - ``tdo``, ``tdo_en``
+     - 2
+     - +0.3
+     - +10.0
+     - +0.3
+     - +5.0
+   * - ``scan_out``
+     - 16
+     - +15.8
+     - +19.6
+     - +18.1
+     - +6.7
+   * - resets, not counted
+     - 3
+     - +406.2
+     -
+     - +238.5
+     -
+
+Every input now reads the same slack through the model as flat, so the derates made up the whole of
+the input differences. Setup at the functional outputs is within 2.4 ps. The ports beyond 10 ps fall
+into three kinds, each read from the flat paths and the model's arcs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 48
+
+   * - ports
+     - SS
+     - FF
+     - cause
+   * - the seven handshake outputs, hold
+     - 7, +95.0 to +149.7
+     - 7, +40.3 to +82.1
+     - the model's late path starts at the reset synchronizer, the flat early path at the port's own
+       register
+   * - other registered outputs, hold
+     - 128, +12.3 to +24.4
+     - 90, +10.1 to +12.0
+     - early and late delays of the same path differ by the pin capacitance range of the libraries
+   * - ``scan_out``, setup or hold
+     - 15, setup +2.3 to +15.8, hold +5.3 to +19.6
+     - 7, setup +10.2 to +18.1
+     - the model's arc falls short of the flat late arrival where the last net to the port is long
+
+The other registered outputs are the 92 timed bits of ``m_axis_tdata`` (+20.3 to +24.4), the 32 bits of
+``s_axil_rdata`` (+17.5 to +19.0), ``m_axis_tlast``, ``s_axil_bresp[1]``, ``s_axil_rresp[1]`` and ``irq``
+at SS, and 90 bits of ``m_axis_tdata`` at FF. ``tdo`` reads +10.0 ps hold at SS, at the limit but not
+beyond it. The reset pins differ by up to 406.2 ps for the reason given in the sixth run.
+
+Handshake outputs
+~~~~~~~~~~~~~~~~~
+
+The late and early path to each gated output were read in one flat OpenSTA session per corner, with the
+hand-off netlist, sign-off's SPEF and the flat SDC of ``make handoff-compare`` without the derates
+(``report_checks -to`` the port, ``-path_delay max`` and ``min``). Arrivals are in ps at the port, with
+the clock arrival at the start point in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 22 14 26 14
+
+   * - output
+     - corner
+     - late path from
+     - late arrival
+     - early path from
+     - early arrival
+   * - ``s_axis_tready``
+     - SS
+     - ``u_core_reset_sync.u_second``
+     - 730.9 (357.1)
+     - ``u_axis_in.s_axis_tready_q``
+     - 620.5 (348.1)
+   * - ``m_axis_tvalid``
+     - SS
+     - ``u_core_reset_sync.u_second``
+     - 703.2 (357.1)
+     - ``u_axis_out.m_axis_tvalid_q``
+     - 535.8 (359.6)
+   * - ``s_axil_awready``
+     - SS
+     - ``u_cfg_reset_sync.u_second``
+     - 713.1 (413.8)
+     - ``u_cfg_regs.write_ready``
+     - 555.9 (402.6)
+   * - ``s_axil_wready``
+     - SS
+     - ``u_cfg_reset_sync.u_second``
+     - 714.4 (413.8)
+     - ``u_cfg_regs.write_ready``
+     - 557.1 (402.6)
+   * - ``s_axil_bvalid``
+     - SS
+     - ``u_cfg_reset_sync.u_second``
+     - 712.6 (413.8)
+     - ``u_cfg_regs.bvalid``
+     - 565.3 (401.7)
+   * - ``s_axil_arready``
+     - SS
+     - ``u_cfg_reset_sync.u_second``
+     - 712.5 (413.8)
+     - ``u_cfg_regs.arready``
+     - 557.2 (402.6)
+   * - ``s_axil_rvalid``
+     - SS
+     - ``u_cfg_reset_sync.u_second``
+     - 710.0 (413.8)
+     - ``u_cfg_regs.rvalid``
+     - 555.4 (402.5)
+   * - ``s_axis_tready``
+     - FF
+     - ``u_core_reset_sync.u_second``
+     - 406.4 (215.3)
+     - ``u_axis_in.s_axis_tready_q``
+     - 358.7 (210.0)
+   * - ``m_axis_tvalid``
+     - FF
+     - ``u_core_reset_sync.u_second``
+     - 385.0 (215.3)
+     - ``u_axis_out.m_axis_tvalid_q``
+     - 311.5 (221.7)
+   * - ``s_axil_awready``
+     - FF
+     - ``u_cfg_reset_sync.u_second``
+     - 402.1 (242.4)
+     - ``u_cfg_regs.write_ready``
+     - 314.9 (236.3)
+   * - ``s_axil_wready``
+     - FF
+     - ``u_cfg_reset_sync.u_second``
+     - 402.5 (242.4)
+     - ``u_cfg_regs.write_ready``
+     - 315.1 (236.3)
+   * - ``s_axil_bvalid``
+     - FF
+     - ``u_cfg_reset_sync.u_second``
+     - 401.5 (242.4)
+     - ``u_cfg_regs.bvalid``
+     - 318.7 (235.4)
+   * - ``s_axil_arready``
+     - FF
+     - ``u_cfg_reset_sync.u_second``
+     - 401.5 (242.4)
+     - ``u_cfg_regs.arready``
+     - 315.4 (236.3)
+   * - ``s_axil_rvalid``
+     - FF
+     - ``u_cfg_reset_sync.u_second``
+     - 400.3 (242.4)
+     - ``u_cfg_regs.rvalid``
+     - 314.2 (236.2)
+
+Every late path runs from the synchronizer's DFFASRHQNx1 through an AOI21x1 and an INVx4 to pin B of
+the gate's AND2x2 and out through the output buffer (BUFx2, or BUFx3 and BUFx16f on
+``s_axis_tready``). ``m_axis_tvalid`` has a BUFx5 ahead of the AND2. Every early path runs from the
+port's own SDFHx1 register through an INVx1 to pin A of the same AND2 and the same buffers. The start
+points of ``s_axil_rvalid``, ``s_axis_tready`` and ``m_axis_tvalid`` are those found in the seventh
+run. The model's hold arc is the late path on its faster edge, 703.8 ps on ``s_axil_wready`` at SS
+against a flat late rise of 704.2 ps, while flat hold takes the early path at 557.1 ps.
+
+Other outputs
+~~~~~~~~~~~~~
+
+On the other registered outputs the late and early path share the start point and every cell, and
+the model's hold arc again equals the flat late arrival on the faster edge (``m_axis_tdata[32]`` at SS:
+541.4 ps through the model, 541.7 ps flat). The early path of the same cells arrives 24.7 ps sooner,
+16.6 ps of it at the register's clock pin (349.6 against 366.2 ps), although no derate is set. The
+kit's libraries give each input pin a capacitance range (``rise_capacitance_range`` and
+``fall_capacitance_range``, 0.87 to 1.16 fF on one INVBUF input), and the early path is timed with
+the lower bound. The reports give the same net both loads, for example 10.5 against 11.1 fF on
+``cfg_clk_delay_77223/Y``. The spread is 12.3 to 24.4 ps at SS and 5.5 to 12.0 ps at FF over the 128
+timed outputs of this kind.
+
+Each ``scan_out`` port is driven by ``scan_out_buf_N`` (BUFx4) over a long net. Flat timing gives that
+net 10.8 to 79.6 ps of wire delay at SS, with up to 287 ps of slew at the port, and the model carries
+it as a pin capacitance of 6.2 to 36.7 fF. The model's arc falls short of the flat late arrival by
+2.3 to 15.8 ps at SS and 2.9 to 18.1 ps at FF, most on the long nets (``scan_out[8]``: 72.1 ps of wire,
+649.3 ps through the model against 665.1 ps flat). At hold the shortfall offsets the spread above, so
+the FF hold figures of the scan outputs lie between -6.2 and +6.7 ps. How ``write_timing_model``
+reduces the net was not traced.
+
+Moving the reset state off the gates removes the first kind only. The handshake outputs would then
+differ at hold by the spread of their own path, which on the other registered outputs is 12.3 to
+24.4 ps at SS and 5.5 to 12.0 ps at FF. The 10 ps target would still be missed at SS on every timed
+functional output, and the ``scan_out`` setup differences are not touched by the change. This is an
+estimate from release 1.0's figures, and no 1.1 view has been compared.
+
+Faults
+~~~~~~
+
+``make handoff-compare-fault`` gave a PASS on the whole reports with a limit of 100,000 ps and a FAIL on
+each broken copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - broken input
+     - result
+   * - limit of 0.1 ps
+     - ``handoff_compare FAIL 306 ports beyond 0.1 ps (SS 153, FF 153), 0 faults``
+   * - flat SS report cut at 9,000 bytes
+     - ``fault: .../flat_SS.tsv: line 219 cannot be read: 's_axil_rd'``
+   * - FF model report missing
+     - ``fault: .../model_FF.tsv is missing``
+   * - ``s_axis_tready`` renamed in the SS model report
+     - ``fault: SS: 1 port of the netlist missing from the model: s_axis_tready``
+   * - eight derates in the SS reports, setting out
+     - ``fault: .../model_SS.tsv: the session held 8 derates, although the setting leaves them out``
+   * - no derate in the SS flat report, setting in
+     - ``fault: .../flat_SS.tsv: the session held no derate, although the setting keeps them``
+
+Each line with a fault ended in ``handoff_compare FAIL``. A report cut at a line ending gives ``the end
+line is missing``, and a report short of one port gives ``the end line counts 423 ports, the report
+holds 422``.
+
+Not checked
+~~~~~~~~~~~
+
+TT was not compared. Paths were read for the seven handshake outputs, the 16 scan outputs, ``irq``,
+``m_axis_tlast``, ``m_axis_tdata[32]`` and ``[12]``, ``s_axil_rdata[31]``, ``s_axil_bresp[1]``,
+``tdo`` and ``tdo_en``. The causes of the other ports beyond the limit are inferred from those of the
+same kind. The capacitance range was read from the reports and the libraries and was not confirmed by
+a run without it.
+
+Commands
+~~~~~~~~
+
+Run from the repository on copies of the ninth run's models and hand-off netlist, each named with
+``-o``, so that make rebuilds no view. The path readings came from OpenSTA sessions on the same flat
+SDC, which are not in the repository.
+
+.. code-block:: text
+
+   C=/var/cache/dethead/compare10
+   S=/var/cache/dethead/r9_build/signoff/dethead
+   KEEP="-o $C/handoff/lib/dethead_SS.lib -o $C/handoff/lib/dethead_FF.lib -o $C/handoff/lib/dethead_TT.lib -o $C/handoff/dethead.v"
+   make handoff-compare HANDOFF=$C/handoff SIGNOFF_DIR=$S HANDOFF_COMPARE=$C/out $KEEP
+   make handoff-compare-fault HANDOFF=$C/handoff HANDOFF_COMPARE=$C/out
+   make handoff-compare HANDOFF=$C/handoff SIGNOFF_DIR=$S HANDOFF_COMPARE=$C/in HANDOFF_COMPARE_DERATES=in $KEEP

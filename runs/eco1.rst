@@ -1,0 +1,158 @@
+First ECO on release 1.0
+========================
+
+Release 1.1 takes the reset state of the handshake gates from copies of a third reset stage beside them
+(design specification, section Handshake gates). The RTL change is ``eco/eco1.patch``, which ``make
+eco1-source`` applies to a copy of the 1.0 sources in ``build/eco1/src``. The layout change is
+``eco/eco1.tcl``, run by ``make eco1-layout`` on 1.0's signed-off database (the ECO stage's block,
+``eco/6_final.odb``) in the flow variant ``eco1``. Every figure below was taken on the ninth run's
+database, copied unchanged into the build folder, since the 1.0 flow's inputs have not changed since
+``0db2799`` (``scripts/flow_stamps.py`` kept every stage).
+
+The change
+----------
+
+The script adds 20 cells and changes the pins of 13 existing nets. It places each new cell on the free
+sites nearest to the cell it stands beside, then legalizes the new cells with every other cell locked
+(no move).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - cells
+     - placed beside
+     - function
+   * - ``u_core_reset_sync.u_third``, ``u_cfg_reset_sync.u_third`` (DFFASRHQNx1, two TIEHIx1 each)
+     - the second stage
+     - third stage, root of the domain's reset tree. The scan-mode mux that took the second stage
+       takes the third
+   * - ``eco1_core_third_d``, ``eco1_cfg_third_d`` (INVx1)
+     - the second stage
+     - inverts the second stage into the third, whose QN then has the pin's polarity
+   * - ``eco1_*_settled_mux`` (AOI21x1) and ``eco1_*_settled_inv`` (INVx1)
+     - the second stage
+     - the copies' D input: the second stage, or the pin in scan mode
+   * - ``u_core_reset_west.u_flop``, ``u_core_reset_east.u_flop`` (DFFHQNx1, RVT)
+     - the handshake register of ``s_axis_tready`` and ``m_axis_tvalid``, on its clock net
+     - copy of the core's third stage
+   * - ``u_cfg_reset_north.u_flop`` (LVT), ``u_cfg_reset_bvalid.u_flop`` (RVT)
+     - the register of ``s_axil_awready`` and ``s_axil_wready``, and that of ``s_axil_bvalid``
+     - copies of the configuration side's third stage
+   * - ``eco1_*_reset_*_inv``
+     - the inverter of the handshake branch, of the same kind (INVx1, INVx2 for the four gates of the
+       north copy)
+     - drives pin B of the gates
+
+The flavours of the copies were chosen on placement estimates with the derates left out. A copy of the
+handshake register's own flavour (LVT) reached its gate 25 to 30 ps before the handshake register did at
+SS on ``m_axis_tvalid``, ``s_axis_tready`` and ``s_axil_bvalid``, whose registers carry more load on QN.
+With RVT copies there, the two inputs of every gate arrive within 7.6 ps of each other at SS and FF
+(``eco1_summary.rpt``, A through the handshake register, B through the copy):
+
+.. code-block:: text
+
+   eco1 slow m_axis_tvalid rise: A max 647.1 A min 626.9 B max 644.2 B min 628.0
+   eco1 slow s_axil_bvalid fall: A max 599.6 A min 581.7 B max 592.0 B min 577.8
+   eco1 fast s_axis_tready fall: A max 444.3 A min 431.5 B max 435.5 B min 425.2
+
+The new registers' paths, on the same estimates, have setup slack of 665 ps or more and hold slack of
+27.1 ps or more at FF (``u_cfg_reset_sync.u_third/D``).
+
+Checks on the placed change
+---------------------------
+
+With the route left out, the script's placement and fill steps wrote the changed database, in which
+only the 33 nets below have no wires, and sign-off read it through a copy of the configuration
+pointed at it (``--only frozen,equiv,structure,crossings``). The fill under the new cells (25 cells)
+is left out and 26 fill cells fill the gaps beside them. ``filler_placement`` is not used, because it
+takes out and replaces all 150,246 fill cells of the block.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 63 s
+   PASS  crossings    12 of 12 items passed, 157 s
+   PASS  frozen       5 of 5 items passed, 228 s
+   PASS  equiv        6 of 6 items passed, 235 s
+
+``equiv`` proved the changed netlist equal to the patched RTL as synthesized by ``make eco1-synth``.
+The frozen check gave 20 cells added and none removed, resized or moved, and the configuration's
+goals on those three figures passed. Its first run failed on the ``except`` list of the new cells,
+which matched no change, since added cells change none of the kept items. The list is gone.
+
+The route
+---------
+
+The plan asks for a trial route of the change's nets on 1.0's database first, with the ordinary
+incremental route. The stage clears the wires of the 33 nets that the change touches (every net of a new
+cell, the two second-stage outputs, the five clock leaf nets that gain a register, the old reset nets
+of the gates, the scan-mode select and the two pin-and-select nets), runs ``global_route
+-start_incremental`` and ``-end_incremental``, then ``detailed_route`` with the flow's settings on eight
+threads.
+
+First trial, with the fill in place. The router's first pass took 56 min 14 s with a peak of 41.2 GB and
+ended with 1,586 markers, most of them M1 and M2 spacing. The wire grew by 176 um to 708,704 um. The run
+was stopped 2 min into the second pass.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1586.
+   Viol/Layer          M1     M2     M3     V3     M4     V4     M5
+   Metal Spacing      621    866      7      0      1      0      0
+   Short                0     22     20      0      3      0      1
+   [INFO DRT-0267] cpu time = 07:10:34, elapsed time = 00:56:14, memory = 39285.86 (MB), peak = 41195.73 (MB)
+
+Second trial, with the fill taken out for the route and put back after it, as the flow does. The first
+pass counted the same markers at the same points (620 at 40%, 1,586 at its end), so the fill was not
+their cause. The second pass took 52 min 38 s and left 1,492, with the M1 spacing markers unchanged
+and those on M2 down by two. The third pass stopped after 4 min on a pin of a net that the change does
+not touch:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1492.
+   Viol/Layer          M1     M2     M3
+   Metal Spacing      621    864      1
+   Short                0      6      0
+   [INFO DRT-0267] cpu time = 06:46:32, elapsed time = 00:52:38, memory = 37818.75 (MB), peak = 39706.38 (MB)
+   [ERROR DRT-1231] Pin u_payload_store.u_p0.rdata_reg\[3\]$_DFF_P_/SI does not have access point
+
+The stage would clear that net's wires and route again, but a further route of an hour or more a pass
+on markers that the router does not reduce was not started, and the trial was stopped at 2 h 16 min.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 16 34
+
+   * - trial
+     - first pass
+     - second pass
+     - peak memory
+     - end
+   * - fill in place
+     - 56 min 14 s, 1,586 markers
+     - stopped after 2 min
+     - 41.2 GB
+     - stopped by hand
+   * - fill out
+     - 65 min 32 s, 1,586 markers
+     - 52 min 38 s, 1,492 markers
+     - 39.7 GB
+     - DRT-1231 in the third pass, stopped
+
+Both trials ran on eight threads, the second beside bench and mutant runs on four. Neither finished,
+so the change's wires, the frozen check's figures, the slack after the change and the model comparison
+of release 1.1 are still to come.
+
+Open
+----
+
+The markers keep the same count and layers through every pass, and the router does not clear them, so
+they are most likely in 1.0's routed block as the router reads it back rather than caused by the
+change. A check of the unchanged block by the router's own checker (``drt::check_drc``, fill out) was
+started to settle this and had not ended at the time of this record. The next steps, in the order
+that the plan gives: a held-net route of the 33 nets, and failing that a detailed route of the whole
+block from 1.0's kept guides with placement, pins and outline frozen, whose time (3 h 23 min in the
+ninth run) then sets the ECO's share of a rebuild. A target for nets rerouted waits for the route that
+finishes. ``make signoff`` runs the ECO's layout before both sign-offs, since its route needs up to
+41 GB, and so neither the whole rebuild nor the sign-off of release 1.1 has been run.
