@@ -37,6 +37,19 @@ It also carries the 25 ps hold margin, the fanout limit of 64, the extraction's 
 larger M2 and M3 global-route adjustments, the SRAM clock feed chosen by arrival, the tree stage's move
 of registers off branch nets and the 60 um legalization reach at global route.
 
+Release 1.1, the first ECO on release 1.0, is in progress and not signed off (`runs/eco1.rst`). It
+takes the reset state of the handshake gates from copies of a third reset stage beside them, so that
+the hand-off models' one clock-to-output arc matches the early path (design specification, section
+Handshake gates). The RTL change is `eco/eco1.patch`, applied by make to a copy of the 1.0 sources,
+and the layout change is `eco/eco1.tcl` on 1.0's signed-off database. On the patched copy the bench
+passes 14 of 14 items, coverage is 100% of lines and branches and every mutant of the draw is caught
+(runs on the patched copy with the bench of `d4ef428`). The placed change adds 20 cells and moves none, and sign-off's `equiv`,
+`structure`, `crossings` and `frozen` pass on it (`runs/eco1.rst`, commit `286e68f`). The incremental
+route of its 33 nets has not finished in two trials: each pass of the router over 1.0's routed block
+takes about an hour and 39 to 41 GB and leaves some 1,500 markers that it does not clear. So the
+whole sign-off of release 1.1, its own checks and its model comparison are still to come, and
+`make signoff` has not been run with the ECO in it. The table is release 1.0's.
+
 The figures below come from the ninth run's sign-off at `0db2799` and its own checks, unless a row
 says otherwise.
 
@@ -83,14 +96,16 @@ the block off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, placement through global placement with its checks, the early sign-off run on the placed database, the four-state reset check, and the planted faults that each of the project's own checks must fail on (tests/cases/*_fault) |
+| `make ci` | the test command: bench and mutants through `signoff`, the lock, design and bench of release 1.1's patched copy and its four-state reset check, placement through global placement with its checks, the early sign-off run on the placed database, the four-state reset check, and the planted faults that each of the project's own checks must fail on (tests/cases/*_fault) |
 | `make bench` | `signoff run signoff/dethead.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, with a database saved after each under `build/flow/results/` |
 | `make layout` | the flow to GDS. A stage is kept while the content of its inputs is unchanged (`scripts/flow_stamps.py`), and redone with all after it once they change |
-| `make signoff` | `make layout` and `make eco`, then the whole `signoff run signoff/dethead.toml` (with `SIGNOFF_FLAGS`, such as `--record` or `--release`), `make own-checks` and `make handoff` on the final database; it ends with the verdict and fails if any of the three fails |
+| `make signoff` | `make layout`, `make eco` and release 1.1's layout and synthesis, then side by side the whole `signoff run` of `signoff/dethead.toml` and of `signoff/dethead_eco1.toml` (with `SIGNOFF_FLAGS`, such as `--record` or `--release`) with the own checks of each (`build/own`, `build/own_eco1`), and `make handoff` on release 1.1's database; it ends with both verdicts and fails if any part fails |
+| `make eco1-source`, `make eco1-synth`, `make eco1-layout` | release 1.1: `eco/eco1.patch` applied to a copy of the 1.0 sources in `build/eco1` with its own design file, that copy synthesized as 1.0 was (for `equiv`), and `eco/eco1.tcl` on 1.0's final database in the flow variant `eco1`, then the final report and GDS |
 | `make own-checks` | the project's own checks on the final database: chain trace and report (`runs/scan_chains.rst`), shift through all 16 chains and BIST through the TAP in a gate-level Verilator model, SLVT share, floorplan and the four-state reset check. A miss needs a row without a colon in `signoff/pending` |
 | `make clock-tree` | insertion delay and skew per clock and corner for register sinks and SRAM clock pins, one OpenSTA session a corner on sign-off's extraction; part of `make own-checks` |
-| `make handoff` | the hand-off views under `build/handoff/` (GDS, LEF abstract, Liberty models at SS, TT and FF, netlists with and without physical cells, SPEF per corner, each mode's SDC, the ordered chain description), each read back in the tool that consumes it; none is committed |
+| `make handoff` | the hand-off views of release 1.1 under `build/handoff/` (GDS, LEF abstract, Liberty models at SS, TT and FF, netlists with and without physical cells, SPEF per corner, each mode's SDC, the ordered chain description), each read back in the tool that consumes it; none is committed. `HANDOFF_DATABASE` and `SIGNOFF_DIR` select another database |
+| `make handoff-compare` | each port's setup and hold through the models against flat timing at SS and FF, with the derates out of both sessions (`HANDOFF_COMPARE_DERATES=in` keeps them in the flat one), every port beyond `HANDOFF_COMPARE_LIMIT` (10 ps) listed and one verdict line; `make handoff-compare-fault` shows it failing on broken reports |
 | `make eco` | the ECO stage on the routed block in a flow variant of its own (`flow/scripts/eco.tcl`): sign-off's extraction of the routed block, threshold-flavour swaps against slew and hold misses, then the final report and GDS. It reports a register on a clock tree's branch net. With `ECO_REROUTE=1` it also moves such a register to the nearest sink net of its tree and buffers what swaps leave, and then routes the changed nets in a detailed route of the whole block with every other net held |
 | `make drc-map` | detailed-route markers of one pass against cell and pin density, with `make drc-map-picture` for `runs/` |
 | `make picture-final` | the final database without wires, mesh or fill, as `runs/layout_final.png` |
@@ -103,6 +118,12 @@ the block off.
 
 ## Open items
 
+- Release 1.1's route: the ordinary incremental route of the change's 33 nets did not finish in two
+  trials (first pass 56 and 65 min, second 53 min, 39 to 41 GB on eight threads). The router keeps
+  about 620 M1 and 865 M2 spacing markers through its passes, most likely present in 1.0's routed
+  block as it reads it back, and its third pass stopped with DRT-1231 on a pin of an untouched net.
+  A held-net route and then a detailed route of the whole block from 1.0's kept guides are the next
+  steps, and the latter would add about 3.5 hours to a rebuild (`runs/eco1.rst`).
 - The ECO stage can move a register that the tree builder hangs on a branch net only with
   `ECO_REROUTE=1`, whose route of the changed nets runs the detailed router over the whole block with
   every other net held: its first pass took 1 h 43 min on four threads with 42 GB on the seventh run's
@@ -115,27 +136,29 @@ the block off.
   (`runs/trial_route_layers.rst`). The router writes no marker file for its first pass, so the marker
   map (`make drc-map`) is of the second.
 - The 25 ps hold margin costs about 12,000 hold buffers at the tree stage, against 5,809 with 15 ps.
-- The resets run compares all 381 used weight words once after each sweep, not after each step, so
-  that the nine bench runs took 36.7 s in the ninth run's sign-off beside the release run (42.1 s in
-  the eighth). Each step of a commit sweep writes another word (205, then every 23rd word modulo 381),
-  so a step that damaged a word which a later step of the same sweep commits would not be found. A
-  level-0 start beat offered in the first core cycle after a shortest configuration reset is not
-  checked. Such a beat can still be taken, since `s_axis_tready` follows ENABLE one core edge late, and
-  starts a frame on the reset values (interface specification, Resets during traffic). When TRST falls
-  during an instruction scan in the all-resets step, that scan's Capture-IR value is not checked.
-- The frame run's last frame gives unclipped left and top edges from box centres at x 1088 and y 544,
-  which catches mutant 8 of the draw (`center_x[10]` stuck at 0 in `left`). No run has an unclipped
-  right or bottom edge from a centre at x 1024 or more or at y 512 or more, so a mutant of those bits
-  in `right` or `bottom` would survive. None is in the draw.
+- The resets run compares all 381 used weight words once after each sweep, not after each step. The
+  sweep commits its 16 words in order of their set bits, so a reset that clears bits of a later word's
+  number is found, but a stray write by one step to another word that a later step commits is not
+  (test plan, Not covered by a run). When TRST falls during an instruction scan in the all-resets
+  step, that scan's Capture-IR value is not checked.
+- In release 1.1's scan mode a gate closes one edge after its domain enters reset, so a handshake on
+  the first edge after a reset pin falls would complete while the logic resets. The tester holds the
+  reset pins still in the test modes, and no run exercises it.
 - The workload run sends two of its four frames. Columns 80 to 159 are no longer forced to rank first
   in it.
-- The Liberty models of the hand-off are optimistic against flat timing. On the ninth run's models
-  setup at the ports reads up to 49 ps better, since `write_timing_model` leaves out the OCV derate,
-  the hold of the handshake outputs up to 177 ps better (`m_axis_tvalid`) and the reset pins up to
-  408 ps. `write_timing_model` writes one clock-to-output arc, from the late path, which at those
-  outputs starts at the domain's reset synchronizer (read on the seventh run); the reset pins' bound
-  counts no clock latency, which the model keeps in its arcs (`runs/handoff_views.rst`). The
-  integration notes give the early arrivals and say to close timing on the flat netlist.
+- The Liberty models of release 1.0 are optimistic against flat timing. With sign-off's derates, the
+  ninth run's models read setup at the ports up to 49 ps better, the hold of the handshake outputs
+  up to 176.5 ps better at SS (`m_axis_tvalid`) and 97.8 ps at FF (`s_axil_wready`), and the reset
+  pins up to 408 ps. With the derates out of both sessions, 254 ports are beyond 10 ps (150 at SS, 104
+  at FF). The seven handshake outputs differ at hold by 95.0 to 149.7 ps at SS, since the model's one
+  arc is the late path from the reset synchronizer's second stage (read on the ninth run). 128 other
+  registered outputs differ by 12.3 to 24.4 ps at SS (at most 12.0 ps at FF), since flat timing takes
+  the early path with the lower bound of the libraries' pin capacitance ranges. 15 scan outputs differ
+  at setup by up to 15.8 ps at SS and 7 by up to 18.1 ps at FF, since the model holds their long last
+  net as a pin load (`runs/handoff_views.rst`, Release 1.0 without the derates). Release 1.1 removes
+  the first cause only, so the 10 ps target of release 1.1 will be missed at SS on the registered
+  outputs unless the second cause is dealt with. The integration notes give the early arrivals and
+  say to close timing on the flat netlist.
 - The IR drop is judged with each SRAM at its Liberty power plus the figure of the locked limits
   (85.4 mW for 13 macros), while the specification takes the SRAMs at 46.5 mW in all
   (`runs/trial_grid.rst`). The drop meets the limit either way.
@@ -145,6 +168,7 @@ the block off.
   larger reach lets the legalizer move any cell that far, and the ninth run's largest move was 33.2 um.
 - The setup margin at SS is +9.3 ps in the ninth run (+38.4 ps in the eighth), on a path from the
   MBIST controller into a weight macro, whose clock pin arrives 79 ps before the registers' mean.
-- CI passed in 21 min 18 s on a clean clone of `0db2799` with an empty HOME (`runs/ci_clean_clone.rst`).
-  The commits after it change records, documents and the case generator, whose output is unchanged
-  byte for byte; CI was not run again on them.
+- CI passed in 16 min 5 s on a clean clone of `ae1f92f` with an empty HOME (`runs/ci_clean_clone.rst`),
+  with the patched copy's lock, design and bench. The clone had no locked limits beside it, so its
+  lock checks read N/A. The commits after it change the ECO's layout script, its sign-off
+  configuration's frozen table and goals, records and this file.
