@@ -147,10 +147,21 @@ of release 1.1 are still to come.
 Open
 ----
 
-The markers keep the same count and layers through every pass, and the router does not clear them, so
-they are most likely in 1.0's routed block as the router reads it back rather than caused by the
-change. A check of the unchanged block by the router's own checker (``drt::check_drc``, fill out) was
-started to settle this and had not ended at the time of this record. The next steps, in the order
+The markers keep the same count and layers through every pass, and the router does not clear them. The
+router's own checker (``drt::check_drc``) on 1.0's final database, unchanged but for the fill taken
+out, found 946 markers in 8 min 28 s with 39.9 GB, almost all on M2 to M5, so they are in 1.0's routed
+block as the router reads it back and not caused by the change. Sign-off's routing check passed on the
+same block.
+
+.. code-block:: text
+
+   318 Lef58EolKeepOut M2      82 Metal Spacing M2      20 Lef58SpacingEndOfLine M2
+   241 Lef58EolKeepOut M3      57 Metal Spacing M3      28 Corner Spacing M3
+    54 Lef58EolKeepOut M4      29 Lef58EolKeepOut M5    16 Min Width M3 and M5
+
+An incremental route therefore works on these markers all over the block, pass after pass, and does
+not end. A route of the change's nets has to accept the markers of the block as read, as the ECO
+stage's held-net route does with the checker's report of the block before it. The next steps, in the order
 that the plan gives: a held-net route of the 33 nets, and failing that a detailed route of the whole
 block from 1.0's kept guides with placement, pins and outline frozen, whose time (3 h 23 min in the
 ninth run) then sets the ECO's share of a rebuild. A target for nets rerouted waits for the route that

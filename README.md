@@ -46,7 +46,8 @@ passes 14 of 14 items, coverage is 100% of lines and branches and every mutant o
 (runs on the patched copy with the bench of `d4ef428`). The placed change adds 20 cells and moves none, and sign-off's `equiv`,
 `structure`, `crossings` and `frozen` pass on it (`runs/eco1.rst`, commit `286e68f`). The incremental
 route of its 33 nets has not finished in two trials: each pass of the router over 1.0's routed block
-takes about an hour and 39 to 41 GB and leaves some 1,500 markers that it does not clear. So the
+takes about an hour and 39 to 41 GB and leaves some 1,500 markers that it does not clear, and the
+router's checker finds 946 markers in 1.0's unchanged block as read back. So the
 whole sign-off of release 1.1, its own checks and its model comparison are still to come, and
 `make signoff` has not been run with the ECO in it. The table is release 1.0's.
 
@@ -120,8 +121,10 @@ the block off.
 
 - Release 1.1's route: the ordinary incremental route of the change's 33 nets did not finish in two
   trials (first pass 56 and 65 min, second 53 min, 39 to 41 GB on eight threads). The router keeps
-  about 620 M1 and 865 M2 spacing markers through its passes, most likely present in 1.0's routed
-  block as it reads it back, and its third pass stopped with DRT-1231 on a pin of an untouched net.
+  about 1,500 markers through its passes, and its third pass stopped with DRT-1231 on a pin of an
+  untouched net. The router's checker finds 946 markers (M2 to M5) in 1.0's unchanged block as it
+  reads it back, so an incremental route works on them all over the block; sign-off's routing check
+  passed on that block.
   A held-net route and then a detailed route of the whole block from 1.0's kept guides are the next
   steps, and the latter would add about 3.5 hours to a rebuild (`runs/eco1.rst`).
 - The ECO stage can move a register that the tree builder hangs on a branch net only with
