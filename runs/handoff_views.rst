@@ -681,3 +681,27 @@ SDC, which are not in the repository.
    make handoff-compare HANDOFF=$C/handoff SIGNOFF_DIR=$S HANDOFF_COMPARE=$C/out $KEEP
    make handoff-compare-fault HANDOFF=$C/handoff HANDOFF_COMPARE=$C/out
    make handoff-compare HANDOFF=$C/handoff SIGNOFF_DIR=$S HANDOFF_COMPARE=$C/in HANDOFF_COMPARE_DERATES=in $KEEP
+
+Probe: a model at the lower capacitance bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To test the second cause, a model of release 1.0 at SS was written by ``write_timing_model`` in a
+session whose kit libraries were run-time copies with each pin's rise and fall capacitance set to the
+lower bound of its range and the ranges removed. The ninth run's database, SS extraction and model SDC
+were used, and the copies and the script are not in the repository. ``make handoff-compare`` at SS
+with this model in place of the delivered one, derates out, gave:
+
+.. code-block:: text
+
+   SS	m_axis_tdata[32]	365.4	390.1	+24.7	509.0	508.7	-0.3
+   SS	s_axil_rdata[31]	1319.0	1339.0	+20.0	507.8	507.5	-0.3
+   SS	m_axis_tlast	373.0	392.1	+19.1	510.4	508.4	-2.0
+   SS	m_axis_tvalid	211.8	240.6	+28.8	527.8	650.5	+122.7
+   SS	s_axis_tdata[1]	1021.5	1027.2	+5.7	-172.9	-155.6	+17.3
+   SS	scan_out[8]	249.9	304.6	+54.7	606.9	590.3	-16.6
+
+The columns are setup flat, model and difference, then hold flat, model and difference. The hold of the
+registered outputs came within 2 ps of flat timing, which confirms the capacitance ranges as the cause
+there. Setup through this model is worse by up to 55 ps, inputs differ at hold by up to 17.3 ps, and the
+gated outputs keep the first cause. A model of this kind could serve for hold beside the delivered one
+for setup, which has not been tried with a top.
