@@ -176,81 +176,14 @@ reset_copy u_cfg_reset_bvalid cfg $cfg_settled u_gate_s_axil_bvalid DFFHQNx1_ASA
 source flow/scripts/global_connect.tcl
 
 # placement
-# each new cell takes the free sites nearest to the cell that it stands beside
-set site_width 0
-set rows [dict create]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  dict set rows [$box yMin] [list $row [$box xMin] [$box xMax] [$box yMax]]
-  set site_width [[$row getSite] getWidth]
-}
-set taken [dict create]
-proc take {y left right} {
-  global taken
-  dict lappend taken $y [list $left $right]
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "NONE"} continue
-  set box [$inst getBBox]
-  dict for {y row} $rows {
-    if {$y < [$box yMax] && [lindex $row 3] > [$box yMin]} { take $y [$box xMin] [$box xMax] }
-  }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  dict for {y row} $rows {
-    if {$y < [$box yMax] && [lindex $row 3] > [$box yMin]} { take $y [$box xMin] [$box xMax] }
-  }
-}
-
-# the free interval of a row nearest to x that holds the width
-proc nearest_gap {y x width} {
-  global rows taken site_width
-  lassign [dict get $rows $y] row left right
-  set spans [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
-  set best {}
-  set start $left
-  foreach span [concat $spans [list [list $right $right]]] {
-    lassign $span span_left span_right
-    if {$span_left - $start >= $width} {
-      set place [expr {min(max($x, $start), $span_left - $width)}]
-      set place [expr {$left + (($place - $left + $site_width - 1) / $site_width) * $site_width}]
-      if {$place + $width <= $span_left} {
-        set cost [expr {abs($place - $x)}]
-        if {$best eq {} || $cost < [lindex $best 1]} { set best [list $place $cost] }
-      }
-    }
-    set start [expr {max($start, $span_right)}]
-  }
-  return $best
-}
+# each new cell starts on the cell that it stands beside, and the legalizer takes it to the nearest free sites
+# with every other cell locked. the fill is out, so every site that it held is free
 foreach entry $added {
   lassign $entry cell near
-  set anchor [[inst $near] getBBox]
-  set width [[$cell getMaster] getWidth]
-  set height [[$cell getMaster] getHeight]
-  set best {}
-  dict for {y row} $rows {
-    set rise [expr {abs($y - [$anchor yMin])}]
-    if {$rise > 20 * $height} continue
-    set gap [nearest_gap $y [$anchor xMin] $width]
-    if {$gap eq {}} continue
-    set cost [expr {[lindex $gap 1] + $rise}]
-    if {$best eq {} || $cost < [lindex $best 2]} { set best [list $y [lindex $gap 0] $cost] }
-  }
-  if {$best eq {}} { error "eco1: no free sites near $near for [$cell getName]" }
-  lassign $best y x cost
-  set row [lindex [dict get $rows $y] 0]
-  $cell setOrient [$row getOrient]
-  $cell setLocation $x $y
+  $cell setLocation {*}[[inst $near] getLocation]
   $cell setPlacementStatus PLACED
-  take $y $x [expr {$x + $width}]
-  note [format "eco1 placed %s %s at %.3f %.3f, %.2f um from %s" [$cell getName] [[$cell getMaster] getName] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $cost] $near]
 }
 note "eco1 cells added: [llength $added]"
-
-# legalization of the new cells alone, every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact -index 0 $added $inst] < 0} {
@@ -263,9 +196,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 foreach entry $added {
-  set cell [lindex $entry 0]
+  lassign $entry cell near
   lassign [$cell getLocation] x y
-  note [format "eco1 legal %s at %.3f %.3f" [$cell getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  lassign [[inst $near] getLocation] near_x near_y
+  note [format "eco1 placed %s %s at %.3f %.3f, %.2f um from %s" [$cell getName] [[$cell getMaster] getName] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns [expr {abs($x - $near_x) + abs($y - $near_y)}]] $near]
 }
 check_placement -verbose
 
@@ -372,7 +307,12 @@ if {![design_is_routed]} { error "eco1: nets left unrouted" }
 # fill as it was, but under the new cells, and the kit's fill cells, widest first, in the gaps left beside
 # them. filler_placement would take out and replace all the fill of the block
 proc restore_fill {} {
-  global fills added block rows
+  global fills added block
+  set rows [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set rows [$box yMin] [list $row [$box xMin] [$box xMax] [$box yMax]]
+  }
   set new_boxes [dict create]
   foreach entry $added {
     set box [[lindex $entry 0] getBBox]

@@ -36,7 +36,7 @@ eco1-synth: eco1-source
 	  echo "flow stage kept: eco1 synthesis"; exit 0; \
 	fi; \
 	rm -rf $(ECO1_SYNTH) $(WORK)/stamps/eco1_synth.key; \
-	$(ORFS) FLOW_VARIANT=eco1_synth VERILOG_FILES="$(sort $(wildcard $(ECO1_SOURCE)/rtl/*.v))" \
+	$(ORFS) FLOW_VARIANT=eco1_synth VERILOG_FILES="$$(echo $(ECO1_SOURCE)/rtl/*.v)" \
 	  VERILOG_INCLUDE_DIRS=$(ECO1_SOURCE)/rtl synth \
 	  && mkdir -p $(WORK)/stamps && echo $$key > $(WORK)/stamps/eco1_synth.key
 

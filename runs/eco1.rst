@@ -12,9 +12,9 @@ database, copied unchanged into the build folder, since the 1.0 flow's inputs ha
 The change
 ----------
 
-The script adds 20 cells and changes the pins of 13 existing nets. It places each new cell on the free
-sites nearest to the cell it stands beside, then legalizes the new cells with every other cell locked
-(no move).
+The script adds 20 cells and changes the pins of 13 existing nets. It puts each new cell on the cell it
+stands beside and lets the legalizer take it to the nearest free sites, with every other cell locked
+and the fill out. The copies and their inverters land 0.16 to 3.02 um from the cells they match.
 
 .. list-table::
    :header-rows: 1
@@ -57,12 +57,13 @@ With RVT copies there, the two inputs of every gate arrive within 7.6 ps of each
    eco1 fast s_axis_tready fall: A max 444.3 A min 431.5 B max 435.5 B min 425.2
 
 The new registers' paths, on the same estimates, have setup slack of 665 ps or more and hold slack of
-27.1 ps or more at FF (``u_cfg_reset_sync.u_third/D``).
+27.3 ps or more at FF (``u_cfg_reset_sync.u_third/D``).
 
 Checks on the placed change
 ---------------------------
 
-With the route left out, the script's placement and fill steps wrote the changed database, in which
+With the route left out, the script's placement and fill steps (as of ``286e68f``, whose own search
+for free sites placed every copy and inverter where the legalizer now does) wrote the changed database, in which
 only the 33 nets below have no wires, and sign-off read it through a copy of the configuration
 pointed at it (``--only frozen,equiv,structure,crossings``). The fill under the new cells (25 cells)
 is left out and 26 fill cells fill the gaps beside them. ``filler_placement`` is not used, because it
@@ -78,7 +79,8 @@ takes out and replaces all 150,246 fill cells of the block.
 ``equiv`` proved the changed netlist equal to the patched RTL as synthesized by ``make eco1-synth``.
 The frozen check gave 20 cells added and none removed, resized or moved, and the configuration's
 goals on those three figures passed. Its first run failed on the ``except`` list of the new cells,
-which matched no change, since added cells change none of the kept items. The list is gone.
+which matched no change, since added cells change none of the kept items. The list is gone. After the legalizer took over the placement, the frozen check on the new placed
+database passed again (5 of 5 items, 20 cells added, none removed, resized or moved).
 
 The route
 ---------
