@@ -175,6 +175,28 @@ in ps. Overflow is the global router's.
      - 0
      - 19,824 after the first pass, 0 after 3 h 23 min
      - 83,963 cells at sign-off
+   * - ``eco1`` trial 1
+     - e9bda73 (script before 286e68f), on the ninth run's database
+     - first ECO: 20 cells placed, incremental route of 33 nets with the fill in, stopped in the
+       second pass
+     - 
+     - 
+     - 27.1 at FF on the new registers, placement estimates
+     - 
+     - 1,586 after the first pass (56 min, 41.2 GB)
+     - 20 cells added
+   * - ``eco1`` trial 2
+     - e9bda73 (script before 286e68f), on the ninth run's database
+     - the same with the fill out: second pass, then DRT-1231 on an untouched net, stopped
+     - 
+     - 
+     - 
+     - 
+     - 1,586 after the first pass (65 min), 1,492 after the second (53 min), 39.7 GB
+     - 20 cells added
+
+``eco1.rst`` records the first ECO's change, its checks on the placed database and both route trials.
+``layout_eco1_placed.png`` is the placed change, drawn by the steps of ``make picture-final`` with ``FINAL_ODB`` at its database and written under another name.
 
 ``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it, and
 ``rtl_reset_change.rst`` the reset change made after it. ``hold_spread.rst`` and ``slew_causes.rst``
