@@ -104,3 +104,9 @@ in 216 s, and its four-state reset check passed. For release 1.0, bench 14 of 14
 mutants 2 of 2 items in 621 s and the placement checks passed, and every planted fault failed its
 check. The ECO's placement on four threads and a router check of 1.0's block, stopped after 8 min,
 ran beside it.
+
+``.ci/run`` on a fresh clone of ``791b95e`` (after the ECO script's placement by the legalizer, the shell
+glob of ``eco1-synth`` and the records), with an empty HOME and no locked limits beside it, ended with
+``rc 0`` in 17 min 31 s (16:27:12 to 16:44:43), with nothing else running. The patched copy's bench
+passed 14 of 14 items in 202 s. For release 1.0, bench 14 of 14 in 249 s, coverage 4 of 4, mutants 2 of
+2 items in 722 s and the placement checks passed, and every planted fault failed its check.

@@ -171,7 +171,6 @@ the block off.
   larger reach lets the legalizer move any cell that far, and the ninth run's largest move was 33.2 um.
 - The setup margin at SS is +9.3 ps in the ninth run (+38.4 ps in the eighth), on a path from the
   MBIST controller into a weight macro, whose clock pin arrives 79 ps before the registers' mean.
-- CI passed in 16 min 5 s on a clean clone of `ae1f92f` with an empty HOME (`runs/ci_clean_clone.rst`),
+- CI passed in 17 min 31 s on a clean clone of `791b95e` with an empty HOME (`runs/ci_clean_clone.rst`),
   with the patched copy's lock, design and bench. The clone had no locked limits beside it, so its
-  lock checks read N/A. The commits after it change the ECO's layout script, its sign-off
-  configuration's frozen table and goals, records and this file.
+  lock checks read N/A. The commits after it change records and this file only.
