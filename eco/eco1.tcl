@@ -250,57 +250,43 @@ foreach net [$block getNets] {
     dict set touched $net 1
   }
 }
-proc clear_wires {nets} {
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
-clear_wires [dict keys $touched]
 foreach net [dict keys $touched] {
-  note "eco1 net to route: [$net getName], [llength [$net getITerms]] pins"
+  note "eco1 net changed: [$net getName], [llength [$net getITerms]] pins"
 }
-note "eco1 nets to route: [dict size $touched]"
+note "eco1 nets changed: [dict size $touched]"
 global_route -end_incremental -verbose
 
-# detailed route of the routed block, which routes the cleared nets and may move neighbouring wires. a pin left
-# without an access point (DRT-1231) sends its net to another round with its wires cleared
-set_thread_count $::env(NUM_CORES)
-for {set round 1} {1} {incr round} {
-  set route_log $::env(LOG_DIR)/eco1_route_$round.log
-  set started [clock seconds]
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco1_route_drc_$round.rpt \
-    -droute_end_iter 64 -verbose 1} message]
-  utl::teeFileEnd
-  note "eco1 route $round: [expr {[clock seconds] - $started}] s, [expr {$failed ? $message : "finished"}]"
-  if {!$failed} break
-  set stranded [dict create]
-  set log [open $route_log]
-  foreach line [split [read $log] \n] {
-    if {![string match *DRT-1231* $line]} continue
-    foreach word [split $line] {
-      set word [string trim $word ".,:;()"]
-      set term [$block findITerm $word]
-      if {$term ne "NULL" && [$term getNet] ne "NULL"} { dict set stranded [$term getNet] 1 }
-      set net [$block findNet $word]
-      if {$net ne "NULL"} { dict set stranded $net 1 }
-    }
-  }
-  close $log
-  if {$round == 3 || ![dict size $stranded]} { error "eco1: detailed route failed: $message" }
-  note "eco1 route $round: [dict size $stranded] nets without access points to route again"
-  global_route -start_incremental
-  clear_wires [dict keys $stranded]
-  foreach net [dict keys $stranded] {
-    dict set touched $net 1
-    set term [lindex [$net getITerms] 0]
-    $term disconnect
-    $term connect $net
-  }
-  global_route -end_incremental
+# every signal net is routed again from its guide: release 1.0's kept guides, and the new guides of the changed nets.
+# the router's own check reads 946 markers in 1.0's final block as read back, and an incremental route of the
+# changed nets worked on them over the whole block without an end (two trials in the ECO's record)
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr rerouted
 }
-note "eco1 nets rerouted: [dict size $touched]"
+note "eco1 nets rerouted: $rerouted, all signal nets"
+
+# the route of release 1.0's flow, with its arguments and its antenna repair
+set_thread_count $::env(NUM_CORES)
+set route_args [concat [list -output_drc $::env(REPORTS_DIR)/eco1_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/eco1_maze.log] $::env(DETAILED_ROUTE_ARGS)]
+set started [clock seconds]
+detailed_route {*}$route_args
+note "eco1 route: [expr {[clock seconds] - $started}] s on $::env(NUM_CORES) threads"
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT)} {
+  set rounds 1
+  if {[repair_antennas]} {
+    detailed_route {*}$route_args
+  }
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  note "eco1 antenna repair: $rounds rounds, [expr {[clock seconds] - $started}] s with the route"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco1_antennas.log
 if {![design_is_routed]} { error "eco1: nets left unrouted" }
 
