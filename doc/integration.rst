@@ -446,6 +446,8 @@ back in the tool that consumes it.
      - abstract with the pins, the M1 to M7 obstruction and the VDD and VSS pins on M8 and M9
    * - ``lib/dethead_SS.lib``, ``_FF``, ``_TT``
      - timing models of the func mode, one corner each
+   * - ``lib/dethead_SS_early.lib``, ``_FF_early``, ``_TT_early``
+     - early timing models of the same corners, for min analysis
    * - ``dethead.v``
      - netlist of the final layout without fill, tap and decap cells, for timing and simulation
    * - ``dethead.physical.v``
@@ -486,5 +488,15 @@ both, the reset pins apart. The comparison on 1.1's models has not been run yet,
 be in the first ECO's record. The derates stay out of the models in either release, so the SoC should
 close its timing to the block on the flat netlist with the SPEF, and use the models for planning
 only, with the margins above added.
+
+Each corner also has an early model for min analysis, which a top reads as the min library beside
+the delivered model as the max library (in OpenSTA, ``read_liberty -max lib/dethead_SS.lib`` and
+``read_liberty -min lib/dethead_SS_early.lib``). Flat timing takes the lower bound of each kit pin's
+capacitance range on early paths, while ``write_timing_model`` writes its clock-to-output arcs from the
+late path only. The early model is therefore the delivered one with these arcs taken from a second
+model, written from copies of sign-off's libraries at the lower bounds, and it keeps the pins, input
+checks and arcs of the delivered model under its own library name (``dethead_SS_early``). On release
+1.0 the hold of the registered outputs then came within 2.0 ps of flat timing at SS and FF (run record
+Hand-off views, section Early models for hold).
 
 The SRAM timing views are typical only, so every timing figure that involves a macro is an estimate.

@@ -12,13 +12,14 @@ HANDOFF_WORK = $(HANDOFF)/work
 HANDOFF_CHECKS = $(HANDOFF)/checks
 
 HANDOFF_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/dethead_$(corner).lib)
+HANDOFF_EARLY_LIBS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/dethead_$(corner)_early.lib)
 HANDOFF_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/dethead.$(corner).spef)
 HANDOFF_SDCS = $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sdc/dethead.$(mode).$(corner).sdc))
 HANDOFF_VIEWS = $(HANDOFF)/dethead.gds $(HANDOFF)/dethead.lef $(HANDOFF)/dethead.v $(HANDOFF)/dethead.physical.v \
-	$(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF)/scan_chains.tsv
+	$(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF)/scan_chains.tsv
 
 .PHONY: handoff handoff-views handoff-checks handoff-check-layout handoff-check-liberty handoff-check-spef \
-	handoff-check-gds handoff-fault handoff-compare handoff-compare-fault
+	handoff-check-gds handoff-fault handoff-early-fault handoff-compare handoff-compare-fault
 .NOTPARALLEL: handoff handoff-views handoff-checks handoff-fault handoff-compare
 
 handoff: handoff-views
@@ -55,7 +56,8 @@ $(HANDOFF)/spef/dethead.%.spef: $(SIGNOFF_DIR)/parasitics/%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).sdc)
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).sdc \
+	$(HANDOFF_WORK)/lower_$(corner)/libraries.txt $(HANDOFF_WORK)/dethead_$(corner)_lower.lib)
 
 # one corner a session. the model's SDC has no set_driving_cell, which write_timing_model would count into
 # every arc through the clock ports
@@ -69,6 +71,25 @@ $(HANDOFF)/lib/dethead_%.lib: $(HANDOFF_WORK)/model_%.sdc $(SIGNOFF_DIR)/parasit
 	  HANDOFF_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef HANDOFF_SDC=$< HANDOFF_LIB=$@ \
 	  $(HANDOFF_OPENROAD) scripts/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	  || (rm -f $@; tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1)
+
+# early model for min analysis. flat timing takes the lower bound of the kit's pin capacitance ranges on early
+# paths, while write_timing_model writes its clock-to-output arcs from the late path only. the early model is
+# the delivered one with those arcs taken from a second model, written from library copies at the lower bounds
+$(HANDOFF_WORK)/lower_%/libraries.txt: $(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/%/sta.tcl \
+		scripts/handoff_lower_capacitance.py
+	rm -rf $(@D)
+	python3 scripts/handoff_lower_capacitance.py $< $(@D)
+
+$(HANDOFF_WORK)/dethead_%_lower.lib: $(HANDOFF_WORK)/lower_%/libraries.txt $(HANDOFF_WORK)/model_%.sdc \
+		$(SIGNOFF_DIR)/parasitics/%.spef $(HANDOFF_DATABASE) scripts/handoff_model.tcl
+	HANDOFF_CORNER=$* HANDOFF_LIBRARIES=$< HANDOFF_ODB=$(HANDOFF_DATABASE) \
+	  HANDOFF_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef HANDOFF_SDC=$(HANDOFF_WORK)/model_$*.sdc HANDOFF_LIB=$@ \
+	  $(HANDOFF_OPENROAD) scripts/handoff_model.tcl > $(HANDOFF_WORK)/lower_$*.log 2>&1 \
+	  || (rm -f $@; tail -20 $(HANDOFF_WORK)/lower_$*.log; exit 1)
+
+$(HANDOFF)/lib/dethead_%_early.lib: $(HANDOFF)/lib/dethead_%.lib $(HANDOFF_WORK)/dethead_%_lower.lib \
+		scripts/handoff_early_model.py
+	python3 scripts/handoff_early_model.py $< $(HANDOFF_WORK)/dethead_$*_lower.lib $@
 
 # the ordered chain description, traced afresh in the final database, whatever the dates of the files
 $(HANDOFF)/scan_chains.tsv: FORCE
@@ -88,7 +109,7 @@ $(GATE)/chains.txt: $(HANDOFF)/scan_chains.tsv scripts/handoff_chains.py
 HANDOFF_CHECK_LEF = $(HANDOFF)/dethead.lef
 HANDOFF_CHECK_PHYSICAL = $(HANDOFF)/dethead.physical.v
 HANDOFF_CHECK_NETLIST = $(HANDOFF)/dethead.v
-HANDOFF_CHECK_LIBS = $(HANDOFF_LIBS)
+HANDOFF_CHECK_LIBS = $(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS)
 HANDOFF_CHECK_SPEFS = $(HANDOFF_SPEFS)
 HANDOFF_CHECK_GDS = $(HANDOFF)/dethead.gds
 HANDOFF_CHECK_LOG = $(HANDOFF_CHECKS)
@@ -145,7 +166,24 @@ handoff-fault:
 	-$(MAKE) --no-print-directory handoff-check-gds HANDOFF_CHECK_GDS=$(HANDOFF_FAULT)/dethead.gds \
 	  HANDOFF_CHECK_LOG=$(HANDOFF_FAULT)/gds
 	grep -q "^handoff_check_gds FAIL .* cannot be read" $(HANDOFF_FAULT)/gds/gds.log
+	$(MAKE) --no-print-directory handoff-early-fault
 	@echo "handoff-fault: every read-back check failed on its broken view"
+
+# the early model's merge on a lower-bound model without irq, and on the delivered model in its place
+handoff-early-fault:
+	mkdir -p $(HANDOFF_FAULT)
+	sed '/^    pin("irq") {$$/,/^    }$$/d' $(HANDOFF_WORK)/dethead_SS_lower.lib > $(HANDOFF_FAULT)/dethead_SS_lower.lib
+	rm -f $(HANDOFF_FAULT)/dethead_SS_early.lib
+	-python3 scripts/handoff_early_model.py $(HANDOFF)/lib/dethead_SS.lib $(HANDOFF_FAULT)/dethead_SS_lower.lib \
+	  $(HANDOFF_FAULT)/dethead_SS_early.lib > $(HANDOFF_FAULT)/early_pin.log
+	grep -q "^handoff_early_model FAIL 1 output pin missing in .*/dethead_SS_lower.lib: irq$$" \
+	  $(HANDOFF_FAULT)/early_pin.log
+	-python3 scripts/handoff_early_model.py $(HANDOFF)/lib/dethead_SS.lib $(HANDOFF)/lib/dethead_SS.lib \
+	  $(HANDOFF_FAULT)/dethead_SS_early.lib > $(HANDOFF_FAULT)/early_same.log
+	grep -q "^handoff_early_model FAIL the [0-9]* clock-to-output arcs of .* equal those of" \
+	  $(HANDOFF_FAULT)/early_same.log
+	test ! -e $(HANDOFF_FAULT)/dethead_SS_early.lib
+	@echo "handoff-early-fault: the merge failed on both broken inputs"
 
 # port slacks through the models against flat timing of the same corner and mode, with the port delays
 # counted from the clock pins. HANDOFF_COMPARE_DERATES=in keeps sign-off's derates in the flat session
@@ -155,7 +193,7 @@ HANDOFF_COMPARE_DERATES = out
 HANDOFF_COMPARE_LIMIT = 10
 HANDOFF_COMPARE_SUMMARY = python3 scripts/handoff_compare.py --derates $(HANDOFF_COMPARE_DERATES)
 
-handoff-compare: $(HANDOFF_LIBS) $(HANDOFF)/dethead.v
+handoff-compare: $(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS) $(HANDOFF)/dethead.v
 	mkdir -p $(HANDOFF_COMPARE)
 	rm -f $(HANDOFF_COMPARE)/*.tsv $(HANDOFF_COMPARE)/summary.txt
 	for corner in $(HANDOFF_COMPARE_CORNERS); do \
@@ -164,7 +202,8 @@ handoff-compare: $(HANDOFF_LIBS) $(HANDOFF)/dethead.v
 	    $(HANDOFF_COMPARE)/flat_$$corner.sdc || exit 1; \
 	  python3 scripts/handoff_sdc.py --derates $(HANDOFF_COMPARE_DERATES) wrapper $$effective \
 	    $(HANDOFF_COMPARE)/model_$$corner.sdc || exit 1; \
-	  COMPARE_KIND=model COMPARE_LIB=$(HANDOFF)/lib/dethead_$$corner.lib COMPARE_WRAPPER=$(HANDOFF_COMPARE)/top.v \
+	  COMPARE_KIND=model COMPARE_LIB=$(HANDOFF)/lib/dethead_$$corner.lib \
+	    COMPARE_EARLY_LIB=$(HANDOFF)/lib/dethead_$${corner}_early.lib COMPARE_WRAPPER=$(HANDOFF_COMPARE)/top.v \
 	    COMPARE_SDC=$(HANDOFF_COMPARE)/model_$$corner.sdc COMPARE_OUT=$(HANDOFF_COMPARE)/model_$$corner.tsv \
 	    $(HANDOFF_STA) scripts/handoff_compare.tcl > $(HANDOFF_COMPARE)/model_$$corner.log 2>&1 \
 	    || { tail -20 $(HANDOFF_COMPARE)/model_$$corner.log; exit 1; }; \

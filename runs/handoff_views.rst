@@ -705,3 +705,201 @@ registered outputs came within 2 ps of flat timing, which confirms the capacitan
 there. Setup through this model is worse by up to 55 ps, inputs differ at hold by up to 17.3 ps, and the
 gated outputs keep the first cause. A model of this kind could serve for hold beside the delivered one
 for setup, which has not been tried with a top.
+
+Early models for hold
+---------------------
+
+The hand-off now writes an early model beside each delivered model, ``lib/dethead_<CORNER>_early.lib``
+for SS, FF and TT. A session of ``scripts/handoff_model.tcl`` writes a second model,
+``work/dethead_<CORNER>_lower.lib``, from run-time copies of the 18 libraries of sign-off's timing
+script for that corner. ``scripts/handoff_lower_capacitance.py`` makes the copies under
+``work/lower_<CORNER>/`` and sets each ranged pin's rise and fall capacitance to the lower bound and
+its plain capacitance to the larger of the two, and it removes the ranges. That came to 2,094 pins at
+SS, none of them in the three SRAM libraries. ``scripts/handoff_early_model.py`` then takes the delivered
+model and replaces the clock-to-output arcs of its output pins with those of the second model, and
+names the library after the file. It fails when an output pin or one of these arcs is on one side
+only, when a table template or the nominal process, voltage or temperature differs, or when no arc
+changed. Everything else, the input checks and every pin capacitance included, stays as delivered.
+The output pins carry the same capacitance in both models at SS.
+
+``make handoff-compare`` reads the delivered model with ``read_liberty -max`` and the early one with
+``read_liberty -min`` in its model session. The flat session is unchanged.
+
+Results
+~~~~~~~
+
+Release 1.0 was compared at SS and FF in func mode, derates out, on copies of the ninth run's models
+and hand-off netlist with the ninth run's sign-off folder and final database. The run before the change
+reproduced the last record's four reports byte for byte.
+
+.. code-block:: text
+
+   handoff_compare FAIL 254 ports beyond 10 ps (SS 150, FF 104), 0 faults, derates out
+   handoff_compare FAIL 27 ports beyond 10 ps (SS 12, FF 15), 0 faults, derates out
+
+The table gives the range of differences of each kind of port, model minus flat in ps, over the ports
+timed on both sides. Setup is the same before and after. A negative hold difference is a model more
+pessimistic than flat timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 7 16 16 16 7 7
+
+   * - ports
+     - count
+     - corner
+     - setup
+     - hold before
+     - hold after
+     - beyond before
+     - beyond after
+   * - inputs
+     - 222
+     - SS
+     - +0.0
+     - +0.0
+     - +0.0
+     - 0
+     - 0
+   * - handshake outputs
+     - 7
+     - SS
+     - +0.3 to +0.6
+     - +95.0 to +149.7
+     - +73.3 to +122.7
+     - 7
+     - 7
+   * - other registered outputs
+     - 130
+     - SS
+     - +0.1 to +2.4
+     - +9.9 to +24.4
+     - -2.0 to -0.1
+     - 128
+     - 0
+   * - ``scan_out``
+     - 16
+     - SS
+     - +2.3 to +15.8
+     - +5.3 to +19.6
+     - -16.6 to -2.4
+     - 15
+     - 5
+   * - inputs
+     - 222
+     - FF
+     - +0.0
+     - +0.0
+     - +0.0
+     - 0
+     - 0
+   * - handshake outputs
+     - 7
+     - FF
+     - +0.3 to +0.6
+     - +40.3 to +82.1
+     - +28.8 to +65.9
+     - 7
+     - 7
+   * - other registered outputs
+     - 130
+     - FF
+     - +0.1 to +2.1
+     - +5.0 to +12.0
+     - -2.0 to -0.1
+     - 90
+     - 0
+   * - ``scan_out``
+     - 16
+     - FF
+     - +2.9 to +18.1
+     - -6.2 to +6.7
+     - -18.2 to -2.8
+     - 7
+     - 8
+
+The reset pins are not counted and did not change (+406.2 ps setup on ``cfg_rst_n`` at SS). The other
+registered outputs, ``tdo`` and ``tdo_en`` among them, now read within 2.0 ps of flat hold at both
+corners. The handshake outputs keep the first cause, 21.7 to 29.9 ps less at SS and 11.5 to 16.2 ps
+less at FF, because their late path is now also timed at the lower bounds. The ``scan_out`` arcs fall
+short of flat timing by about the same amount at hold as at setup, so with the spread removed their
+hold turns pessimistic by up to 16.6 ps at SS and 18.2 ps at FF. Five scan outputs stay beyond the
+limit at SS (``scan_out[5]``, ``[8]``, ``[12]``, ``[13]`` and ``[14]``), and at FF ``scan_out[11]``
+joins the seven of before.
+
+A path report in a session of the wrapper with both models confirmed that min paths take the early
+arcs and max paths the delivered ones (``report_dcalc`` from ``u_block/core_clk``, SS, total load
+5.3 fF on ``m_axis_tdata[32]``). The ``Library`` line of that report names ``dethead_SS`` in both cases,
+so only the table values tell the two apart.
+
+.. code-block:: text
+
+   -max  core_clk ^ -> m_axis_tdata[32] v   | 535.8     542.4   Table value = 541.4
+   -min  core_clk ^ -> m_axis_tdata[32] v   | 511.1     517.6   Table value = 516.7
+
+The same reading at FF gave 314.3 and 301.8 ps. The merge replaced 153 arcs in each early model, every
+one of them changed. The other output pins of the 191 have no clock-to-output arc. The Liberty
+read-back read all six models:
+
+.. code-block:: text
+
+   liberty .../lib/dethead_SS_early.lib: 424 pins, 9 kinds of arc
+   handoff_check_liberty PASS
+
+A rebuild of the delivered SS model with the changed ``scripts/handoff_model.tcl`` was identical to
+release 1.0's. The SS second model was identical to the one of the earlier probe at the lower bounds,
+except for its library name.
+
+Faults
+~~~~~~
+
+``make handoff-early-fault``, which ``make handoff-fault`` now runs last, gave the merge a second model
+with ``irq`` deleted and then the delivered model in place of the second one. Both failed and left no
+early model:
+
+.. code-block:: text
+
+   handoff_early_model FAIL 1 output pin missing in .../fault/dethead_SS_lower.lib: irq
+   handoff_early_model FAIL the 153 clock-to-output arcs of .../lib/dethead_SS.lib equal those of .../lib/dethead_SS.lib
+
+By hand, a second model with the ``irq`` arc turned to ``falling_edge`` gave ``pin irq: the arc cfg_clk
+rising_edge is missing``, a cut one ``the group 'cell_rise(template_1) {' is never closed``, the FF
+second model with the SS delivered model ``nom_temperature differs``, and the copy script on a timing
+script without a library list ``no library list``. ``make handoff-fault`` and
+``make handoff-compare-fault`` passed.
+
+A session that ran ``report_checks`` before ``write_timing_model`` wrote a model whose tables were up
+to 23.9 ps later than the delivered one, as if the derates of the model SDC had been applied. The
+hand-off script calls ``write_timing_model`` before any other timing command, in both sessions. The
+cause was not traced.
+
+Not checked
+~~~~~~~~~~~
+
+TT was not compared, and its early model was only read back. No top with its own drivers read the
+models. The early model keeps the delivered capacitance on its input pins, up to 0.63 fF above the
+second model's at SS, so a top's early driver delay into the block is slightly late. This was not
+measured. Of ``make handoff-checks`` only the Liberty read-back was run on these views. No release 1.1
+views exist yet, so no early model of 1.1 has been written.
+
+Commands
+~~~~~~~~
+
+Run from the repository on copies of the ninth run's views in ``$H/handoff`` (models, netlists, LEF,
+GDS and SPEF). The path readings came from OpenSTA sessions outside the repository.
+
+.. code-block:: text
+
+   H=/var/cache/dethead/hold_model
+   S=/var/cache/dethead/r9_build/signoff/dethead
+   D=/var/cache/dethead/r9_build/flow/results/asap7/dethead/eco/6_final.odb
+   KEEP="-o $H/handoff/lib/dethead_SS.lib -o $H/handoff/lib/dethead_FF.lib -o $H/handoff/lib/dethead_TT.lib -o $H/handoff/dethead.v"
+   make handoff-compare HANDOFF=$H/handoff SIGNOFF_DIR=$S HANDOFF_COMPARE=$H/before $KEEP    # before the change
+   make $H/handoff/lib/dethead_SS_early.lib $H/handoff/lib/dethead_FF_early.lib $H/handoff/lib/dethead_TT_early.lib \
+     HANDOFF=$H/handoff SIGNOFF_DIR=$S HANDOFF_DATABASE=$D $KEEP
+   make handoff-compare HANDOFF=$H/handoff SIGNOFF_DIR=$S HANDOFF_DATABASE=$D HANDOFF_COMPARE=$H/after $KEEP
+   make handoff-compare-fault HANDOFF=$H/handoff HANDOFF_COMPARE=$H/after
+   make handoff-check-liberty HANDOFF=$H/handoff
+   make handoff-fault HANDOFF=$H/handoff SIGNOFF_DIR=$S
+
+Each second model took about 60 s of OpenROAD, and each comparison about 150 s.

@@ -8,7 +8,7 @@ if {$kind eq "flat"} {
   read_spef $::env(COMPARE_SPEF)
 } else {
   # a top of one instance of the model, with the model's ports
-  read_liberty $::env(COMPARE_LIB)
+  read_liberty -max $::env(COMPARE_LIB)
   set directions [dict create]
   set indices [dict create]
   foreach pin [get_lib_pins -of_objects [get_lib_cells */dethead]] {
@@ -37,6 +37,9 @@ if {$kind eq "flat"} {
   puts $wrapper [join $declarations \n]
   puts $wrapper "  dethead u_block (\n[join $connections ,\n]\n  );\nendmodule"
   close $wrapper
+
+  # the early model times the min paths, as a top reads it
+  read_liberty -min $::env(COMPARE_EARLY_LIB)
   read_verilog $::env(COMPARE_WRAPPER)
   link_design dethead_top
 }
