@@ -491,12 +491,20 @@ only, with the margins above added.
 
 Each corner also has an early model for min analysis, which a top reads as the min library beside
 the delivered model as the max library (in OpenSTA, ``read_liberty -max lib/dethead_SS.lib`` and
-``read_liberty -min lib/dethead_SS_early.lib``). Flat timing takes the lower bound of each kit pin's
-capacitance range on early paths, while ``write_timing_model`` writes its clock-to-output arcs from the
-late path only. The early model is therefore the delivered one with these arcs taken from a second
-model, written from copies of sign-off's libraries at the lower bounds, and it keeps the pins, input
-checks and arcs of the delivered model under its own library name (``dethead_SS_early``). On release
-1.0 the hold of the registered outputs then came within 2.0 ps of flat timing at SS and FF (run record
-Hand-off views, section Early models for hold).
+``read_liberty -min lib/dethead_SS_early.lib``). In both models the clock-to-output tables of the
+output pins are measured at the ports. ``write_timing_model`` builds such a table from the table of
+the cell that drives the port and gives the pin the capacitance of the whole output net, which leaves
+out the resistance of the net between the driver and the port and takes the late path only. The
+hand-off therefore times the block flat once for each load point of the tables, with every output
+port loaded by that point's external load and without derates, and writes the latest arrival and
+slew at the port, counted from the clock edge at the clock pin, into the delivered model and the
+earliest into the early model. The output net is then inside the tables, so each output pin carries
+0 fF and a top's own load is the table index. The tables have the load as their only axis and hold
+for an ideal clock edge at the clock pin, as the func-mode constraints set no clock transition. The
+input pins, their checks and the clock pins are as ``write_timing_model`` wrote them and equal in both
+models, each under its own library name (``dethead_SS`` and ``dethead_SS_early``). On release 1.0
+every port other than the reset pins then read within 0.2 ps of flat setup and hold at SS and FF
+with 5 fF on the outputs, and within 0.8 ps at SS with 20 fF (run record Hand-off views, section
+Output arcs measured at the ports).
 
 The SRAM timing views are typical only, so every timing figure that involves a macro is an estimate.

@@ -19,7 +19,7 @@ HANDOFF_VIEWS = $(HANDOFF)/dethead.gds $(HANDOFF)/dethead.lef $(HANDOFF)/dethead
 	$(HANDOFF_LIBS) $(HANDOFF_EARLY_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF)/scan_chains.tsv
 
 .PHONY: handoff handoff-views handoff-checks handoff-check-layout handoff-check-liberty handoff-check-spef \
-	handoff-check-gds handoff-fault handoff-early-fault handoff-compare handoff-compare-fault
+	handoff-check-gds handoff-fault handoff-table-fault handoff-compare handoff-compare-fault
 .NOTPARALLEL: handoff handoff-views handoff-checks handoff-fault handoff-compare
 
 handoff: handoff-views
@@ -57,39 +57,50 @@ $(HANDOFF)/spef/dethead.%.spef: $(SIGNOFF_DIR)/parasitics/%.spef
 	cp $< $@
 
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/model_$(corner).sdc \
-	$(HANDOFF_WORK)/lower_$(corner)/libraries.txt $(HANDOFF_WORK)/dethead_$(corner)_lower.lib)
+	$(HANDOFF_WORK)/dethead_$(corner)_written.lib $(HANDOFF_WORK)/ports_$(corner)/measured.tsv)
 
 # one corner a session. the model's SDC has no set_driving_cell, which write_timing_model would count into
 # every arc through the clock ports
 $(HANDOFF_WORK)/model_%.sdc: $(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/%/effective.sdc scripts/handoff_sdc.py
 	python3 scripts/handoff_sdc.py model $< $@
 
-$(HANDOFF)/lib/dethead_%.lib: $(HANDOFF_WORK)/model_%.sdc $(SIGNOFF_DIR)/parasitics/%.spef $(HANDOFF_DATABASE) \
-		scripts/handoff_model.tcl
+$(HANDOFF_WORK)/dethead_%_written.lib: $(HANDOFF_WORK)/model_%.sdc $(SIGNOFF_DIR)/parasitics/%.spef \
+		$(HANDOFF_DATABASE) scripts/handoff_model.tcl
 	mkdir -p $(@D)
 	HANDOFF_CORNER=$* HANDOFF_STA=$(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$*/sta.tcl HANDOFF_ODB=$(HANDOFF_DATABASE) \
 	  HANDOFF_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef HANDOFF_SDC=$< HANDOFF_LIB=$@ \
 	  $(HANDOFF_OPENROAD) scripts/handoff_model.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
 	  || (rm -f $@; tail -20 $(HANDOFF_WORK)/model_$*.log; exit 1)
 
-# early model for min analysis. flat timing takes the lower bound of the kit's pin capacitance ranges on early
-# paths, while write_timing_model writes its clock-to-output arcs from the late path only. the early model is
-# the delivered one with those arcs taken from a second model, written from library copies at the lower bounds
-$(HANDOFF_WORK)/lower_%/libraries.txt: $(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/%/sta.tcl \
-		scripts/handoff_lower_capacitance.py
+# write_timing_model builds each clock-to-output table from the driver cell's own table and gives the pin
+# the whole net as capacitance, which misses the wire's resistance. so every output port is timed flat
+# at each load point of its tables, one session a point, without derates as the written model has none
+$(HANDOFF_WORK)/ports_%/measured.tsv: $(HANDOFF_WORK)/dethead_%_written.lib \
+		$(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/%/effective.sdc $(SIGNOFF_DIR)/parasitics/%.spef \
+		$(HANDOFF_DATABASE) scripts/handoff_sdc.py scripts/handoff_port_tables.py scripts/handoff_port_arcs.tcl
 	rm -rf $(@D)
-	python3 scripts/handoff_lower_capacitance.py $< $(@D)
+	mkdir -p $(@D)
+	python3 scripts/handoff_sdc.py --derates out model $(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$*/effective.sdc \
+	  $(@D)/ports.sdc
+	python3 scripts/handoff_port_tables.py loads $< $(@D)/loads.tsv
+	points=$$(sed -n 's/^# points //p' $(@D)/loads.tsv); \
+	for point in $$(seq 1 $$points); do \
+	  HANDOFF_POINT=$$point HANDOFF_STA=$(SIGNOFF_DIR)/timing/$(HANDOFF_MODEL_MODE)/$*/sta.tcl \
+	    HANDOFF_ODB=$(HANDOFF_DATABASE) HANDOFF_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef HANDOFF_SDC=$(@D)/ports.sdc \
+	    HANDOFF_LOADS=$(@D)/loads.tsv HANDOFF_MEASURED=$(@D)/point_$$point.tsv \
+	    $(HANDOFF_OPENROAD) scripts/handoff_port_arcs.tcl > $(@D)/point_$$point.log 2>&1 \
+	    || { tail -20 $(@D)/point_$$point.log; exit 1; }; \
+	done
+	cat $(@D)/point_*.tsv > $@
 
-$(HANDOFF_WORK)/dethead_%_lower.lib: $(HANDOFF_WORK)/lower_%/libraries.txt $(HANDOFF_WORK)/model_%.sdc \
-		$(SIGNOFF_DIR)/parasitics/%.spef $(HANDOFF_DATABASE) scripts/handoff_model.tcl
-	HANDOFF_CORNER=$* HANDOFF_LIBRARIES=$< HANDOFF_ODB=$(HANDOFF_DATABASE) \
-	  HANDOFF_SPEF=$(SIGNOFF_DIR)/parasitics/$*.spef HANDOFF_SDC=$(HANDOFF_WORK)/model_$*.sdc HANDOFF_LIB=$@ \
-	  $(HANDOFF_OPENROAD) scripts/handoff_model.tcl > $(HANDOFF_WORK)/lower_$*.log 2>&1 \
-	  || (rm -f $@; tail -20 $(HANDOFF_WORK)/lower_$*.log; exit 1)
+# the delivered model takes the late arrivals, the early model for min analysis the early ones
+$(HANDOFF)/lib/dethead_%.lib: $(HANDOFF_WORK)/dethead_%_written.lib $(HANDOFF_WORK)/ports_%/measured.tsv \
+		scripts/handoff_port_tables.py
+	python3 scripts/handoff_port_tables.py model late $(wordlist 1,2,$^) $@
 
-$(HANDOFF)/lib/dethead_%_early.lib: $(HANDOFF)/lib/dethead_%.lib $(HANDOFF_WORK)/dethead_%_lower.lib \
-		scripts/handoff_early_model.py
-	python3 scripts/handoff_early_model.py $< $(HANDOFF_WORK)/dethead_$*_lower.lib $@
+$(HANDOFF)/lib/dethead_%_early.lib: $(HANDOFF_WORK)/dethead_%_written.lib $(HANDOFF_WORK)/ports_%/measured.tsv \
+		scripts/handoff_port_tables.py
+	python3 scripts/handoff_port_tables.py model early $(wordlist 1,2,$^) $@
 
 # the ordered chain description, traced afresh in the final database, whatever the dates of the files
 $(HANDOFF)/scan_chains.tsv: FORCE
@@ -166,24 +177,33 @@ handoff-fault:
 	-$(MAKE) --no-print-directory handoff-check-gds HANDOFF_CHECK_GDS=$(HANDOFF_FAULT)/dethead.gds \
 	  HANDOFF_CHECK_LOG=$(HANDOFF_FAULT)/gds
 	grep -q "^handoff_check_gds FAIL .* cannot be read" $(HANDOFF_FAULT)/gds/gds.log
-	$(MAKE) --no-print-directory handoff-early-fault
+	$(MAKE) --no-print-directory handoff-table-fault
 	@echo "handoff-fault: every read-back check failed on its broken view"
 
-# the early model's merge on a lower-bound model without irq, and on the delivered model in its place
-handoff-early-fault:
-	mkdir -p $(HANDOFF_FAULT)
-	sed '/^    pin("irq") {$$/,/^    }$$/d' $(HANDOFF_WORK)/dethead_SS_lower.lib > $(HANDOFF_FAULT)/dethead_SS_lower.lib
-	rm -f $(HANDOFF_FAULT)/dethead_SS_early.lib
-	-python3 scripts/handoff_early_model.py $(HANDOFF)/lib/dethead_SS.lib $(HANDOFF_FAULT)/dethead_SS_lower.lib \
-	  $(HANDOFF_FAULT)/dethead_SS_early.lib > $(HANDOFF_FAULT)/early_pin.log
-	grep -q "^handoff_early_model FAIL 1 output pin missing in .*/dethead_SS_lower.lib: irq$$" \
-	  $(HANDOFF_FAULT)/early_pin.log
-	-python3 scripts/handoff_early_model.py $(HANDOFF)/lib/dethead_SS.lib $(HANDOFF)/lib/dethead_SS.lib \
-	  $(HANDOFF_FAULT)/dethead_SS_early.lib > $(HANDOFF_FAULT)/early_same.log
-	grep -q "^handoff_early_model FAIL the [0-9]* clock-to-output arcs of .* equal those of" \
-	  $(HANDOFF_FAULT)/early_same.log
-	test ! -e $(HANDOFF_FAULT)/dethead_SS_early.lib
-	@echo "handoff-early-fault: the merge failed on both broken inputs"
+# the table merge on a measurement without irq, on a written model without it and on one with a table a value short
+HANDOFF_TABLE_FAULT = $(HANDOFF_FAULT)/tables
+
+handoff-table-fault:
+	rm -rf $(HANDOFF_TABLE_FAULT)
+	mkdir -p $(HANDOFF_TABLE_FAULT)
+	awk -F '\t' '$$1 != "irq"' $(HANDOFF_WORK)/ports_SS/measured.tsv > $(HANDOFF_TABLE_FAULT)/measured.tsv
+	sed '/^    pin("irq") {$$/,/^    }$$/d' $(HANDOFF_WORK)/dethead_SS_written.lib > $(HANDOFF_TABLE_FAULT)/no_irq.lib
+	sed '/^    pin("scan_out\[8\]") {$$/,/values(/s/,[-0-9.]*");$$/");/' $(HANDOFF_WORK)/dethead_SS_written.lib \
+	  > $(HANDOFF_TABLE_FAULT)/short.lib
+	-python3 scripts/handoff_port_tables.py model late $(HANDOFF_WORK)/dethead_SS_written.lib \
+	  $(HANDOFF_TABLE_FAULT)/measured.tsv $(HANDOFF_TABLE_FAULT)/dethead_SS.lib > $(HANDOFF_TABLE_FAULT)/point.log
+	grep -q "^handoff_port_tables FAIL [0-9]* load points not measured, first irq from cfg_clk rising_edge" \
+	  $(HANDOFF_TABLE_FAULT)/point.log
+	-python3 scripts/handoff_port_tables.py model late $(HANDOFF_TABLE_FAULT)/no_irq.lib \
+	  $(HANDOFF_WORK)/ports_SS/measured.tsv $(HANDOFF_TABLE_FAULT)/dethead_SS.lib > $(HANDOFF_TABLE_FAULT)/port.log
+	grep -q "^handoff_port_tables FAIL 1 port measured without a clock-to-output arc in .*/no_irq.lib: irq$$" \
+	  $(HANDOFF_TABLE_FAULT)/port.log
+	-python3 scripts/handoff_port_tables.py model early $(HANDOFF_TABLE_FAULT)/short.lib \
+	  $(HANDOFF_WORK)/ports_SS/measured.tsv $(HANDOFF_TABLE_FAULT)/dethead_SS.lib > $(HANDOFF_TABLE_FAULT)/size.log
+	grep -q "^handoff_port_tables FAIL .*/short.lib: pin scan_out\[8\], cell_rise has 6 values on 7 load points" \
+	  $(HANDOFF_TABLE_FAULT)/size.log
+	test ! -e $(HANDOFF_TABLE_FAULT)/dethead_SS.lib
+	@echo "handoff-table-fault: the table merge failed on each broken input and wrote no model"
 
 # port slacks through the models against flat timing of the same corner and mode, with the port delays
 # counted from the clock pins. HANDOFF_COMPARE_DERATES=in keeps sign-off's derates in the flat session
@@ -236,9 +256,9 @@ handoff-compare-fault:
 	sed -i '1s/.*/# derates 0/' $(HANDOFF_COMPARE_FAULT)/derates_lost/flat_SS.tsv
 	$(HANDOFF_COMPARE_SUMMARY) --limit 100000 $(HANDOFF_COMPARE_FAULT)/whole $(HANDOFF_COMPARE_CORNERS) \
 	  > $(HANDOFF_COMPARE_FAULT)/whole.txt
-	-$(HANDOFF_COMPARE_SUMMARY) --limit 0.1 $(HANDOFF_COMPARE_FAULT)/whole $(HANDOFF_COMPARE_CORNERS) \
+	-$(HANDOFF_COMPARE_SUMMARY) --limit 0.05 $(HANDOFF_COMPARE_FAULT)/whole $(HANDOFF_COMPARE_CORNERS) \
 	  > $(HANDOFF_COMPARE_FAULT)/limit.txt
-	grep -q "^handoff_compare FAIL [1-9][0-9]* ports\? beyond 0.1 ps .* 0 faults" $(HANDOFF_COMPARE_FAULT)/limit.txt
+	grep -q "^handoff_compare FAIL [1-9][0-9]* ports\? beyond 0.05 ps .* 0 faults" $(HANDOFF_COMPARE_FAULT)/limit.txt
 	-$(HANDOFF_COMPARE_SUMMARY) --limit 100000 $(HANDOFF_COMPARE_FAULT)/cut $(HANDOFF_COMPARE_CORNERS) \
 	  > $(HANDOFF_COMPARE_FAULT)/cut.txt
 	grep -q "^fault: .*/flat_SS.tsv: \(line [0-9]* cannot be read\|the end line is missing\)" \

@@ -903,3 +903,248 @@ GDS and SPEF). The path readings came from OpenSTA sessions outside the reposito
    make handoff-fault HANDOFF=$H/handoff SIGNOFF_DIR=$S
 
 Each second model took about 60 s of OpenROAD, and each comparison about 150 s.
+
+Output arcs measured at the ports
+---------------------------------
+
+Cause
+~~~~~
+
+The early models above left five scan outputs beyond 10 ps at SS and eight at FF, and the handshake
+outputs at both corners. A trace on the ninth run's SS data found the cause. On a long output net the
+clock-to-output table that ``write_timing_model`` writes is the arrival at the driver's input plus the
+driver cell's own table, and the pin carries the whole net capacitance as a plain load. On
+``scan_out[8]`` at SS that pin capacitance is 23.84 fF, and the table at 23.84 fF equals the flat
+arrival with no external load (641.2 ps). Flat timing sees the external load through the wire's
+resistance, so the port arrival grows by about 4.7 ps per fF, while the model's grows by 1.6 ps per fF.
+With the SDC's 5 fF the model was 15.7 ps short, with 20 fF 61.7 ps short, and its port slew was 113.4
+ps against 248.6 ps flat.
+
+Fix
+~~~
+
+The hand-off now measures every clock-to-output table at the ports. The model written by
+``write_timing_model`` goes to ``work/dethead_<CORNER>_written.lib``. ``scripts/handoff_port_tables.py``
+lists the load points of each output arc's tables, and for each of the seven points one OpenROAD
+session of ``scripts/handoff_port_arcs.tcl`` reads the final database, sign-off's SPEF and the model's
+constraints with the derates out, sets every output port to its own load at that point and times the
+block. Each session records the latest and the earliest arrival of each edge at the port, counted from
+the launching clock edge at the clock pin, and the slew at the port. The loads are set before the first
+timing command. In the earlier trace of ``scan_out[8]`` a ``set_load`` after timing left the arrival
+unchanged at one load and dropped the wire delay to 0 at the next, in OpenSTA 3.1.0.
+``handoff_port_tables.py`` then writes the late values into the delivered model and the early values
+into the early model, and sets every output pin's capacitance to 0 fF, since the output net is now
+inside the tables. Everything else is kept as written.
+
+``report_dcalc`` through the wrapper at SS shows the top's load as the index, with no pin capacitance
+added, and the delivered tables on max paths and the early ones on min paths:
+
+.. code-block:: text
+
+   -max  core_clk ^ -> scan_out[8] ^   total_output_net_capacitance = 5.00   Table value = 665.10   Slew = 248.70
+   -min  core_clk ^ -> scan_out[8] ^   total_output_net_capacitance = 5.00   Table value = 626.18   Slew = 248.30
+
+Flat timing gives 665.09 ps and 248.64 ps of slew on the same port. The templates of the written
+models have the output load as their only axis, so no clock transition axis had to be kept. The
+func-mode constraints set no transition on the clock ports, and both ``write_timing_model`` and the
+measurement time an ideal edge there. The early arrivals are flat min timing, which already takes the
+lower bound of the kit's pin capacitance ranges, so the library copies at the lower bounds
+(``scripts/handoff_lower_capacitance.py``), the second model and ``scripts/handoff_early_model.py``
+were removed with their make rules.
+
+The merge fails, writes no model and names the arc when a port of the model was not measured at a
+load point, when a measured port has no arc in the model, when a load was measured at another value
+than the table's index, when a measured edge has no path, when a table has another number of values
+than its template or a second axis, and when a measurement has no end line.
+``make handoff-table-fault``, now the last step of ``make handoff-fault``, gave:
+
+.. code-block:: text
+
+   handoff_port_tables FAIL 7 load points not measured, first irq from cfg_clk rising_edge at 1.44 fF
+   handoff_port_tables FAIL 1 port measured without a clock-to-output arc in .../tables/no_irq.lib: irq
+   handoff_port_tables FAIL .../tables/short.lib: pin scan_out[8], cell_rise has 6 values on 7 load points, its template template_2 7
+
+Results
+~~~~~~~
+
+Release 1.0 was compared at SS and FF in func mode with the derates out, on copies of the ninth run's
+hand-off netlist and SPEF, with the ninth run's sign-off folder and final database. The written SS
+model equalled release 1.0's delivered model except for its library name. Before is the early models'
+state. A second run of it reproduced its four reports byte for byte.
+
+.. code-block:: text
+
+   handoff_compare FAIL 27 ports beyond 10 ps (SS 12, FF 15), 0 faults, derates out
+   handoff_compare PASS 0 ports beyond 10 ps (SS 0, FF 0), 0 faults, derates out
+
+The table gives the range of differences, model minus flat in ps, of each kind of port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 7 7 14 14 14 14 7 7
+
+   * - ports
+     - count
+     - corner
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+     - beyond before
+     - beyond after
+   * - inputs
+     - 222
+     - SS
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+     - 0
+     - 0
+   * - handshake outputs
+     - 7
+     - SS
+     - +0.3 to +0.6
+     - -0.2 to +0.1
+     - +73.3 to +122.7
+     - -0.1 to +0.2
+     - 7
+     - 0
+   * - other registered outputs
+     - 130
+     - SS
+     - +0.1 to +2.4
+     - -0.1 to +0.1
+     - -2.0 to -0.1
+     - -0.1 to +0.1
+     - 0
+     - 0
+   * - ``scan_out``
+     - 16
+     - SS
+     - +2.3 to +15.8
+     - -0.1 to +0.1
+     - -16.6 to -2.4
+     - -0.1 to +0.1
+     - 5
+     - 0
+   * - inputs
+     - 222
+     - FF
+     - +0.0
+     - +0.0
+     - +0.0
+     - +0.0
+     - 0
+     - 0
+   * - handshake outputs
+     - 7
+     - FF
+     - +0.3 to +0.6
+     - -0.1 to +0.1
+     - +28.8 to +65.9
+     - -0.1 to +0.2
+     - 7
+     - 0
+   * - other registered outputs
+     - 130
+     - FF
+     - +0.1 to +2.1
+     - -0.1 to +0.1
+     - -2.0 to -0.1
+     - -0.1 to +0.1
+     - 0
+     - 0
+   * - ``scan_out``
+     - 16
+     - FF
+     - +2.9 to +18.1
+     - -0.1 to +0.1
+     - -18.2 to -2.8
+     - +0.0 to +0.1
+     - 8
+     - 0
+
+The reset pins are not counted and did not change. The handshake outputs came within 0.2 ps as well,
+because their early tables now come from the flat early path at the port's own register and no longer
+from the late path through the reset synchronizer. The largest difference left is on
+``s_axis_tready``, whose tables start at 11.52 fF, so 5 fF lies below the first point and is
+extrapolated.
+
+At the constraints' 5 fF the output tables hold flat timing taken at their load points, and the
+comparison times the same flat paths again, so its agreement there checks the measurement, the merge
+and the table lookup rather than an independent model. The load axis was checked at a second load.
+A second load was probed at SS by setting every output to 20 fF in both sessions of the comparison,
+with the models of before and after:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 14 14 10 10
+
+   * - ports at 20 fF, SS
+     - setup before
+     - setup after
+     - hold before
+     - hold after
+     - beyond before
+     - beyond after
+   * - handshake outputs
+     - +0.9 to +1.7
+     - -0.1 to +0.0
+     - +73.5 to +130.8
+     - +0.0 to +0.1
+     - 7
+     - 0
+   * - other registered outputs
+     - +0.6 to +7.3
+     - -0.6 to +0.2
+     - -5.7 to -0.6
+     - -0.2 to +0.8
+     - 0
+     - 0
+   * - ``scan_out``
+     - +7.6 to +61.7
+     - -0.3 to +0.3
+     - -65.5 to -8.5
+     - -0.4 to +0.2
+     - 15
+     - 0
+
+Inputs read the same slack through the model as flat in both runs. On ``scan_out[8]`` the setup slack
+is 179.7 ps flat, 241.4 ps through the model before and 179.8 ps after.
+
+Not checked
+~~~~~~~~~~~
+
+TT was not compared, and its models were only read back. Loads other than 5 and 20 fF were not
+compared, and a load below a table's first point, such as 0 fF, is extrapolated. No top with its own
+clock driver read the models, so a real clock transition at the clock pin, which the tables cannot
+follow, was not tried. The slews at the largest load points (up to 2.87 ns on ``scan_out[8]`` at
+184.32 fF) come from flat timing beyond the range of the driver cells' tables and were taken as they
+are. No release 1.1 views were written, and ``make handoff`` as a whole was not run. The early model
+keeps the delivered capacitance on its input pins, as before.
+
+Commands
+~~~~~~~~
+
+Run from the repository on copies of the ninth run's views in ``$P/handoff`` (netlists, LEF, GDS and
+SPEF). The 20 fF probe ran ``scripts/handoff_compare.tcl`` on copies of the comparison's SDC with the
+loads changed, outside the repository, and the path report came from an OpenSTA session on the wrapper.
+
+.. code-block:: text
+
+   P=/var/cache/dethead/port_tables
+   S=/var/cache/dethead/r9_build/signoff/dethead
+   D=/var/cache/dethead/r9_build/flow/results/asap7/dethead/eco/6_final.odb
+   make $P/handoff/lib/dethead_SS.lib $P/handoff/lib/dethead_SS_early.lib $P/handoff/lib/dethead_FF.lib \
+     $P/handoff/lib/dethead_FF_early.lib $P/handoff/lib/dethead_TT.lib $P/handoff/lib/dethead_TT_early.lib \
+     HANDOFF=$P/handoff SIGNOFF_DIR=$S HANDOFF_DATABASE=$D
+   make handoff-compare HANDOFF=$P/handoff SIGNOFF_DIR=$S HANDOFF_DATABASE=$D HANDOFF_COMPARE=$P/after \
+     -o $P/handoff/dethead.v
+   make handoff-compare-fault HANDOFF=$P/handoff HANDOFF_COMPARE=$P/after
+   make handoff-check-liberty HANDOFF=$P/handoff
+   make handoff-fault HANDOFF=$P/handoff SIGNOFF_DIR=$S
+
+The six models took 21 min 21 s, three write sessions and 21 measurement sessions of about 45 s and
+1.3 GB each. The comparison took 3 min 7 s. ``make handoff-compare-fault`` passed after its limit case
+was lowered from 0.1 to 0.05 ps, because only ``s_axis_tready`` now differs by more than 0.1 ps.

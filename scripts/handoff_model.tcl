@@ -1,16 +1,7 @@
 set corner $::env(HANDOFF_CORNER)
 
-# the lower-bound model reads run-time copies of sign-off's libraries, listed in sign-off's order
-if {[info exists ::env(HANDOFF_LIBRARIES)]} {
-  set copies [open $::env(HANDOFF_LIBRARIES)]
-  foreach line [split [string trim [read $copies]] \n] {
-    read_liberty [lindex [split $line \t] 0]
-  }
-  close $copies
-} else {
-  source [file join [file dirname [info script]] handoff_libraries.tcl]
-  read_signoff_libraries $::env(HANDOFF_STA)
-}
+source [file join [file dirname [info script]] handoff_libraries.tcl]
+read_signoff_libraries $::env(HANDOFF_STA)
 read_db $::env(HANDOFF_ODB)
 read_spef $::env(HANDOFF_SPEF)
 
