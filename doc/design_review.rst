@@ -200,9 +200,12 @@ ECO's record, that record has not been written yet and its figures are still to 
        incremental route (``global_route -start_incremental`` and ``-end_incremental``, then
        ``detailed_route`` on the routed block). If it does not finish cleanly, the fallback is a
        detailed route from 1.0's kept guides with placement, pins and outline frozen. The target for
-       nets rerouted is set from what the trial measures.
-     - trial route in the first ECO's record, and the frozen check's figures for cells added and nets
-       rerouted (still to come)
+       nets rerouted is set from what the trial measures. Two incremental trials did not end, because
+       the router reads 946 markers in 1.0's block as it reads it back, so the ECO routes every signal
+       net again from the kept guides (2 h 54 min on eight threads, no marker left), and nets rerouted
+       has no goal.
+     - trial routes and the route of the whole block in the first ECO's record, and the frozen check's
+       figures for cells added, moved and removed
    * - E2
      - A copy built like the synchronizer, a DFFASRHQNx1 (91.6 and 85.4 ps clock to QN at SS against
        82.1 and 80.4 ps for SDFHx1) with its scan-mode bypass behind it in an AO22 (about 37 ps

@@ -82,8 +82,8 @@ goals on those three figures passed. Its first run failed on the ``except`` list
 which matched no change, since added cells change none of the kept items. The list is gone. After the legalizer took over the placement, the frozen check on the new placed
 database passed again (5 of 5 items, 20 cells added, none removed, resized or moved).
 
-The route
----------
+Route trials
+------------
 
 The plan asks for a trial route of the change's nets on 1.0's database first, with the ordinary
 incremental route. The stage clears the wires of the 33 nets that the change touches (every net of a new
@@ -142,12 +142,7 @@ on markers that the router does not reduce was not started, and the trial was st
      - 39.7 GB
      - DRT-1231 in the third pass, stopped
 
-Both trials ran on eight threads, the second beside bench and mutant runs on four. Neither finished,
-so the change's wires, the frozen check's figures, the slack after the change and the model comparison
-of release 1.1 are still to come.
-
-Open
-----
+Both trials ran on eight threads, the second beside bench and mutant runs on four. Neither finished.
 
 The markers keep the same count and layers through every pass, and the router does not clear them. The
 router's own checker (``drt::check_drc``) on 1.0's final database, unchanged but for the fill taken
@@ -162,10 +157,56 @@ same block.
     54 Lef58EolKeepOut M4      29 Lef58EolKeepOut M5    16 Min Width M3 and M5
 
 An incremental route therefore works on these markers all over the block, pass after pass, and does
-not end. A route of the change's nets has to accept the markers of the block as read, as the ECO
-stage's held-net route does with the checker's report of the block before it. The next steps, in the order
-that the plan gives: a held-net route of the 33 nets, and failing that a detailed route of the whole
-block from 1.0's kept guides with placement, pins and outline frozen, whose time (3 h 23 min in the
-ninth run) then sets the ECO's share of a rebuild. A target for nets rerouted waits for the route that
-finishes. ``make signoff`` runs the ECO's layout before both sign-offs, since its route needs up to
-41 GB, and so neither the whole rebuild nor the sign-off of release 1.1 has been run.
+not end. A route of the change's nets alone would have to accept them. A held-net route was not tried
+for this change, because the seventh run's route of 4 changed nets with every other net held took
+42 GB and 1 h 43 min for its first pass and ended it with 1,525 markers, most against held shapes
+(seventh run's record).
+
+Route of the whole block
+------------------------
+
+The stage now routes every signal net again, as the plan's fallback gives (design review, E1). After
+the edits, ``global_route -end_incremental`` routes the 33 changed nets and keeps the guides of every
+other net from 1.0. The script then clears the wires of all 85,964 signal nets and runs
+``detailed_route`` with the flow's own arguments (``DETAILED_ROUTE_ARGS``) on eight threads, followed
+by the flow's antenna loop. Placement, pins and outline are those of the placed change above. The
+route ended with no marker after six passes, close to the ninth run's own route of the block:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19713.
+   [INFO DRT-0199]   Number of violations = 1916.
+   [INFO DRT-0199]   Number of violations = 1021.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 21:55:05, elapsed time = 02:53:35, memory = 36190.83 (MB), peak = 39667.53 (MB)
+   eco1 route: 10810 s on 8 threads
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - 
+     - ninth run, release 1.0
+     - first ECO, release 1.1
+   * - markers after the first pass
+     - 19,824 (56 min)
+     - 19,713 (50 min)
+   * - passes to 0 markers
+     - 7
+     - 6
+   * - detailed route
+     - 3 h 14 min, 37.7 GB peak
+     - 2 h 54 min, 39.7 GB peak
+   * - wire
+     - 708,528 um
+     - 708,601 um
+   * - whole stage
+     - 
+     - 3 h 9 min 36 s wall, 40.6 GB peak (``make do-eco1-layout``, with the final report and GDS)
+
+The whole stage ran alone on the machine but for OpenROAD and OpenSTA sessions of three threads for the
+hand-off models. Every signal net has new wires, so the nets-rerouted figure of the frozen check
+counts the whole block and the configuration sets no goal on it.

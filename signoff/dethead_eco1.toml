@@ -15,7 +15,9 @@ start = "build/flow/results/asap7/dethead/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the ECO only adds cells, the third reset stages, their copies beside the handshake gates and the cells between them, on free sites beside the cells they serve, and no cell of release 1.0 moves"
 
-# the ECO's own targets: the cells that the change needs and no other change of placement
+# the ECO's own targets: the cells that the change needs and no other change of placement. nets rerouted has
+# no goal, because the layout script routes every signal net again from the kept guides after the incremental
+# route of the 33 changed nets did not end on 1.0's block
 [[goal]]
 figure = "cells_added"
 max = 20

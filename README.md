@@ -105,8 +105,8 @@ the block off.
 | `make eco1-source`, `make eco1-synth`, `make eco1-layout` | release 1.1: `eco/eco1.patch` applied to a copy of the 1.0 sources in `build/eco1` with its own design file, that copy synthesized as 1.0 was (for `equiv`), and `eco/eco1.tcl` on 1.0's final database in the flow variant `eco1`, then the final report and GDS |
 | `make own-checks` | the project's own checks on the final database: chain trace and report (`runs/scan_chains.rst`), shift through all 16 chains and BIST through the TAP in a gate-level Verilator model, SLVT share, floorplan and the four-state reset check. A miss needs a row without a colon in `signoff/pending` |
 | `make clock-tree` | insertion delay and skew per clock and corner for register sinks and SRAM clock pins, one OpenSTA session a corner on sign-off's extraction; part of `make own-checks` |
-| `make handoff` | the hand-off views of release 1.1 under `build/handoff/` (GDS, LEF abstract, Liberty models at SS, TT and FF, netlists with and without physical cells, SPEF per corner, each mode's SDC, the ordered chain description), each read back in the tool that consumes it; none is committed. `HANDOFF_DATABASE` and `SIGNOFF_DIR` select another database |
-| `make handoff-compare` | each port's setup and hold through the models against flat timing at SS and FF, with the derates out of both sessions (`HANDOFF_COMPARE_DERATES=in` keeps them in the flat one), every port beyond `HANDOFF_COMPARE_LIMIT` (10 ps) listed and one verdict line; `make handoff-compare-fault` shows it failing on broken reports |
+| `make handoff` | the hand-off views of release 1.1 under `build/handoff/` (GDS, LEF abstract, Liberty models at SS, TT and FF with an early model for min analysis beside each, their clock-to-output tables timed at the ports over their load points, netlists with and without physical cells, SPEF per corner, each mode's SDC, the ordered chain description), each read back in the tool that consumes it; none is committed. `HANDOFF_DATABASE` and `SIGNOFF_DIR` select another database |
+| `make handoff-compare` | each port's setup and hold through the models (the delivered one read for max, the early one for min) against flat timing at SS and FF, with the derates out of both sessions (`HANDOFF_COMPARE_DERATES=in` keeps them in the flat one), every port beyond `HANDOFF_COMPARE_LIMIT` (10 ps) listed and one verdict line; `make handoff-compare-fault` shows it failing on broken reports |
 | `make eco` | the ECO stage on the routed block in a flow variant of its own (`flow/scripts/eco.tcl`): sign-off's extraction of the routed block, threshold-flavour swaps against slew and hold misses, then the final report and GDS. It reports a register on a clock tree's branch net. With `ECO_REROUTE=1` it also moves such a register to the nearest sink net of its tree and buffers what swaps leave, and then routes the changed nets in a detailed route of the whole block with every other net held |
 | `make drc-map` | detailed-route markers of one pass against cell and pin density, with `make drc-map-picture` for `runs/` |
 | `make picture-final` | the final database without wires, mesh or fill, as `runs/layout_final.png` |
