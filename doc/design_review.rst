@@ -202,8 +202,8 @@ ECO's record, that record has not been written yet and its figures are still to 
        detailed route from 1.0's kept guides with placement, pins and outline frozen. The target for
        nets rerouted is set from what the trial measures. Two incremental trials did not end, because
        the router reads 946 markers in 1.0's block as it reads it back, so the ECO routes every signal
-       net again from the kept guides (2 h 54 min on eight threads, no marker left), and nets rerouted
-       has no goal.
+       net again from the kept guides (2 h 54 min on eight threads, no marker left). 27,419 nets
+       came out with other wires than 1.0's, and nets rerouted has no goal.
      - trial routes and the route of the whole block in the first ECO's record, and the frozen check's
        figures for cells added, moved and removed
    * - E2

@@ -194,8 +194,18 @@ in ps. Overflow is the global router's.
      - 
      - 1,586 after the first pass (65 min), 1,492 after the second (53 min), 39.7 GB
      - 20 cells added
+   * - ``eco1`` release 1.1
+     - a786428, on the ninth run's database
+     - first ECO: 20 cells placed, every signal net routed again from 1.0's kept guides, ``make signoff
+       --record``: SIGNOFF PASS for ``dethead_eco1`` (29 checks) and ``dethead`` (28 checks)
+     - +8.0 at sign-off
+     - 0
+     - +9.5 at sign-off
+     - 0
+     - 19,713 after the first pass, 0 after six passes in 2 h 54 min, 39.7 GB
+     - 83,983 cells at sign-off
 
-``eco1.rst`` records the first ECO's change, its checks on the placed database and both route trials.
+``eco1.rst`` records the first ECO's change, its checks on the placed database, both route trials, the route of the whole block and the sign-off of release 1.1. ``layout_eco1_routed.png`` is release 1.1's GDS, drawn by the steps of ``make pictures`` with ``FINAL_GDS`` at its GDS. ``scan_chains_eco1.rst`` is release 1.1's chain report, written by ``make scan-report`` with the ECO's settings.
 ``layout_eco1_placed.png`` is the placed change, drawn by the steps of ``make picture-final`` with ``FINAL_ODB`` at its database and written under another name.
 
 ``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it, and

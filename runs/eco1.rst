@@ -208,5 +208,91 @@ route ended with no marker after six passes, close to the ninth run's own route 
      - 3 h 9 min 36 s wall, 40.6 GB peak (``make do-eco1-layout``, with the final report and GDS)
 
 The whole stage ran alone on the machine but for OpenROAD and OpenSTA sessions of three threads for the
-hand-off models. Every signal net has new wires, so the nets-rerouted figure of the frozen check
-counts the whole block and the configuration sets no goal on it.
+hand-off models. Every signal net was routed again, and the frozen check counts 27,419 of the 85,964
+signal nets with wires other than 1.0's, so the configuration sets no goal on nets rerouted.
+
+Sign-off of release 1.1
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from ``a786428`` in the build folder that holds the ninth
+run's 1.0 stages and the route above (``330dbff`` changes only records and a comment of the
+configuration). Every 1.0 stage and the ECO stage were kept by their content keys, and both sign-offs
+ran side by side from 20:24. ``signoff run signoff/dethead_eco1.toml`` gave:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 592 s
+   PASS  slack        84 of 84 items passed, 1123 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dethead_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check gave 20 cells added and none moved, removed or resized, against the goals of 20, 0
+and 0. The worst setup path at SS is again the MBIST controller's path into weight macro bank 1 of
+release 1.0 (``u_mbist_ctrl.u_march_64x256.element[0]`` to ``wd_in[157]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0, ninth run
+     - release 1.1
+   * - setup, func and mbist at SS
+     - +9.3 ps
+     - +8.0 ps
+   * - setup, shift and tap at SS
+     - +216.2 ps
+     - +215.0 ps
+   * - hold at FF
+     - +8.7 ps
+     - +9.5 ps
+   * - worst clock slew at TT
+     - 43.4 ps
+     - 43.5 ps
+   * - IR drop, VDD
+     - 2.02%
+     - 2.02%
+   * - power at TT
+     - 97.9 mW
+     - 97.9 mW
+   * - placed cells
+     - 83,963
+     - 83,983
+   * - wire
+     - 708,528 um
+     - 708,602 um
+   * - synthesized cells (files.synth)
+     - 68,310
+     - 68,167
+
+Own checks of release 1.1
+-------------------------
+
+The own checks of the same run passed but for the chain report, which failed on the six new flops:
+
+.. code-block:: text
+
+   scan_chains  FAIL     scan_chains FAIL 6 flops are off the chains with no reason, u_cfg_reset_bvalid.u_flop among them
+
+The two third stages and the four copies are plain flops, since the synchronizer's stages have an
+asynchronous reset and no scan twin, and the ECO stitches no chain. They stay off the chains like the
+first and second stages. ``scripts/scan_chains.tcl`` now gives a flop whose data comes from a
+synchronizer's second stage the role of a third stage, and a flop whose data comes through a mux fed
+by a second stage that of a copy of the third stage. Its report on 1.0's database is unchanged, and
+``make scan-report-fault`` still fails as it should. The own checks were then run again on the ECO's
+database and all passed:
+
+.. code-block:: text
+
+   scan_chains  PASS     scan_chains PASS 16 chains, 12414 flops, lengths 775 to 776, 255 lockup latches
+   shift        PASS     shift PASS 16 chains of 776 flops at most, 800 shift cycles
+   bist         PASS     bist PASS 2704 core cycles from start to done, no errors on 13 macros
+   slvt         PASS     slvt PASS 8.5% of 83983 placed logic cells are SLVT, limit 35%
+   clock_tree   PASS     clock_tree PASS core_clk, cfg_clk, tck at SS, TT, FF: every register and SRAM clock pin reached by a propagated clock, tree wires extracted
+   floorplan    PASS     check_floorplan: floorplan clean
+   xcheck       PASS     XCHECK PASS: no control output unknown after reset
+
+The chain report is ``scan_chains_eco1.rst``. The stuck-at faults at the six flops are not observed
+by scan, as for the synchronizers of release 1.0. The clock tree of core_clk reads 392 ps mean and
+130 ps skew for the registers at SS, and 347 ps mean for the SRAM clock pins, as in release 1.0.

@@ -102,8 +102,25 @@ proc clock_root {inst} {
   return $name
 }
 
-# the role that keeps a flop off the chains
+proc second_stage {inst} {
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  return [string match "*synchronizer, second stage" [flop_role $inst]]
+}
+
+# the role that keeps a flop off the chains. a flop met again while its own role is being found, as in
+# a loop of flops, reads as none
 proc flop_role {inst} {
+  global role_memo
+  if {![info exists role_memo($inst)]} {
+    set role_memo($inst) -
+    set role_memo($inst) [find_flop_role $inst]
+  }
+  return $role_memo($inst)
+}
+
+proc find_flop_role {inst} {
   set asynchronous {}
   foreach name {RESETN SETN} {
     set iterm [pin $inst $name]
@@ -133,6 +150,21 @@ proc flop_role {inst} {
   }
   if {[clock_root $inst] eq "tck" && [lsearch $asynchronous trst_n] >= 0} {
     return "TAP on tck with asynchronous trst_n"
+  }
+  # release 1.1: the third stage of a reset synchronizer, and its copies beside the handshake gates, whose
+  # input mux takes the second stage in function mode
+  set driver [[ord::get_db_block] findInst [lindex [split $data /] 0]]
+  if {$origin eq "flop" && [second_stage $driver]} {
+    return "synchronizer, third stage"
+  }
+  if {$origin eq "other" && $driver ne "NULL"} {
+    foreach iterm [$driver getITerms] {
+      if {[pin_direction $iterm] ne "INPUT"} continue
+      lassign [net_source [$iterm getNet]] feed feed_inversions feed_origin
+      if {$feed_origin eq "flop" && [second_stage [[ord::get_db_block] findInst [lindex [split $feed /] 0]]]} {
+        return "copy of a synchronizer's third stage"
+      }
+    }
   }
   return -
 }
