@@ -464,30 +464,25 @@ netlist with its SPEF and not to the models. They begin with ``set_units -time n
 OpenSTA only compares that line with the units of the first library it has read, which are ps for
 ASAP7, so an OpenSTA session must run ``set_cmd_units -time ns -capacitance fF`` before ``read_sdc``.
 
-The models were written by OpenSTA's ``write_timing_model`` from sign-off's func-mode constraints
+The models are written by OpenSTA's ``write_timing_model`` from sign-off's func-mode constraints
 without any ``set_driving_cell``, one corner per session, with sign-off's parasitics. A driving cell on
-a clock port would be counted into every arc and then again by the SoC's own clock driver. Against
-flat timing of the same corner and mode, the models are optimistic because ``write_timing_model``
-applies no on-chip-variation derate and has a single clock-to-output arc for both the early and late
-path. On the ninth run's models, those of release 1.0, the interface ports read up to 49 ps more
-setup slack than flat at SS, the most on ``scan_out``. The hold of the handshake outputs reads up to
-177 ps more at SS (``m_axis_tvalid``, and 175 ps at ``s_axil_wready``) and 98 ps more at FF
-(``s_axil_wready``), and the reset pins differ by up to 408 ps (run record Hand-off views, ninth
-run). The reset pins' bound counts no clock latency, while the model keeps the latency inside its
-arcs. At the handshake outputs, as read on the seventh and ninth runs, the late path starts at the second stage
-of the domain's reset synchronizer and the early path at the port's own register, and the model's
-single arc carries the late one. At SS on the ninth run the earliest flat arrivals,
-counted from the clock edge at the port, were 529.2 ps at ``s_axil_wready``, 527.6 ps at
-``s_axil_rvalid``, 589.5 ps at ``s_axis_tready`` and 509.0 ps at ``m_axis_tvalid``.
+a clock port would be counted into every arc and then again by the SoC's own clock driver. The models
+apply no on-chip-variation derate. Release 1.0 was handed off with the models as written, which have a
+single clock-to-output arc for both the early and the late path. Against flat timing with the derates,
+those models read up to 49 ps more setup slack at SS, the most on ``scan_out``, and the hold of the
+handshake outputs up to 177 ps more at SS (``m_axis_tvalid``) and 98 ps more at FF
+(``s_axil_wready``), because the late path of a gated output started at the second stage of the
+domain's reset synchronizer and the early path at the port's own register (run record Hand-off views,
+ninth run). The reset pins differ by up to 408 ps, since their bound counts no clock latency while the
+model keeps the latency inside its arcs.
 
-Release 1.1 was made to remove the hold difference at the handshake outputs. Each gate takes its
-reset state from a copy of the synchronizer's third stage placed beside the port's register, so both
-inputs of the gate start at a register a few micrometres away through the same kind of cells. The
-target of 1.1 is every port within 10 ps of flat timing at SS and FF with the derates left out of
-both, the reset pins apart. The comparison on 1.1's models has not been run yet, and its figures will
-be in the first ECO's record. The derates stay out of the models in either release, so the SoC should
-close its timing to the block on the flat netlist with the SPEF, and use the models for planning
-only, with the margins above added.
+In release 1.1 each gate takes its reset state from a copy of the synchronizer's third stage placed
+beside the port's register, so both inputs of the gate start at a register a few micrometres away
+through the same kind of cells. Through models written the old way, the handshake outputs then differ
+at hold by 21.1 to 23.9 ps at SS, the spread of every registered output, against 95.0 to 149.7 ps in
+release 1.0 (first ECO's record, section Model comparison). The derates stay out of the models, so
+the SoC should close its timing to the block on the flat netlist with the SPEF, and use the models for
+planning, with the derates' margin added.
 
 Each corner also has an early model for min analysis, which a top reads as the min library beside
 the delivered model as the max library (in OpenSTA, ``read_liberty -max lib/dethead_SS.lib`` and
@@ -505,6 +500,7 @@ input pins, their checks and the clock pins are as ``write_timing_model`` wrote 
 models, each under its own library name (``dethead_SS`` and ``dethead_SS_early``). On release 1.0
 every port other than the reset pins then read within 0.2 ps of flat setup and hold at SS and FF
 with 5 fF on the outputs, and within 0.8 ps at SS with 20 fF (run record Hand-off views, section
-Output arcs measured at the ports).
+Output arcs measured at the ports). Release 1.1's models, as handed off, read within 0.2 ps of flat
+timing at SS and FF with the derates out of both, the reset pins apart.
 
 The SRAM timing views are typical only, so every timing figure that involves a macro is an estimate.

@@ -110,3 +110,11 @@ glob of ``eco1-synth`` and the records), with an empty HOME and no locked limits
 ``rc 0`` in 17 min 31 s (16:27:12 to 16:44:43), with nothing else running. The patched copy's bench
 passed 14 of 14 items in 202 s. For release 1.0, bench 14 of 14 in 249 s, coverage 4 of 4, mutants 2 of
 2 items in 722 s and the placement checks passed, and every planted fault failed its check.
+
+``.ci/run`` on a fresh clone of ``330dbff`` (the ECO's route of the whole block, the hand-off's early
+models and port-measured output tables, and the records), with an empty HOME and no locked limits
+beside it, ended with ``rc 0`` in 39 min 21 s (20:52:39 to 21:32:00). It ran beside both sign-offs of
+``make signoff``, whose two sessions and tools kept the machine's load near 30, so the time is not
+comparable with the runs above. The patched copy's bench passed 14 of 14 items in 629 s. For release
+1.0, bench 14 of 14 in 751 s, coverage 4 of 4, mutants 2 of 2 items in 1,704 s and the placement
+checks passed, and every planted fault failed its check.

@@ -296,3 +296,66 @@ database and all passed:
 The chain report is ``scan_chains_eco1.rst``. The stuck-at faults at the six flops are not observed
 by scan, as for the synchronizers of release 1.0. The clock tree of core_clk reads 392 ps mean and
 130 ps skew for the registers at SS, and 347 ps mean for the SRAM clock pins, as in release 1.0.
+
+Model comparison
+----------------
+
+``make handoff`` built release 1.1's views from the ECO's final database in the same run, and every
+read-back check passed. ``make handoff-compare`` then compared them with flat timing at SS and FF in
+func mode, with the derates out of both sessions. Since commit ``a786428`` the clock-to-output tables
+of both models are measured at the ports over their load points, and an early model beside each
+delivered one serves min analysis (hand-off views record, sections Early models for hold and Output
+arcs measured at the ports). To separate the design change from that, the models as
+``write_timing_model`` writes them (``work/dethead_<CORNER>_written.lib``, the method of release 1.0)
+were compared too, read for both max and min.
+
+.. code-block:: text
+
+   handoff_compare FAIL 254 ports beyond 10 ps (SS 150, FF 104), 0 faults, derates out   (1.0, models as released)
+   handoff_compare FAIL 254 ports beyond 10 ps (SS 150, FF 104), 0 faults, derates out   (1.1, models as written)
+   handoff_compare PASS 0 ports beyond 10 ps (SS 0, FF 0), 0 faults, derates out         (1.1, models as delivered)
+
+The figures are hold differences, model minus flat in ps, of the seven handshake outputs, and the
+largest difference of the other ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - ports, corner
+     - 1.0, models as released
+     - 1.1, models as written
+     - 1.1, models as delivered
+   * - handshake outputs, SS
+     - +95.0 to +149.7
+     - +21.1 to +23.9
+     - -0.1 to +0.2
+   * - handshake outputs, FF
+     - +40.3 to +82.1
+     - +10.6 to +15.8
+     - -0.1 to +0.2
+   * - other registered outputs, SS
+     - +12.3 to +24.4
+     - up to +24.3
+     - within 0.1
+   * - ``scan_out`` setup, SS and FF
+     - up to +15.8 and +18.1
+     - up to +15.8 and +18.1
+     - within 0.2
+   * - inputs
+     - +0.0
+     - +0.0
+     - +0.0
+
+With the reset state beside the gates, the handshake outputs differ through the written models only
+by the capacitance-range spread that every registered output shows, so the design change removed the
+first cause and left the other two, as estimated before the ECO. The port-measured tables and the
+early models remove those. Their agreement at the constraints' 5 fF partly repeats the flat timing
+that wrote the tables, and the load axis was checked at 20 fF on release 1.0 only. The reset pins
+stay outside the target, with +406.1 ps at ``cfg_rst_n`` at SS. ``make handoff-compare-fault`` and
+``make handoff-fault`` passed on release 1.1's views.
+
+.. code-block:: text
+
+   SS	stream input ready	1	262.0	262.5	+0.5 (s_axis_tready)	608.9	632.8	+23.9 (s_axis_tready)   (as written)
+   SS	stream input ready	1	262.0	261.9	-0.1 (s_axis_tready)	608.9	609.0	+0.1 (s_axis_tready)    (as delivered)
