@@ -228,7 +228,16 @@ ran side by side from 20:24. ``signoff run signoff/dethead_eco1.toml`` gave:
    SIGNOFF PASS dethead_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The frozen check gave 20 cells added and none moved, removed or resized, against the goals of 20, 0
-and 0. The worst setup path at SS is again the MBIST controller's path into weight macro bank 1 of
+and 0. The release run on the same database followed it (``signoff run signoff/dethead_eco1.toml
+--release -j 6``, 21:34 to 22:42, beside the own checks and the hand-off):
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 3827 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS dethead_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+ The worst setup path at SS is again the MBIST controller's path into weight macro bank 1 of
 release 1.0 (``u_mbist_ctrl.u_march_64x256.element[0]`` to ``wd_in[157]``).
 
 .. list-table::
@@ -359,3 +368,21 @@ stay outside the target, with +406.1 ps at ``cfg_rst_n`` at SS. ``make handoff-c
 
    SS	stream input ready	1	262.0	262.5	+0.5 (s_axis_tready)	608.9	632.8	+23.9 (s_axis_tready)   (as written)
    SS	stream input ready	1	262.0	261.9	-0.1 (s_axis_tready)	608.9	609.0	+0.1 (s_axis_tready)    (as delivered)
+
+Rebuild time
+------------
+
+``make signoff`` took 1 h 40 min 24 s here, with every layout stage kept: both sign-offs side by side,
+the own checks of each and release 1.1's hand-off. It ended with an error, from the first chain report
+of release 1.1 above. A fresh clone with an empty build folder was not run. From its parts it would
+take about 9.5 hours on this machine: release 1.0's layout 4 h 42 min in the ninth run (without its
+stopped first attempt), the ECO's layout 3 h 10 min, and the sign-offs 1 h 40 min. That is more than
+a working session of eight hours, and the route of the whole block, which the ECO needs for lack of an
+incremental route that ends, puts it far from the plan's four hours.
+
+Not checked
+-----------
+
+The held-net route was not tried for this change. The ECO's layout stage was run once, so its repeat
+at eight threads rests on the router's behaviour at a fixed thread count and was not shown. TT was not
+compared for the models. The stuck-at faults at the six new flops are not observed by scan.

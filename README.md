@@ -37,50 +37,59 @@ It also carries the 25 ps hold margin, the fanout limit of 64, the extraction's 
 larger M2 and M3 global-route adjustments, the SRAM clock feed chosen by arrival, the tree stage's move
 of registers off branch nets and the 60 um legalization reach at global route.
 
-Release 1.1, the first ECO on release 1.0, is in progress and not signed off (`runs/eco1.rst`). It
-takes the reset state of the handshake gates from copies of a third reset stage beside them, so that
-the hand-off models' one clock-to-output arc matches the early path (design specification, section
-Handshake gates). The RTL change is `eco/eco1.patch`, applied by make to a copy of the 1.0 sources,
-and the layout change is `eco/eco1.tcl` on 1.0's signed-off database. On the patched copy the bench
-passes 14 of 14 items, coverage is 100% of lines and branches and every mutant of the draw is caught
-(runs on the patched copy with the bench of `d4ef428`). The placed change adds 20 cells and moves none, and sign-off's `equiv`,
-`structure`, `crossings` and `frozen` pass on it (`runs/eco1.rst`, commit `286e68f`). The incremental
-route of its 33 nets has not finished in two trials: each pass of the router over 1.0's routed block
-takes about an hour and 39 to 41 GB and leaves some 1,500 markers that it does not clear, and the
-router's checker finds 946 markers in 1.0's unchanged block as read back. So the
-whole sign-off of release 1.1, its own checks and its model comparison are still to come, and
-`make signoff` has not been run with the ECO in it. The table is release 1.0's.
+Release 1.1 is the first ECO on release 1.0 (`runs/eco1.rst`). It takes the reset state of the
+handshake gates from copies of a third reset stage beside them, so that the gates and their domain
+agree on every edge and each gated output starts its late and early path at a register beside it
+(design specification, section Handshake gates). The RTL change is `eco/eco1.patch`, applied by make to
+a copy of the 1.0 sources, and the layout change is `eco/eco1.tcl` on 1.0's signed-off database: 20
+cells added beside the cells they serve, none of 1.0's cells moved, and every signal net routed again
+from 1.0's kept guides, since an incremental route of the 33 changed nets did not end in two trials.
+Its figures come from `make signoff SIGNOFF_FLAGS=--record` run from `a786428` in the build folder of
+the ninth run, where every 1.0 stage was kept by its content key (`330dbff` changes only records and a
+comment). In that run `signoff run signoff/dethead_eco1.toml` gave SIGNOFF PASS with 29 checks
+passed, its frozen check among them, and `signoff run signoff/dethead.toml` gave SIGNOFF PASS with 28
+checks passed on 1.0's database, with every recorded figure of 1.0 unchanged.
+The release run on the same database after it (`signoff run signoff/dethead_eco1.toml --release`) gave
+SIGNOFF PASS with 30 checks passed, its `rtl` a full proof and `record` 25 of 25 against the figures just
+written. The own checks of release 1.1 passed once the chain report gave the six new flops their reason
+(see Open items). No item is pending, so there is no `signoff/pending`.
 
-The figures below come from the ninth run's sign-off at `0db2799` and its own checks, unless a row
-says otherwise.
+The figures of release 1.0 come from the ninth run's sign-off at `0db2799` and its own checks, those
+of release 1.1 from the run above and its own checks, run again with the chain report of `8acfaf2`,
+unless a row says otherwise.
 
-| target | limit | measured | run, commit |
+| target | limit | release 1.0 | release 1.1 |
 |---|---|---|---|
-| throughput | 378 cycles a location | 378 | ninth run, `0db2799` |
-| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | ninth run, `0db2799` |
-| rank latency | D/16 + 2 = 5 | 4 | ninth run, `0db2799` |
-| bench time | 40 s aimed at | 36.7 s for the nine runs, beside the release run | ninth run, `0db2799` |
-| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | ninth run, `0db2799` |
-| mutants | 26 of 30 and 14 of 20 caught | all caught | ninth run, `0db2799` |
-| synthesized cells | at most 1.5 x 50,000 logic cells | 68,310 cells, 63,542 of them logic | ninth run, `0db2799` |
-| equivalence, crossings, structure, gate-level bench | pass | all pass | ninth run, `0db2799` |
-| netlist against the RTL (`rtl`) | pass | pass, 13,086 of 13,086 registers proved, no point left to random cycles | ninth run, `0db2799` |
-| setup, every mode | 0 | +9.3 ps at SS (func and mbist), +216.2 ps (shift and tap) | ninth run, `0db2799` |
-| hold, every mode | 0 | +8.7 ps at FF | ninth run, `0db2799` |
-| slew | 320 ps (Liberty) | pass at SS, TT and FF | ninth run, `0db2799` |
-| clock slew | 60 ps at TT | pass, worst pin 43.4 ps | ninth run, `0db2799` |
-| routing | no violation | pass, 0 router violations, 708,528 um of wire | ninth run, `0db2799` |
-| DRC | no class beyond a stock block's | pass in the 132 sampled windows of 660 | ninth run, `0db2799` |
-| LVS | pass | pass, SRAMs as black boxes | ninth run, `0db2799` |
-| IR drop | 2.4% | VDD 2.02% (14.2 mV), VSS 1.39% (9.7 mV); estimates | ninth run, `0db2799` (`runs/ir_summary.txt`, drop maps in `runs/`) |
-| power | none | 97.9 mW at TT, 85.4 mW of it in the SRAMs (estimate) | ninth run, `0db2799` |
-| outline | die 61,900 to 61,920 um^2, core aspect 1.395 to 1.405 | 61,911 um^2, 1.40 | ninth run, `0db2799` |
-| BIST through the TAP | 50,000 core cycles, no errors | 2,704 core cycles, no errors on 13 macros | `make bist-tap` on the final netlist, ninth run, `0db2799` |
-| scan chains | 16 chains within 2 flops, lockups at every change of branch | 16 chains of 775 to 776 flops, 255 lockups; shift through all 16 in 800 cycles | `make scan-report`, `make shift-sim`, ninth run, `0db2799` |
-| SLVT share | at most 35% | 8.5% of 83,963 placed logic cells | `make slvt-share`, ninth run, `0db2799` |
-| four-state reset | no control output unknown | pass | `make xcheck`, ninth run, `0db2799` |
-| clock trees | no limit | core_clk registers 392 ps mean and 130 ps skew at SS, SRAM pins 347 ps mean and 109 ps skew (45 ps before the registers) | `make clock-tree`, ninth run, `0db2799` |
-| hand-off views | read back by their consumers | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of four modes, chain description: every read-back check passes | `make handoff`, ninth run, `0db2799` |
+| throughput | 378 cycles a location | 378 | 378 |
+| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | 1,149 |
+| rank latency | D/16 + 2 = 5 | 4 | 4 |
+| bench time | 40 s aimed at | 36.7 s for the nine runs, beside the release run | 31.2 s, beside 1.0's sign-off |
+| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | 100% and 100%, the same exclusion |
+| mutants | 26 of 30 and 14 of 20 caught | all caught | all caught |
+| synthesized cells | at most 1.5 x 50,000 logic cells | 68,310 cells, 63,542 of them logic | 68,167 cells, 63,391 of them logic |
+| equivalence, crossings, structure, gate-level bench | pass | all pass | all pass |
+| netlist against the RTL (`rtl`) | pass | pass, 13,086 of 13,086 registers proved, no point left to random cycles | pass, 13,092 of 13,092 registers proved, no point left to random cycles |
+| frozen against 1.0's final database | ports, pins, pin order, outline and placement kept | not applicable | pass: 20 cells added, none moved, removed or resized; 27,419 nets with other wires |
+| setup, every mode | 0 | +9.3 ps at SS (func and mbist), +216.2 ps (shift and tap) | +8.0 ps at SS (func and mbist), +215.0 ps (shift and tap) |
+| hold, every mode | 0 | +8.7 ps at FF | +9.5 ps at FF |
+| slew | 320 ps (Liberty) | pass at SS, TT and FF | pass at SS, TT and FF |
+| clock slew | 60 ps at TT | pass, worst pin 43.4 ps | pass, worst pin 43.5 ps |
+| routing | no violation | pass, 0 router violations, 708,528 um of wire | pass, 0 router violations, 708,602 um of wire |
+| DRC | no class beyond a stock block's | pass in the 132 sampled windows of 660 | pass in the 132 sampled windows of 660 |
+| LVS | pass | pass, SRAMs as black boxes | pass, SRAMs as black boxes |
+| IR drop | 2.4% | VDD 2.02% (14.2 mV), VSS 1.39% (9.7 mV); estimates | VDD 2.02% (14.2 mV), VSS 1.39% (9.7 mV); estimates |
+| power | none | 97.9 mW at TT, 85.4 mW of it in the SRAMs (estimate) | 97.9 mW at TT, 85.4 mW of it in the SRAMs (estimate) |
+| outline | die 61,900 to 61,920 um^2, core aspect 1.395 to 1.405 | 61,911 um^2, 1.40 | 61,911 um^2, 1.40 |
+| BIST through the TAP | 50,000 core cycles, no errors | 2,704 core cycles, no errors on 13 macros | 2,704 core cycles, no errors on 13 macros |
+| scan chains | 16 chains within 2 flops, lockups at every change of branch | 16 chains of 775 to 776 flops, 255 lockups; shift through all 16 in 800 cycles | 16 chains of 775 to 776 flops, 255 lockups; shift through all 16 in 800 cycles; the six new flops off the chains with their reason (`runs/scan_chains_eco1.rst`) |
+| SLVT share | at most 35% | 8.5% of 83,963 placed logic cells | 8.5% of 83,983 placed logic cells |
+| four-state reset | no control output unknown | pass | pass on the patched RTL |
+| clock trees | no limit | core_clk registers 392 ps mean and 130 ps skew at SS, SRAM pins 347 ps mean and 109 ps skew (45 ps before the registers) | core_clk registers 392 ps mean and 130 ps skew at SS, SRAM pins 347 ps mean and 109 ps skew (45 ps before the registers) |
+| hand-off views | read back by their consumers | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of four modes, chain description: every read-back check passes | the same, with an early model for min analysis beside each Liberty model: every read-back check passes |
+| hand-off models against flat timing | 10 ps at SS and FF, derates out, reset pins aside | 254 ports beyond (SS 150, FF 104) with the models as released | pass, every port within 0.2 ps; 254 beyond through models written as for 1.0, the handshake outputs' hold then 21.1 to 23.9 ps at SS against 95.0 to 149.7 |
+
+The own checks are `make scan-report`, `make shift-sim`, `make bist-tap`, `make slvt-share`,
+`make xcheck` and `make clock-tree` on each final netlist and database (`make own-checks`).
 
 Timing figures on paths that touch the SRAMs are estimates, as the SRAM views are typical only.
 
@@ -119,14 +128,21 @@ the block off.
 
 ## Open items
 
-- Release 1.1's route: the ordinary incremental route of the change's 33 nets did not finish in two
-  trials (first pass 56 and 65 min, second 53 min, 39 to 41 GB on eight threads). The router keeps
-  about 1,500 markers through its passes, and its third pass stopped with DRT-1231 on a pin of an
-  untouched net. The router's checker finds 946 markers (M2 to M5) in 1.0's unchanged block as it
-  reads it back, so an incremental route works on them all over the block; sign-off's routing check
-  passed on that block.
-  A held-net route and then a detailed route of the whole block from 1.0's kept guides are the next
-  steps, and the latter would add about 3.5 hours to a rebuild (`runs/eco1.rst`).
+- Rebuild time: `make signoff` on a fresh clone with an empty `build/` has not been run with the ECO in
+  it. From its parts it would take about 9.5 hours on this machine, longer than a working session of
+  eight: release 1.0's layout took 4 h 42 min in the ninth run (its stopped first attempt aside), the
+  ECO's layout 3 h 10 min (`runs/eco1.rst`) and the two sign-offs with the own checks and hand-off
+  1 h 40 min in the run above. The "near four hours" of the plan is not reached. The ECO's route needs
+  up to 40.6 GB, so it runs after 1.0's layout and before both sign-offs, not beside 1.0's sign-off.
+- Release 1.1 routes every signal net again from 1.0's kept guides, because the incremental route of
+  its 33 changed nets did not end in two trials: the router reads 946 markers (M2 to M5) in 1.0's
+  unchanged block as it reads it back, while sign-off's routing check passes on that block. 27,419
+  nets came out with other wires, so there is no goal on nets rerouted. Setup at SS moved from +9.3 to
+  +8.0 ps on the same MBIST path into weight macro bank 1.
+- In the `make signoff` run above, release 1.1's chain report first failed on the six new flops, which
+  had no reason to be off the chains; with the reason added to `scripts/scan_chains.tcl` its own checks
+  were run again alone and passed, so the run's own verdict for 1.1 comes from that second run. The
+  stuck-at faults at these six flops are not observed by scan.
 - The ECO stage can move a register that the tree builder hangs on a branch net only with
   `ECO_REROUTE=1`, whose route of the changed nets runs the detailed router over the whole block with
   every other net held: its first pass took 1 h 43 min on four threads with 42 GB on the seventh run's
@@ -149,19 +165,12 @@ the block off.
   reset pins still in the test modes, and no run exercises it.
 - The workload run sends two of its four frames. Columns 80 to 159 are no longer forced to rank first
   in it.
-- The Liberty models of release 1.0 are optimistic against flat timing. With sign-off's derates, the
-  ninth run's models read setup at the ports up to 49 ps better, the hold of the handshake outputs
-  up to 176.5 ps better at SS (`m_axis_tvalid`) and 97.8 ps at FF (`s_axil_wready`), and the reset
-  pins up to 408 ps. With the derates out of both sessions, 254 ports are beyond 10 ps (150 at SS, 104
-  at FF). The seven handshake outputs differ at hold by 95.0 to 149.7 ps at SS, since the model's one
-  arc is the late path from the reset synchronizer's second stage (read on the ninth run). 128 other
-  registered outputs differ by 12.3 to 24.4 ps at SS (at most 12.0 ps at FF), since flat timing takes
-  the early path with the lower bound of the libraries' pin capacitance ranges. 15 scan outputs differ
-  at setup by up to 15.8 ps at SS and 7 by up to 18.1 ps at FF, since the model holds their long last
-  net as a pin load (`runs/handoff_views.rst`, Release 1.0 without the derates). Release 1.1 removes
-  the first cause only, so the 10 ps target of release 1.1 will be missed at SS on the registered
-  outputs unless the second cause is dealt with. The integration notes give the early arrivals and
-  say to close timing on the flat netlist.
+- The Liberty models of release 1.0, as released, are optimistic against flat timing: 254 ports beyond
+  10 ps with the derates out of both sessions (`runs/handoff_views.rst`). Release 1.1's models, whose
+  output tables are measured at the ports and which come with an early model for min analysis, read
+  every port within 0.2 ps at SS and FF. At the constraints' 5 fF of load this partly repeats the
+  flat timing that wrote the tables; a second load (20 fF) was compared on release 1.0 only, TT was not
+  compared, and no top has read the models. The tables hold for an ideal clock edge at the clock pin.
 - The IR drop is judged with each SRAM at its Liberty power plus the figure of the locked limits
   (85.4 mW for 13 macros), while the specification takes the SRAMs at 46.5 mW in all
   (`runs/trial_grid.rst`). The drop meets the limit either way.
@@ -171,6 +180,7 @@ the block off.
   larger reach lets the legalizer move any cell that far, and the ninth run's largest move was 33.2 um.
 - The setup margin at SS is +9.3 ps in the ninth run (+38.4 ps in the eighth), on a path from the
   MBIST controller into a weight macro, whose clock pin arrives 79 ps before the registers' mean.
-- CI passed in 17 min 31 s on a clean clone of `791b95e` with an empty HOME (`runs/ci_clean_clone.rst`),
-  with the patched copy's lock, design and bench. The clone had no locked limits beside it, so its
-  lock checks read N/A. The commits after it change records and this file only.
+- CI passed in 39 min 21 s on a clean clone of `330dbff` with an empty HOME (`runs/ci_clean_clone.rst`),
+  run beside both sign-offs, with the patched copy's lock, design and bench. The clone had no locked
+  limits beside it, so its lock checks read N/A. The commits after it change records, documents and the
+  chain report's reasons (`scripts/scan_chains.tcl`), which CI does not run.
