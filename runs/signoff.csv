@@ -22,3 +22,26 @@ dethead,setup_slack_ns,0.009255
 dethead,synth_cells,68310
 dethead,timed_endpoints,116608
 dethead,wire_length_um,708528
+dethead_eco1,bench_bist_cycles,11310
+dethead_eco1,bench_cycles_per_location,378
+dethead_eco1,bench_list_depth,48
+dethead_eco1,bench_nms_cycles,1149
+dethead_eco1,bench_rank_cycles,4
+dethead_eco1,bench_steady_end_ns,188986
+dethead_eco1,bench_steady_start_ns,131953
+dethead_eco1,cell_area_um2,11956.5
+dethead_eco1,core_area_um2,60826.1
+dethead_eco1,core_aspect,1.4
+dethead_eco1,die_area_um2,61911.3
+dethead_eco1,excepted_endpoints,12766
+dethead_eco1,exceptions,10
+dethead_eco1,hold_slack_ns,0.009467
+dethead_eco1,max_delays_ns,0.943
+dethead_eco1,nms_over_budget,-3
+dethead_eco1,period_ns,0.943
+dethead_eco1,power_mw,97.9128
+dethead_eco1,rank_over_budget,-1
+dethead_eco1,setup_slack_ns,0.008012
+dethead_eco1,synth_cells,68167
+dethead_eco1,timed_endpoints,116632
+dethead_eco1,wire_length_um,708602
