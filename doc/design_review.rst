@@ -175,8 +175,8 @@ First ECO on release 1.0
 The plan of release 1.1, which takes the reset state of the handshake gates from registers beside
 them, was reviewed by reading it against the requirements, the design specification and the records
 of release 1.0, with attention to limits, errors and mode changes. E1 to E5 came from that review.
-Each fix is in the design specification or in the ECO's scripts. Where the table names the first
-ECO's record, that record has not been written yet and its figures are still to come.
+Each fix is in the design specification or in the ECO's scripts, and the first ECO's record gives
+the figures of the runs that cover them.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,8 @@ ECO's record, that record has not been written yet and its figures are still to 
        on the handshake register's clock net, and an inverter beside the branch's inverter. The scan-mode
        bypass is taken at the copy's D input.
      - ``make handoff-compare`` on 1.1's views with the derates out of both (first ECO's record,
-       still to come)
+       Model comparison): through models written as for 1.0 the handshake outputs differ at hold by
+       21.1 to 23.9 ps at SS, the spread of every registered output, against 95.0 to 149.7 ps
    * - E3
      - The ECO's plan gave the models' hold error as 177 ps at FF. The ninth run gives 176.5 ps
        (``m_axis_tvalid``) and 174.6 ps (``s_axil_wready``) at SS and 97.8 ps (``s_axil_wready``) at
@@ -230,7 +231,7 @@ ECO's record, that record has not been written yet and its figures are still to 
        early path at the port's own register (hand-off views record, Release 1.0 without the
        derates).
      - the model comparison before and after, ``make handoff-compare`` on 1.1's views with the
-       derates out of both (first ECO's record, still to come)
+       derates out of both (first ECO's record, Model comparison)
    * - E4
      - The third stage might seem to call for longer minimum reset lengths. The specification counts
        each step from the synchronized reset, and the stage delays both of its edges by one, so an
@@ -239,7 +240,8 @@ ECO's record, that record has not been written yet and its figures are still to 
      - low
      - The entry and exit latencies move by one edge, and the minimum lengths stay 7 core and 3
        configuration cycles.
-     - bench ``resets`` at the minimum lengths on the patched RTL (still to come)
+     - bench ``resets`` at the minimum lengths on the patched RTL, 14 of 14 items in release 1.1's
+       sign-off
    * - E5
      - With a third stage in ``u_cfg_regs.u_core_reset_sync`` as well, ``core_running`` would fall
        one configuration edge after the done toggle, which passes two flops, reaches its compare. A
@@ -249,7 +251,7 @@ ECO's record, that record has not been written yet and its figures are still to 
      - Only the two ``reset_sync`` wrappers of the top get the third stage. The root takes every sink
        of the old reset net, and the view in ``cfg_regs`` stays a two-flop ``sync_2ff`` fed by it.
      - bench ``resets``, core reset alone with a frame done pending, FRAME_DONE, FRAME_ERROR and
-       ``irq`` compared (still to come)
+       ``irq`` compared, in release 1.1's sign-off
 
 The review also worked through these cases and found no fault: agreement of the copies and the domain
 at every pin edge and under metastability, each reset alone and the first access after the release,

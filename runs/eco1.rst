@@ -64,7 +64,7 @@ Checks on the placed change
 
 With the route left out, the script's placement and fill steps (as of ``286e68f``, whose own search
 for free sites placed every copy and inverter where the legalizer now does) wrote the changed database, in which
-only the 33 nets below have no wires, and sign-off read it through a copy of the configuration
+only the 33 changed nets have no wires, and sign-off read it through a copy of the configuration
 pointed at it (``--only frozen,equiv,structure,crossings``). The fill under the new cells (25 cells)
 is left out and 26 fill cells fill the gaps beside them. ``filler_placement`` is not used, because it
 takes out and replaces all 150,246 fill cells of the block.
