@@ -26,8 +26,8 @@ the reset synchronizers and in the reset input of the handshake gates (section R
 1.0's routed database. The RTL change is a patch applied to a copy of the 1.0 sources, and a script
 adds the new cells on free sites beside the cells they serve and legalizes only them. It then routes
 every signal net again from 1.0's global-route guides, which are kept but for the changed nets,
-because an incremental route of the changed nets did not end on 1.0's routed block. The outline, the pins and the placement of 1.0's cells are kept, apart from the fill
-under the new cells. The 1.0 sources stay as they are, so the flow still rebuilds release 1.0.
+because an incremental route of the changed nets did not end on 1.0's routed block. The outline, the
+pins and the placement of 1.0's cells are kept, apart from the fill under the new cells. The 1.0 sources stay as they are, so the flow still rebuilds release 1.0.
 
 Data flow
 ---------

@@ -97,9 +97,14 @@ proc clock_root {inst} {
     if {$origin ne "clock_gate"} {
       return $name
     }
-    set iterm [pin [[ord::get_db_block] findInst [lindex [split $name /] 0]] CLK]
+    set iterm [pin [source_instance $name] CLK]
   }
   return $name
+}
+
+# the instance of a source as net_source names it, INSTANCE/PIN
+proc source_instance {source} {
+  return [[ord::get_db_block] findInst [lindex [split $source /] 0]]
 }
 
 proc second_stage {inst} {
@@ -132,12 +137,12 @@ proc find_flop_role {inst} {
     }
   }
   lassign [net_source [[pin $inst D] getNet]] data inversions origin
+  set driver [source_instance $data]
   set leaf [lindex [split [$inst getName] .] end]
   if {[lsearch -regexp $asynchronous {^c(ore|fg)_rst_n$}] >= 0} {
     if {$origin eq "tie_high" || $origin eq "tie_low"} {
       return "reset synchronizer, first stage"
     }
-    set driver [[ord::get_db_block] findInst [lindex [split $data /] 0]]
     if {$driver ne "NULL" && [flop_role $driver] eq "reset synchronizer, first stage"} {
       return "reset synchronizer, second stage"
     }
@@ -153,7 +158,6 @@ proc find_flop_role {inst} {
   }
   # release 1.1: the third stage of a reset synchronizer, and its copies beside the handshake gates, whose
   # input mux takes the second stage in function mode
-  set driver [[ord::get_db_block] findInst [lindex [split $data /] 0]]
   if {$origin eq "flop" && [second_stage $driver]} {
     return "synchronizer, third stage"
   }
@@ -161,7 +165,7 @@ proc find_flop_role {inst} {
     foreach iterm [$driver getITerms] {
       if {[pin_direction $iterm] ne "INPUT"} continue
       lassign [net_source [$iterm getNet]] feed feed_inversions feed_origin
-      if {$feed_origin eq "flop" && [second_stage [[ord::get_db_block] findInst [lindex [split $feed /] 0]]]} {
+      if {$feed_origin eq "flop" && [second_stage [source_instance $feed]]} {
         return "copy of a synchronizer's third stage"
       }
     }
