@@ -238,7 +238,17 @@ and 0. The release run on the same database followed it (``signoff run signoff/d
    SIGNOFF PASS dethead_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
  The worst setup path at SS is again the MBIST controller's path into weight macro bank 1 of
-release 1.0 (``u_mbist_ctrl.u_march_64x256.element[0]`` to ``wd_in[157]``).
+release 1.0 (``u_mbist_ctrl.u_march_64x256.element[0]`` to ``wd_in[157]``), from
+``timing/func/SS/setup.rpt``:
+
+.. code-block:: text
+
+   Startpoint: u_mbist_ctrl.u_march_64x256.element[0]$_SDFFE_PP0P_
+   Endpoint: u_weight_store.bank[1].u_sram.u_macro
+                                           1.1703   data arrival time
+        1   25.1910    0.0368    0.0518    1.2292 ^ sram_clock_77218/Y (BUFx12_ASAP7_75t_L)
+                                 -0.0500    1.1783   library setup time
+                                           0.0080   slack (MET)
 
 .. list-table::
    :header-rows: 1
