@@ -118,3 +118,9 @@ beside it, ended with ``rc 0`` in 39 min 21 s (20:52:39 to 21:32:00). It ran bes
 comparable with the runs above. The patched copy's bench passed 14 of 14 items in 629 s. For release
 1.0, bench 14 of 14 in 751 s, coverage 4 of 4, mutants 2 of 2 items in 1,704 s and the placement
 checks passed, and every planted fault failed its check.
+
+``.ci/run`` on a fresh clone of ``47f6482`` (release 1.1's records), with an empty HOME and no locked
+limits beside it, ended with ``rc 0`` in 16 min 9 s (22:42:33 to 22:58:42), with nothing else running.
+The patched copy's bench passed 14 of 14 items in 202 s. For release 1.0, bench 14 of 14 in 251 s,
+coverage 4 of 4, mutants 2 of 2 items in 615 s and the placement checks passed, and every planted fault
+failed its check.

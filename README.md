@@ -180,7 +180,8 @@ the block off.
   larger reach lets the legalizer move any cell that far, and the ninth run's largest move was 33.2 um.
 - The setup margin at SS is +9.3 ps in the ninth run (+38.4 ps in the eighth), on a path from the
   MBIST controller into a weight macro, whose clock pin arrives 79 ps before the registers' mean.
-- CI passed in 39 min 21 s on a clean clone of `330dbff` with an empty HOME (`runs/ci_clean_clone.rst`),
-  run beside both sign-offs, with the patched copy's lock, design and bench. The clone had no locked
-  limits beside it, so its lock checks read N/A. The commits after it change records, documents and the
-  chain report's reasons (`scripts/scan_chains.tcl`), which CI does not run.
+- CI passed in 16 min 9 s on a clean clone of `47f6482` with an empty HOME, with nothing else running
+  (`runs/ci_clean_clone.rst`), with the patched copy's lock, design and bench. The clone had no locked
+  limits beside it, so its lock checks read N/A. The commits after it change the chain report's source
+  lookup (`scripts/scan_chains.tcl`, which CI does not run; its reports on both releases are unchanged)
+  and records.
