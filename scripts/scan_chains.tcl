@@ -139,14 +139,6 @@ proc find_flop_role {inst} {
   lassign [net_source [[pin $inst D] getNet]] data inversions origin
   set driver [source_instance $data]
   set leaf [lindex [split [$inst getName] .] end]
-  if {[lsearch -regexp $asynchronous {^c(ore|fg)_rst_n$}] >= 0} {
-    if {$origin eq "tie_high" || $origin eq "tie_low"} {
-      return "reset synchronizer, first stage"
-    }
-    if {$driver ne "NULL" && [flop_role $driver] eq "reset synchronizer, first stage"} {
-      return "reset synchronizer, second stage"
-    }
-  }
   if {$leaf eq "u_first"} {
     return "synchronizer, first stage"
   }
