@@ -501,6 +501,7 @@ models, each under its own library name (``dethead_SS`` and ``dethead_SS_early``
 every port other than the reset pins then read within 0.2 ps of flat setup and hold at SS and FF
 with 5 fF on the outputs, and within 0.8 ps at SS with 20 fF (run record Hand-off views, section
 Output arcs measured at the ports). Release 1.1's models, as handed off, read within 0.2 ps of flat
-timing at SS and FF with the derates out of both, the reset pins apart.
+timing at SS and FF with the derates out of both, the reset pins apart, within 0.1 ps at TT, and
+within 0.8 ps at SS and FF with 20 fF on every output (section TT and the second load).
 
 The SRAM timing views are typical only, so every timing figure that involves a macro is an estimate.

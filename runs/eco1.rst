@@ -370,8 +370,9 @@ With the reset state beside the gates, the handshake outputs differ through the 
 by the capacitance-range spread that every registered output shows, so the design change removed the
 first cause and left the other two, as estimated before the ECO. The port-measured tables and the
 early models remove those. Their agreement at the constraints' 5 fF partly repeats the flat timing
-that wrote the tables, and the load axis was checked at 20 fF on release 1.0 only. The reset pins
-stay outside the target, with +406.1 ps at ``cfg_rst_n`` at SS. ``make handoff-compare-fault`` and
+that wrote the tables. With every output at 20 fF the models read within 0.8 ps at SS and FF, and
+at TT with 5 fF within 0.1 ps (run record Hand-off views, section TT and the second load). The reset
+pins stay outside the target, with +406.1 ps at ``cfg_rst_n`` at SS. ``make handoff-compare-fault`` and
 ``make handoff-fault`` passed on release 1.1's views.
 
 .. code-block:: text
@@ -394,5 +395,5 @@ Not checked
 -----------
 
 The held-net route was not tried for this change. The ECO's layout stage was run once, so its repeat
-at eight threads rests on the router's behaviour at a fixed thread count and was not shown. TT was not
-compared for the models. The stuck-at faults at the six new flops are not observed by scan.
+at eight threads rests on the router's behaviour at a fixed thread count and was not shown. The
+stuck-at faults at the six new flops are not observed by scan.

@@ -169,8 +169,10 @@ the block off.
   10 ps with the derates out of both sessions (`runs/handoff_views.rst`). Release 1.1's models, whose
   output tables are measured at the ports and which come with an early model for min analysis, read
   every port within 0.2 ps at SS and FF. At the constraints' 5 fF of load this partly repeats the
-  flat timing that wrote the tables; a second load (20 fF) was compared on release 1.0 only, TT was not
-  compared, and no top has read the models. The tables hold for an ideal clock edge at the clock pin.
+  flat timing that wrote the tables. With every output at 20 fF they read within 0.8 ps at SS and FF,
+  and at TT with 5 fF within 0.1 ps, where release 1.0's read 140 ports beyond 10 ps
+  (`runs/handoff_views.rst`, section TT and the second load). No top has read the models, and the
+  tables hold for an ideal clock edge at the clock pin.
 - The IR drop is judged with each SRAM at its Liberty power plus the figure of the locked limits
   (85.4 mW for 13 macros), while the specification takes the SRAMs at 46.5 mW in all
   (`runs/trial_grid.rst`). The drop meets the limit either way.
