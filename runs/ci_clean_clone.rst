@@ -124,3 +124,10 @@ limits beside it, ended with ``rc 0`` in 16 min 9 s (22:42:33 to 22:58:42), with
 The patched copy's bench passed 14 of 14 items in 202 s. For release 1.0, bench 14 of 14 in 251 s,
 coverage 4 of 4, mutants 2 of 2 items in 615 s and the placement checks passed, and every planted fault
 failed its check.
+
+``.ci/run`` on a fresh clone of ``2981c96`` (the chain report without its unused reset-synchronizer
+branch), with an empty HOME and no locked limits beside it, ended with ``rc 0`` in 18 min 12 s
+(23:23:21 to 23:41:33). It ran beside the synthesis and placement of a fresh clone's ``make signoff``
+on eight threads and a comparison of the models on two. The patched copy's bench passed 14 of 14 items
+in 229 s. For release 1.0, bench 14 of 14 in 277 s, coverage 4 of 4 in 282 s, mutants 2 of 2 items in
+662 s and the placement checks passed, and every planted fault failed its check.

@@ -182,8 +182,6 @@ the block off.
   larger reach lets the legalizer move any cell that far, and the ninth run's largest move was 33.2 um.
 - The setup margin at SS is +9.3 ps in the ninth run (+38.4 ps in the eighth), on a path from the
   MBIST controller into a weight macro, whose clock pin arrives 79 ps before the registers' mean.
-- CI passed in 16 min 9 s on a clean clone of `47f6482` with an empty HOME, with nothing else running
+- CI passed in 18 min 12 s on a clean clone of `2981c96` with an empty HOME, beside a flow run
   (`runs/ci_clean_clone.rst`), with the patched copy's lock, design and bench. The clone had no locked
-  limits beside it, so its lock checks read N/A. The commits after it change the chain report's source
-  lookup (`scripts/scan_chains.tcl`, which CI does not run; its reports on both releases are unchanged)
-  and records.
+  limits beside it, so its lock checks read N/A. The commits after it change records only.
