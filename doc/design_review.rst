@@ -200,8 +200,8 @@ the figures of the runs that cover them.
        incremental route (``global_route -start_incremental`` and ``-end_incremental``, then
        ``detailed_route`` on the routed block). If it does not finish cleanly, the fallback is a
        detailed route from 1.0's kept guides with placement, pins and outline frozen. The target for
-       nets rerouted is set from what the trial measures. Two incremental trials did not end, because
-       the router reads 946 markers in 1.0's block as it reads it back, so the ECO routes every signal
+       nets rerouted is set from what the trial measures. Two incremental trials did not end, with
+       about 1,500 markers left pass after pass whose cause was not found, so the ECO routes every signal
        net again from the kept guides (2 h 54 min on eight threads, no marker left). 27,419 nets
        came out with other wires than 1.0's, and nets rerouted has no goal.
      - trial routes and the route of the whole block in the first ECO's record, and the frozen check's

@@ -146,7 +146,7 @@ Both trials ran on eight threads, the second beside bench and mutant runs on fou
 
 The markers keep the same count and layers through every pass, and the router does not clear them. The
 router's own checker (``drt::check_drc``) on 1.0's final database, unchanged but for the fill taken
-out, found 946 markers in 8 min 28 s with 39.9 GB, almost all on M2 to M5, so they are in 1.0's routed
+out, found 946 markers in 8 min 28 s with 39.9 GB, almost all on M2 to M5. They are in 1.0's routed
 block as the router reads it back and not caused by the change. Sign-off's routing check passed on the
 same block.
 
@@ -156,11 +156,15 @@ same block.
    241 Lef58EolKeepOut M3      57 Metal Spacing M3      28 Corner Spacing M3
     54 Lef58EolKeepOut M4      29 Lef58EolKeepOut M5    16 Min Width M3 and M5
 
-An incremental route therefore works on these markers all over the block, pass after pass, and does
-not end. A route of the change's nets alone would have to accept them. A held-net route was not tried
-for this change, because the seventh run's route of 4 changed nets with every other net held took
-42 GB and 1 h 43 min for its first pass and ended it with 1,525 markers, most against held shapes
-(seventh run's record).
+The 946 markers stand at 324 places (taken 0.1 um apart), up to eight at one place, since a marker
+box comes with markers on its edges. At 245 places the marker names one net only. The three such places
+read in 1.0's DEF lie on segments of 33 to 75 nm between vias, such as the 36 nm M2 segment of
+``_010388_`` between its VIA12 and VIA23 at (37.88, 31.94) um. The markers are not of the kind that the
+incremental route left, which was mostly M1 and M2 metal spacing, and the block as read has no M1
+marker. The trials kept no marker file, so where their markers stood, and why the router did not
+clear them, was not found. A held-net route was not tried for this change, because the seventh run's
+route of 4 changed nets with every other net held took 42 GB and 1 h 43 min for its first pass and
+ended it with 1,525 markers, most against held shapes (seventh run's record).
 
 Route of the whole block
 ------------------------

@@ -135,8 +135,10 @@ the block off.
   1 h 40 min in the run above. The "near four hours" of the plan is not reached. The ECO's route needs
   up to 40.6 GB, so it runs after 1.0's layout and before both sign-offs, not beside 1.0's sign-off.
 - Release 1.1 routes every signal net again from 1.0's kept guides, because the incremental route of
-  its 33 changed nets did not end in two trials: the router reads 946 markers (M2 to M5) in 1.0's
-  unchanged block as it reads it back, while sign-off's routing check passes on that block. 27,419
+  its 33 changed nets did not end in two trials. About 1,500 markers, mostly M1 and M2 metal spacing,
+  stayed pass after pass, and their cause was not found. The router's own checker reads 946 markers of
+  other kinds (end-of-line rules on M2 to M5, most within one net) in 1.0's unchanged block as it
+  reads it back, while sign-off's routing check passes on that block. 27,419
   nets came out with other wires, so there is no goal on nets rerouted. Setup at SS moved from +9.3 to
   +8.0 ps on the same MBIST path into weight macro bank 1.
 - In the `make signoff` run above, release 1.1's chain report first failed on the six new flops, which
