@@ -31,7 +31,8 @@ eco1-source:
 
 # the patched RTL synthesized as 1.0's was, for the equivalence check of the ECO's netlist
 eco1-synth: eco1-source
-	key=$$(cat $(ECO1_SOURCE)/rtl/*.v constraints/*.sdc flow/config.mk | sha256sum | cut -d' ' -f1); \
+	key=$$( (cat $(ECO1_SOURCE)/rtl/*.v constraints/*.sdc flow/config.mk; echo "$(NUM_CORES) $(DONT_USE)") \
+	  | sha256sum | cut -d' ' -f1); \
 	if [ -f $(ECO1_SYNTH)/1_2_yosys.v ] && [ "$$key" = "$$(cat $(WORK)/stamps/eco1_synth.key 2>/dev/null)" ]; then \
 	  echo "flow stage kept: eco1 synthesis"; exit 0; \
 	fi; \
