@@ -203,9 +203,10 @@ the figures of the runs that cover them.
        nets rerouted is set from what the trial measures. Two incremental trials did not end, with
        about 1,500 markers left pass after pass whose cause was not found, so the ECO routes every signal
        net again from the kept guides (2 h 54 min on eight threads, no marker left). 27,419 nets
-       came out with other wires than 1.0's, and nets rerouted has no goal.
+       came out with other wires than 1.0's, against 33 that the change touches, and the goal on nets
+       rerouted holds the stage to that figure.
      - trial routes and the route of the whole block in the first ECO's record, and the frozen check's
-       figures for cells added, moved and removed
+       figures for cells added, moved and removed and for nets rerouted
    * - E2
      - A copy built like the synchronizer, a DFFASRHQNx1 (91.6 and 85.4 ps clock to QN at SS against
        82.1 and 80.4 ps for SDFHx1) with its scan-mode bypass behind it in an AO22 (about 37 ps

@@ -213,7 +213,9 @@ route ended with no marker after six passes, close to the ninth run's own route 
 
 The whole stage ran alone on the machine but for OpenROAD and OpenSTA sessions of three threads for the
 hand-off models. Every signal net was routed again, and the frozen check counts 27,419 of the 85,964
-signal nets with wires other than 1.0's, so the configuration sets no goal on nets rerouted.
+signal nets with wires other than 1.0's. The change itself touches 33 nets, so a goal at that figure
+cannot be met by this route. The configuration holds nets rerouted to the 27,419 of this run instead,
+so that a repeat or a later edit of the stage that disturbs more of 1.0's wires fails.
 
 Sign-off of release 1.1
 -----------------------

@@ -15,9 +15,10 @@ start = "build/flow/results/asap7/dethead/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the ECO only adds cells, the third reset stages, their copies beside the handshake gates and the cells between them, on free sites beside the cells they serve, and no cell of release 1.0 moves"
 
-# the ECO's own targets: the cells that the change needs and no other change of placement. nets rerouted has
-# no goal, because the layout script routes every signal net again from the kept guides after the incremental
-# route of the 33 changed nets did not end on 1.0's block
+# the ECO's own targets: the cells that the change needs and no other change of placement. the change touches
+# 33 nets, but the layout script routes every signal net again from the kept guides, since the incremental route
+# of those nets did not end on 1.0's block. nets rerouted is held to what that route changed in the ECO run of
+# release 1.1 (27,419), so that a repeat or a later edit of the stage that disturbs more of 1.0's wires fails
 [[goal]]
 figure = "cells_added"
 max = 20
@@ -29,6 +30,10 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 27419
 
 [power]
 # feed points written by scripts/gen_bumps.py
