@@ -161,8 +161,12 @@ box comes with markers on its edges. At 245 places the marker names one net only
 read in 1.0's DEF lie on segments of 33 to 75 nm between vias, such as the 36 nm M2 segment of
 ``_010388_`` between its VIA12 and VIA23 at (37.88, 31.94) um. The markers are not of the kind that the
 incremental route left, which was mostly M1 and M2 metal spacing, and the block as read has no M1
-marker. The trials kept no marker file, so where their markers stood, and why the router did not
-clear them, was not found. A held-net route was not tried for this change, because the seventh run's
+marker. The same 946 markers, at the same places, are found by the checker on the tenth run's
+route-stage database (``5_2_route.odb``, 7 min 29 s, 40.1 GB), written after the pass that counted 0
+(section Tenth run, first part, below). They are therefore in the block as the route stage writes it,
+and not added by fill, the final report or the ECO stage: the router's count in its last pass and
+its checker on the database read back differ. The trials kept no marker file, so where their markers
+stood, and why the router did not clear them, was not found. A held-net route was not tried for this change, because the seventh run's
 route of 4 changed nets with every other net held took 42 GB and 1 h 43 min for its first pass and
 ended it with 1,525 markers, most against held shapes (seventh run's record).
 
@@ -391,11 +395,63 @@ Rebuild time
 
 ``make signoff`` took 1 h 40 min 24 s here, with every layout stage kept: both sign-offs side by side,
 the own checks of each and release 1.1's hand-off. It ended with an error, from the first chain report
-of release 1.1 above. A fresh clone with an empty build folder was not run. From its parts it would
-take about 9.5 hours on this machine: release 1.0's layout 4 h 42 min in the ninth run (without its
-stopped first attempt), the ECO's layout 3 h 10 min, and the sign-offs 1 h 40 min. That is more than
-a working session of eight hours, and the route of the whole block, which the ECO needs for lack of an
-incremental route that ends, puts it far from the plan's four hours.
+of release 1.1 above. From its parts a rebuild on a fresh clone takes about 9.5 hours on this machine:
+release 1.0's layout 4 h 42 min in the ninth run (without its stopped first attempt), the ECO's layout
+3 h 10 min, and the sign-offs 1 h 40 min. That is more than a working session of eight hours, and the
+route of the whole block, which the ECO needs for lack of an incremental route that ends, puts it far
+from the plan's four hours.
+
+Tenth run, first part
+~~~~~~~~~~~~~~~~~~~~~
+
+The tenth run is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of ``83722c4`` with an empty
+build folder and the locked limits beside it. It was started at 23:19:32 and stopped at 03:58:29, as
+the ECO's layout began, so that the session could end between runs. Release 1.0's layout had then
+ended, 4 h 38 min 57 s after the start. Its second part is the same command in the same clone, brought
+to a later commit, which keeps every stage of release 1.0 by its content key and runs the ECO's layout
+and both sign-offs. The commits after ``83722c4`` change the chain report, the key of the patched
+copy's synthesis, the goal on nets rerouted and records, and none of them is an input of release 1.0's
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - stage of release 1.0
+     - ninth run
+     - tenth run
+   * - synthesis, floorplan, placement and tree
+     - 28 min
+     - 32 min 40 s
+   * - global route and repair
+     - 25 min (restarted)
+     - 20 min 15 s
+   * - detailed route, 8 threads
+     - 3 h 23 min
+     - 3 h 21 min 24 s, 38.4 GB
+   * - fill and final report, GDS
+     - 9 min
+     - 8 min 15 s
+   * - ECO stage with its extraction and final report
+     - 17 min
+     - 16 min 23 s
+
+The first 25 minutes ran beside a CI run on a clean clone and a comparison of the models, and the
+detailed route beside a resynthesis of the patched copy (5 min) and a frozen check (4 min).
+
+Release 1.0 came out as in the ninth run. The databases of synthesis, floorplan, placement and tree
+are equal byte for byte. The global-route database differs in its bytes, while its DEF and all
+846,451 route guides are equal. The detailed route counted 19,824, 1,961, 1,106, 23, 1, 1 and 0
+markers in its seven passes, as in the ninth run, with 708,528 um of wire. The final DEF is equal byte
+for byte, and the final GDS of the route stage and of the ECO stage equal the ninth run's with the date
+fields of the library and cell headers left out. The ECO stage printed the same lines and made no
+swap:
+
+.. code-block:: text
+
+   eco before slow: setup 9.3 ps, hold 4.4 ps, slew over the limit at 0 pins, capacitance at 0
+   eco before fast: setup 254.6 ps, hold 5.0 ps, slew over the limit at 0 pins, capacitance at 0
+   eco without new metal: 0 swaps, 0 misses left
 
 Not checked
 -----------

@@ -128,17 +128,21 @@ the block off.
 
 ## Open items
 
-- Rebuild time: `make signoff` on a fresh clone with an empty `build/` has not been run with the ECO in
-  it. From its parts it would take about 9.5 hours on this machine, longer than a working session of
-  eight: release 1.0's layout took 4 h 42 min in the ninth run (its stopped first attempt aside), the
-  ECO's layout 3 h 10 min (`runs/eco1.rst`) and the two sign-offs with the own checks and hand-off
-  1 h 40 min in the run above. The "near four hours" of the plan is not reached. The ECO's route needs
-  up to 40.6 GB, so it runs after 1.0's layout and before both sign-offs, not beside 1.0's sign-off.
+- Rebuild time: `make signoff` on a fresh clone with an empty `build/` has not yet run to its end with
+  the ECO in it. From its parts it takes about 9.5 hours on this machine, longer than a working session
+  of eight, so the tenth run is made in two parts in one clone (`runs/eco1.rst`, section Tenth run,
+  first part). Its first part, from `83722c4`, built release 1.0's layout in 4 h 38 min 57 s, equal to
+  the ninth run's in its DEF and, dates aside, its GDS, and was stopped as the ECO's layout began. Its
+  second part, the ECO's layout (3 h 10 min in the run above) and both sign-offs with the own checks
+  and hand-off (1 h 40 min), is still to come. The "near four hours" of the plan is not reached. The
+  ECO's route needs up to 40.6 GB, so it runs after 1.0's layout and before both sign-offs, not beside
+  1.0's sign-off.
 - Release 1.1 routes every signal net again from 1.0's kept guides, because the incremental route of
   its 33 changed nets did not end in two trials. About 1,500 markers, mostly M1 and M2 metal spacing,
   stayed pass after pass, and their cause was not found. The router's own checker reads 946 markers of
   other kinds (end-of-line rules on M2 to M5, most within one net) in 1.0's unchanged block as it
-  reads it back, while sign-off's routing check passes on that block. 27,419 nets came out with other
+  reads it back, the same on the route stage's own database, whose last pass counted 0, while
+  sign-off's routing check passes on that block. 27,419 nets came out with other
   wires, against the 33 that the change touches. The goal on nets rerouted holds the stage to those
   27,419. It was added after the run above and judged so far only by `signoff run --only
   frozen,goals` on that run's database, where it passed with the three goals of cells. Setup at SS
