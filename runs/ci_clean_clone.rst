@@ -131,3 +131,9 @@ branch), with an empty HOME and no locked limits beside it, ended with ``rc 0`` 
 on eight threads and a comparison of the models on two. The patched copy's bench passed 14 of 14 items
 in 229 s. For release 1.0, bench 14 of 14 in 277 s, coverage 4 of 4 in 282 s, mutants 2 of 2 items in
 662 s and the placement checks passed, and every planted fault failed its check.
+
+``.ci/run`` on a fresh clone of ``68480a1`` (the goal on nets rerouted, the key of the patched copy's
+synthesis and records), with an empty HOME and no locked limits beside it, ended with ``rc 0`` in
+20 min 6 s (04:09:27 to 04:29:33), with nothing else running. The patched copy's bench passed 14 of 14
+items in 295 s. For release 1.0, bench 14 of 14 in 329 s, coverage 4 of 4 in 354 s, mutants 2 of 2
+items in 824 s and the placement checks passed, and every planted fault failed its check.

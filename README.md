@@ -190,6 +190,6 @@ the block off.
   larger reach lets the legalizer move any cell that far, and the ninth run's largest move was 33.2 um.
 - The setup margin at SS is +9.3 ps in the ninth run (+38.4 ps in the eighth), on a path from the
   MBIST controller into a weight macro, whose clock pin arrives 79 ps before the registers' mean.
-- CI passed in 18 min 12 s on a clean clone of `2981c96` with an empty HOME, beside a flow run
+- CI passed in 20 min 6 s on a clean clone of `68480a1` with an empty HOME, with nothing else running
   (`runs/ci_clean_clone.rst`), with the patched copy's lock, design and bench. The clone had no locked
   limits beside it, so its lock checks read N/A. The commits after it change records only.
