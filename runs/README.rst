@@ -204,8 +204,18 @@ in ps. Overflow is the global router's.
      - 0
      - 19,713 after the first pass, 0 after six passes in 2 h 54 min, 39.7 GB
      - 83,983 cells at sign-off
+   * - ``tenth_run``, first part
+     - 83722c4, fresh clone with an empty build
+     - ``make signoff`` with ``--record``, stopped as the ECO's layout began: release 1.0's layout in
+       4 h 38 min 57 s, equal to the ninth run's (DEF byte for byte, GDS but for its dates)
+     - +9.3 at the ECO stage (slow corner, flow's own report)
+     - 
+     - +4.4 at the ECO stage (flow's own report)
+     - 0
+     - 19,824 after the first pass, 0 after 3 h 21 min, 38.4 GB
+     - 
 
-``eco1.rst`` records the first ECO's change, its checks on the placed database, both route trials, the route of the whole block and the sign-off of release 1.1. ``layout_eco1_routed.png`` is release 1.1's GDS, drawn by the steps of ``make pictures`` with ``FINAL_GDS`` at its GDS. ``scan_chains_eco1.rst`` is release 1.1's chain report, written by ``make scan-report`` with the ECO's settings.
+``eco1.rst`` records the first ECO's change, its checks on the placed database, both route trials, the route of the whole block, the sign-off of release 1.1 and the first part of the tenth run, whose layout equals the ninth run's, so that the ninth run's pictures stand for it. ``layout_eco1_routed.png`` is release 1.1's GDS, drawn by the steps of ``make pictures`` with ``FINAL_GDS`` at its GDS. ``scan_chains_eco1.rst`` is release 1.1's chain report, written by ``make scan-report`` with the ECO's settings.
 ``layout_eco1_placed.png`` is the placed change, drawn by the steps of ``make picture-final`` with ``FINAL_ODB`` at its database and written under another name.
 
 ``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it, and

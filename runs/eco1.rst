@@ -166,9 +166,10 @@ route-stage database (``5_2_route.odb``, 7 min 29 s, 40.1 GB), written after the
 (section Tenth run, first part, below). They are therefore in the block as the route stage writes it,
 and not added by fill, the final report or the ECO stage: the router's count in its last pass and
 its checker on the database read back differ. The trials kept no marker file, so where their markers
-stood, and why the router did not clear them, was not found. A held-net route was not tried for this change, because the seventh run's
-route of 4 changed nets with every other net held took 42 GB and 1 h 43 min for its first pass and
-ended it with 1,525 markers, most against held shapes (seventh run's record).
+stood, and why the router did not clear them, was not found. A held-net route was not tried for this
+change, because the seventh run's route of 4 changed nets with every other net held took 42 GB and
+1 h 43 min for its first pass and ended it with 1,525 markers, most against held shapes (seventh
+run's record).
 
 Route of the whole block
 ------------------------
@@ -445,10 +446,14 @@ are equal byte for byte. The global-route database differs in its bytes, while i
 markers in its seven passes, as in the ninth run, with 708,528 um of wire. The final DEF is equal byte
 for byte, and the final GDS of the route stage and of the ECO stage equal the ninth run's with the date
 fields of the library and cell headers left out. The ECO stage printed the same lines and made no
-swap:
+swap. The route stage's lines come first, then that of ``drt::check_drc`` on its database (946
+markers, above), then the ECO stage's:
 
 .. code-block:: text
 
+   [INFO DRT-0267] cpu time = 24:19:18, elapsed time = 03:12:54, memory = 35426.27 (MB), peak = 38406.61 (MB)
+   Total wire length = 708528 um.
+   check_drc took 449 s
    eco before slow: setup 9.3 ps, hold 4.4 ps, slew over the limit at 0 pins, capacitance at 0
    eco before fast: setup 254.6 ps, hold 5.0 ps, slew over the limit at 0 pins, capacitance at 0
    eco without new metal: 0 swaps, 0 misses left

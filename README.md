@@ -141,12 +141,12 @@ the block off.
   its 33 changed nets did not end in two trials. About 1,500 markers, mostly M1 and M2 metal spacing,
   stayed pass after pass, and their cause was not found. The router's own checker reads 946 markers of
   other kinds (end-of-line rules on M2 to M5, most within one net) in 1.0's unchanged block as it
-  reads it back, the same on the route stage's own database, whose last pass counted 0, while
-  sign-off's routing check passes on that block. 27,419 nets came out with other
-  wires, against the 33 that the change touches. The goal on nets rerouted holds the stage to those
-  27,419. It was added after the run above and judged so far only by `signoff run --only
-  frozen,goals` on that run's database, where it passed with the three goals of cells. Setup at SS
-  moved from +9.3 to +8.0 ps on the same MBIST path into weight macro bank 1.
+  reads it back, and the same on the route stage's own database, whose last pass counted 0, while
+  sign-off's routing check passes on that block. 27,419 nets came out with other wires, against the
+  33 that the change touches. The goal on nets rerouted holds the stage to those 27,419. It was added
+  after the run above and judged so far only by `signoff run --only frozen,goals` on that run's
+  database, where it passed with the three goals of cells. Setup at SS moved from +9.3 to +8.0 ps on
+  the same MBIST path into weight macro bank 1.
 - In the `make signoff` run above, release 1.1's chain report first failed on the six new flops, which
   had no reason to be off the chains; with the reason added to `scripts/scan_chains.tcl` its own checks
   were run again alone and passed, so the run's own verdict for 1.1 comes from that second run. The
