@@ -230,12 +230,16 @@ ECO1_OWN_SETTINGS = OWN=$(ECO1_OWN) FINAL_ODB=$(ECO1_RESULTS)/6_final.odb PLACED
 	FLOORPLAN_LOG_STEM=check_floorplan_eco1 CLOCK_SIGNOFF=build/signoff/dethead_eco1 \
 	XCHECK=build/xcheck_eco1 XCHECK_SOURCE=$(ECO1_SOURCE) SCAN_RST=$(ECO1_OWN)/scan_chains.rst HANDOFF=build/handoff
 
-# the ECO's route needs up to 41 GB, so it runs before both sign-offs rather than beside 1.0's
-.PHONY: signoff signoff-base signoff-eco1
+# the ECO's route needs up to 41 GB, so it runs before both sign-offs rather than beside 1.0's. the two
+# sign-offs run one after the other: in the tenth run, side by side, release 1.1's was killed for lack of
+# memory 16 minutes after both began (its own process held 14.8 GB). release 1.0's own checks run beside
+# release 1.1's sign-off
+.PHONY: signoff signoff-base signoff-base-own signoff-eco1
 signoff: eco
 	mkdir -p build/signoff
 	$(MAKE) --no-print-directory do-eco1-layout eco1-synth
-	$(MAKE) --no-print-directory -j2 signoff-base signoff-eco1
+	$(MAKE) --no-print-directory signoff-base
+	$(MAKE) --no-print-directory -j2 signoff-base-own signoff-eco1
 	-grep '^handoff_check\|^liberty\|^netlist\|^spef\|^layout' build/signoff/handoff.log
 	for name in dethead dethead_eco1; do \
 	  echo "$$name:"; grep -v '^\s*$$' build/signoff/$$name.log | grep '^FAIL\|^PASS\|^N/A\|^OPEN\|^SIGNOFF'; \
@@ -245,8 +249,10 @@ signoff: eco
 	  && test "$$(cat build/signoff/handoff.status)" = 0
 
 signoff-base:
-	mkdir -p $(OWN)
 	$(SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/dethead.log 2>&1; echo $$? > build/signoff/dethead.status
+
+signoff-base-own:
+	mkdir -p $(OWN)
 	$(MAKE) --no-print-directory own-checks PLACED_ODB=../eco/6_final.odb HANDOFF=$(OWN)/handoff \
 	  > $(OWN)/own_summary.log 2>&1; echo $$? > $(OWN)/own_checks.status
 	cat $(OWN)/own_summary.log
