@@ -214,8 +214,29 @@ in ps. Overflow is the global router's.
      - 0
      - 19,824 after the first pass, 0 after 3 h 21 min, 38.4 GB
      - 
+   * - ``tenth_run``, second part
+     - 904c769, the same clone
+     - ``make signoff`` with ``--record``: release 1.0 kept, the ECO's layout in 3 h 4 min, equal to the
+       earlier run's (DEF and netlist byte for byte, GDS but for its dates); SIGNOFF PASS for ``dethead``
+       (28 checks) and its own checks; release 1.1's sign-off killed for lack of memory beside it
+     - +9.3 at sign-off (1.0)
+     - 0
+     - +8.7 at sign-off (1.0)
+     - 0
+     - 19,713 after the first pass, 0 after six passes in 2 h 48 min, 39.0 GB
+     - 83,983 cells
+   * - ``tenth_run``, third part
+     - 904c769, the same clone
+     - ``make signoff-eco1`` with ``--record``: SIGNOFF PASS for ``dethead_eco1`` (29 checks), its own
+       checks in one run, the hand-off; ``runs/signoff.csv`` unchanged
+     - +8.0 at sign-off
+     - 0
+     - +9.5 at sign-off
+     - 0
+     - 
+     - 83,983 cells at sign-off
 
-``eco1.rst`` records the first ECO's change, its checks on the placed database, both route trials, the route of the whole block, the sign-off of release 1.1 and the first part of the tenth run, whose layout equals the ninth run's, so that the ninth run's pictures stand for it. ``layout_eco1_routed.png`` is release 1.1's GDS, drawn by the steps of ``make pictures`` with ``FINAL_GDS`` at its GDS. ``scan_chains_eco1.rst`` is release 1.1's chain report, written by ``make scan-report`` with the ECO's settings.
+``eco1.rst`` records the first ECO's change, its checks on the placed database, both route trials, the route of the whole block, the sign-off of release 1.1 and the three parts of the tenth run, whose layouts equal the earlier runs', so that the earlier pictures stand for them. ``layout_eco1_routed.png`` is release 1.1's GDS, drawn by the steps of ``make pictures`` with ``FINAL_GDS`` at its GDS. ``scan_chains_eco1.rst`` is release 1.1's chain report, written by ``make scan-report`` with the ECO's settings.
 ``layout_eco1_placed.png`` is the placed change, drawn by the steps of ``make picture-final`` with ``FINAL_ODB`` at its database and written under another name.
 
 ``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it, and

@@ -137,3 +137,10 @@ synthesis and records), with an empty HOME and no locked limits beside it, ended
 20 min 6 s (04:09:27 to 04:29:33), with nothing else running. The patched copy's bench passed 14 of 14
 items in 295 s. For release 1.0, bench 14 of 14 in 329 s, coverage 4 of 4 in 354 s, mutants 2 of 2
 items in 824 s and the placement checks passed, and every planted fault failed its check.
+
+``.ci/run`` on a fresh clone of ``1a83237`` (the two sign-offs of ``make signoff`` one after the
+other), with an empty HOME and no locked limits beside it, ended with ``rc 0`` in 18 min 1 s (09:29:38
+to 09:47:39). It ran beside release 1.1's own checks and hand-off in the tenth run's third part. The
+patched copy's bench passed 14 of 14 items in 245 s. For release 1.0, bench 14 of 14 in 265 s,
+coverage 4 of 4 in 282 s, mutants 2 of 2 items in 694 s and the placement checks passed, and every
+planted fault failed its check.

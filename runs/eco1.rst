@@ -458,9 +458,93 @@ markers, above), then the ECO stage's:
    eco before fast: setup 254.6 ps, hold 5.0 ps, slew over the limit at 0 pins, capacitance at 0
    eco without new metal: 0 swaps, 0 misses left
 
+Tenth run, second part
+~~~~~~~~~~~~~~~~~~~~~~
+
+The second part brought the same clone to ``904c769`` and ran ``make signoff SIGNOFF_FLAGS=--record``
+again from 04:48:58. Every stage of release 1.0 and the ECO stage were kept by their content keys. The
+flow's own ``finish`` target merged release 1.0's GDS again (22 s), from file dates, without a change
+but the dates. The ECO's layout then ran alone on the machine and ended at 07:53:38, 3 h 4 min after
+the start, and the resynthesis of the patched copy at 07:59. The route repeated the earlier run's on
+eight threads: the same markers in its six passes and the same wire.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19713.
+   [INFO DRT-0199]   Number of violations = 1916.
+   [INFO DRT-0199]   Number of violations = 1021.
+   [INFO DRT-0199]   Number of violations = 15.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 708601 um.
+   [INFO DRT-0267] cpu time = 21:23:47, elapsed time = 02:47:38, memory = 36291.68 (MB), peak = 38993.18 (MB)
+   eco1 route: 10444 s on 8 threads
+
+Release 1.1's final DEF and netlist are equal byte for byte to those of the run above (section Route
+of the whole block), and its GDS is equal with the date fields of the library and cell headers left
+out. The release run of ``signoff/dethead_eco1.toml`` above was made on a database with this content.
+
+The two sign-offs then began side by side, as ``make signoff`` then ran them. Release 1.1's was
+killed for lack of memory at 08:15:11, 16 minutes in, after release 1.0's LVS check had passed and
+while its extraction ran; the kernel's log names release 1.1's own process, with 14.8 GB resident. Release 1.0's went on:
+
+.. code-block:: text
+
+   PASS  macros       15 of 15 items passed, 1509 s
+   PASS  routing      6 of 6 items passed, 2608 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dethead: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and release 1.0's own checks passed, all seven. The hand-off that began from the killed run's folder
+was stopped, and ``make signoff`` ended at 08:48:02 with an error, 3 h 59 min 4 s after its start
+(39.9 GB peak, in the route).
+
+Tenth run, third part
+~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-eco1 SIGNOFF_FLAGS=--record``, in the same clone from 08:45:19, ran release 1.1's
+sign-off, its own checks and the hand-off again, beside the end of release 1.0's own checks. This is
+the order that ``make signoff`` now takes (``1a83237``): release 1.0's sign-off alone, then release
+1.1's with release 1.0's own checks beside it. The new order has not yet run in a whole
+``make signoff``.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 433 s
+   PASS  slack        84 of 84 items passed, 589 s
+   PASS  ir           2 of 2 items passed, 2225 s
+   PASS  goals        11 of 11 items passed, 0 s
+   N/A   record       23 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dethead_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goals include nets rerouted, at 27,419 against its limit of 27,419. ``runs/signoff.csv`` as both
+sign-offs wrote it is equal to the committed one, every figure of both releases. Release 1.1's own
+checks passed in one run, the chain report with the six new flops and their reason:
+
+.. code-block:: text
+
+   scan_chains  PASS     scan_chains PASS 16 chains, 12414 flops, lengths 775 to 776, 255 lockup latches
+   shift        PASS     shift PASS 16 chains of 776 flops at most, 800 shift cycles
+   bist         PASS     bist PASS 2704 core cycles from start to done, no errors on 13 macros
+   slvt         PASS     slvt PASS 8.5% of 83983 placed logic cells are SLVT, limit 35%
+   clock_tree   PASS     clock_tree PASS core_clk, cfg_clk, tck at SS, TT, FF: every register and SRAM clock pin reached by a propagated clock, tree wires extracted
+   floorplan    PASS     check_floorplan: floorplan clean
+   xcheck       PASS     XCHECK PASS: no control output unknown after reset
+
+``make handoff`` built and read back every view of release 1.1 (every ``handoff_check`` PASS), and
+the part ended at 09:53:47, 1 h 8 min 33 s after its start (37 min for the sign-off, 24 min for the
+hand-off). Its six Liberty models are equal to those of the hand-off above with their date lines left
+out, so the comparison of the models with flat timing above (section Model comparison) stands for
+them; ``make handoff-compare`` was not run again in this clone.
+
+In the order that ``make signoff`` now takes, the tenth run's parts add up to about 9 h 41 min on this
+machine: release 1.0's layout and ECO stage 4 h 38 min 57 s, the ECO's layout and the patched copy's
+synthesis 3 h 10 min, release 1.0's sign-off 43 min 28 s (beside release 1.1's for its first 16
+minutes), and the third part 1 h 8 min 33 s.
+
 Not checked
 -----------
 
-The held-net route was not tried for this change. The ECO's layout stage was run once, so its repeat
-at eight threads rests on the router's behaviour at a fixed thread count and was not shown. The
-stuck-at faults at the six new flops are not observed by scan.
+The held-net route was not tried for this change. The ECO's layout stage repeated exactly at eight
+threads in the tenth run, once; a repeat at another thread count was not run. The stuck-at faults at
+the six new flops are not observed by scan.

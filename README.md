@@ -54,6 +54,16 @@ SIGNOFF PASS with 30 checks passed, its `rtl` a full proof and `record` 25 of 25
 written. The own checks of release 1.1 passed once the chain report gave the six new flops their reason
 (see Open items). No item is pending, so there is no `signoff/pending`.
 
+The tenth run rebuilt both releases on a fresh clone with an empty `build/`, in three parts in one
+clone (`runs/eco1.rst`, section Rebuild time): `make signoff SIGNOFF_FLAGS=--record` from `83722c4`,
+stopped as the ECO's layout began, the same from `904c769`, and `make signoff-eco1
+SIGNOFF_FLAGS=--record` after release 1.1's sign-off was killed for lack of memory beside release
+1.0's. Both layouts came out as before: the final DEF and netlist byte for byte, the GDS but for its
+dates. `signoff run signoff/dethead.toml` gave SIGNOFF PASS with 28 checks passed and
+`signoff run signoff/dethead_eco1.toml` SIGNOFF PASS with 29, its frozen check and the goal on nets
+rerouted among them. Every own check of both releases passed in one run, and `runs/signoff.csv` came
+out equal to the committed one. `make signoff` now runs the two sign-offs one after the other.
+
 The figures of release 1.0 come from the ninth run's sign-off at `0db2799` and its own checks, those
 of release 1.1 from the run above and its own checks, run again with the chain report of `8acfaf2`,
 unless a row says otherwise.
@@ -128,15 +138,15 @@ the block off.
 
 ## Open items
 
-- Rebuild time: `make signoff` on a fresh clone with an empty `build/` has not yet run to its end with
-  the ECO in it. From its parts it takes about 9.5 hours on this machine, longer than a working session
-  of eight, so the tenth run is made in two parts in one clone (`runs/eco1.rst`, section Tenth run,
-  first part). Its first part, from `83722c4`, built release 1.0's layout in 4 h 38 min 57 s, equal to
-  the ninth run's in its DEF and, dates aside, its GDS, and was stopped as the ECO's layout began. Its
-  second part, the ECO's layout (3 h 10 min in the run above) and both sign-offs with the own checks
-  and hand-off (1 h 40 min), is still to come. The "near four hours" of the plan is not reached. The
-  ECO's route needs up to 40.6 GB, so it runs after 1.0's layout and before both sign-offs, not beside
-  1.0's sign-off.
+- Rebuild time: `make signoff` on a fresh clone with an empty `build/` takes longer than a working
+  session of eight hours, so the tenth run was made in three parts in one clone (`runs/eco1.rst`,
+  section Rebuild time). Release 1.0's layout took 4 h 38 min 57 s, the ECO's layout and the patched
+  copy's synthesis 3 h 10 min, release 1.0's sign-off 43 min (beside release 1.1's for its first 16
+  minutes), and release 1.1's sign-off with its own checks and the hand-off 1 h 8 min 33 s, about
+  9 h 41 min in all. The "near four hours" of the plan is not reached. The ECO's route needs up to
+  39 to 40.6 GB, so it runs after 1.0's layout and before both sign-offs. The sign-offs ran side by
+  side in the tenth run until release 1.1's was killed for lack of memory; `make signoff` now runs them
+  one after the other, and that order has run only as the tenth run's parts, not as one `make signoff`.
 - Release 1.1 routes every signal net again from 1.0's kept guides, because the incremental route of
   its 33 changed nets did not end in two trials. About 1,500 markers, mostly M1 and M2 metal spacing,
   stayed pass after pass, and their cause was not found. The router's own checker reads 946 markers of
@@ -149,7 +159,8 @@ the block off.
   the same MBIST path into weight macro bank 1.
 - In the `make signoff` run above, release 1.1's chain report first failed on the six new flops, which
   had no reason to be off the chains; with the reason added to `scripts/scan_chains.tcl` its own checks
-  were run again alone and passed, so the run's own verdict for 1.1 comes from that second run. The
+  were run again alone and passed, so the run's own verdict for 1.1 comes from that second run. In the
+  tenth run they passed in one run. The
   stuck-at faults at these six flops are not observed by scan.
 - The ECO stage can move a register that the tree builder hangs on a branch net only with
   `ECO_REROUTE=1`, whose route of the changed nets runs the detailed router over the whole block with
