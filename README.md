@@ -154,8 +154,9 @@ the block off.
   reads it back, and the same on the route stage's own database, whose last pass counted 0, while
   sign-off's routing check passes on that block. 27,419 nets came out with other wires, against the
   33 that the change touches. The goal on nets rerouted holds the stage to those 27,419. It was added
-  after the run above and judged so far only by `signoff run --only frozen,goals` on that run's
-  database, where it passed with the three goals of cells. Setup at SS moved from +9.3 to +8.0 ps on
+  after the run above and passed in the tenth run's whole sign-off of release 1.1, at 27,419, so a
+  repeat of the stage at eight threads touches the same nets; the route still moves far more wire than
+  the change needs. Setup at SS moved from +9.3 to +8.0 ps on
   the same MBIST path into weight macro bank 1.
 - In the `make signoff` run above, release 1.1's chain report first failed on the six new flops, which
   had no reason to be off the chains; with the reason added to `scripts/scan_chains.tcl` its own checks
