@@ -400,7 +400,7 @@ of release 1.1 above. From its parts a rebuild on a fresh clone takes about 9.5 
 release 1.0's layout 4 h 42 min in the ninth run (without its stopped first attempt), the ECO's layout
 3 h 10 min, and the sign-offs 1 h 40 min. That is more than a working session of eight hours, and the
 route of the whole block, which the ECO needs for lack of an incremental route that ends, puts it far
-from the plan's four hours.
+from the plan's four hours. The tenth run below measured about 9 h 41 min.
 
 Tenth run, first part
 ~~~~~~~~~~~~~~~~~~~~~
@@ -486,7 +486,15 @@ out. The release run of ``signoff/dethead_eco1.toml`` above was made on a databa
 
 The two sign-offs then began side by side, as ``make signoff`` then ran them. Release 1.1's was
 killed for lack of memory at 08:15:11, 16 minutes in, after release 1.0's LVS check had passed and
-while its extraction ran; the kernel's log names release 1.1's own process, with 14.8 GB resident. Release 1.0's went on:
+while its extraction ran. A KLayout process asked for the memory, and the kernel killed release 1.1's
+own process, with 14.8 GB resident:
+
+.. code-block:: text
+
+   [271786.639149] klayout.bin invoked oom-killer: gfp_mask=0x140cca(GFP_HIGHUSER_MOVABLE|__GFP_COMP), order=0, oom_score_adj=0
+   [271786.639917] Out of memory: Killed process 21293 (python3) total-vm:19399616kB, anon-rss:14780564kB, file-rss:16kB, shmem-rss:0kB, UID:0 pgtables:30200kB oom_score_adj:0
+
+Release 1.0's went on:
 
 .. code-block:: text
 
