@@ -233,7 +233,8 @@ ECO1_OWN_SETTINGS = OWN=$(ECO1_OWN) FINAL_ODB=$(ECO1_RESULTS)/6_final.odb PLACED
 # the ECO's route needs up to 41 GB, so it runs before both sign-offs rather than beside 1.0's. the two
 # sign-offs run one after the other: in the tenth run, side by side, release 1.1's was killed for lack of
 # memory 16 minutes after both began (its own process held 14.8 GB). release 1.0's own checks run beside
-# release 1.1's sign-off
+# release 1.1's sign-off. the hand-off reads sign-off's extraction and SDC, so it runs only after a sign-off
+# that exited 0, and fails otherwise
 .PHONY: signoff signoff-base signoff-base-own signoff-eco1
 signoff: eco
 	mkdir -p build/signoff
@@ -263,8 +264,12 @@ signoff-eco1:
 	$(MAKE) --no-print-directory own-checks $(ECO1_OWN_SETTINGS) > $(ECO1_OWN)/own_summary.log 2>&1; \
 	  echo $$? > $(ECO1_OWN)/own_checks.status
 	cat $(ECO1_OWN)/own_summary.log
-	$(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; \
-	  echo $$? > build/signoff/handoff.status
+	if [ "$$(cat build/signoff/dethead_eco1.status)" = 0 ]; then \
+	  $(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; echo $$? > build/signoff/handoff.status; \
+	else \
+	  echo "handoff: not run, since release 1.1's sign-off exited $$(cat build/signoff/dethead_eco1.status)" \
+	    | tee build/signoff/handoff.log; echo 1 > build/signoff/handoff.status; \
+	fi
 
 # pictures of the routed block and of the drop maps of the last whole sign-off run, for runs/
 FINAL_GDS ?= build/flow/results/asap7/dethead/eco/6_final.gds

@@ -120,7 +120,7 @@ the block off.
 | `make bench` | `signoff run signoff/dethead.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, with a database saved after each under `build/flow/results/` |
 | `make layout` | the flow to GDS. A stage is kept while the content of its inputs is unchanged (`scripts/flow_stamps.py`), and redone with all after it once they change |
-| `make signoff` | `make layout`, `make eco` and release 1.1's layout and synthesis, then the whole `signoff run` of `signoff/dethead.toml` and after it that of `signoff/dethead_eco1.toml` (with `SIGNOFF_FLAGS`, such as `--record` or `--release`), the own checks of each (`build/own` beside release 1.1's sign-off, `build/own_eco1` after it) and `make handoff` on release 1.1's database; it ends with both verdicts and fails if any part fails |
+| `make signoff` | `make layout`, `make eco` and release 1.1's layout and synthesis, then the whole `signoff run` of `signoff/dethead.toml` and after it that of `signoff/dethead_eco1.toml` (with `SIGNOFF_FLAGS`, such as `--record` or `--release`), the own checks of each (`build/own` beside release 1.1's sign-off, `build/own_eco1` after it) and, after a sign-off of release 1.1 that exited 0, `make handoff` on its database; it ends with both verdicts and fails if any part fails |
 | `make eco1-source`, `make eco1-synth`, `make eco1-layout` | release 1.1: `eco/eco1.patch` applied to a copy of the 1.0 sources in `build/eco1` with its own design file, that copy synthesized as 1.0 was (for `equiv`), and `eco/eco1.tcl` on 1.0's final database in the flow variant `eco1`, then the final report and GDS |
 | `make own-checks` | the project's own checks on the final database: chain trace and report (`runs/scan_chains.rst`), shift through all 16 chains and BIST through the TAP in a gate-level Verilator model, SLVT share, floorplan and the four-state reset check. A miss needs a row without a colon in `signoff/pending` |
 | `make clock-tree` | insertion delay and skew per clock and corner for register sinks and SRAM clock pins, one OpenSTA session a corner on sign-off's extraction; part of `make own-checks` |
