@@ -144,3 +144,9 @@ to 09:47:39). It ran beside release 1.1's own checks and hand-off in the tenth r
 patched copy's bench passed 14 of 14 items in 245 s. For release 1.0, bench 14 of 14 in 265 s,
 coverage 4 of 4 in 282 s, mutants 2 of 2 items in 694 s and the placement checks passed, and every
 planted fault failed its check.
+
+``.ci/run`` on a fresh clone of ``4070119`` (release 1.1's hand-off only after a sign-off that exited
+0), with an empty HOME and no locked limits beside it, ended with ``rc 0`` in 19 min 15 s (10:20:57 to
+10:40:12), with nothing else running. The patched copy's bench passed 14 of 14 items in 219 s. For
+release 1.0, bench 14 of 14 in 272 s, coverage 4 of 4 in 258 s, mutants 2 of 2 items in 711 s and the
+placement checks passed, and every planted fault failed its check.
