@@ -19,6 +19,7 @@
     "rtl/mbist_march.v",
     "rtl/nms_unit.v",
     "rtl/payload_store.v",
+    "rtl/reset_copy.v",
     "rtl/reset_gate.v",
     "rtl/reset_sync.v",
     "rtl/score_unit.v",

@@ -52,19 +52,55 @@ module dethead #(
   wire scan_mode;
   wire core_rst_sync_n;
   wire cfg_rst_sync_n;
+  wire core_rst_settled_n;
+  wire cfg_rst_settled_n;
+  wire core_rst_west_n;
+  wire core_rst_east_n;
+  wire cfg_rst_north_n;
+  wire cfg_rst_bvalid_n;
 
   reset_sync u_core_reset_sync (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_sync_n)
+    .clk           (core_clk),
+    .rst_n_in      (core_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (core_rst_sync_n),
+    .rst_n_settled (core_rst_settled_n)
   );
 
   reset_sync u_cfg_reset_sync (
-    .clk       (cfg_clk),
-    .rst_n_in  (cfg_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (cfg_rst_sync_n)
+    .clk           (cfg_clk),
+    .rst_n_in      (cfg_rst_n),
+    .scan_mode     (scan_mode),
+    .rst_n_out     (cfg_rst_sync_n),
+    .rst_n_settled (cfg_rst_settled_n)
+  );
+
+  // the handshake gates take the reset state from copies of the third stage
+  // beside them: s_axis_tready (west), m_axis_tvalid (east) and the AXI4-Lite
+  // ready and valid outputs (north). the bvalid register stands apart from the
+  // other AXI4-Lite registers, so its gate has a copy of its own
+  reset_copy u_core_reset_west (
+    .clk           (core_clk),
+    .rst_n_settled (core_rst_settled_n),
+    .rst_n_out     (core_rst_west_n)
+  );
+
+  reset_copy u_core_reset_east (
+    .clk           (core_clk),
+    .rst_n_settled (core_rst_settled_n),
+    .rst_n_out     (core_rst_east_n)
+  );
+
+  reset_copy u_cfg_reset_north (
+    .clk           (cfg_clk),
+    .rst_n_settled (cfg_rst_settled_n),
+    .rst_n_out     (cfg_rst_north_n)
+  );
+
+  reset_copy u_cfg_reset_bvalid (
+    .clk           (cfg_clk),
+    .rst_n_settled (cfg_rst_settled_n),
+    .rst_n_out     (cfg_rst_bvalid_n)
   );
 
   // chains are stitched after placement
@@ -149,34 +185,36 @@ module dethead #(
 
   // handshake outputs held low while their domain is in reset. the flops
   // clear one edge after the synchronized reset falls, and the gate keeps a
-  // handshake from completing on that edge.
+  // handshake from completing on that edge. each gate takes the reset state
+  // from the copy of the third stage beside it, which falls and rises on the
+  // same edge as the domain's reset.
   reset_gate u_gate_s_axil_awready (
     .a     (awready_q),
-    .rst_n (cfg_rst_sync_n),
+    .rst_n (cfg_rst_north_n),
     .y     (s_axil_awready)
   );
 
   reset_gate u_gate_s_axil_wready (
     .a     (wready_q),
-    .rst_n (cfg_rst_sync_n),
+    .rst_n (cfg_rst_north_n),
     .y     (s_axil_wready)
   );
 
   reset_gate u_gate_s_axil_bvalid (
     .a     (bvalid_q),
-    .rst_n (cfg_rst_sync_n),
+    .rst_n (cfg_rst_bvalid_n),
     .y     (s_axil_bvalid)
   );
 
   reset_gate u_gate_s_axil_arready (
     .a     (arready_q),
-    .rst_n (cfg_rst_sync_n),
+    .rst_n (cfg_rst_north_n),
     .y     (s_axil_arready)
   );
 
   reset_gate u_gate_s_axil_rvalid (
     .a     (rvalid_q),
-    .rst_n (cfg_rst_sync_n),
+    .rst_n (cfg_rst_north_n),
     .y     (s_axil_rvalid)
   );
 
@@ -316,7 +354,7 @@ module dethead #(
 
   reset_gate u_gate_s_axis_tready (
     .a     (s_axis_tready_q),
-    .rst_n (core_rst_sync_n),
+    .rst_n (core_rst_west_n),
     .y     (s_axis_tready)
   );
 
@@ -636,7 +674,7 @@ module dethead #(
 
   reset_gate u_gate_m_axis_tvalid (
     .a     (m_axis_tvalid_q),
-    .rst_n (core_rst_sync_n),
+    .rst_n (core_rst_east_n),
     .y     (m_axis_tvalid)
   );
 

@@ -48,7 +48,7 @@ module dethead_tb;
   // many flops on the domain's clock, for assertion and release alike. A handshake sampled at an edge
   // sees the reset state left by the edge before, so one can still complete on this many edges after
   // the pin falls, and none from the next edge until this many edges after the release.
-  localparam int RESET_SYNC_EDGES = 2;
+  localparam int RESET_SYNC_EDGES = 3;
 
   // Scan mode hands the pin straight to the domain. The gates then take it through the stages after
   // the second, which scan mode leaves in place.
