@@ -99,7 +99,7 @@ check-flow-fault:
 	grep -q "^check_flow: [0-9]* failures" $(CI_LOGS)/check_flow_fault.log
 
 ci:
-	$(MAKE) -j3 ci-function ci-flow ci-eco1
+	$(MAKE) -j2 ci-function ci-flow
 	$(MAKE) ci-early check-floorplan-fault check-sdc-fault check-flow-fault xcheck xcheck-fault
 
 # layout picture of the README, from the placed database
@@ -222,31 +222,23 @@ own-checks:
 # SIGNOFF_FLAGS=--record for the closing run, --release for the release run
 SIGNOFF_FLAGS ?=
 
-# both configurations side by side: release 1.0 (the ECO stage's block) and release 1.1 (the first ECO on it),
-# each with its whole sign-off and its own checks, and the hand-off views from release 1.1. the verdicts and the
-# own results end the output, and any failure fails the target
-ECO1_OWN = build/own_eco1
-ECO1_OWN_SETTINGS = OWN=$(ECO1_OWN) FINAL_ODB=$(ECO1_RESULTS)/6_final.odb PLACED_ODB=../eco1/6_final.odb \
-	FLOORPLAN_LOG_STEM=check_floorplan_eco1 CLOCK_SIGNOFF=build/signoff/dethead_eco1 \
-	XCHECK=build/xcheck_eco1 XCHECK_SOURCE=$(ECO1_SOURCE) SCAN_RST=$(ECO1_OWN)/scan_chains.rst HANDOFF=build/handoff
-
-# the ECO's route needs up to 41 GB, so it runs before both sign-offs rather than beside 1.0's. the two
-# sign-offs run one after the other: in the tenth run, side by side, release 1.1's was killed for lack of
-# memory 16 minutes after both began (its own process held 14.8 GB). release 1.0's own checks run beside
-# release 1.1's sign-off. the hand-off reads sign-off's extraction and SDC, so it runs only after a sign-off
-# that exited 0, and fails otherwise
-.PHONY: signoff signoff-base signoff-base-own signoff-eco1
+# the whole sign-off of the ECO stage's block and its own checks, then the hand-off views. the hand-off reads
+# sign-off's extraction and SDC, so it runs only after a sign-off that exited 0, and fails otherwise. the verdict
+# and the own results end the output, and any failure fails the target
+.PHONY: signoff signoff-base signoff-base-own
 signoff: eco
 	mkdir -p build/signoff
-	$(MAKE) --no-print-directory do-eco1-layout eco1-synth
 	$(MAKE) --no-print-directory signoff-base
-	$(MAKE) --no-print-directory -j2 signoff-base-own signoff-eco1
+	$(MAKE) --no-print-directory signoff-base-own
+	if [ "$$(cat build/signoff/dethead.status)" = 0 ]; then \
+	  $(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; echo $$? > build/signoff/handoff.status; \
+	else \
+	  echo "handoff: not run, since the sign-off exited $$(cat build/signoff/dethead.status)" \
+	    | tee build/signoff/handoff.log; echo 1 > build/signoff/handoff.status; \
+	fi
 	-grep '^handoff_check\|^liberty\|^netlist\|^spef\|^layout' build/signoff/handoff.log
-	for name in dethead dethead_eco1; do \
-	  echo "$$name:"; grep -v '^\s*$$' build/signoff/$$name.log | grep '^FAIL\|^PASS\|^N/A\|^OPEN\|^SIGNOFF'; \
-	done
+	grep -v '^\s*$$' build/signoff/dethead.log | grep '^FAIL\|^PASS\|^N/A\|^OPEN\|^SIGNOFF'
 	test "$$(cat build/signoff/dethead.status)" = 0 && test "$$(cat $(OWN)/own_checks.status)" = 0 \
-	  && test "$$(cat build/signoff/dethead_eco1.status)" = 0 && test "$$(cat $(ECO1_OWN)/own_checks.status)" = 0 \
 	  && test "$$(cat build/signoff/handoff.status)" = 0
 
 signoff-base:
@@ -257,19 +249,6 @@ signoff-base-own:
 	$(MAKE) --no-print-directory own-checks PLACED_ODB=../eco/6_final.odb HANDOFF=$(OWN)/handoff \
 	  > $(OWN)/own_summary.log 2>&1; echo $$? > $(OWN)/own_checks.status
 	cat $(OWN)/own_summary.log
-
-signoff-eco1:
-	mkdir -p $(ECO1_OWN)
-	$(ECO1_SIGNOFF) $(SIGNOFF_FLAGS) > build/signoff/dethead_eco1.log 2>&1; echo $$? > build/signoff/dethead_eco1.status
-	$(MAKE) --no-print-directory own-checks $(ECO1_OWN_SETTINGS) > $(ECO1_OWN)/own_summary.log 2>&1; \
-	  echo $$? > $(ECO1_OWN)/own_checks.status
-	cat $(ECO1_OWN)/own_summary.log
-	if [ "$$(cat build/signoff/dethead_eco1.status)" = 0 ]; then \
-	  $(MAKE) --no-print-directory handoff > build/signoff/handoff.log 2>&1; echo $$? > build/signoff/handoff.status; \
-	else \
-	  echo "handoff: not run, since release 1.1's sign-off exited $$(cat build/signoff/dethead_eco1.status)" \
-	    | tee build/signoff/handoff.log; echo 1 > build/signoff/handoff.status; \
-	fi
 
 # pictures of the routed block and of the drop maps of the last whole sign-off run, for runs/
 FINAL_GDS ?= build/flow/results/asap7/dethead/eco/6_final.gds

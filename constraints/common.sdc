@@ -101,16 +101,29 @@ set_output_delay {*}$tck_outside -max 5000 [get_ports {tdo tdo_en}]
 # the reset pins count from their clock's source edge, with no reference pin: a reference pin's arrival is data
 # arrival, which -ignore_clock_latency below does not remove, and it put the whole tree latency (427 ps in the third
 # run) at the start of every reset path
-set_input_delay -clock core_clk 0 [get_ports core_rst_n]
-set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 set_input_delay -clock tck 0 [get_ports trst_n]
-set reset_pins [get_ports {core_rst_n cfg_rst_n trst_n}]
-# reset pins change at any time. core_rst_n and cfg_rst_n end at the D pin of the first reset_sync flop, which
-# samples both edges, and trst_n at the TAP flops' asynchronous reset. the u_gate_* cells take the synchronized
-# resets, so no reset pin reaches an output outside scan mode. one core period with no hold check keeps each pin's
-# wire to its first flop short, and in scan mode it also bounds the synchronizer bypass into the domains
-set_max_delay $max_delay -ignore_clock_latency -from $reset_pins
-set_false_path -hold -from $reset_pins
+# trst_n changes at any time and is the TAP flops' asynchronous reset. one core period with no hold check keeps its
+# wire short
+set_max_delay $max_delay -ignore_clock_latency -from [get_ports trst_n]
+set_false_path -hold -from [get_ports trst_n]
+if {!$test_mode} {
+  set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+  set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
+  # outside scan mode core_rst_n and cfg_rst_n change at any time and end at the D pin of the first reset_sync
+  # flop, which samples both edges. the u_gate_* cells take the synchronized resets, so no reset pin reaches an
+  # output. one core period with no hold check keeps each pin's wire to its first flop short
+  set core_resets [get_ports {core_rst_n cfg_rst_n}]
+  set_max_delay $max_delay -ignore_clock_latency -from $core_resets
+  set_false_path -hold -from $core_resets
+} else {
+  # scan mode hands each pin straight to its domain as the synchronous reset of every flop and the D input of the
+  # reset copies, and a capture pattern may toggle it. the tester drives it like scan_en, with half the shift
+  # period, and it is timed for setup and hold
+  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$core_outside -max $scan_budget [get_ports core_rst_n]
+  set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
+  set_input_delay {*}$cfg_outside -max $scan_budget [get_ports cfg_rst_n]
+}
 
 # TAP and core crossings
 # tck is asynchronous to core_clk. only the BIST request and acknowledge cross, each through sync_2ff, with the seed,

@@ -1,8 +1,7 @@
 # hand-off views, chain description and read-back
 HANDOFF ?= build/handoff
-# release 1.1's views, from the first ECO's final database and its sign-off
-HANDOFF_DATABASE ?= $(ECO1_RESULTS)/6_final.odb
-SIGNOFF_DIR ?= build/signoff/dethead_eco1
+HANDOFF_DATABASE ?= $(WORK)/results/asap7/dethead/eco/6_final.odb
+SIGNOFF_DIR ?= build/signoff/dethead
 HANDOFF_GDS ?= $(HANDOFF_DATABASE:.odb=.gds)
 HANDOFF_CORNERS = SS FF TT
 HANDOFF_MODEL_MODE = func

@@ -142,7 +142,9 @@ module axis_in (
   assign main_last = main_q[132];
   assign odd = beat_q[0];
   assign word_loadable = word_state != WORD_FULL;
-  assign start = idle && main_valid && main_user == 4'd1 && !bist_lock;
+  // a start beat that the port accepted starts its frame. the port stops taking beats once the lock
+  // is up, and the BIST controller waits for the frame, so a lock raised after the accept loses nothing
+  assign start = idle && main_valid && main_user == 4'd1;
   assign start_error = start && main_last;
   assign marker_error = main_user[0] != level_start_q || (level_start_q && main_user[3:1] != level_q) || main_last != expect_last_q;
   assign frame_error = receiving && main_valid && marker_error;
@@ -395,7 +397,8 @@ module axis_in (
     end
   end
 
-  // frame events, every dropped beat but the erroneous one marks the next frame
+  // frame events. beats dropped while idle mark the next frame, but not those that follow a marker
+  // error into the slice, which go with the aborted frame
   always @(posedge clk) begin
     if (!rst_n) begin
       frame_start <= 1'b0;
@@ -408,7 +411,7 @@ module axis_in (
       frame_abort <= abort_flush;
       if (frame_start)
         frame_discarded <= 1'b0;
-      else if (main_valid && !start && !receiving)
+      else if (main_valid && !start && idle)
         frame_discarded <= 1'b1;
     end
   end

@@ -22,7 +22,8 @@ module axis_out (
   output reg [15:0]  nms_cycles,
   output reg [7:0]   rank_cycles,
   output reg         frame_done_toggle,
-  output reg         frame_error_toggle
+  output reg         frame_error_toggle,
+  output             toggle_rst_n
 );
 
   reg          discarded;
@@ -160,13 +161,42 @@ module axis_out (
       det_count <= 16'd0;
       nms_cycles <= 16'd0;
       rank_cycles <= 8'd0;
-      frame_done_toggle <= 1'b0;
-      frame_error_toggle <= 1'b0;
     end else begin
       frame_count <= frame_count + 16'd1;
       det_count <= m_axis_tdata[15:0];
       nms_cycles <= nms_cycles_run;
       rank_cycles <= rank_cycles_run;
+    end
+  end
+
+  // frame event toggles
+  // a trailer can be accepted up to the edge at which the domain enters reset, and cfg_regs carries each
+  // flip through three flops on cfg_clk. the toggles therefore clear TOGGLE_CLEAR_DELAY edges after the
+  // domain's reset, on a delayed copy of it that cfg_regs also takes to hide the flip of the clear
+  localparam TOGGLE_CLEAR_DELAY = 4;
+
+  reg  [TOGGLE_CLEAR_DELAY-1:0] toggle_reset_delay;
+  wire                          toggle_enable;
+  wire                          toggle_clk;
+
+  always @(posedge clk)
+    toggle_reset_delay <= {toggle_reset_delay[TOGGLE_CLEAR_DELAY-2:0], rst_n};
+
+  assign toggle_rst_n = toggle_reset_delay[TOGGLE_CLEAR_DELAY-1];
+  assign toggle_enable = trailer_done | ~toggle_rst_n;
+
+  clock_gate u_cg_toggle (
+    .clk         (clk),
+    .enable      (toggle_enable),
+    .test_enable (scan_en),
+    .gated_clk   (toggle_clk)
+  );
+
+  always @(posedge toggle_clk) begin
+    if (!toggle_rst_n) begin
+      frame_done_toggle <= 1'b0;
+      frame_error_toggle <= 1'b0;
+    end else begin
       frame_done_toggle <= ~frame_done_toggle;
       frame_error_toggle <= frame_error_toggle ^ (m_axis_tdata[32] | m_axis_tdata[33]);
     end

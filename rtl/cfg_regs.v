@@ -47,7 +47,8 @@ module cfg_regs #(
   input  [15:0]  nms_cycles,
   input  [7:0]   rank_cycles,
   input          frame_done_toggle,
-  input          frame_error_toggle
+  input          frame_error_toggle,
+  input          toggle_rst_n
 );
 
   localparam [1:0] OKAY   = 2'b00;
@@ -428,11 +429,20 @@ module cfg_regs #(
   endgenerate
 
   // frame events
-  // a core reset clears the toggles one core edge after its synchronized
-  // reset falls. they pass two flops, the depth of u_core_reset_sync, so
-  // that change reaches the compare only once core_running is low. the
-  // copies follow the toggles through a configuration reset, so that reset
-  // raises no event either.
+  // the toggles clear on toggle_rst_n, a delayed copy of the core's reset, after the flip of any
+  // trailer accepted before the core entered reset has been taken here. the clear's own flip passes two
+  // flops, the depth of u_toggle_reset_sync, so it reaches the compare only once toggles_live is
+  // low. the copies follow the toggles through a configuration reset, so that reset raises no event
+  // either.
+  wire toggles_live;
+
+  sync_2ff u_toggle_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (toggle_rst_n),
+    .q     (toggles_live)
+  );
+
   reg [1:0] done_toggle_seen;
   reg [1:0] error_toggle_seen;
   reg       done_toggle_last;
@@ -445,8 +455,8 @@ module cfg_regs #(
     error_toggle_last <= error_toggle_seen[1];
   end
 
-  wire done_event  = (done_toggle_seen[1] != done_toggle_last) & ~core_in_reset;
-  wire error_event = (error_toggle_seen[1] != error_toggle_last) & ~core_in_reset;
+  wire done_event  = (done_toggle_seen[1] != done_toggle_last) & toggles_live;
+  wire error_event = (error_toggle_seen[1] != error_toggle_last) & toggles_live;
   wire clear_done  = hit_status & write_strobe[0] & write_data[1];
   wire clear_error = hit_status & write_strobe[0] & write_data[2];
 

@@ -129,6 +129,7 @@ module dethead #(
   wire [7:0]   rank_cycles;
   wire         frame_done_toggle;
   wire         frame_error_toggle;
+  wire         toggle_rst_n;
   wire         awready_q;
   wire         wready_q;
   wire         bvalid_q;
@@ -180,7 +181,8 @@ module dethead #(
     .nms_cycles          (nms_cycles),
     .rank_cycles         (rank_cycles),
     .frame_done_toggle   (frame_done_toggle),
-    .frame_error_toggle  (frame_error_toggle)
+    .frame_error_toggle  (frame_error_toggle),
+    .toggle_rst_n        (toggle_rst_n)
   );
 
   // handshake outputs held low while their domain is in reset. the flops
@@ -669,7 +671,8 @@ module dethead #(
     .nms_cycles         (nms_cycles),
     .rank_cycles        (rank_cycles),
     .frame_done_toggle  (frame_done_toggle),
-    .frame_error_toggle (frame_error_toggle)
+    .frame_error_toggle (frame_error_toggle),
+    .toggle_rst_n       (toggle_rst_n)
   );
 
   reset_gate u_gate_m_axis_tvalid (

@@ -74,6 +74,7 @@ module mbist_ctrl (
   wire start  = (state == WAIT) & request & core_idle & (idle_count == 2'd3);
   wire finish = (state == RUN) & request & (&group_done);
   wire stop   = (state == RUN) & ~request;
+  wire abort  = (state == IDLE) & request & ~seen_low;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -90,7 +91,7 @@ module mbist_ctrl (
         IDLE: begin
           if (!request)
             seen_low <= 1'b1;
-          if (request && !seen_low) begin
+          if (abort) begin
             state   <= ACK;
             ack     <= 1'b1;
             aborted <= 1'b1;
@@ -148,10 +149,9 @@ module mbist_ctrl (
     tested <= ~bist_mask;
   end
 
-  // macro modes and reported results
+  // macro modes
   wire        run_clk;
   reg  [12:0] mode;
-  reg  [12:0] report;
 
   clock_gate u_run_gate (
     .clk         (clk),
@@ -161,16 +161,31 @@ module mbist_ctrl (
   );
 
   always @(posedge run_clk) begin
-    if (!rst_n || stop) begin
-      mode   <= 13'd0;
-      report <= 13'd0;
-    end else if (start) begin
-      mode   <= ~bist_mask;
-      report <= 13'd0;
-    end else begin
-      mode   <= 13'd0;
+    if (!rst_n || stop || finish)
+      mode <= 13'd0;
+    else
+      mode <= ~bist_mask;
+  end
+
+  // reported results
+  // a core reset leaves them, like the collars' results and the tap's done, so that a run's results
+  // read the same before and after it. every way to an acknowledge loads them, and the tap gates them
+  // with done, which trst_n clears
+  wire        report_clk;
+  reg  [12:0] report;
+
+  clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (start | finish | stop | abort),
+    .test_enable (scan_en),
+    .gated_clk   (report_clk)
+  );
+
+  always @(posedge report_clk) begin
+    if (finish)
       report <= tested;
-    end
+    else
+      report <= 13'd0;
   end
 
   // one march sequencer per macro shape

@@ -1,8 +1,8 @@
-// copy of a domain's third reset stage, placed beside a group of handshake
-// gates (first ECO on release 1.0). a plain flop of the handshake register's
-// drive on its clock net, and an inverter, so that the cells from the copy to
-// the gate match those from the handshake register to the gate. not scanned:
-// the plain kit cell stays out of the scan swap
+// copy of a domain's third reset stage for a group of handshake gates. a plain
+// flop of the handshake register's drive on its clock net, and an inverter, so
+// that the cells from the copy to the gate match those from the handshake
+// register to the gate. not scanned: the plain kit cell stays out of the scan
+// swap
 module reset_copy (
   input  clk,
   input  rst_n_settled,

@@ -29,7 +29,7 @@ module reset_sync (
     .QN     (second_qn)
   );
 
-  // third stage (first ECO on release 1.0): the root of the domain's reset
+  // third stage: the root of the domain's reset
   // tree. it samples the settled second stage, inverted so that its qn has
   // the pin's polarity. the copies beside the handshake gates sample the same
   // value on the same edge, so gates and domain agree on every edge
@@ -45,7 +45,7 @@ module reset_sync (
   assign rst_n_out = scan_mode ? rst_n_in : third_qn;
 
   // the copies' D input: the settled second stage, or the pin in scan mode,
-  // where the tester holds the reset pins still
+  // where the pin is a synchronous input of the domain
   assign rst_n_settled = scan_mode ? rst_n_in : second_qn;
 
 endmodule

@@ -111,6 +111,21 @@ module weight_store (
     end
   endgenerate
 
+  // write data, taken with the decision to write. a configuration reset can clear the staging
+  // registers on that same edge, before the macro writes in the next cycle
+  wire write_data_clk;
+  reg [255:0] write_data_q;
+
+  clock_gate u_write_data_gate (
+    .clk(clk),
+    .enable(write_go),
+    .test_enable(scan_en),
+    .gated_clk(write_data_clk)
+  );
+
+  always @(posedge write_data_clk)
+    write_data_q <= wgt_data;
+
   // macros
   wire [256*6-1:0] read_data;
   wire [48*6-1:0] bist_in;
@@ -131,7 +146,7 @@ module weight_store (
         .ce(ce_q[macro]),
         .we(we_q[macro]),
         .addr(address_q[6*macro+5:6*macro]),
-        .wdata(wgt_data),
+        .wdata(write_data_q),
         .rdata(read_data[256*macro+255:256*macro]),
         .scan_en(scan_en),
         .bist_in(bist_in[48*macro+47:48*macro]),

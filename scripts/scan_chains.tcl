@@ -148,7 +148,7 @@ proc find_flop_role {inst} {
   if {[clock_root $inst] eq "tck" && [lsearch $asynchronous trst_n] >= 0} {
     return "TAP on tck with asynchronous trst_n"
   }
-  # release 1.1: the third stage of a reset synchronizer, and its copies beside the handshake gates, whose
+  # the third stage of a reset synchronizer, and its copies beside the handshake gates, whose
   # input mux takes the second stage in function mode
   if {$origin eq "flop" && [second_stage $driver]} {
     return "synchronizer, third stage"

@@ -76,13 +76,13 @@ reason = "BIST request from the TAP and acknowledge from the controller, each th
 scheme = "other"
 from = ["s_axil_*", "s_axis_*", "m_axis_tready", "core_rst_n", "cfg_rst_n", "trst_n"]
 modes = ["tap"]
-reason = "the tester holds the functional inputs and the resets steady in the test modes, and scan mode hands the reset pins straight to their domains"
+reason = "the tester holds the functional inputs steady in the test modes. scan mode hands core_rst_n and cfg_rst_n straight to their domains as synchronous inputs, timed for setup and hold with the tester budget of half the shift period, and trst_n is the TAP's asynchronous reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func", "mbist"]
-reason = "each pin reaches only the first flop of its reset_sync, a two-flop synchronizer on its own clock that samples both edges; the handshake gates u_gate_* and cfg_regs take the synchronized resets"
+reason = "each pin reaches only the first flop of its reset_sync, a synchronizer on its own clock that samples both edges; its third stage roots the domain's reset tree, and copies of the third stage beside the handshake gates u_gate_* sample the settled second stage"
 
 [[crossing]]
 scheme = "other"
