@@ -335,7 +335,8 @@ Test sequence
 3. Lower ``scan_en`` and give the capture edges on both clocks. Then raise ``scan_en`` again to unload
    the result while the next pattern is loaded.
 4. After the last pattern, assert ``trst_n`` to clear scan mode, and apply a core and a configuration
-   reset before functional use.
+   reset and load the weights again before functional use, since shift and capture can write the
+   SRAMs.
 
 ``scan_in`` must be stable from at most 5 ns after a rising shift edge until the next one, and
 ``scan_out`` is valid at most 5 ns after each rising edge. ``scan_en`` has the same 5 ns budget into the
@@ -424,7 +425,8 @@ its length are given in the interface specification, section Test access port. F
 done flag a run took 2,704 core cycles with no errors on the 13 macros (``make bist-tap`` on the final
 netlist), against a limit of 50,000.
 
-A run overwrites all macros, including the weights. After a run the block refuses frames and sets
+A run overwrites every tested macro, including the weights. A masked macro is not accessed, keeps its
+contents and reports zeros. After a run the block refuses frames and sets
 ``STATUS.BIST_LOCK``. Functional use then needs a core reset followed by a reload of all 384 weight
 words through WEIGHT_DATA and WEIGHT_CMD.
 

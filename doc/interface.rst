@@ -293,7 +293,8 @@ In a frame each of the following is a marker error:
 * the first beat of level l > 0 with ``tuser[0]`` = 0 or with ``tuser[3:1]`` other than l,
 * ``tlast`` = 0 on the last beat of a row, or ``tlast`` = 1 on any other beat.
 
-A marker error aborts the frame. The erroneous beat is accepted and discarded. At most two more beats
+A marker error aborts the frame. A level-0 start beat with ``tlast`` = 1 starts a frame that is
+aborted at once as a marker error. The erroneous beat is accepted and discarded. At most two more beats
 are accepted after it and discarded with the frame, and ``s_axis_tready`` then stays low until the
 trailer of the aborted frame has been accepted. No detection is sent, and the trailer has bit 32 set
 and a count of 0. After that trailer the block is idle, so it discards all beats up to the next
@@ -487,7 +488,10 @@ Access rules
   reset, which then read their reset values.
 * A WEIGHT_CMD write is not posted. Its B response is sent after the word is in the weight SRAM, at
   most 100 core cycles (50 configuration cycles) after the write handshake. While the core is in reset
-  a WEIGHT_CMD write returns SLVERR and changes nothing.
+  a WEIGHT_CMD write returns SLVERR and changes nothing. A WEIGHT_CMD write is refused when CORE_RESET
+  is 1 in the configuration cycle after its handshake.
+* A read returns the value that the register holds in the configuration cycle after its address
+  handshake.
 
 A weight word is loaded by writing WEIGHT_DATA0 to WEIGHT_DATA7 and then its word number to
 WEIGHT_CMD. STATUS.WEIGHT_BUSY is 1 from the WEIGHT_CMD write handshake until its response.
@@ -505,7 +509,8 @@ reset, even if the request is withdrawn before the run starts.
 FRAME_COUNT, DET_COUNT, NMS_CYCLES and RANK_CYCLES describe the last frame whose trailer was accepted,
 and they hold the new values no later than FRAME_DONE is set for it. NMS_CYCLES saturates at 0xFFFF
 and RANK_CYCLES at 0xFF. After an aborted frame DET_COUNT and NMS_CYCLES are 0, and RANK_CYCLES covers
-the candidates ranked before the abort.
+the candidates ranked before the abort. After a frame with no candidate, NMS_CYCLES and RANK_CYCLES
+are 0.
 
 ``irq`` is the registered value of (FRAME_DONE or FRAME_ERROR) and IRQ_EN.
 
@@ -516,6 +521,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and five data regi
 is not implemented. Every register shifts bit 0 out first on ``tdo``, and ``tdi`` enters at the top
 bit of the selected register. ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, and
 ``tdo_en`` is 1 in Shift-IR and Shift-DR. ``trst_n`` and the Test-Logic-Reset state select IDCODE.
+Test-Logic-Reset reached through TMS clears scan mode and selects IDCODE, and leaves MBIST_CTRL, the
+request and done as they are.
 
 Instructions
 ------------
@@ -587,13 +594,14 @@ BIST registers
    * - 0
      - start on update, busy (request high) on capture
    * - 16:1
-     - seed, 0 is taken as 1
+     - seed, 0 is used as 1. Capture-DR loads the seed as shifted in
    * - 29:17
      - macro mask, bit 17 + m set excludes macro m
 
 An Update-DR of MBIST_CTRL takes effect only while no request is pending. It then loads the seed and
 mask, and with start = 1 it raises the request, provided that the acknowledge of the previous run has
-gone. The seed and mask cannot change while the request is high.
+gone. Otherwise it loads the seed and mask only, and done keeps its value. The seed and mask cannot
+change while the request is high.
 
 .. list-table:: MBIST_STATUS
    :header-rows: 1
@@ -678,9 +686,11 @@ Concurrent requests
      - The read returns the value before the write.
    * - W1C of FRAME_DONE or FRAME_ERROR in the cycle in which a trailer sets it
      - The bit stays set.
-   * - Register write in the cycle in which a frame starts
+   * - Register write handshaked at or before the acceptance of the level-0 start beat, with its B
+       response after it
      - The order is free. The frame uses the old or the new value of each parameter. A write whose
-       B response was sent before the start beat was accepted applies to that frame.
+       B response was sent before the start beat was accepted applies to that frame, and one
+       handshaked after it applies from the next frame.
    * - Register write or configuration reset during a frame
      - The frame keeps the parameters copied at its start. The change applies from the next frame.
    * - WEIGHT_CMD write while the array runs
@@ -712,7 +722,7 @@ Concurrent requests
    * - Marker error
      - The frame is aborted as described under Marker errors.
    * - ``trst_n`` during a BIST run
-     - The run completes and BIST_LOCK stays set, but done stays 0. No run starts.
+     - The run stops, BIST_LOCK stays set and done stays 0. No run starts.
    * - Core reset during a BIST run, or with the request still high
      - The run stops. After the release the core acknowledges the pending request at once, the TAP
        shows done = 1, aborted = 1 and pass = 0, and no run starts.
@@ -781,7 +791,9 @@ and rise the third stage of 1.1 delays by one edge alike.
        accepted and starts a frame on the registers' reset values. No later frame starts, because
        ENABLE reads 0.
      - The registers hold their reset values and the AXI4-Lite port accepts transfers. The reset sets
-       neither FRAME_DONE nor FRAME_ERROR.
+       neither FRAME_DONE nor FRAME_ERROR. A trailer accepted while the domain is in reset may leave
+       FRAME_DONE and FRAME_ERROR clear, unless it comes in the last two configuration cycles before
+       the release.
    * - ``trst_n``
      - The TAP enters Test-Logic-Reset and ``tdo_en`` is 0. The streams and the AXI4-Lite port work as
        usual.
