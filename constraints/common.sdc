@@ -123,6 +123,10 @@ if {!$test_mode} {
   set_input_delay {*}$core_outside -max $scan_budget [get_ports core_rst_n]
   set_input_delay {*}$cfg_outside -min 0 [get_ports cfg_rst_n]
   set_input_delay {*}$cfg_outside -max $scan_budget [get_ports cfg_rst_n]
+  # each pin also reaches the first flop of its reset_sync, whose stages scan mode bypasses into the domain and
+  # the copies, so no flop or port reads them (tests/formal/reset_bypass.sby). that first flop has no hold check
+  set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}] \
+    -to [get_pins {u_core_reset_sync.u_first/D u_cfg_reset_sync.u_first/D}]
 }
 
 # TAP and core crossings
