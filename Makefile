@@ -100,7 +100,8 @@ check-flow-fault:
 
 ci:
 	$(MAKE) -j2 ci-function ci-flow
-	$(MAKE) ci-early check-floorplan-fault check-sdc-fault check-flow-fault xcheck xcheck-fault
+	$(MAKE) ci-early check-floorplan-fault check-sdc-fault check-flow-fault xcheck xcheck-fault formal-reset \
+	  formal-reset-fault
 
 # layout picture of the README, from the placed database
 PICTURE_ODB ?= build/flow/results/asap7/dethead/base/3_place.odb
@@ -270,3 +271,24 @@ failures:
 
 # stages and targets in files of their own: eco, clock tree figures, hand-off views
 include $(wildcard mk/*.mk)
+
+# proof that scan mode takes each reset pin past its synchronizer, the reason for the first stage's
+# test-mode false hold path in constraints/common.sdc
+FORMAL = build/formal
+
+.PHONY: formal-reset formal-reset-fault
+formal-reset:
+	mkdir -p $(FORMAL)
+	sby -f -d $(FORMAL)/reset_bypass tests/formal/reset_bypass.sby proof > $(FORMAL)/reset_bypass.log 2>&1 \
+	  || { tail -20 $(FORMAL)/reset_bypass.log; exit 1; }
+	grep -q "DONE (PASS" $(FORMAL)/reset_bypass.log
+
+# the same proof must fail on a synchronizer whose copy output takes the second stage in scan mode
+formal-reset-fault:
+	mkdir -p $(FORMAL)/fault
+	sed 's/assign rst_n_settled = scan_mode ? rst_n_in : second_qn;/assign rst_n_settled = second_qn;/' \
+	  rtl/reset_sync.v > $(FORMAL)/fault/reset_sync.v
+	! cmp -s rtl/reset_sync.v $(FORMAL)/fault/reset_sync.v
+	-sby -f -d $(FORMAL)/reset_bypass_fault tests/formal/reset_bypass.sby fault > $(FORMAL)/reset_bypass_fault.log 2>&1
+	grep -q "DONE (FAIL" $(FORMAL)/reset_bypass_fault.log
+	grep -q "Assert failed in reset_bypass" $(FORMAL)/reset_bypass_fault.log
