@@ -23,46 +23,37 @@ fixes) and the *dethead integration notes* for the SoC's test and integration te
 
 ## Status
 
+Release 1.2 is the current design: the RTL of release 1.1 with five mends (a start beat accepted as a
+BIST request arrives, beats behind a marker error, frame events at a core reset, a weight commit at a
+configuration reset, BIST results after a core reset) and the reset pins timed for setup and hold in
+the test modes. It is a new run of the whole flow, not an ECO on 1.1's database, so `make signoff`
+builds and signs off this one block from `rtl/`. Release 1.2 is not signed off yet: its first whole
+run, the eleventh, began from `2d862ef` (`runs/eleventh_run.rst`), and none of its figures is recorded
+below.
+
+Releases 1.0 and 1.1 were signed off, and every figure in the table below is theirs. `make signoff` at
+`300f83c` rebuilds both: release 1.0 from the sources of that commit, and release 1.1 as the first ECO
+on 1.0's database, with the RTL change `eco/eco1.patch` applied to a copy and the layout script
+`eco/eco1.tcl` (its targets in `eco/eco1.mk`, which the Makefile no longer includes). These files stay
+in the tree outside the build and CI.
+
 Release 1.0 is the ninth run, the closing run of the closure: `make signoff SIGNOFF_FLAGS=--record`
 on a fresh clone of `2d98794` with an empty `build/`, restarted at `8448443` after a stop at global
 route and brought to `0db2799` before its sign-off began (`runs/ninth_run.rst`). Its sign-off gave
 SIGNOFF PASS with 27 checks passed, every own check passed, and `make handoff` built and read back
 every view. The release run beside it (`signoff run signoff/dethead.toml --release`, same block)
 gave SIGNOFF PASS with 28 checks passed, its `rtl` a full proof and `record` 25 of 25 against the
-figures just written. No item is pending, so there is no `signoff/pending`.
-
-The flow carries two RTL changes after freeze (`runs/rtl_freeze.rst`): the reset change and the
-`box_decode` registers without their always-zero low bits, which make the `rtl` check a full proof.
-It also carries the 25 ps hold margin, the fanout limit of 64, the extraction's RC on M5 to M7, the
-larger M2 and M3 global-route adjustments, the SRAM clock feed chosen by arrival, the tree stage's move
-of registers off branch nets and the 60 um legalization reach at global route.
+figures just written.
 
 Release 1.1 is the first ECO on release 1.0 (`runs/eco1.rst`). It takes the reset state of the
-handshake gates from copies of a third reset stage beside them, so that the gates and their domain
-agree on every edge and each gated output starts its late and early path at a register beside it
-(design specification, section Handshake gates). The RTL change is `eco/eco1.patch`, applied by make to
-a copy of the 1.0 sources, and the layout change is `eco/eco1.tcl` on 1.0's signed-off database: 20
-cells added beside the cells they serve, none of 1.0's cells moved, and every signal net routed again
-from 1.0's kept guides, since an incremental route of the 33 changed nets did not end in two trials.
-Its figures come from `make signoff SIGNOFF_FLAGS=--record` run from `a786428` in the build folder of
-the ninth run, where every 1.0 stage was kept by its content key (`330dbff` changes only records and a
-comment). In that run `signoff run signoff/dethead_eco1.toml` gave SIGNOFF PASS with 29 checks
-passed, its frozen check among them, and `signoff run signoff/dethead.toml` gave SIGNOFF PASS with 28
-checks passed on 1.0's database, with every recorded figure of 1.0 unchanged.
-The release run on the same database after it (`signoff run signoff/dethead_eco1.toml --release`) gave
-SIGNOFF PASS with 30 checks passed, its `rtl` a full proof and `record` 25 of 25 against the figures just
-written. The own checks of release 1.1 passed once the chain report gave the six new flops their reason
-(see Open items). No item is pending, so there is no `signoff/pending`.
-
-The tenth run rebuilt both releases on a fresh clone with an empty `build/`, in three parts in one
-clone (`runs/eco1.rst`, section Rebuild time): `make signoff SIGNOFF_FLAGS=--record` from `83722c4`,
-stopped as the ECO's layout began, the same from `904c769`, and `make signoff-eco1
-SIGNOFF_FLAGS=--record` after release 1.1's sign-off was killed for lack of memory beside release
-1.0's. Both layouts came out as before: the final DEF and netlist byte for byte, the GDS but for its
-dates. `signoff run signoff/dethead.toml` gave SIGNOFF PASS with 28 checks passed and
-`signoff run signoff/dethead_eco1.toml` SIGNOFF PASS with 29, its frozen check and the goal on nets
-rerouted among them. Every own check of both releases passed in one run, and `runs/signoff.csv` came
-out equal to the committed one. `make signoff` now runs the two sign-offs one after the other.
+handshake gates from copies of a third reset stage beside them (design specification, section
+Handshake gates): 20 cells added beside the cells they serve, none of 1.0's cells moved, and every
+signal net routed again from 1.0's kept guides. `make signoff SIGNOFF_FLAGS=--record` from `a786428`
+gave SIGNOFF PASS for `signoff/dethead_eco1.toml` with 29 checks passed, and the release run on the
+same database after it SIGNOFF PASS with 30. The tenth run rebuilt both releases on a fresh clone
+with an empty `build/`, in three parts (`runs/eco1.rst`, section Rebuild time): both layouts came out
+as before, byte for byte but for the GDS dates, both sign-offs gave SIGNOFF PASS and every own check
+passed.
 
 The figures of release 1.0 come from the ninth run's sign-off at `0db2799` and its own checks, those
 of release 1.1 from the run above and its own checks, run again with the chain report of `8acfaf2`,
@@ -106,7 +97,7 @@ Timing figures on paths that touch the SRAMs are estimates, as the SRAM views ar
 ## Tools
 
 The project needs the tools of the ASAP7 chip-design machine as installed: OpenROAD-flow-scripts in
-`$FLOW_HOME` with its asap7 platform, Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 and the
+`$FLOW_HOME` with its asap7 platform, Yosys, OpenROAD, Verilator, Icarus Verilog, SymbiYosys with Yices, Python 3 and the
 `signoff` command, which is the project's sign-off. Only a `signoff run` that ends in SIGNOFF PASS signs
 the block off.
 
@@ -116,15 +107,14 @@ the block off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants through `signoff`, the lock, design and bench of release 1.1's patched copy and its four-state reset check, placement through global placement with its checks, the early sign-off run on the placed database, the four-state reset check, and the planted faults that each of the project's own checks must fail on (tests/cases/*_fault) |
+| `make ci` | the test command: bench and mutants through `signoff`, placement through global placement with its checks, the early sign-off run on the placed database, the four-state reset check, the reset bypass proof, and the planted faults that each of the project's own checks must fail on (tests/cases/*_fault) |
 | `make bench` | `signoff run signoff/dethead.toml --only lock,design,bench` |
 | `make synth`, `make floorplan`, `make place` | the flow's stages, with a database saved after each under `build/flow/results/` |
 | `make layout` | the flow to GDS. A stage is kept while the content of its inputs is unchanged (`scripts/flow_stamps.py`), and redone with all after it once they change |
-| `make signoff` | `make layout`, `make eco` and release 1.1's layout and synthesis, then the whole `signoff run` of `signoff/dethead.toml` and after it that of `signoff/dethead_eco1.toml` (with `SIGNOFF_FLAGS`, such as `--record` or `--release`), the own checks of each (`build/own` beside release 1.1's sign-off, `build/own_eco1` after it) and, after a sign-off of release 1.1 that exited 0, `make handoff` on its database; it ends with both verdicts and fails if any part fails |
-| `make eco1-source`, `make eco1-synth`, `make eco1-layout` | release 1.1: `eco/eco1.patch` applied to a copy of the 1.0 sources in `build/eco1` with its own design file, that copy synthesized as 1.0 was (for `equiv`), and `eco/eco1.tcl` on 1.0's final database in the flow variant `eco1`, then the final report and GDS |
+| `make signoff` | `make layout` and `make eco`, then the whole `signoff run` of `signoff/dethead.toml` (with `SIGNOFF_FLAGS`, such as `--record` or `--release`), the own checks in `build/own` and, after a sign-off that exited 0, `make handoff` on the ECO stage's database; it ends with the verdict and fails if any part fails |
 | `make own-checks` | the project's own checks on the final database: chain trace and report (`runs/scan_chains.rst`), shift through all 16 chains and BIST through the TAP in a gate-level Verilator model, SLVT share, floorplan and the four-state reset check. A miss needs a row without a colon in `signoff/pending` |
 | `make clock-tree` | insertion delay and skew per clock and corner for register sinks and SRAM clock pins, one OpenSTA session a corner on sign-off's extraction; part of `make own-checks` |
-| `make handoff` | the hand-off views of release 1.1 under `build/handoff/` (GDS, LEF abstract, Liberty models at SS, TT and FF with an early model for min analysis beside each, their clock-to-output tables timed at the ports over their load points, netlists with and without physical cells, SPEF per corner, each mode's SDC, the ordered chain description), each read back in the tool that consumes it; none is committed. `HANDOFF_DATABASE` and `SIGNOFF_DIR` select another database |
+| `make handoff` | the hand-off views under `build/handoff/` (GDS, LEF abstract, Liberty models at SS, TT and FF with an early model for min analysis beside each, their clock-to-output tables timed at the ports over their load points, netlists with and without physical cells, SPEF per corner, each mode's SDC, the ordered chain description), each read back in the tool that consumes it; none is committed. `HANDOFF_DATABASE` and `SIGNOFF_DIR` select another database |
 | `make handoff-compare` | each port's setup and hold through the models (the delivered one read for max, the early one for min) against flat timing at SS and FF, with the derates out of both sessions (`HANDOFF_COMPARE_DERATES=in` keeps them in the flat one), every port beyond `HANDOFF_COMPARE_LIMIT` (10 ps) listed and one verdict line; `make handoff-compare-fault` shows it failing on broken reports |
 | `make eco` | the ECO stage on the routed block in a flow variant of its own (`flow/scripts/eco.tcl`): sign-off's extraction of the routed block, threshold-flavour swaps against slew and hold misses, then the final report and GDS. It reports a register on a clock tree's branch net. With `ECO_REROUTE=1` it also moves such a register to the nearest sink net of its tree and buffers what swaps leave, and then routes the changed nets in a detailed route of the whole block with every other net held |
 | `make drc-map` | detailed-route markers of one pass against cell and pin density, with `make drc-map-picture` for `runs/` |
@@ -132,6 +122,7 @@ the block off.
 | `make pictures` | the routed layout and the drop maps of the last whole sign-off run, under `runs/` |
 | `make failures` | the failing items of the last whole sign-off run by class, in `runs/signoff_failures.rst` |
 | `make xcheck` | Icarus four-state run in which no control output may stay unknown after reset |
+| `make formal-reset` | proof (SymbiYosys, k-induction) that scan mode takes each reset pin past its synchronizer to the domain and the reset copies, the reason for the first stage's test-mode false hold path; `make formal-reset-fault` shows it failing on a synchronizer whose copy output keeps the second stage |
 | `make check-floorplan` | holds the placed database to the floorplan targets |
 
 `.ci/run` installs what it needs and runs `make ci`.
