@@ -172,10 +172,12 @@ module axis_out (
   // frame event toggles
   // a trailer can be accepted up to the edge at which the domain enters reset, and cfg_regs carries each
   // flip through three flops on cfg_clk. the toggles therefore clear TOGGLE_CLEAR_DELAY edges after the
-  // domain's reset, on a delayed copy of it that cfg_regs also takes to hide the flip of the clear
+  // domain's reset, on a delayed copy of it that cfg_regs also takes to hide the flip of the clear. from
+  // the entry edge the gate holds m_axis_tvalid low, so the flip also waits for rst_n
   localparam TOGGLE_CLEAR_DELAY = 4;
 
   reg  [TOGGLE_CLEAR_DELAY-1:0] toggle_reset_delay;
+  wire                          trailer_accepted;
   wire                          toggle_enable;
   wire                          toggle_clk;
 
@@ -183,7 +185,8 @@ module axis_out (
     toggle_reset_delay <= {toggle_reset_delay[TOGGLE_CLEAR_DELAY-2:0], rst_n};
 
   assign toggle_rst_n = toggle_reset_delay[TOGGLE_CLEAR_DELAY-1];
-  assign toggle_enable = trailer_done | ~toggle_rst_n;
+  assign trailer_accepted = trailer_done & rst_n;
+  assign toggle_enable = trailer_accepted | ~toggle_rst_n;
 
   clock_gate u_cg_toggle (
     .clk         (clk),
