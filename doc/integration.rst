@@ -8,12 +8,10 @@ the east edge, is configured through AXI4-Lite on the north edge and is tested t
 sixteen scan chains on the south edge. The ports, registers and TAP are given in the dethead interface
 specification, and the design, clocking, resets and floorplan in the dethead design specification.
 
-Release 1.1 is the first ECO on release 1.0. It keeps 1.0's outline, pins and cell placement, and changes
-only the reset synchronizers and the reset input of the handshake gates, which moves the reset
-latencies by one edge (section Resets). Unless stated otherwise, the figures below are release 1.0's.
-They come from the ninth run, the closing run of 1.0 (``make signoff`` with ``--record`` at
-``0db2799``), from its sign-off report or from the own checks and hand-off targets run on its final
-database. No figure of release 1.1 has been recorded yet.
+These notes describe release 1.2, whose run has not recorded its figures yet. The measured figures
+below therefore come from release 1.0's ninth run (``make signoff`` with ``--record`` at
+``0db2799``), its sign-off report and the own checks and hand-off targets run on its final database,
+apart from those of section Hand-off views, which names its own sources.
 
 Outline and pins
 ================
@@ -139,12 +137,12 @@ balanced at the pins like two branches of one tree.
 Insertion delay and skew
 ------------------------
 
-The figures below are the own clock-tree check (``make clock-tree``) on the ninth run's final
-database (``0db2799``), with sign-off's extraction and without the OCV derates.
+The figures below are the own clock-tree check (``make clock-tree``) on the final database, with
+sign-off's extraction and without the OCV derates.
 Latency counts from the clock pin of the block to the clock pin of each register or SRAM. Skew is the
 spread of the group.
 
-.. list-table:: Clock latency at the sinks in ps (ninth run)
+.. list-table:: Clock latency at the sinks in ps
    :header-rows: 1
 
    * - clock, sinks
@@ -221,7 +219,7 @@ each input until the clock has reached the registers, and each output can change
      - ``core_clk``
      - 5 ns, half the 10 ns shift period
 
-.. list-table:: Mean clock arrival at the registers in ps (ninth run, sign-off, every mode)
+.. list-table:: Mean clock arrival at the registers in ps (sign-off, every mode)
    :header-rows: 1
 
    * - clock
@@ -247,10 +245,9 @@ on ``cfg_clk``.
 Resets
 ======
 
-``core_rst_n`` and ``cfg_rst_n`` are sampled on both edges by a synchronizer on their own clock, of
-three flops in release 1.1 and two in release 1.0, so the clocks must run while a reset is low.
-``trst_n`` resets the TAP directly. The three resets can be asserted and released in any order,
-alone or together.
+``core_rst_n`` and ``cfg_rst_n`` are sampled on both edges by a synchronizer of three flops on their
+own clock, so the clocks must run while a reset is low. ``trst_n`` resets the TAP directly. The three
+resets can be asserted and released in any order, alone or together.
 
 .. list-table::
    :header-rows: 1
@@ -270,14 +267,11 @@ alone or together.
      - 20 ns
      - ``tdo_en`` low, TAP in Test-Logic-Reset
 
-The table gives release 1.1. A handshake may still complete in the first three edges after a pin
-falls, and the domain leaves reset three or four edges after the pin rises. An access offered in the
-first cycle after the release completes normally. Release 1.0 is one edge quicker on both sides, so
-its ports go low from the second or third edge, a handshake may complete in the first two edges, and
-``irq`` is low within four configuration cycles. The minimum lengths are the same in both releases.
-A core reset keeps the SRAM contents, and ``WEIGHT_CMD`` answers SLVERR while ``STATUS.CORE_RESET``
-reads 1. The effect of each reset on each domain and the derivation of the lengths are in the
-dethead design specification, section Resets.
+A handshake may still complete in the first three edges after a pin falls, and the domain leaves
+reset three or four edges after the pin rises. An access offered in the first cycle after the release
+completes normally. A core reset keeps the SRAM contents, and ``WEIGHT_CMD`` answers SLVERR while
+``STATUS.CORE_RESET`` reads 1. The effect of each reset on each domain and the derivation of the
+lengths are in the dethead design specification, section Resets.
 
 Modes
 =====
@@ -308,20 +302,20 @@ The block has four timing modes, and each needs the following from the SoC or th
      - ``core_clk`` and ``cfg_clk`` 10 ns with aligned rising edges, ``tck`` held low
      - 1
      - 1
-     - ``trst_n`` high and ``tms`` low, so that scan mode holds; functional inputs and resets steady
+     - ``trst_n`` high and ``tms`` low, so that scan mode holds, and functional inputs steady
    * - tap
      - as in shift for the capture cycles, ``tck`` 20 ns for TAP access
      - 0
      - 1
-     - functional inputs steady, resets high unless a pattern tests them
+     - functional inputs steady, ``trst_n`` high, ``core_rst_n`` and ``cfg_rst_n`` high unless a
+       pattern tests them
 
 Scan test
 =========
 
 All core and configuration flops are SDFHx1 scan flops in sixteen chains from ``scan_in[i]`` to
 ``scan_out[i]``. Chains 0 to 13 hold 776 flops and chains 14 and 15 hold 775, 12,414 in all, with 255
-lockup latches (``make scan-report``). Release 1.1 adds no flop to the chains. The scan flops have
-only a QN output, so each one inverts.
+lockup latches (``make scan-report``). The scan flops have only a QN output, so each one inverts.
 
 Test sequence
 -------------
@@ -340,7 +334,11 @@ Test sequence
 
 ``scan_in`` must be stable from at most 5 ns after a rising shift edge until the next one, and
 ``scan_out`` is valid at most 5 ns after each rising edge. ``scan_en`` has the same 5 ns budget into the
-clock gates and scan flops.
+clock gates and scan flops. In the shift and tap modes ``core_rst_n`` and ``cfg_rst_n`` are the
+synchronous reset of every flop of their domain and the D input of the reset copies, and a capture
+pattern may toggle them. Each must be stable from at most 5 ns after a rising shift or capture edge of
+its clock until the next one, and its setup and hold are checked. ``trst_n`` is the TAP's
+asynchronous reset in these modes as well.
 
 ``tck`` must not toggle while ``scan_en`` is high. The TAP's own clock gates take ``scan_en`` as their
 test enable, so a ``tck`` edge would then move the TAP's shift stages and load the instruction register
@@ -351,12 +349,11 @@ Capture
 -------
 
 In scan mode each reset synchronizer is bypassed, so ``core_rst_n`` and ``cfg_rst_n`` act directly as
-the synchronous resets of their domains during capture. In release 1.0 the pins also gate the seven
-handshake outputs directly (the five AXI4-Lite ready and valid outputs, ``s_axis_tready`` and
-``m_axis_tvalid``). In release 1.1 these gates take the reset state from copies of the synchronizer's
-third stage, which take the pin at their D input in scan mode, so each gate follows its pin one
-capture edge after its domain. A pattern holds the resets high unless it tests a reset, and one that
-does must expect the ready and valid outputs of 1.1 to fall and rise one edge after the domain.
+the synchronous resets of their domains during capture. The seven handshake outputs (the five
+AXI4-Lite ready and valid outputs, ``s_axis_tready`` and ``m_axis_tvalid``) take the reset state from
+copies of the synchronizer's third stage, which take the pin at their D input in scan mode, so each
+gate follows its pin one capture edge after its domain. A pattern that tests a reset must expect
+these outputs to fall and rise one edge after the domain.
 
 Every clock gate is an ICGx1 cell with ``scan_en`` on its SE input. While ``scan_en`` is high all
 gates pass the clock. With ``scan_en`` low, a gate passes the capture edge only when its functional
@@ -364,14 +361,16 @@ enable, computed from the loaded state, is 1, and its latch takes that enable wh
 The flops behind a closed gate keep their loaded value. The chain description names the gate of every
 flop, so a test generator can model each gate with its latch.
 
-The TAP flops, the stages of each reset synchronizer (three in 1.1, two in 1.0), the four copies of
-the third stage in 1.1 (``u_core_reset_west``, ``u_core_reset_east``, ``u_cfg_reset_north`` and
-``u_cfg_reset_bvalid``) and the two stages of each BIST handshake synchronizer are not on the chains.
-The TAP flops hold while ``tck`` is stopped. The reset synchronizer stages and the copies sample the
-reset pins, which the tester holds high, so they stay out of reset through shift and capture unless a
-pattern tests a reset. The core-side stages of the BIST request sample the TAP's request, which stays
-0 unless a BIST run is started, so they hold 0 through shift and capture. The SRAMs are outside the
-chains and are tested by the memory BIST.
+The TAP flops, the three stages of each reset synchronizer, the two stages of each BIST handshake
+synchronizer and the two synchronizers in ``cfg_regs`` that sample the core's reset and its delayed
+copy ``toggle_rst_n`` are not on the chains. The four copies of the third stage
+(``u_core_reset_west``, ``u_core_reset_east``, ``u_cfg_reset_north`` and ``u_cfg_reset_bvalid``) are
+scan flops on the chains, with the reset pin at their D input in capture. The TAP flops hold while
+``tck`` is stopped. The reset synchronizer stages sample the reset pins, so they stay out of reset
+through shift and capture unless a pattern drives a reset pin low. The synchronizers in ``cfg_regs``
+sample scan flops of the core, so a test generator must model them. The core-side stages
+of the BIST request sample the TAP's request, which stays 0 unless a BIST run is started, so they hold
+0 through shift and capture. The SRAMs are outside the chains and are tested by the memory BIST.
 
 Chain description
 -----------------
@@ -428,7 +427,8 @@ netlist), against a limit of 50,000.
 A run overwrites every tested macro, including the weights. A masked macro is not accessed, keeps its
 contents and reports zeros. After a run the block refuses frames and sets
 ``STATUS.BIST_LOCK``. Functional use then needs a core reset followed by a reload of all 384 weight
-words through WEIGHT_DATA and WEIGHT_CMD.
+words through WEIGHT_DATA and WEIGHT_CMD. The core reset leaves the results, which MBIST_STATUS
+shows until ``trst_n`` or the next start.
 
 Hand-off views
 ==============
@@ -469,22 +469,13 @@ ASAP7, so an OpenSTA session must run ``set_cmd_units -time ns -capacitance fF``
 The models are written by OpenSTA's ``write_timing_model`` from sign-off's func-mode constraints
 without any ``set_driving_cell``, one corner per session, with sign-off's parasitics. A driving cell on
 a clock port would be counted into every arc and then again by the SoC's own clock driver. The models
-apply no on-chip-variation derate. Release 1.0 was handed off with the models as written, which have a
-single clock-to-output arc for both the early and the late path. Against flat timing with the derates,
-those models read up to 49 ps more setup slack at SS, the most on ``scan_out``, and the hold of the
-handshake outputs up to 177 ps more at SS (``m_axis_tvalid``) and 98 ps more at FF
-(``s_axil_wready``), because the late path of a gated output started at the second stage of the
-domain's reset synchronizer and the early path at the port's own register (run record Hand-off views,
-ninth run). The reset pins differ by up to 408 ps, since their bound counts no clock latency while the
-model keeps the latency inside its arcs.
+apply no on-chip-variation derate, so the SoC should close its timing to the block on the flat netlist
+with the SPEF, and use the models for planning, with the derates' margin added.
 
-In release 1.1 each gate takes its reset state from a copy of the synchronizer's third stage placed
-beside the port's register, so both inputs of the gate start at a register a few micrometres away
-through the same kind of cells. Through models written the old way, the handshake outputs then differ
-at hold by 21.1 to 23.9 ps at SS, the spread of every registered output, against 95.0 to 149.7 ps in
-release 1.0 (first ECO's record, section Model comparison). The derates stay out of the models, so
-the SoC should close its timing to the block on the flat netlist with the SPEF, and use the models for
-planning, with the derates' margin added.
+``write_timing_model`` writes a single clock-to-output arc for both the early and the late path. Each
+handshake gate takes its reset state from a copy of the synchronizer's third stage on the clock net of
+the port's register, so both inputs of the gate start at a register of the same clock through the same
+kind of cells, and a single arc can serve a gated output as well as any registered one.
 
 Each corner also has an early model for min analysis, which a top reads as the min library beside
 the delivered model as the max library (in OpenSTA, ``read_liberty -max lib/dethead_SS.lib`` and
@@ -499,11 +490,15 @@ earliest into the early model. The output net is then inside the tables, so each
 0 fF and a top's own load is the table index. The tables have the load as their only axis and hold
 for an ideal clock edge at the clock pin, as the func-mode constraints set no clock transition. The
 input pins, their checks and the clock pins are as ``write_timing_model`` wrote them and equal in both
-models, each under its own library name (``dethead_SS`` and ``dethead_SS_early``). On release 1.0
-every port other than the reset pins then read within 0.2 ps of flat setup and hold at SS and FF
-with 5 fF on the outputs, and within 0.8 ps at SS with 20 fF (run record Hand-off views, section
-Output arcs measured at the ports). Release 1.1's models, as handed off, read within 0.2 ps of flat
-timing at SS and FF with the derates out of both, the reset pins apart, within 0.1 ps at TT, and
-within 0.8 ps at SS and FF with 20 fF on every output (section TT and the second load).
+models, each under its own library name (``dethead_SS`` and ``dethead_SS_early``).
+
+The figures of the models come from release 1.1's runs (first ECO's record, section Model
+comparison, and run record Hand-off views, section TT and the second load), except that of the reset
+pins, which comes from release 1.0's ninth run (run record Hand-off views, section Ninth run).
+Through models as ``write_timing_model`` writes them, the handshake outputs differ from flat hold by
+21.1 to 23.9 ps at SS, the spread of every registered output. The models as handed off read within
+0.2 ps of flat timing at SS and FF with the derates out of both, within 0.1 ps at TT, and within
+0.8 ps at SS and FF with 20 fF on every output. The reset pins are apart and differ by up to 408 ps,
+since their bound counts no clock latency while the model keeps the latency inside its arcs.
 
 The SRAM timing views are typical only, so every timing figure that involves a macro is an estimate.

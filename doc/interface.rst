@@ -8,10 +8,7 @@ configuration clock on the north edge, and tested through an IEEE 1149.1 TAP and
 on the south edge. The arithmetic behind the fields below is given in the dethead design
 specification.
 
-Release 1.0 and release 1.1, the first ECO on 1.0, have the same ports, formats, registers and TAP.
-They differ only in reset timing. The latencies are given under Resets during traffic. In scan mode
-the ready and valid outputs of 1.1 follow their reset pin one edge after their domain does, while
-those of 1.0 follow the pin at once.
+This specification describes release 1.2.
 
 Ports
 =====
@@ -39,9 +36,9 @@ ready and valid outputs of both AXI interfaces comes from a flop.
    * - ``core_rst_n``
      - in
      - 1
-     - none
+     - none, core in scan mode
      - south
-     - asynchronous, 0.943 ns to the first flop of ``reset_sync``
+     - asynchronous, 0.943 ns to the first flop of ``reset_sync``, and 5 ns in the shift and tap modes
    * - ``cfg_clk``
      - in
      - 1
@@ -51,9 +48,9 @@ ready and valid outputs of both AXI interfaces comes from a flop.
    * - ``cfg_rst_n``
      - in
      - 1
-     - none
+     - none, cfg in scan mode
      - north
-     - asynchronous, 0.943 ns to the first flop of ``reset_sync``
+     - asynchronous, 0.943 ns to the first flop of ``reset_sync``, and 5 ns in the shift and tap modes
    * - ``s_axis_tdata``
      - in
      - 128
@@ -233,6 +230,10 @@ ready and valid outputs of both AXI interfaces comes from a flop.
 stitching. It must be 0 in functional use. ``scan_in`` is not read by the RTL and ``scan_out`` is tied
 to 0 there. Both are connected to the chains when the chains are stitched after placement.
 
+In scan mode ``core_rst_n`` and ``cfg_rst_n`` bypass the reset synchronizers and are synchronous
+inputs of their domains, which a capture pattern may toggle. The ready and valid outputs then follow
+their reset pin one edge after their domain does.
+
 Stream input
 ============
 
@@ -280,9 +281,10 @@ Acceptance
 ``s_axis_tready`` may be low in any cycle. While no frame is in progress, ``s_axis_tready`` is high
 only when ``CTRL.ENABLE`` is 1 and ``STATUS.BIST_LOCK`` is 0. ``ENABLE`` is read only while no frame is
 in progress. An accepted beat that is not a level-0 start beat is then discarded, and bit 33 of the
-next trailer is set. In a frame the array paces the input through ``s_axis_tready``. From the last
-input beat of the frame (beat 3 of the last pixel of level ``LEVELS`` - 1) until its trailer has been
-accepted, ``s_axis_tready`` is low.
+next trailer is set. An accepted level-0 start beat always starts its frame, even when BIST_LOCK has
+risen by then, and the BIST run waits for that frame's trailer. In a frame the array paces the input
+through ``s_axis_tready``. From the last input beat of the frame (beat 3 of the last pixel of level
+``LEVELS`` - 1) until its trailer has been accepted, ``s_axis_tready`` is low.
 
 Marker errors
 -------------
@@ -297,8 +299,9 @@ A marker error aborts the frame. A level-0 start beat with ``tlast`` = 1 starts 
 aborted at once as a marker error. The erroneous beat is accepted and discarded. At most two more beats
 are accepted after it and discarded with the frame, and ``s_axis_tready`` then stays low until the
 trailer of the aborted frame has been accepted. No detection is sent, and the trailer has bit 32 set
-and a count of 0. After that trailer the block is idle, so it discards all beats up to the next
-level-0 start beat and reports those discards in bit 33 of the next trailer.
+and a count of 0. The beats discarded with the aborted frame do not set bit 33 of the next trailer.
+After that trailer the block is idle, so it discards all beats up to the next level-0 start beat and
+reports those discards in bit 33 of the next trailer.
 
 Stream output
 =============
@@ -502,9 +505,10 @@ Status
 BUSY is 1 from the acceptance of a level-0 start beat until the acceptance of that frame's trailer.
 FRAME_DONE is set when any trailer is accepted and FRAME_ERROR when a trailer with bit 32 or 33 is
 accepted. A set and a W1C clear in the same cycle leave the bit set. CORE_RESET is 1 while the
-synchronized core reset is asserted. BIST_LOCK is set when the core accepts a BIST request, so that no
-new frame starts while the run waits for a running frame to end, and it stays 1 until the next core
-reset, even if the request is withdrawn before the run starts.
+synchronized core reset is asserted. BIST_LOCK is set when the core accepts a BIST request, and
+``s_axis_tready`` falls at the next core edge, so that no start beat is accepted after that edge
+while the run waits for a running frame to end. BIST_LOCK stays 1 until the next core reset, even if
+the request is withdrawn before the run starts.
 
 FRAME_COUNT, DET_COUNT, NMS_CYCLES and RANK_CYCLES describe the last frame whose trailer was accepted,
 and they hold the new values no later than FRAME_DONE is set for it. NMS_CYCLES saturates at 0xFFFF
@@ -652,6 +656,8 @@ complement of that bit's background and 2 otherwise, with that address as the fi
 
 The done bit becomes 1 when the TAP sees the acknowledge, and the TAP then drops the request. After a
 run the core refuses frames until a core reset, and the weights must be loaded again after that reset.
+A core reset leaves the results, so MBIST_STATUS shows done, pass, aborted and the macro fields of a
+completed run until ``trst_n`` or the next start.
 
 Running the BIST
 ----------------
@@ -725,33 +731,18 @@ Concurrent requests
      - The run stops, BIST_LOCK stays set and done stays 0. No run starts.
    * - Core reset during a BIST run, or with the request still high
      - The run stops. After the release the core acknowledges the pending request at once, the TAP
-       shows done = 1, aborted = 1 and pass = 0, and no run starts.
+       shows done = 1, aborted = 1, pass = 0 and macro fields of 0, and no run starts.
 
 Resets during traffic
 ---------------------
 
-Each reset pin is sampled by a synchronizer on its own clock, of three flops in release 1.1 and two
-in release 1.0, and its domain enters and leaves reset at the edges in the table below. Until the
-domain enters reset, its ports work as usual and a handshake completes normally. From the edge at
-which the domain enters reset, its ready and valid outputs are held low. After the domain leaves
-reset they stay low until its logic raises them, at the earliest one edge later. A transfer offered
-in the first cycle after the release waits with ready low and then completes normally.
-
-.. list-table:: Edges of the domain's clock from the pin's change to the domain's reset
-   :header-rows: 1
-
-   * - release
-     - pin falls to reset
-     - pin rises to release
-   * - 1.0
-     - 2, or 3 when the first edge misses the pin
-     - 2, or 3 when the first edge misses the pin
-   * - 1.1
-     - 3, or 4 when the first edge misses the pin
-     - 3, or 4 when the first edge misses the pin
-
-The minimum lengths below hold for both releases. They count from the synchronized reset, whose fall
-and rise the third stage of 1.1 delays by one edge alike.
+Each reset pin is sampled by a synchronizer of three flops on its own clock. Its domain enters reset
+at the third edge of that clock after the pin falls and leaves it at the third edge after the pin
+rises, or at the fourth when the first edge misses the pin. Until the domain enters reset, its ports
+work as usual and a handshake completes normally. From the edge at which the domain enters reset, its
+ready and valid outputs are held low. After the domain leaves reset they stay low until its logic
+raises them, at the earliest one edge later. A transfer offered in the first cycle after the release
+waits with ready low and then completes normally.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -778,18 +769,18 @@ and rise the third stage of 1.1 delays by one edge alike.
        pending then ends with SLVERR, and one that the core wrote before it entered reset ends with
        OKAY. CORE_RESET reads 1 from the second configuration edge after this edge to the second
        configuration edge after the core leaves reset. Meanwhile the core-side registers read their
-       reset values, and FRAME_DONE, FRAME_ERROR and ``irq`` keep their values. The AXI4-Lite port
+       reset values, and FRAME_DONE, FRAME_ERROR and ``irq`` keep their values. A trailer accepted
+       at this edge still sets FRAME_DONE, and FRAME_ERROR for bit 32 or 33. The AXI4-Lite port
        and the TAP work as usual.
      - The block is idle. The first frame has number 0, and beats before its level-0 start beat are
        discarded and reported in bit 33 of its trailer. The weights are kept unless a BIST ran.
    * - ``cfg_rst_n``
      - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and
        ``s_axil_rvalid`` are 0, and an outstanding response is lost. ``irq`` falls within five
-       configuration cycles of the pin in 1.1 and within four in 1.0. The frame in progress continues
-       on both streams and ends with its trailer. ``s_axis_tready`` is registered from ENABLE, so it
-       falls one core edge after this edge, and a level-0 start beat on offer at that edge is still
-       accepted and starts a frame on the registers' reset values. No later frame starts, because
-       ENABLE reads 0.
+       configuration cycles of the pin. The frame in progress continues on both streams and ends
+       with its trailer. ``s_axis_tready`` is registered from ENABLE, so it falls one core edge after
+       this edge, and a level-0 start beat on offer at that edge is still accepted and starts a frame
+       on the registers' reset values. No later frame starts, because ENABLE reads 0.
      - The registers hold their reset values and the AXI4-Lite port accepts transfers. The reset sets
        neither FRAME_DONE nor FRAME_ERROR. A trailer accepted while the domain is in reset may leave
        FRAME_DONE and FRAME_ERROR clear, unless it comes in the last two configuration cycles before

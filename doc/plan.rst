@@ -21,13 +21,7 @@ record in runs/).
 In this document D stands for ``LIST_DEPTH``. The ports, stream formats, registers and TAP are given
 in the dethead interface specification.
 
-Release 1.0 is the block as first signed off. Release 1.1 is the first ECO on it and differs only in
-the reset synchronizers and in the reset input of the handshake gates (section Resets). It is made on
-1.0's routed database. The RTL change is a patch applied to a copy of the 1.0 sources, and a script
-adds the new cells on free sites beside the cells they serve and legalizes only them. It then routes
-every signal net again from 1.0's global-route guides, which are kept but for the changed nets,
-because an incremental route of the changed nets did not end on 1.0's routed block. The outline, the
-pins and the placement of 1.0's cells are kept, apart from the fill under the new cells. The 1.0 sources stay as they are, so the flow still rebuilds release 1.0.
+This specification describes release 1.2.
 
 Data flow
 ---------
@@ -82,8 +76,8 @@ Data flows from the stream input on the west edge to the stream output on the ea
      - IEEE 1149.1 TAP on ``tck``
    * - resets
      - ``reset_sync``, ``reset_copy``, ``reset_gate``
-     - a synchronizer for each reset pin, in 1.1 the copies of its last stage beside the handshake
-       gates, and the gates on the ready and valid outputs
+     - a synchronizer for each reset pin, copies of its last stage for the handshake gates, and the
+       gates on the ready and valid outputs
 
 A frame begins when the level-0 start beat is accepted. The sequencer then computes the locations of
 all levels in raster order, one location every 378 cycles, as soon as the line buffer holds the
@@ -104,13 +98,17 @@ buffer as one 256-bit word, which holds half a pixel. A skid buffer lets ``s_axi
 a flop and decouples it from the line-buffer write. The beat layout and the marker rules are given
 in the interface specification.
 
-While no frame is in progress, an accepted beat that is not a level-0 start beat is discarded, and
-the discard is reported in bit 33 of the next trailer. A level-0 start beat starts a frame only when
-``CTRL.ENABLE`` is 1, the previous trailer has been accepted and no BIST lock is set. Otherwise
-``s_axis_tready`` stays low. In a frame the unit checks each beat against the level sizes of the
-frame. A marker error aborts the frame. The erroneous beat and the few beats already accepted behind
-it are discarded with the aborted frame. The pipeline is then flushed and no detection is sent. The
-trailer carries bit 32 and a count of 0.
+While no frame is in progress, ``s_axis_tready`` is high only when ``CTRL.ENABLE`` is 1, the
+previous trailer has been accepted and no BIST lock is set. The ready flop falls at the edge after the
+lock rises, so a beat can still be accepted at that edge. An accepted beat that is not a level-0
+start beat is discarded, and the discard is reported in bit 33 of the next trailer. An accepted
+level-0 start beat always starts its frame, even when the BIST lock has risen by then, and the BIST
+run then waits for that frame's trailer.
+
+In a frame the unit checks each beat against the level sizes of the frame. A marker error aborts the
+frame. The erroneous beat and the few beats already accepted behind it are discarded with the aborted
+frame and do not set bit 33 of the next trailer. The pipeline is then flushed and no detection is
+sent. The trailer carries bit 32 and a count of 0.
 
 When a frame starts, each unit latches the frame parameters from the configuration wires on
 ``frame_start`` and uses only those copies until the trailer. The copied parameters are ``LEVELS``,
@@ -197,9 +195,11 @@ The bias of output o is added at the first write of accumulator o in the locatio
 A configuration write commits one staged 256-bit word. ``cfg_regs`` raises ``wgt_req`` as a level with
 ``wgt_addr`` and ``wgt_data`` stable. The weight store waits for a cycle in which the array does not
 read the target macro, writes the word, and holds ``wgt_ack`` high until ``wgt_req`` falls. The
-configuration side drops ``wgt_req`` when it sees ``wgt_ack``. The longest wait is the busy stretch of
-W5, which is read for words 320 to 377 of one location and the bias words of the next, 79 cycles in a
-row.
+configuration side drops ``wgt_req`` when it sees ``wgt_ack``. The weight store registers the data,
+the address and the target macro at the edge at which it decides to write, and the macro writes them
+in the next cycle, so a configuration reset that clears the staging registers or ``wgt_req`` at that
+edge leaves either the old word or the new one. The longest wait is the busy stretch of W5, which is
+read for words 320 to 377 of one location and the bias words of the next, 79 cycles in a row.
 
 MAC array
 ---------
@@ -440,8 +440,8 @@ benches and the top-level bench at D = 48.
      - longest wait seen 65 cycles, ``wgt_ack`` 2 cycles after the write
    * - ``reset_sync``
      - pin to the root of the domain's reset tree
-     - three edges in 1.1, two in 1.0
-     - two edges in 1.0, not yet measured in 1.1
+     - three edges
+     - not yet measured
    * - ``reset_copy``
      - pin to the gate's reset input
      - the edge of the root
@@ -595,34 +595,18 @@ Resets
 ======
 
 Each clock has its own reset pin. ``core_rst_n`` and ``cfg_rst_n`` each pass through a ``reset_sync``
-in their domain, a chain of flops with the pin at the D input of the first. Release 1.1 has three
-stages and release 1.0 two, and the last stage (``u_third`` in 1.1, ``u_second`` in 1.0) is the root of
-the domain's reset tree. Both edges of the reset are sampled, so every flop of a domain enters and
-leaves reset on the same timed edge. The core and configuration flops that need a reset use the
-synchronized reset synchronously, because the ASAP7 scan flops have no asynchronous reset. Datapath
-flops that need no reset have none. The synchronizer flops are DFFASRHQNx1 cells with their set and
-reset inputs tied high, which the scan swap leaves alone. They have only a QN output, so the third
-stage samples the inverted second stage to keep the pin's polarity. In scan mode the synchronizer is
-bypassed and its output follows the pin.
+in their domain, a chain of three flops with the pin at the D input of the first. The third stage
+(``u_third``) is the root of the domain's reset tree. Both edges of the reset are sampled, so every
+flop of a domain enters and leaves reset on the same timed edge. The core and configuration flops
+that need a reset use the synchronized reset synchronously, because the ASAP7 scan flops have no
+asynchronous reset. Datapath flops that need no reset have none. The synchronizer flops are
+DFFASRHQNx1 cells with their set and reset inputs tied high, which the scan swap leaves alone. They
+have only a QN output, so the third stage samples the inverted second stage to keep the pin's
+polarity. In scan mode the synchronizer is bypassed and its output follows the pin.
 
-A synchronized reset falls just after a clock edge, and the flops clear at the next edge. The table
-counts the edges from the pin's change to the one after which the synchronized reset changes.
-
-.. list-table:: Edges of the domain's clock from the pin to the synchronized reset
-   :header-rows: 1
-
-   * - release
-     - stages
-     - pin falls to reset
-     - pin rises to release
-   * - 1.0
-     - 2
-     - 2, or 3 when the first edge misses the pin
-     - 2, or 3 when the first edge misses the pin
-   * - 1.1
-     - 3
-     - 3, or 4 when the first edge misses the pin
-     - 3, or 4 when the first edge misses the pin
+A synchronized reset falls just after a clock edge, and the flops clear at the next edge. Counted
+from the pin's change to the edge after which the synchronized reset changes, the fall and the rise
+each take 3 edges of the domain's clock, or 4 when the first edge misses the pin.
 
 The TAP flops are not scanned and take ``trst_n`` directly as their asynchronous reset. A synchronized
 release would hold the TAP in Test-Logic-Reset for two more ``tck`` edges and lose the first TMS
@@ -640,8 +624,8 @@ outputs the configuration side's. A port works as usual until its domain enters 
 ready and valid low from then until its logic raises them again after the release. The gates sit on
 ordinary register-to-port paths, and no path runs from a reset pin to an output outside scan mode.
 
-In release 1.0 every gate takes the root of its domain's reset tree. In release 1.1 each group of
-gates takes the reset state from its own copy of the third stage, a ``reset_copy`` placed beside it.
+Each group of gates takes the reset state from its own copy of the third stage, a ``reset_copy``
+on the clock net of the group's handshake register.
 
 .. list-table::
    :header-rows: 1
@@ -670,36 +654,40 @@ stage could otherwise resolve differently in different flops. The first stage st
 second. The paths from the second stage to the third stage and to the copies are ordinary
 single-cycle paths.
 
-In scan mode the domain takes the pin directly, as in 1.0, and each copy takes the pin at its D
-input, so a gate follows the pin one edge after its domain. The tester holds the reset pins still in
-the test modes.
+In scan mode the pin is the synchronous reset of every flop of its domain, and each copy takes the
+pin at its D input, so a gate follows the pin one edge after its domain. The pin is then a
+synchronous input, which a capture pattern may toggle, and it is timed for setup and hold like
+``scan_en``.
 
 The copies are there for the timing models. ``write_timing_model`` writes one clock-to-output arc per
-edge, taken from the late path, and a top uses that arc for hold as well. In 1.0 the late path to a
-gated output starts at the synchronizer and runs through the buffer tree of the reset net, which
-reaches every flop of the domain, while the early path starts at the handshake register beside the
-port, as read on the ninth run's block. The ninth
-run's models read the hold of ``m_axis_tvalid`` 176.5 ps and of
-``s_axil_wready`` 174.6 ps better than flat timing at SS, and of ``s_axil_wready`` 97.8 ps better at
-FF. In 1.1 each copy's flop stands beside the handshake register on the same clock net, and its
-inverter beside the inverter of the handshake branch. Both inputs of a gate then start at a register
-a few micrometres away and pass the same kind of cells, and the threshold flavours of the copy's flop
-and inverter are chosen to match the handshake branch's delay. The target for 1.1 is the setup and
-hold slack of every port through the models within 10 ps of flat timing at SS and FF, with the
-derates left out of both. The reset pins are apart, because their bound counts no clock latency
-while the models keep it inside their arcs.
+edge, taken from the late path, and a top uses that arc for hold as well. A gate fed from the root of
+the reset tree would start its late path at the synchronizer and run it through the buffer tree of
+the reset net, which reaches every flop of the domain, while its early path starts at the handshake
+register beside the port, so the model would overstate the hold slack of the output. Each copy is
+therefore a flop of the handshake register's drive on the same clock net, followed by an inverter like
+the handshake branch's. Both inputs of a gate then start at a register of the same clock and pass the
+same kind of cells. The placer and the repairs place and size these cells, so the match holds only
+as far as the layout keeps them together. The target is the setup and hold slack of every port
+through the models within 10 ps of flat timing at SS and FF, with the derates left out of both. The
+reset pins are apart, because their bound counts no clock latency while the models keep it inside
+their arcs.
 
 Core reset in the configuration domain
 --------------------------------------
 
 ``cfg_regs`` sees the core's reset through its own ``sync_2ff`` on ``cfg_clk``, fed by the root of the
-core's reset tree, and every decision that depends on it (``STATUS.CORE_RESET``, the WEIGHT_CMD
-refusal, the end and the response code of a commit, and the frame events) takes that one output
-flop. The frame toggles pass two configuration flops before their compare, the same depth as the
-reset, so the change that a core reset makes to them arrives no earlier than ``CORE_RESET``. The
-``sync_2ff`` keeps two flops in 1.1. With a third flop there a done toggle could reach its compare and
-set ``FRAME_DONE`` and ``irq`` before ``CORE_RESET`` masks the events, and these bits must keep their
-values over a core reset.
+core's reset tree, and every decision on the core's state (``STATUS.CORE_RESET``, the WEIGHT_CMD
+refusal, and the end and the response code of a commit) takes that one output flop.
+
+The frame events take a delayed copy of the core's reset instead, so that the flip of a trailer
+accepted as the core enters reset still reaches the configuration side. The frame toggles in
+``axis_out`` clear on ``toggle_rst_n``, the core's synchronized reset delayed by four flops on
+``core_clk``, so they clear four core edges after the rest of the domain. ``cfg_regs`` takes
+``toggle_rst_n`` through a second ``sync_2ff`` (``u_toggle_reset_sync``) and takes no frame event
+while its output is low. The toggles pass two configuration flops before their compare, the same
+depth, so the flip of a trailer accepted at the edge at which the core enters reset reaches the
+compare four core edges before the mask, and the flip of the clear reaches it only while the mask
+holds (section Minimum reset lengths).
 
 Effect of each reset
 --------------------
@@ -716,11 +704,11 @@ Effect of each reset
      - The frame in progress is lost with no trailer, the frame number restarts at 0 and the block is
        idle after the release. The macros keep their contents. ``BIST_LOCK`` is cleared. A BIST run
        in progress stops, and the macros it has written must be loaded again.
-     - The registers keep their values. ``STATUS.CORE_RESET`` reads 1 and the core-side status
-       registers read their reset values. A ``WEIGHT_CMD`` write, or a commit pending when the reset
-       asserts, ends with SLVERR.
-     - A request that is still high after the release is acknowledged at once with aborted set, and
-       no BIST runs.
+     - The registers keep their values, ``FRAME_DONE``, ``FRAME_ERROR`` and ``irq`` included.
+       ``STATUS.CORE_RESET`` reads 1 and the core-side status registers read their reset values. A
+       ``WEIGHT_CMD`` write, or a commit pending when the reset asserts, ends with SLVERR.
+     - ``MBIST_STATUS`` keeps the results of a completed run. A request that is still high after the
+       release is acknowledged at once with aborted set and its macro fields 0, and no BIST runs.
    * - ``cfg_rst_n``
      - A frame in progress completes with its copied parameters. ``ENABLE`` is 0 after the reset, so
        no new frame starts until it is set. A weight commit in progress is written whole or not at
@@ -742,9 +730,12 @@ to avoid starting a run on a request that was never dropped.
 
 The frame events reach the configuration side as toggles, and a reset of either domain changes the
 toggle or its reference copy. To avoid a false ``FRAME_DONE`` or ``FRAME_ERROR``, the reference copy
-follows the toggle through a configuration reset, and no event is taken while ``CORE_RESET`` is 1.
-Neither reset sets these bits. The two flops of delay add two configuration cycles between a trailer
-and ``FRAME_DONE``.
+follows the toggle through a configuration reset, and no event is taken while
+``u_toggle_reset_sync`` shows the delayed core reset (section Core reset in the configuration
+domain). Neither reset sets these bits. A trailer accepted up to and including the edge at which the
+core enters reset sets ``FRAME_DONE``, and ``FRAME_ERROR`` when its bit 32 or 33 is 1, and raises
+``irq`` as usual. The two flops of delay add two configuration cycles between a trailer and
+``FRAME_DONE``.
 
 Minimum reset lengths
 ---------------------
@@ -754,13 +745,9 @@ edges at least, because the first edge can fall inside the flop's setup window, 
 reset is low for at least N - 1 cycles. One such cycle clears every flop of the domain, those behind
 clock gates included, because the gate's enable includes the inverted reset and opens in time for
 the next edge. The core reset needs more, because the configuration side must end a pending commit
-before the core leaves reset. The release through ``reset_sync`` adds three or four edges in 1.1 and
-two or three in 1.0, which are not counted.
-
-The lengths are the same in both releases. Every step below counts from the synchronized reset, and
-the third stage of 1.1 delays its fall and its rise by one edge alike, so a pin low for N cycles
-still gives at least N - 1 cycles of synchronized reset. Longer minimums would only add a rule for the
-SoC's reset controller.
+before the core leaves reset. The release through ``reset_sync`` adds three or four edges, which are
+not counted. Every step below counts from the synchronized reset, whose fall and rise the
+synchronizer delays alike.
 
 .. list-table:: ``core_rst_n``, 7 core cycles
    :header-rows: 1
@@ -781,8 +768,9 @@ SoC's reset controller.
    * - total
      - 7
 
-The frame toggles clear at the first edge of the core reset and reach their compare no earlier than
-``CORE_RESET`` reads 1, provided the pin stays low for at least four core cycles, which the figure
+The frame toggles clear four core edges after the rest of the domain, and the flip of the clear
+reaches its compare before the mask of the frame events ends, provided the synchronized reset lasts
+at least three core cycles. A pin low for at least four core cycles gives this, which the figure
 above covers.
 
 .. list-table:: ``cfg_rst_n``, 3 configuration cycles
@@ -864,18 +852,14 @@ the database with the chains and have no RTL module. The clock gates are ICG cel
      - count
      - reason
    * - ``reset_sync`` of ``core_rst_n``
-     - 3 in 1.1, 2 in 1.0
+     - 3
      - synchronizer of an asynchronous pin, bypassed in scan mode
    * - ``reset_sync`` of ``cfg_rst_n``
-     - 3 in 1.1, 2 in 1.0
+     - 3
      - synchronizer of an asynchronous pin, bypassed in scan mode
-   * - ``reset_copy`` ``u_core_reset_west`` and ``u_core_reset_east`` (1.1)
-     - 2
-     - copies of the core's third stage, plain DFFHQNx1 cells that the scan swap leaves alone, with
-       the pin at D in scan mode
-   * - ``reset_copy`` ``u_cfg_reset_north`` and ``u_cfg_reset_bvalid`` (1.1)
-     - 2
-     - copies of the configuration side's third stage, as above
+   * - ``sync_2ff`` of the core reset and of ``toggle_rst_n`` in ``cfg_regs``
+     - 4
+     - crossing from ``core_clk``
    * - ``sync_2ff`` of the BIST request in the core
      - 2
      - crossing from ``tck``
