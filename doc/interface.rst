@@ -717,7 +717,7 @@ Concurrent requests
        starts and the beat is not accepted.
    * - TAP access while BIST runs
      - IDCODE, BYPASS and MBIST_CTRL capture as usual. MBIST_STATUS shows busy = 1 and done = 0, and
-       its macro fields can hold any value. An Update-DR of MBIST_CTRL with start = 1 is ignored.
+       its macro fields read 0. An Update-DR of MBIST_CTRL with start = 1 is ignored.
        SCAN_MODE must stay 0, because scan mode bypasses the reset synchronizers.
    * - Back-pressure on the output during NMS
      - The pass stalls with the output and nothing is lost or reordered. The stalled cycles count in
