@@ -655,7 +655,8 @@ bit at one address of an otherwise good macro gives a count of 3 when its stuck 
 complement of that bit's background and 2 otherwise, with that address as the first failing address.
 
 The done bit becomes 1 when the TAP sees the acknowledge, and the TAP then drops the request. After a
-run the core refuses frames until a core reset, and the weights must be loaded again after that reset.
+run the core refuses frames until a core reset, and the weights must be loaded again after that reset
+unless the run masked all six weight macros.
 A core reset leaves the results, so MBIST_STATUS shows done, pass, aborted and the macro fields of a
 completed run until ``trst_n`` or the next start.
 

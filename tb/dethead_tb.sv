@@ -1201,15 +1201,26 @@ module dethead_tb;
     fail("BIST did not finish");
   endtask
 
-  task automatic bist_read(output logic [STATUS_BITS-1:0] status);
+  // a shorter read leaves the bits above it 0
+  task automatic bist_read(output logic [STATUS_BITS-1:0] status, input int length = STATUS_BITS);
     logic [3:0] ir;
     logic [511:0] out;
     tap_ir(IR_MBIST_STATUS, ir);
-    tap_dr(STATUS_BITS, '0, out);
+    tap_dr(length, '0, out);
     status = out[STATUS_BITS-1:0];
   endtask
 
-  task automatic bist_check(logic [STATUS_BITS-1:0] status, logic [12:0] excluded, int shape, int failures);
+  // status bits up to the field of the first or the last macro of the shape left in the run
+  function automatic int status_length(logic [12:0] excluded, int shape, bit last);
+    int length;
+    length = 4;
+    for (int m = 0; m < 13; m++)
+      if (!excluded[m] && macro_shape(m) == shape && (last || length == 4)) length = 4 + 25 * (m + 1);
+    return length;
+  endfunction
+
+  task automatic bist_check(logic [STATUS_BITS-1:0] status, logic [12:0] excluded, int shape, int failures,
+                            string when = "");
     bit any_fail;
     any_fail = 0;
     for (int m = 0; m < 13; m++) begin
@@ -1221,11 +1232,23 @@ module dethead_tb;
       expected = expect_fail ? {16'(failures), 8'(fault_addr), 1'b1} : '0;
       any_fail |= expect_fail;
       if (field !== expected)
-        fail($sformatf("macro %0d reports fail %b address %0d count %0d, expected %b %0d %0d", m, field[0],
-                       field[8:1], field[24:9], expected[0], expected[8:1], expected[24:9]));
+        fail($sformatf("macro %0d reports fail %b address %0d count %0d, expected %b %0d %0d%s", m, field[0],
+                       field[8:1], field[24:9], expected[0], expected[8:1], expected[24:9], when));
     end
     if (status[3:0] !== {2'b00, !any_fail, 1'b1})
-      fail($sformatf("BIST flags aborted,busy,pass,done = %b, expected %b", status[3:0], {2'b00, !any_fail, 1'b1}));
+      fail($sformatf("BIST flags aborted,busy,pass,done = %b, expected %b%s", status[3:0], {2'b00, !any_fail, 1'b1},
+                     when));
+  endtask
+
+  // TRST clears done, so the flags and the macro fields up to the first failing one read 0
+  task automatic bist_cleared_by_trst(logic [12:0] excluded, int shape);
+    logic [STATUS_BITS-1:0] status;
+    int length;
+    length = status_length(excluded, shape, 0);
+    pulse_trst(20.0);
+    bist_read(status, length);
+    if (status !== '0)
+      fail($sformatf("MBIST_STATUS bits %0d to 0 read %0x after TRST, expected 0", length - 1, status));
   endtask
 
   // sustained stride-8 rows at full width, then the next column band
@@ -1393,6 +1416,70 @@ module dethead_tb;
         check_frame_registers(entry);
       end
     end
+
+    // marker error on the beat before the last, which follows at once or after the trailer
+    source_gap_percent = 0;
+    sink_ready_percent = 100;
+    error_before_last(entry_count - 1, 0);
+    error_before_last(entry_count - 1, 1);
+  endtask
+
+  // The entry is sent with tlast on beat 2 of its last pixel, a marker error, and its last beat after it,
+  // at once or only after the aborted frame's trailer. The entry then follows at once. Its trailer
+  // reports a discard only if that last beat was accepted after the aborted frame's trailer.
+  task automatic error_before_last(int entry, bit late);
+    logic [132:0] beat;
+    logic [128:0] trailer;
+    longint unsigned tail_cycle;
+    int first;
+    int count;
+    int base;
+    bit discard;
+    logic [31:0] status;
+    first = entry_word(entry, 0);
+    count = entry_word(entry, 1);
+    base = trailers_checked;
+    trailer = '0;
+    trailer[128] = 1;
+    trailer[127] = 1;
+    trailer[32] = 1;
+    expect_queue.push_back(trailer);
+    expect_discard.push_back(0);
+    expect_tag.push_back(entry << 16);
+    tail_cycle = 0;
+    source_abort = 0;
+    fork
+      begin
+        bit accepted;
+        for (int i = 0; i < count - 1; i++) begin
+          beat = input_beats[first + i];
+          if (i == count - 2) beat[132] = 1;
+          send_beat(beat, 0, accepted);
+        end
+        if (late) while (trailers_checked == base) @(posedge core_clk);
+        send_beat(input_beats[first + count - 1], 0, accepted);
+        tail_cycle = cycle;
+        for (int i = 0; i < count; i++) send_beat(input_beats[first + i], i == entry_word(entry, 2), accepted);
+        source_idle();
+      end
+      begin
+        while (trailers_checked == base) @(posedge core_clk);
+        cfg_wait(6);
+        clear_frame_flags();
+        wait (tail_cycle != 0);
+        discard = tail_cycle > trailer_cycle;
+        push_expected(entry, discard);
+      end
+    join
+    wait_outputs();
+    for (int poll = 0; poll < 20; poll++) begin
+      reg_read(ADDR_STATUS, status);
+      if (status[FRAME_DONE]) break;
+    end
+    if (status[FRAME_ERROR] !== discard)
+      fail($sformatf("FRAME_ERROR is %b after a frame aborted on its last beat but one, whose last beat came %s",
+                     status[FRAME_ERROR], discard ? "after the trailer" : "before the trailer"));
+    check_frame_registers(entry);
   endtask
 
   // registers and access rules
@@ -1725,7 +1812,8 @@ module dethead_tb;
   int zero_word = -1;
   int flip_word = -1;
 
-  task automatic weight_frame(output bit same, output logic [128:0] result [$]);
+  // a phase of 0 or 1 offers the start beat in that core cycle of a configuration cycle
+  task automatic weight_frame(output bit same, output logic [128:0] result [$], input int phase = -1);
     int first;
     int waited;
     bit accepted;
@@ -1734,9 +1822,16 @@ module dethead_tb;
     captured.delete();
     capture_output = 1;
     source_abort = 0;
+    if (phase >= 0) begin
+      cfg_slot();
+      if (phase != 0) begin
+        core_wait(1);
+        core_slot();
+      end
+    end
     first = entry_word(WEIGHT_ENTRY, 0);
     for (int i = 0; i < entry_word(WEIGHT_ENTRY, 1); i++) begin
-      send_beat(input_beats[first + i], i == entry_word(WEIGHT_ENTRY, 2), accepted);
+      send_beat(input_beats[first + i], i == entry_word(WEIGHT_ENTRY, 2), accepted, i == 0 && phase >= 0);
       if (!accepted) break;
     end
     source_idle();
@@ -1842,6 +1937,74 @@ module dethead_tb;
       value[248] = !value[248];
       commit_word(flip_word, value);
     end
+  endtask
+
+  // Commits of W5 words wait while the array reads W5, and a configuration reset falls as the burst
+  // ends. The first commit in a weight frame completes and gives the configuration cycles from its
+  // handshake to its B response. The later ones are handshaked at the same point of the next locations,
+  // with the pin falling BURST_FIRST to BURST_FIRST + BURST_STEPS - 1 cycles before the response would
+  // come. Each step commits another word with its own value, so only a write other than the whole word
+  // or none can change the output. The last step writes in location 4, before the two locations that
+  // show every word.
+  localparam int BURST_POINT = 380;
+  localparam int BURST_FIRST = 5;
+  localparam int BURST_STEPS = 3;
+
+  int burst_words [2 * BURST_STEPS];
+
+  initial begin
+    for (int step = 0; step < 2 * BURST_STEPS; step++) burst_words[step] = 320 + (58 + 17 * step) % 61;
+    burst_words.sort() with ($countones(item) << 9 | item);
+  end
+
+  task automatic stage_word(int word);
+    for (int k = 0; k < 8; k++) begin
+      if (staged[k] !== weight_words[word][32 * k +: 32]) begin
+        reg_write(ADDR_WEIGHT_DATA + 16'(4 * k), weight_words[word][32 * k +: 32]);
+        staged[k] = weight_words[word][32 * k +: 32];
+      end
+    end
+  endtask
+
+  task automatic burst_end_resets(int phase, output bit same);
+    logic [128:0] result [$];
+    logic [1:0] resp;
+    longint unsigned offer;
+    longint unsigned response;
+    int lag;
+    fork
+      weight_frame(same, result, phase);
+      begin
+        while (!port_busy) @(posedge core_clk);
+        stage_word(378);
+        while (cycle < busy_since + BURST_POINT) @(posedge core_clk);
+        cfg_slot();
+        offer = cfg_cycle;
+        axil_write(ADDR_WEIGHT_CMD, 378, 4'hF, resp);
+        response = write_response_cycle + 1;
+        lag = int'(write_response_cycle - write_accept_cycle);
+        if (resp !== OKAY || lag < 8 || cycle - busy_since > 600)
+          fail($sformatf("commit of word 378 answered %b after %0d configuration cycles, %0d core cycles into the frame",
+                         resp, lag, cycle - busy_since));
+        for (int step = 0; step < BURST_STEPS; step++) begin
+          int word;
+          word = burst_words[phase * BURST_STEPS + step];
+          stage_word(word);
+          cfg_slot();
+          cfg_wait(int'(offer + 189 * (step + 1) - cfg_cycle));
+          cfg_slot();
+          fork
+            axil_write(ADDR_WEIGHT_CMD, word, 4'hF, resp);
+            begin
+              @(write_accepted);
+              cfg_wait(int'(response + 189 * (step + 1) - BURST_FIRST - step - cfg_cycle));
+              cfg_slot();
+              pulse_cfg_reset();
+            end
+          join
+        end
+      end
+    join
   endtask
 
   // cfg_clk edges from offering a write and a read together to their handshakes
@@ -2146,6 +2309,64 @@ module dethead_tb;
     check_weights($sformatf("the %s access sweep", reset_name(which)));
   endtask
 
+  // A trailer held back is released so that it is accepted on core edge RESET_SYNC_EDGES + offset after
+  // core_rst_n falls, offset 0 being the edge at which the core enters reset. The pin falls in the first
+  // or second core cycle of a configuration cycle (phase). A trailer accepted by then must set FRAME_DONE
+  // and irq, and FRAME_ERROR when idle beats went before its frame. A withdrawn one sets none.
+  task automatic trailer_at_core_reset(int offset, int phase);
+    logic [31:0] status;
+    longint unsigned fall_cycle;
+    int trailer_edge;
+    bit discards;
+    bit done;
+    string place;
+    discards = (offset + phase) % 2 != 0;
+    if (discards) send_garbage(2);
+    sink_hold_trailer = 1;
+    run_entry(PROBE_ENTRY, 0, discards);
+    while (!(m_axis_tvalid && m_axis_tlast)) @(posedge core_clk);
+    done = 0;
+    trailer_edge = 0;
+    // the pin falls four core edges on, so that the earliest release still comes before it
+    cfg_slot();
+    fall_cycle = cycle + phase + 4;
+    fork
+      begin
+        core_wait(phase + 4);
+        core_slot();
+        pulse_core_reset();
+      end
+      begin
+        core_wait(phase + 4 - 1 + RESET_SYNC_EDGES + offset);
+        core_slot();
+        sink_hold_trailer = 0;
+      end
+      repeat (phase + 4 + RESET_SYNC_EDGES + 2) begin
+        @(posedge core_clk);
+        if (m_axis_tvalid && m_axis_tready && m_axis_tlast) begin
+          done = 1;
+          trailer_edge = int'(longint'(cycle) - longint'(fall_cycle)) + 1;
+        end
+      end
+    join
+    sink_hold_trailer = 0;
+    if (done) place = $sformatf("trailer accepted on core edge %0d after core_rst_n fell", trailer_edge);
+    else place = "trailer withdrawn by the core reset";
+    place = $sformatf("%s, the pin falling in core cycle %0d of a configuration cycle", place, phase + 1);
+    if (done && trailer_edge != RESET_SYNC_EDGES + offset)
+      fail($sformatf("%s, expected on edge %0d", place, RESET_SYNC_EDGES + offset));
+    if (!done && offset <= 0) fail($sformatf("%s, expected on edge %0d", place, RESET_SYNC_EDGES + offset));
+    core_wait(2 * RESET_SYNC_EDGES + 8);
+    reg_read(ADDR_STATUS, status);
+    if (status[FRAME_DONE] !== done || status[FRAME_ERROR] !== (done && discards))
+      fail($sformatf("%s: FRAME_DONE %b and FRAME_ERROR %b, expected %b and %b", place, status[FRAME_DONE],
+                     status[FRAME_ERROR], done, done && discards));
+    cfg_wait(2);
+    if (irq !== done) fail($sformatf("%s: irq %b, expected %b", place, irq, done));
+    clear_frame_flags();
+    wait_irq(0);
+  endtask
+
   // resets
 
   task automatic test_resets();
@@ -2308,6 +2529,18 @@ module dethead_tb;
     wait_outputs();
     check_frame_registers(1);
 
+    // configuration reset as a waiting commit reaches the end of a W5 burst
+    for (int phase = 0; phase < 2; phase++) begin
+      bit same;
+      burst_end_resets(phase, same);
+      if (!same) begin
+        fail($sformatf("weight frame with resets at W5 burst ends differs from the model, start beat in core cycle %0d of cfg_clk",
+                       phase + 1));
+        check_weights("configuration resets at the end of W5 bursts");
+        break;
+      end
+    end
+
     // frame-done crossing: configuration reset around the trailer handshake
     for (int step = -6; step <= 22; step++) begin
       realtime fall;
@@ -2352,6 +2585,13 @@ module dethead_tb;
       core_wait(10);
       reg_check(ADDR_STATUS, 0, 1 << FRAME_DONE | 1 << FRAME_ERROR);
     end
+
+    // trailer accepted in the last core edges before the core enters reset
+    reg_write(ADDR_CTRL, 3);
+    sink_ready_percent = 100;
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -3; offset <= 1; offset++) trailer_at_core_reset(offset, phase);
+    sink_ready_percent = 80;
 
     // both resets together with an output beat and a B response on offer
     reg_write(ADDR_CTRL, 1);
@@ -2422,6 +2662,90 @@ module dethead_tb;
     run_entry(0);
     wait_outputs();
     check_frame_registers(0);
+  endtask
+
+  // entry 2 of the short case is a single location, which reads only the centre tap
+  localparam int SOLO_ENTRY = 2;
+
+  task automatic load_centre_weights();
+    for (int word = 4 * 42; word < 5 * 42; word++) load_word(word);
+    for (int word = 378; word < USED_WORDS; word++) load_word(word);
+  endtask
+
+  // A level-0 start beat offered as a BIST request reaches the core, on its own or waiting behind a held
+  // trailer that is released instead. The offset counts core cycles from the falling tck edge in
+  // Update-DR to the drive. Either the frame runs to its trailer and the BIST follows, or the BIST runs
+  // and the beat is not accepted. The runs leave the weight macros out, so the weights loaded before
+  // the first one stay.
+  localparam logic [12:0] WEIGHT_MACROS = 13'b0001111110000;
+
+  task automatic bist_meets_frame(int offset, bit behind);
+    logic [3:0] ir;
+    logic [3:0] flags;
+    logic [511:0] dr;
+    string place;
+    bit taken;
+    realtime tck_fall;
+    realtime taken_time;
+    place = "start beat offered";
+    if (behind) place = "start beat behind a trailer released";
+    place = $sformatf("%s %0d core cycles after the falling tck edge in Update-DR", place, offset);
+    #(core_phase());
+    pulse_core_reset();
+    core_wait(8);
+    tap_ir(IR_MBIST_CTRL, ir);
+    if (behind) begin
+      sink_hold_trailer = 1;
+      run_entry(SOLO_ENTRY, 0, 0);
+      while (!(m_axis_tvalid && m_axis_tlast)) @(posedge core_clk);
+    end
+    taken = 0;
+    source_abort = 0;
+    fork
+      begin
+        bit accepted;
+        int first;
+        first = entry_word(SOLO_ENTRY, 0);
+        if (!behind) begin
+          @(update_dr);
+          #(10.0 + offset * core_period);
+          core_slot();
+        end
+        send_beat(input_beats[first], 0, taken, !behind);
+        if (taken) begin
+          taken_time = $realtime;
+          push_expected(SOLO_ENTRY, 0);
+          for (int i = 1; i < entry_word(SOLO_ENTRY, 1); i++)
+            send_beat(input_beats[first + i], i == entry_word(SOLO_ENTRY, 2), accepted);
+        end
+        source_idle();
+      end
+      begin
+        @(update_dr);
+        tck_fall = $realtime + 10.0;
+        if (behind) begin
+          #(10.0 + offset * core_period);
+          core_slot();
+          sink_hold_trailer = 0;
+        end
+      end
+      begin
+        tap_dr(30, bist_control(16'($urandom_range(16'hFFFF)), WEIGHT_MACROS, 1), dr);
+        tap_ir(IR_MBIST_STATUS, ir);
+        tap_idle(100);
+        for (int poll = 0; poll < 200; poll++) begin
+          tap_dr(4, '0, dr);
+          flags = dr[3:0];
+          if (flags[0]) break;
+        end
+        source_abort = 1;
+      end
+    join
+    sink_hold_trailer = 0;
+    if (taken && expect_queue.size() != 0)
+      fail($sformatf("%s: start beat accepted %0.1f core cycles after that edge, and no trailer before the BIST was done",
+                     place, (taken_time - tck_fall) / core_period));
+    if (flags !== 4'b0011) fail($sformatf("%s: aborted,busy,pass,done = %b, expected 0011", place, flags));
   endtask
 
   // TAP instructions, BIST, faults and the BIST handshake against resets
@@ -2534,14 +2858,32 @@ module dethead_tb;
     // a stuck bit in every macro of one shape, some macros masked out
     for (int shape = 0; shape < 3; shape++) begin
       logic [12:0] excluded;
+      string when;
       excluded = shape == 0 ? 13'b0000010000100 : shape == 1 ? 13'b0000001000000 : '0;
       seed = 16'($urandom_range(16'hFFFF));
       choose_fault(shape, seed, failures);
       bist_start(seed, excluded);
       bist_wait_done();
-      bist_read(status);
-      bist_check(status, excluded, shape, failures);
       fault_shape = -1;
+
+      // the results outlast a core reset after the acknowledge, before the first read or after it
+      when = "";
+      if (shape == 1) begin
+        #(core_phase());
+        pulse_core_reset(10);
+        core_wait(8);
+        when = ", read after a core reset";
+      end
+      bist_read(status);
+      bist_check(status, excluded, shape, failures, when);
+      if (shape == 0) begin
+        #(core_phase());
+        pulse_core_reset(10);
+        core_wait(8);
+        bist_read(status, status_length(excluded, shape, 1));
+        bist_check(status, excluded, shape, failures, ", read again after a core reset");
+        bist_cleared_by_trst(excluded, shape);
+      end
       #(core_phase());
       pulse_core_reset();
     end
@@ -2653,6 +2995,16 @@ module dethead_tb;
     bist_wait_done();
     bist_read(status);
     bist_check(status, '0, -1, 0);
+
+    // a level-0 start beat meeting the request, alone or right behind a trailer
+    #(core_phase());
+    pulse_core_reset();
+    core_wait(8);
+    load_centre_weights();
+    write_frame_registers(SOLO_ENTRY);
+    reg_write(ADDR_CTRL, 1);
+    for (int offset = 0; offset <= 3; offset++) bist_meets_frame(offset, 0);
+    for (int offset = -2; offset <= 1; offset++) bist_meets_frame(offset, 1);
   endtask
 
   // run selection
