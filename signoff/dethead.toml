@@ -56,6 +56,15 @@ output_pct = [0, 50]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# in scan mode the reset pins bypass their synchronizers and are synchronous inputs of their domains, which a
+# capture pattern may toggle, so the tester drives them with the scan inputs' budget of half the shift period
+[[timing.port]]
+name = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift", "tap"]
+input_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
