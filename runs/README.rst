@@ -235,9 +235,23 @@ in ps. Overflow is the global router's.
      - 0
      - 
      - 83,983 cells at sign-off
+   * - ``eleventh_run``
+     - 1996ade, brought to eb80df2 before its sign-off
+     - release 1.2, a whole run from synthesis: ``make signoff --record``: SIGNOFF FAIL on ``sdc`` alone
+       (no port budget named for the reset pins in the test modes), every own check passed
+     - +19.5 at sign-off
+     - 0
+     - +3.4 at sign-off
+     - 0
+     - 19,732 after the first pass, 0 after seven passes in 1 h 40 min, 38.8 GB
+     - 85,760 placed logic cells
 
 ``eco1.rst`` records the first ECO's change, its checks on the placed database, both route trials, the route of the whole block, the sign-off of release 1.1 and the three parts of the tenth run, whose layouts equal the earlier runs', so that the earlier pictures stand for them. ``layout_eco1_routed.png`` is release 1.1's GDS, drawn by the steps of ``make pictures`` with ``FINAL_GDS`` at its GDS. ``scan_chains_eco1.rst`` is release 1.1's chain report, written by ``make scan-report`` with the ECO's settings.
 ``layout_eco1_placed.png`` is the placed change, drawn by the steps of ``make picture-final`` with ``FINAL_ODB`` at its database and written under another name.
+
+``eleventh_run.rst`` records release 1.2's first whole run, its stops, the reset pins' test-mode hold
+and its sign-off. ``layout_routed.png``, ``ir_vdd.png``, ``ir_vss.png``, ``ir_summary.txt``,
+``scan_chains.rst`` and ``signoff.csv`` (the rows of ``dethead``) now come from it.
 
 ``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it, and
 ``rtl_reset_change.rst`` the reset change made after it. ``hold_spread.rst`` and ``slew_causes.rst``
@@ -247,10 +261,7 @@ measure the sixth run's hold drift and slew misses, ``clock_tree.rst`` its clock
 
 The layout picture ``layout_place.png`` is made by ``make picture`` from the global-route database of
 the third run of ``first_pass``. The drop maps ``ir_vdd.png`` and ``ir_vss.png`` and ``ir_summary.txt``
-are made by the drop-map step of ``make pictures`` from the ninth run's sign-off.
-``layout_routed.png`` (the GDS picture of ``make pictures``), ``layout_final.png`` (``make
-picture-final``) and ``scan_chains.rst`` (``make scan-report``) come from the ninth run's final
-database. ``signoff_failures.rst`` lists the failures of the ninth run's sign-off by class (``make
+come from the eleventh run (see above). ``layout_final.png`` (``make picture-final``) comes from the ninth run's final database. ``signoff_failures.rst`` lists the failures of the ninth run's sign-off by class (``make
 failures``), none. ``signoff.csv`` holds the main figures for the ``record`` check, written by the
-ninth run's sign-off (``signoff run signoff/dethead.toml --record`` inside ``make signoff``). ``eighth_run.rst`` also reads the ``rtl``
+eleventh run's sign-off for ``dethead`` and by the tenth run's for ``dethead_eco1``. ``eighth_run.rst`` also reads the ``rtl``
 folders of the seventh run's two sign-off runs and records the trial recode of ``box_decode``.

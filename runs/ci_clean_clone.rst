@@ -150,3 +150,10 @@ planted fault failed its check.
 10:40:12), with nothing else running. The patched copy's bench passed 14 of 14 items in 219 s. For
 release 1.0, bench 14 of 14 in 272 s, coverage 4 of 4 in 258 s, mutants 2 of 2 items in 711 s and the
 placement checks passed, and every planted fault failed its check.
+
+``.ci/run`` on a fresh clone of ``eb80df2`` (release 1.2's RTL, constraints, bench and documents), with
+an empty HOME and no locked limits beside it, ended with ``rc 2`` in 613 s, beside the eleventh run's
+ECO stage. Bench 14 of 14 items, coverage 4 of 4 and mutants 2 of 2 passed, and the early sign-off run
+on the CI placement failed ``sdc`` on two items: no ``[[timing.port]]`` gave the reset pins' test-mode
+input delay. The planted faults, the four-state reset check and the reset bypass proof did not run,
+since make stopped there. ``c06ac6a`` adds the port entry.

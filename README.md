@@ -9,7 +9,7 @@ AXI4-Lite, and an IEEE 1149.1 TAP starts the March C- memory BIST and sets scan 
 flat ASAP7 design with 13 SRAM macros, timed at 1.06 GHz at SS (0.63 V, 100 C). It is the only level, so
 its own timing is the flat timing.
 
-![routed layout, ninth run](runs/layout_routed.png)
+![routed layout of release 1.2, eleventh run](runs/layout_routed.png)
 
 ![final database of the ninth run without wires](runs/layout_final.png)
 
@@ -27,9 +27,17 @@ Release 1.2 is the current design: the RTL of release 1.1 with five mends (a sta
 BIST request arrives, beats behind a marker error, frame events at a core reset, a weight commit at a
 configuration reset, BIST results after a core reset) and the reset pins timed for setup and hold in
 the test modes. It is a new run of the whole flow, not an ECO on 1.1's database, so `make signoff`
-builds and signs off this one block from `rtl/`. Release 1.2 is not signed off yet: its first whole
-run, the eleventh, began from `2d862ef` (`runs/eleventh_run.rst`), and none of its figures is recorded
-below.
+builds and signs off this one block from `rtl/`.
+
+Release 1.2 is not signed off. Its first whole run, the eleventh (`runs/eleventh_run.rst`), was
+`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of `1996ade` with an empty `build/`, brought to
+`eb80df2` before its sign-off began, in 3 h 5 min. `signoff run signoff/dethead.toml` gave SIGNOFF FAIL
+with 26 checks passed and `sdc` failed on two items: the SDC gave `core_rst_n` and `cfg_rst_n` their
+test-mode budget, but the configuration named none for them. Every own check passed, and the hand-off
+was not built. With the port entry of `c06ac6a`, `signoff run signoff/dethead.toml --only sdc` on the same database passed 44 of 44 items. A whole sign-off has not run since. The figures of release 1.2 in the
+table come from that run, whose slack check passed in every mode: setup +19.5 ps at SS, hold +3.4 ps at
+FF, and the reset pins' own hold in the shift and tap modes +10.5 ps at FF (OpenSTA on sign-off's
+extraction).
 
 Releases 1.0 and 1.1 were signed off, and every figure in the table below is theirs. `make signoff` at
 `300f83c` rebuilds both: release 1.0 from the sources of that commit, and release 1.1 as the first ECO
@@ -57,37 +65,37 @@ passed.
 
 The figures of release 1.0 come from the ninth run's sign-off at `0db2799` and its own checks, those
 of release 1.1 from the run above and its own checks, run again with the chain report of `8acfaf2`,
-unless a row says otherwise.
+and those of release 1.2 from the eleventh run's sign-off and own checks, unless a row says otherwise.
 
-| target | limit | release 1.0 | release 1.1 |
-|---|---|---|---|
-| throughput | 378 cycles a location | 378 | 378 |
-| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | 1,149 |
-| rank latency | D/16 + 2 = 5 | 4 | 4 |
-| bench time | 40 s aimed at | 36.7 s for the nine runs, beside the release run | 31.2 s, beside 1.0's sign-off |
-| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | 100% and 100%, the same exclusion |
-| mutants | 26 of 30 and 14 of 20 caught | all caught | all caught |
-| synthesized cells | at most 1.5 x 50,000 logic cells | 68,310 cells, 63,542 of them logic | 68,167 cells, 63,391 of them logic |
-| equivalence, crossings, structure, gate-level bench | pass | all pass | all pass |
-| netlist against the RTL (`rtl`) | pass | pass, 13,086 of 13,086 registers proved, no point left to random cycles | pass, 13,092 of 13,092 registers proved, no point left to random cycles |
-| frozen against 1.0's final database | ports, pins, pin order, outline and placement kept | not applicable | pass: 20 cells added, none moved, removed or resized; 27,419 nets with other wires |
-| setup, every mode | 0 | +9.3 ps at SS (func and mbist), +216.2 ps (shift and tap) | +8.0 ps at SS (func and mbist), +215.0 ps (shift and tap) |
-| hold, every mode | 0 | +8.7 ps at FF | +9.5 ps at FF |
-| slew | 320 ps (Liberty) | pass at SS, TT and FF | pass at SS, TT and FF |
-| clock slew | 60 ps at TT | pass, worst pin 43.4 ps | pass, worst pin 43.5 ps |
-| routing | no violation | pass, 0 router violations, 708,528 um of wire | pass, 0 router violations, 708,602 um of wire |
-| DRC | no class beyond a stock block's | pass in the 132 sampled windows of 660 | pass in the 132 sampled windows of 660 |
-| LVS | pass | pass, SRAMs as black boxes | pass, SRAMs as black boxes |
-| IR drop | 2.4% | VDD 2.02% (14.2 mV), VSS 1.39% (9.7 mV); estimates | VDD 2.02% (14.2 mV), VSS 1.39% (9.7 mV); estimates |
-| power | none | 97.9 mW at TT, 85.4 mW of it in the SRAMs (estimate) | 97.9 mW at TT, 85.4 mW of it in the SRAMs (estimate) |
-| outline | die 61,900 to 61,920 um^2, core aspect 1.395 to 1.405 | 61,911 um^2, 1.40 | 61,911 um^2, 1.40 |
-| BIST through the TAP | 50,000 core cycles, no errors | 2,704 core cycles, no errors on 13 macros | 2,704 core cycles, no errors on 13 macros |
-| scan chains | 16 chains within 2 flops, lockups at every change of branch | 16 chains of 775 to 776 flops, 255 lockups; shift through all 16 in 800 cycles | 16 chains of 775 to 776 flops, 255 lockups; shift through all 16 in 800 cycles; the six new flops off the chains with their reason (`runs/scan_chains_eco1.rst`) |
-| SLVT share | at most 35% | 8.5% of 83,963 placed logic cells | 8.5% of 83,983 placed logic cells |
-| four-state reset | no control output unknown | pass | pass on the patched RTL |
-| clock trees | no limit | core_clk registers 392 ps mean and 130 ps skew at SS, SRAM pins 347 ps mean and 109 ps skew (45 ps before the registers) | core_clk registers 392 ps mean and 130 ps skew at SS, SRAM pins 347 ps mean and 109 ps skew (45 ps before the registers) |
-| hand-off views | read back by their consumers | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of four modes, chain description: every read-back check passes | the same, with an early model for min analysis beside each Liberty model: every read-back check passes |
-| hand-off models against flat timing | 10 ps at SS and FF, derates out, reset pins aside | 254 ports beyond (SS 150, FF 104) with the models as released | pass, every port within 0.2 ps; 254 beyond through models written as for 1.0, the handshake outputs' hold then 21.1 to 23.9 ps at SS against 95.0 to 149.7 |
+| target | limit | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|---|
+| throughput | 378 cycles a location | 378 | 378 | 378 |
+| NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | 1,149 | 1,149 |
+| rank latency | D/16 + 2 = 5 | 4 | 4 | 4 |
+| bench time | 40 s aimed at | 36.7 s for the nine runs, beside the release run | 31.2 s, beside 1.0's sign-off | 31.2 s for the nine runs, beside other runs |
+| coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | 100% and 100%, the same exclusion | 100% of 1,567 lines and 845 branches, the same exclusion |
+| mutants | 26 of 30 and 14 of 20 caught | all caught | all caught | 30 of 30 and 20 of 20 caught |
+| synthesized cells | at most 1.5 x 50,000 logic cells | 68,310 cells, 63,542 of them logic | 68,167 cells, 63,391 of them logic | 67,973 cells |
+| equivalence, crossings, structure, gate-level bench | pass | all pass | all pass | all pass |
+| netlist against the RTL (`rtl`) | pass | pass, 13,086 of 13,086 registers proved, no point left to random cycles | pass, 13,092 of 13,092 registers proved, no point left to random cycles | pass, 13,357 of 13,357 registers proved |
+| frozen against 1.0's final database | ports, pins, pin order, outline and placement kept | not applicable | pass: 20 cells added, none moved, removed or resized; 27,419 nets with other wires | not applicable, a new run |
+| setup, every mode | 0 | +9.3 ps at SS (func and mbist), +216.2 ps (shift and tap) | +8.0 ps at SS (func and mbist), +215.0 ps (shift and tap) | +19.5 ps at SS (func and mbist), +156.9 ps (shift and tap) |
+| hold, every mode | 0 | +8.7 ps at FF | +9.5 ps at FF | +3.4 ps at FF; reset pins in shift and tap +10.5 ps |
+| slew | 320 ps (Liberty) | pass at SS, TT and FF | pass at SS, TT and FF | pass at SS, TT and FF |
+| clock slew | 60 ps at TT | pass, worst pin 43.4 ps | pass, worst pin 43.5 ps | pass, worst pin 39.2 ps |
+| routing | no violation | pass, 0 router violations, 708,528 um of wire | pass, 0 router violations, 708,602 um of wire | pass, 0 router violations, 710,716 um of wire |
+| DRC | no class beyond a stock block's | pass in the 132 sampled windows of 660 | pass in the 132 sampled windows of 660 | pass |
+| LVS | pass | pass, SRAMs as black boxes | pass, SRAMs as black boxes | pass, SRAMs as black boxes |
+| IR drop | 2.4% | VDD 2.02% (14.2 mV), VSS 1.39% (9.7 mV); estimates | VDD 2.02% (14.2 mV), VSS 1.39% (9.7 mV); estimates | VDD 2.02% (14.2 mV), VSS 1.28% (9.0 mV); estimates |
+| power | none | 97.9 mW at TT, 85.4 mW of it in the SRAMs (estimate) | 97.9 mW at TT, 85.4 mW of it in the SRAMs (estimate) | 97.9 mW at TT (estimate) |
+| outline | die 61,900 to 61,920 um^2, core aspect 1.395 to 1.405 | 61,911 um^2, 1.40 | 61,911 um^2, 1.40 | 61,911 um^2, 1.40 |
+| BIST through the TAP | 50,000 core cycles, no errors | 2,704 core cycles, no errors on 13 macros | 2,704 core cycles, no errors on 13 macros | 2,704 core cycles, no errors on 13 macros |
+| scan chains | 16 chains within 2 flops, lockups at every change of branch | 16 chains of 775 to 776 flops, 255 lockups; shift through all 16 in 800 cycles | 16 chains of 775 to 776 flops, 255 lockups; shift through all 16 in 800 cycles; the six new flops off the chains with their reason (`runs/scan_chains_eco1.rst`) | 16 chains of 792 to 793 flops, 259 lockups; shift through all 16 in 817 cycles; the four reset copies on the chains |
+| SLVT share | at most 35% | 8.5% of 83,963 placed logic cells | 8.5% of 83,983 placed logic cells | 7.0% of 85,760 placed logic cells |
+| four-state reset | no control output unknown | pass | pass on the patched RTL | pass |
+| clock trees | no limit | core_clk registers 392 ps mean and 130 ps skew at SS, SRAM pins 347 ps mean and 109 ps skew (45 ps before the registers) | core_clk registers 392 ps mean and 130 ps skew at SS, SRAM pins 347 ps mean and 109 ps skew (45 ps before the registers) | pass (figures in the run's own checks, not recorded here) |
+| hand-off views | read back by their consumers | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of four modes, chain description: every read-back check passes | the same, with an early model for min analysis beside each Liberty model: every read-back check passes | not built, since the sign-off exited 1 |
+| hand-off models against flat timing | 10 ps at SS and FF, derates out, reset pins aside | 254 ports beyond (SS 150, FF 104) with the models as released | pass, every port within 0.2 ps; 254 beyond through models written as for 1.0, the handshake outputs' hold then 21.1 to 23.9 ps at SS against 95.0 to 149.7 | not measured |
 
 The own checks are `make scan-report`, `make shift-sim`, `make bist-tap`, `make slvt-share`,
 `make xcheck` and `make clock-tree` on each final netlist and database (`make own-checks`).
@@ -129,31 +137,11 @@ the block off.
 
 ## Open items
 
-- Rebuild time: `make signoff` on a fresh clone with an empty `build/` takes longer than a working
-  session of eight hours, so the tenth run was made in three parts in one clone (`runs/eco1.rst`,
-  section Rebuild time). Release 1.0's layout took 4 h 38 min 57 s, the ECO's layout and the patched
-  copy's synthesis 3 h 10 min, release 1.0's sign-off 43 min (beside release 1.1's for its first 16
-  minutes), and release 1.1's sign-off with its own checks and the hand-off 1 h 8 min 33 s, about
-  9 h 41 min in all. The "near four hours" of the plan is not reached. The ECO's route needs up to
-  39 to 40.6 GB, so it runs after 1.0's layout and before both sign-offs. The sign-offs ran side by
-  side in the tenth run until release 1.1's was killed for lack of memory; `make signoff` now runs them
-  one after the other, and that order has run only as the tenth run's parts, not as one `make signoff`.
-- Release 1.1 routes every signal net again from 1.0's kept guides, because the incremental route of
-  its 33 changed nets did not end in two trials. About 1,500 markers, mostly M1 and M2 metal spacing,
-  stayed pass after pass, and their cause was not found. The router's own checker reads 946 markers of
-  other kinds (end-of-line rules on M2 to M5, most within one net) in 1.0's unchanged block as it
-  reads it back, and the same on the route stage's own database, whose last pass counted 0, while
-  sign-off's routing check passes on that block. 27,419 nets came out with other wires, against the
-  33 that the change touches. The goal on nets rerouted holds the stage to those 27,419. It was added
-  after the run above and passed in the tenth run's whole sign-off of release 1.1, at 27,419, so a
-  repeat of the stage at eight threads touches the same nets; the route still moves far more wire than
-  the change needs. Setup at SS moved from +9.3 to +8.0 ps on
-  the same MBIST path into weight macro bank 1.
-- In the `make signoff` run above, release 1.1's chain report first failed on the six new flops, which
-  had no reason to be off the chains; with the reason added to `scripts/scan_chains.tcl` its own checks
-  were run again alone and passed, so the run's own verdict for 1.1 comes from that second run. In the
-  tenth run they passed in one run. The
-  stuck-at faults at these six flops are not observed by scan.
+- Release 1.2 is not signed off: the eleventh run's sign-off failed on `sdc` alone, for want of a port budget for the reset pins in the test modes, which `signoff/dethead.toml` now gives. With it, `sdc` alone passed 44 of 44 items on the eleventh run's database, so each check has passed on that block, but not in one whole run. The next whole `make signoff` is the sign-off run. It took 3 h 5 min in the eleventh run (detailed routing 1 h 40 min on eight threads, 38.8 GB), against 4 h 39 min for release 1.0's layout in the tenth run.
+- The reset pins' hold in the shift and tap modes is timed only at sign-off: the flow times the function mode, so no stage repairs these paths. The eleventh run met it by +10.5 ps at FF, on the paths into the reset copies, by placement alone.
+- The reset copies are placed by the placer in a whole run: 21.5 um from the `s_axis_tready` register in the eleventh run, against beside it in release 1.1's ECO. Release 1.2's hand-off models have not been built or compared with flat timing, so the 10 ps target of release 1.1's models is not shown for 1.2.
+- In scan mode a gate closes one edge after its domain enters reset, so a handshake on the first edge after a reset pin falls would complete while the logic resets. A capture pattern may toggle the reset pins, and no run exercises this edge.
+- Releases 1.0 and 1.1 rebuild only at `300f83c`. Their own open items (release 1.1's whole-block re-route of 27,419 nets for a 33-net change, the router's 946 markers on 1.0's block read back, the six flops of 1.1 off the chains) stay as that commit's README gives them.
 - The ECO stage can move a register that the tree builder hangs on a branch net only with
   `ECO_REROUTE=1`, whose route of the changed nets runs the detailed router over the whole block with
   every other net held: its first pass took 1 h 43 min on four threads with 42 GB on the seventh run's
@@ -161,19 +149,19 @@ the block off.
   the eighth run.
 - The ECO stage's buffer path for hold and slew misses that swaps leave (`ECO_REROUTE=1`) has not run
   on this block. It shares the held-net route above.
-- Detailed routing takes 3 h 10 min to 3.5 hours on eight threads and 35 to 38.5 GB. The larger M2 and M3
-  adjustments cut the first pass's markers by 24% (31% on M2) and the whole route by 10 minutes
-  (`runs/trial_route_layers.rst`). The router writes no marker file for its first pass, so the marker
-  map (`make drc-map`) is of the second.
 - The 25 ps hold margin costs about 12,000 hold buffers at the tree stage, against 5,809 with 15 ps.
 - The resets run compares all 381 used weight words once after each sweep, not after each step. The
   sweep commits its 16 words in order of their set bits, so a reset that clears bits of a later word's
   number is found, but a stray write by one step to another word that a later step commits is not
   (test plan, Not covered by a run). When TRST falls during an instruction scan in the all-resets
   step, that scan's Capture-IR value is not checked.
-- In release 1.1's scan mode a gate closes one edge after its domain enters reset, so a handshake on
-  the first edge after a reset pin falls would complete while the logic resets. The tester holds the
-  reset pins still in the test modes, and no run exercises it.
+- The tests of release 1.2's mends are narrower than the cases that found the defects: the start beat
+  against a BIST request uses a one-location frame, tries each offset once and masks the weight macros;
+  the trailer at a core reset sweeps core edges 0 to 3 and a withdrawn trailer with a 1 x 1 frame,
+  checking the status bits and `irq` but not that trailer's contents; the weight commit against a
+  configuration reset commits each word with its own value, so it finds a zero or foreign word but
+  cannot tell the old word from the new one, at three reset points placed from the measured response
+  time; and the marker-error case covers one error position (test plan).
 - The workload run sends two of its four frames. Columns 80 to 159 are no longer forced to rank first
   in it.
 - The Liberty models of release 1.0, as released, are optimistic against flat timing: 254 ports beyond
@@ -191,8 +179,3 @@ the block off.
 - The global-route stage legalizes with a reach of 60 um, since `repair_design` can place a buffer over
   the north row of SRAMs out of the default reach of 27 um, as in the ninth run's first attempt. A
   larger reach lets the legalizer move any cell that far, and the ninth run's largest move was 33.2 um.
-- The setup margin at SS is +9.3 ps in the ninth run (+38.4 ps in the eighth), on a path from the
-  MBIST controller into a weight macro, whose clock pin arrives 79 ps before the registers' mean.
-- CI passed in 20 min 6 s on a clean clone of `68480a1` with an empty HOME, with nothing else running
-  (`runs/ci_clean_clone.rst`), with the patched copy's lock, design and bench. The clone had no locked
-  limits beside it, so its lock checks read N/A. The commits after it change records only.
