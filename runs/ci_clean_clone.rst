@@ -157,3 +157,9 @@ ECO stage. Bench 14 of 14 items, coverage 4 of 4 and mutants 2 of 2 passed, and 
 on the CI placement failed ``sdc`` on two items: no ``[[timing.port]]`` gave the reset pins' test-mode
 input delay. The planted faults, the four-state reset check and the reset bypass proof did not run,
 since make stopped there. ``c06ac6a`` adds the port entry.
+
+``.ci/run`` on a fresh clone of ``c06ac6a`` (the reset pins' port entry), with an empty HOME and no
+locked limits beside it, ended with ``rc 0`` in 10 min 29 s (00:42 to 00:52), with nothing else heavy
+running. Bench 14 of 14, coverage 4 of 4, mutants 2 of 2 and the placement checks passed, the early
+run passed its ``sdc`` check, the four-state reset check and the reset bypass proof passed, and every
+planted fault failed its check, the bypass proof's among them.
