@@ -39,6 +39,8 @@ table come from that run, whose slack check passed in every mode: setup +19.5 ps
 FF, and the reset pins' own hold in the shift and tap modes +10.5 ps at FF (OpenSTA on sign-off's
 extraction).
 
+CI passed on a clean clone of `c06ac6a` with an empty HOME in 10 min 29 s (`runs/ci_clean_clone.rst`). The commits after it change records only.
+
 Releases 1.0 and 1.1 were signed off, and every figure in the table below is theirs. `make signoff` at
 `300f83c` rebuilds both: release 1.0 from the sources of that commit, and release 1.1 as the first ECO
 on 1.0's database, with the RTL change `eco/eco1.patch` applied to a copy and the layout script
