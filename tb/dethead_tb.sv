@@ -744,13 +744,17 @@ module dethead_tb;
 
   logic [31:0] staged [8] = '{default: '0};
 
-  task automatic commit_word(int word, logic [255:0] value, logic [1:0] expected = OKAY);
+  task automatic stage_data(logic [255:0] value);
     for (int k = 0; k < 8; k++) begin
       if (staged[k] !== value[32 * k +: 32]) begin
         reg_write(ADDR_WEIGHT_DATA + 16'(4 * k), value[32 * k +: 32]);
         staged[k] = value[32 * k +: 32];
       end
     end
+  endtask
+
+  task automatic commit_word(int word, logic [255:0] value, logic [1:0] expected = OKAY);
+    stage_data(value);
     reg_write(ADDR_WEIGHT_CMD, word, expected);
   endtask
 
@@ -1673,12 +1677,7 @@ module dethead_tb;
             int word;
             bit framing;
             word = $urandom_range(377);
-            for (int k = 0; k < 8; k++) begin
-              if (staged[k] !== weight_words[word][32 * k +: 32]) begin
-                reg_write(ADDR_WEIGHT_DATA + 16'(4 * k), weight_words[word][32 * k +: 32]);
-                staged[k] = weight_words[word][32 * k +: 32];
-              end
-            end
+            stage_data(weight_words[word]);
             fork
               reg_write(ADDR_WEIGHT_CMD, word);
               begin
@@ -1957,15 +1956,6 @@ module dethead_tb;
     burst_words.sort() with ($countones(item) << 9 | item);
   end
 
-  task automatic stage_word(int word);
-    for (int k = 0; k < 8; k++) begin
-      if (staged[k] !== weight_words[word][32 * k +: 32]) begin
-        reg_write(ADDR_WEIGHT_DATA + 16'(4 * k), weight_words[word][32 * k +: 32]);
-        staged[k] = weight_words[word][32 * k +: 32];
-      end
-    end
-  endtask
-
   task automatic burst_end_resets(int phase, output bit same);
     logic [128:0] result [$];
     logic [1:0] resp;
@@ -1976,7 +1966,7 @@ module dethead_tb;
       weight_frame(same, result, phase);
       begin
         while (!port_busy) @(posedge core_clk);
-        stage_word(378);
+        stage_data(weight_words[378]);
         while (cycle < busy_since + BURST_POINT) @(posedge core_clk);
         cfg_slot();
         offer = cfg_cycle;
@@ -1989,7 +1979,7 @@ module dethead_tb;
         for (int step = 0; step < BURST_STEPS; step++) begin
           int word;
           word = burst_words[phase * BURST_STEPS + step];
-          stage_word(word);
+          stage_data(weight_words[word]);
           cfg_slot();
           cfg_wait(int'(offer + 189 * (step + 1) - cfg_cycle));
           cfg_slot();
