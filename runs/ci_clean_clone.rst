@@ -163,3 +163,8 @@ locked limits beside it, ended with ``rc 0`` in 10 min 29 s (00:42 to 00:52), wi
 running. Bench 14 of 14, coverage 4 of 4, mutants 2 of 2 and the placement checks passed, the early
 run passed its ``sdc`` check, the four-state reset check and the reset bypass proof passed, and every
 planted fault failed its check, the bypass proof's among them.
+
+``.ci/run`` on a fresh clone of ``b89b05e`` (the bench's weight-staging task), with an empty HOME and no
+locked limits beside it, ended with ``rc 0`` in 10 min 18 s (01:06 to 01:17), with nothing else
+running. Bench 14 of 14, coverage 4 of 4, mutants 2 of 2, the placement checks and the early run passed,
+the four-state reset check and the reset bypass proof passed, and every planted fault failed its check.

@@ -39,7 +39,7 @@ table come from that run, whose slack check passed in every mode: setup +19.5 ps
 FF, and the reset pins' own hold in the shift and tap modes +10.5 ps at FF (OpenSTA on sign-off's
 extraction).
 
-CI passed on a clean clone of `c06ac6a` with an empty HOME in 10 min 29 s (`runs/ci_clean_clone.rst`). `337402b` after it folds three copies of the bench's weight-staging loop into one task, and `make bench` passed on it.
+CI passed on a clean clone of `b89b05e` with an empty HOME in 10 min 18 s (`runs/ci_clean_clone.rst`). The commits after it change records only.
 
 Releases 1.0 and 1.1 were signed off, and their columns in the table below are theirs. `make signoff` at
 `300f83c` rebuilds both: release 1.0 from the sources of that commit, and release 1.1 as the first ECO
