@@ -175,6 +175,11 @@ module dethead_tb;
     end
   end
 
+  localparam real TCK_HALF = 10.0;
+
+  // a low phase can be stretched once to move the later tck edges against core_clk
+  real tck_stretch = 0;
+
   initial begin
     int seed;
     seed = 1;
@@ -182,9 +187,10 @@ module dethead_tb;
     #(3.0 + (seed % 97) * 0.1731);
     forever begin
       tck = 1;
-      #10.0;
+      #(TCK_HALF);
       tck = 0;
-      #10.0;
+      #(TCK_HALF + tck_stretch);
+      tck_stretch = 0;
     end
   end
 
@@ -1421,28 +1427,38 @@ module dethead_tb;
       end
     end
 
-    // marker error on the beat before the last, which follows at once or after the trailer
+    // marker errors in the last beats, followed at once or after the trailer
     source_gap_percent = 0;
     sink_ready_percent = 100;
-    error_before_last(entry_count - 1, 0);
-    error_before_last(entry_count - 1, 1);
+    marker_error(entry_count - 1, 1, 0, 1);
+    marker_error(entry_count - 1, 1, 1, 0);
+    marker_error(entry_count - 1, 2, 0, 0);
+    marker_error(entry_count - 1, 3, 0, 0);
+    marker_error(entry_count - 1, 6, 0, 0);
   endtask
 
-  // The entry is sent with tlast on beat 2 of its last pixel, a marker error, and its last beat after it,
-  // at once or only after the aborted frame's trailer. The entry then follows at once. Its trailer
-  // reports a discard only if that last beat was accepted after the aborted frame's trailer.
-  task automatic error_before_last(int entry, bit late);
+  // The entry is sent with tlast on the beat `back` beats before its last one, a marker error, and the
+  // beats after it follow at once, or the last one only after the aborted frame's trailer. The entry then
+  // follows at once. Up to two beats accepted behind the error go with the aborted frame, and a beat
+  // accepted after its trailer is an idle discard that sets bit 33 of the next trailer. With `behind` set
+  // at least one beat must be accepted behind the error.
+  task automatic marker_error(int entry, int back, bit late, bit behind);
     logic [132:0] beat;
     logic [128:0] trailer;
-    longint unsigned tail_cycle;
+    longint unsigned tail_cycles [$];
     int first;
     int count;
     int base;
+    int early;
     bit discard;
+    bit tail_sent;
     logic [31:0] status;
+    string place;
     first = entry_word(entry, 0);
     count = entry_word(entry, 1);
     base = trailers_checked;
+    place = $sformatf("marker error %0d beats before the last", back);
+    if (late) place = {place, ", the last beat offered after the trailer"};
     trailer = '0;
     trailer[128] = 1;
     trailer[127] = 1;
@@ -1450,19 +1466,22 @@ module dethead_tb;
     expect_queue.push_back(trailer);
     expect_discard.push_back(0);
     expect_tag.push_back(entry << 16);
-    tail_cycle = 0;
+    tail_sent = 0;
     source_abort = 0;
     fork
       begin
         bit accepted;
-        for (int i = 0; i < count - 1; i++) begin
+        for (int i = 0; i < count - back; i++) begin
           beat = input_beats[first + i];
-          if (i == count - 2) beat[132] = 1;
+          if (i == count - 1 - back) beat[132] = 1;
           send_beat(beat, 0, accepted);
         end
-        if (late) while (trailers_checked == base) @(posedge core_clk);
-        send_beat(input_beats[first + count - 1], 0, accepted);
-        tail_cycle = cycle;
+        for (int i = count - back; i < count; i++) begin
+          if (late && i == count - 1) while (trailers_checked == base) @(posedge core_clk);
+          send_beat(input_beats[first + i], 0, accepted);
+          tail_cycles.push_back(cycle);
+        end
+        tail_sent = 1;
         for (int i = 0; i < count; i++) send_beat(input_beats[first + i], i == entry_word(entry, 2), accepted);
         source_idle();
       end
@@ -1470,19 +1489,27 @@ module dethead_tb;
         while (trailers_checked == base) @(posedge core_clk);
         cfg_wait(6);
         clear_frame_flags();
-        wait (tail_cycle != 0);
-        discard = tail_cycle > trailer_cycle;
+        wait (tail_sent);
+        early = 0;
+        discard = 0;
+        foreach (tail_cycles[i]) begin
+          if (tail_cycles[i] > trailer_cycle) discard = 1;
+          else early++;
+        end
         push_expected(entry, discard);
       end
     join
+    if (early > 2) fail($sformatf("%s: %0d beats accepted behind the error before the trailer, at most 2", place, early));
+    if (behind && early == 0)
+      fail($sformatf("%s: no beat accepted behind the error before the trailer, so the case was not made", place));
     wait_outputs();
     for (int poll = 0; poll < 20; poll++) begin
       reg_read(ADDR_STATUS, status);
       if (status[FRAME_DONE]) break;
     end
     if (status[FRAME_ERROR] !== discard)
-      fail($sformatf("FRAME_ERROR is %b after a frame aborted on its last beat but one, whose last beat came %s",
-                     status[FRAME_ERROR], discard ? "after the trailer" : "before the trailer"));
+      fail($sformatf("%s: FRAME_ERROR is %b, %0d beats accepted behind the error and %0d after the trailer",
+                     place, status[FRAME_ERROR], early, tail_cycles.size() - early));
     check_frame_registers(entry);
   endtask
 
@@ -1942,9 +1969,8 @@ module dethead_tb;
   // ends. The first commit in a weight frame completes and gives the configuration cycles from its
   // handshake to its B response. The later ones are handshaked at the same point of the next locations,
   // with the pin falling BURST_FIRST to BURST_FIRST + BURST_STEPS - 1 cycles before the response would
-  // come. Each step commits another word with its own value, so only a write other than the whole word
-  // or none can change the output. The last step writes in location 4, before the two locations that
-  // show every word.
+  // come. Each step commits another word with a value that differs from the model's in every lane. The
+  // last step writes in location 4, before the two locations that show every word.
   localparam int BURST_POINT = 380;
   localparam int BURST_FIRST = 5;
   localparam int BURST_STEPS = 3;
@@ -1956,8 +1982,44 @@ module dethead_tb;
     burst_words.sort() with ($countones(item) << 9 | item);
   end
 
-  task automatic burst_end_resets(int phase, output bit same);
-    logic [128:0] result [$];
+  // Each lane of a kernel word moves by one, up or down, so that the products with the activations at
+  // the location that shows the word nearly cancel. Its accumulator then stays inside its window, where a
+  // word with only some lanes new reads differently from both values. Each bias lane feeds its own output.
+  function automatic logic [255:0] burst_value(int word);
+    logic [255:0] value;
+    int tap;
+    int half;
+    int output_index;
+    int pixel;
+    int first;
+    int sum;
+    value = weight_words[word];
+    if (word >= 378) begin
+      for (int lane = 0; lane < 8; lane++) value[32 * lane +: 32] += lane % 2 ? -1 : 1;
+      return value;
+    end
+    tap = word / 42;
+    half = word / 21 % 2;
+    output_index = word % 21;
+    pixel = (tap / 3) * (entry_word(WEIGHT_ENTRY, 16) & 32'hFF) + tap % 3 + (output_index == 18 || output_index == 20);
+    first = entry_word(WEIGHT_ENTRY, 0) + 4 * pixel + 2 * half;
+    sum = 0;
+    for (int lane = 0; lane < 32; lane++) begin
+      int activation;
+      int weight;
+      int step;
+      activation = $signed(input_beats[first + lane / 16][8 * (lane % 16) +: 8]);
+      weight = $signed(value[8 * lane +: 8]);
+      step = (sum > 0) == (activation > 0) ? -1 : 1;
+      if (weight + step > 127 || weight + step < -128) step = -step;
+      sum += step * activation;
+      value[8 * lane +: 8] = 8'(weight + step);
+    end
+    return value;
+  endfunction
+
+  task automatic burst_end_resets(int phase, output logic [128:0] result [$]);
+    bit same;
     logic [1:0] resp;
     longint unsigned offer;
     longint unsigned response;
@@ -1979,7 +2041,7 @@ module dethead_tb;
         for (int step = 0; step < BURST_STEPS; step++) begin
           int word;
           word = burst_words[phase * BURST_STEPS + step];
-          stage_data(weight_words[word]);
+          stage_data(burst_value(word));
           cfg_slot();
           cfg_wait(int'(offer + 189 * (step + 1) - cfg_cycle));
           cfg_slot();
@@ -1995,6 +2057,60 @@ module dethead_tb;
         end
       end
     join
+  endtask
+
+  int burst_old = 0;
+  int burst_new = 0;
+
+  // beats equal but for the frame numbers of trailers
+  function automatic bit same_output(logic [128:0] a [$], logic [128:0] b [$]);
+    if (a.size() != b.size()) return 0;
+    foreach (a[i])
+      if (a[i] !== b[i] && !(a[i][128] && b[i][128] && {a[i][127:32], a[i][15:0]} === {b[i][127:32], b[i][15:0]}))
+        return 0;
+    return 1;
+  endfunction
+
+  // Each word of the steps must hold exactly its old or its new value. The frame runs as the steps left
+  // the words, and again with each word given its new and then its old value in turn, which ends on the
+  // model's words.
+  task automatic burst_outcomes(int phase, logic [128:0] during [$]);
+    logic [128:0] left [$];
+    logic [128:0] with_new [$];
+    logic [128:0] with_old [$];
+    logic [128:0] with_zero [$];
+    bit same;
+    bit unused;
+    weight_frame(unused, left);
+    if (!same_output(during, left))
+      fail($sformatf("weight frame with resets at W5 burst ends, start beat in core cycle %0d of cfg_clk, differs from the frame after it",
+                     phase + 1));
+    for (int step = 0; step < BURST_STEPS; step++) begin
+      int word;
+      word = burst_words[phase * BURST_STEPS + step];
+      commit_word(word, burst_value(word));
+      weight_frame(unused, with_new);
+      load_word(word);
+      weight_frame(same, with_old);
+      if (same_output(with_new, with_old)) begin
+        fail({"the new value of weight word ", word_name(word), " does not show in the weight frame"});
+      end else if (same_output(left, with_new)) begin
+        burst_new++;
+      end else if (same_output(left, with_old)) begin
+        burst_old++;
+      end else begin
+        string held;
+        commit_word(word, '0);
+        weight_frame(unused, with_zero);
+        load_word(word);
+        held = "neither its old nor its new value";
+        if (same_output(left, with_zero)) held = "0";
+        fail($sformatf("weight word %s holds %s after a configuration reset at the end of a W5 burst, start beat in core cycle %0d of cfg_clk",
+                       word_name(word), held, phase + 1));
+      end
+      left = with_old;
+    end
+    if (!same) check_weights("configuration resets at the end of W5 bursts");
   endtask
 
   // cfg_clk edges from offering a write and a read together to their handshakes
@@ -2301,41 +2417,75 @@ module dethead_tb;
 
   // A trailer held back is released so that it is accepted on core edge RESET_SYNC_EDGES + offset after
   // core_rst_n falls, offset 0 being the edge at which the core enters reset. The pin falls in the first
-  // or second core cycle of a configuration cycle (phase). A trailer accepted by then must set FRAME_DONE
-  // and irq, and FRAME_ERROR when idle beats went before its frame. A withdrawn one sets none.
-  task automatic trailer_at_core_reset(int offset, int phase);
+  // or second core cycle of a configuration cycle (phase). Two idle beats before the frame set bit 33 of
+  // its trailer (kind 1 and 3), and tlast on its start beat aborts it and sets bit 32 (kind 2 and 3). A
+  // trailer accepted by then must be the model's and set FRAME_DONE and irq, and FRAME_ERROR with either
+  // bit. A withdrawn one sets none.
+  localparam int TRAILER_EARLIEST = -12;
+
+  task automatic trailer_at_core_reset(int offset, int phase, int kind);
     logic [31:0] status;
+    logic [128:0] expected;
+    logic [128:0] trailer;
     longint unsigned fall_cycle;
     int trailer_edge;
+    int lead;
     bit discards;
+    bit aborted;
     bit done;
     string place;
-    discards = (offset + phase) % 2 != 0;
+    discards = kind % 2;
+    aborted = kind / 2;
     if (discards) send_garbage(2);
     sink_hold_trailer = 1;
-    run_entry(PROBE_ENTRY, 0, discards);
+    if (aborted) begin
+      bit accepted;
+      logic [132:0] beat;
+      expected = '0;
+      expected[128] = 1;
+      expected[127] = 1;
+      expected[32] = 1;
+      expect_queue.push_back(expected);
+      expect_discard.push_back(discards);
+      expect_tag.push_back(PROBE_ENTRY << 16);
+      source_abort = 0;
+      beat = input_beats[entry_word(PROBE_ENTRY, 0)];
+      beat[132] = 1;
+      send_beat(beat, 0, accepted);
+      source_idle();
+    end else begin
+      run_entry(PROBE_ENTRY, 0, discards);
+      expected = expect_queue[$];
+    end
+    expected[31:16] = trailers_since_reset[15:0];
+    expected[33] = discards;
     while (!(m_axis_tvalid && m_axis_tlast)) @(posedge core_clk);
     done = 0;
     trailer_edge = 0;
-    // the pin falls four core edges on, so that the earliest release still comes before it
+    trailer = '0;
+
+    // the pin falls late enough that the earliest release still comes before it
+    lead = RESET_SYNC_EDGES - TRAILER_EARLIEST + 1;
+    lead += lead % 2;
     cfg_slot();
-    fall_cycle = cycle + phase + 4;
+    fall_cycle = cycle + phase + lead;
     fork
       begin
-        core_wait(phase + 4);
+        core_wait(phase + lead);
         core_slot();
         pulse_core_reset();
       end
       begin
-        core_wait(phase + 4 - 1 + RESET_SYNC_EDGES + offset);
+        core_wait(phase + lead - 1 + RESET_SYNC_EDGES + offset);
         core_slot();
         sink_hold_trailer = 0;
       end
-      repeat (phase + 4 + RESET_SYNC_EDGES + 2) begin
+      repeat (phase + lead + RESET_SYNC_EDGES + 2) begin
         @(posedge core_clk);
         if (m_axis_tvalid && m_axis_tready && m_axis_tlast) begin
           done = 1;
           trailer_edge = int'(longint'(cycle) - longint'(fall_cycle)) + 1;
+          trailer = {m_axis_tlast, m_axis_tdata};
         end
       end
     join
@@ -2346,11 +2496,13 @@ module dethead_tb;
     if (done && trailer_edge != RESET_SYNC_EDGES + offset)
       fail($sformatf("%s, expected on edge %0d", place, RESET_SYNC_EDGES + offset));
     if (!done && offset <= 0) fail($sformatf("%s, expected on edge %0d", place, RESET_SYNC_EDGES + offset));
+    if (done && trailer !== expected)
+      fail($sformatf("%s: trailer %033x, expected %033x", place, trailer, expected));
     core_wait(2 * RESET_SYNC_EDGES + 8);
     reg_read(ADDR_STATUS, status);
-    if (status[FRAME_DONE] !== done || status[FRAME_ERROR] !== (done && discards))
+    if (status[FRAME_DONE] !== done || status[FRAME_ERROR] !== (done && (discards || aborted)))
       fail($sformatf("%s: FRAME_DONE %b and FRAME_ERROR %b, expected %b and %b", place, status[FRAME_DONE],
-                     status[FRAME_ERROR], done, done && discards));
+                     status[FRAME_ERROR], done, done && (discards || aborted)));
     cfg_wait(2);
     if (irq !== done) fail($sformatf("%s: irq %b, expected %b", place, irq, done));
     clear_frame_flags();
@@ -2521,15 +2673,12 @@ module dethead_tb;
 
     // configuration reset as a waiting commit reaches the end of a W5 burst
     for (int phase = 0; phase < 2; phase++) begin
-      bit same;
-      burst_end_resets(phase, same);
-      if (!same) begin
-        fail($sformatf("weight frame with resets at W5 burst ends differs from the model, start beat in core cycle %0d of cfg_clk",
-                       phase + 1));
-        check_weights("configuration resets at the end of W5 bursts");
-        break;
-      end
+      logic [128:0] during [$];
+      burst_end_resets(phase, during);
+      burst_outcomes(phase, during);
     end
+    $display("FIGURE burst_words_old %0d", burst_old);
+    $display("FIGURE burst_words_new %0d", burst_new);
 
     // frame-done crossing: configuration reset around the trailer handshake
     for (int step = -6; step <= 22; step++) begin
@@ -2580,7 +2729,8 @@ module dethead_tb;
     reg_write(ADDR_CTRL, 3);
     sink_ready_percent = 100;
     for (int phase = 0; phase < 2; phase++)
-      for (int offset = -3; offset <= 1; offset++) trailer_at_core_reset(offset, phase);
+      for (int offset = TRAILER_EARLIEST; offset <= 1; offset++)
+        trailer_at_core_reset(offset, phase, (offset - TRAILER_EARLIEST + phase) % 4);
     sink_ready_percent = 80;
 
     // both resets together with an output beat and a B response on offer
@@ -2669,7 +2819,7 @@ module dethead_tb;
   // the first one stay.
   localparam logic [12:0] WEIGHT_MACROS = 13'b0001111110000;
 
-  task automatic bist_meets_frame(int offset, bit behind);
+  task automatic bist_meets_frame(int offset, bit behind, real tck_phase);
     logic [3:0] ir;
     logic [3:0] flags;
     logic [511:0] dr;
@@ -2679,7 +2829,8 @@ module dethead_tb;
     realtime taken_time;
     place = "start beat offered";
     if (behind) place = "start beat behind a trailer released";
-    place = $sformatf("%s %0d core cycles after the falling tck edge in Update-DR", place, offset);
+    place = $sformatf("%s %0d core cycles after the falling tck edge in Update-DR, that edge %0.2f of a core cycle after a rising one",
+                      place, offset, tck_phase);
     #(core_phase());
     pulse_core_reset();
     core_wait(8);
@@ -2698,7 +2849,7 @@ module dethead_tb;
         first = entry_word(SOLO_ENTRY, 0);
         if (!behind) begin
           @(update_dr);
-          #(10.0 + offset * core_period);
+          #(TCK_HALF + offset * core_period);
           core_slot();
         end
         send_beat(input_beats[first], 0, taken, !behind);
@@ -2712,14 +2863,24 @@ module dethead_tb;
       end
       begin
         @(update_dr);
-        tck_fall = $realtime + 10.0;
+        tck_fall = $realtime + TCK_HALF;
         if (behind) begin
-          #(10.0 + offset * core_period);
+          #(TCK_HALF + offset * core_period);
           core_slot();
           sink_hold_trailer = 0;
         end
       end
       begin
+        realtime fall;
+        real lag;
+
+        // the scan falls in Update-DR 34 tck cycles after the next falling edge, and the low phase after
+        // that edge is stretched to bring it tck_phase of a core cycle after a rising core edge
+        @(posedge tck);
+        fall = $realtime + 69 * TCK_HALF;
+        lag = fall - core_rise_time;
+        lag = tck_phase * core_period - (lag - $floor(lag / core_period) * core_period);
+        tck_stretch = lag < 0 ? lag + core_period : lag;
         tap_dr(30, bist_control(16'($urandom_range(16'hFFFF)), WEIGHT_MACROS, 1), dr);
         tap_ir(IR_MBIST_STATUS, ir);
         tap_idle(100);
@@ -2993,8 +3154,10 @@ module dethead_tb;
     load_centre_weights();
     write_frame_registers(SOLO_ENTRY);
     reg_write(ADDR_CTRL, 1);
-    for (int offset = 0; offset <= 3; offset++) bist_meets_frame(offset, 0);
-    for (int offset = -2; offset <= 1; offset++) bist_meets_frame(offset, 1);
+    for (int half = 0; half < 2; half++) begin
+      for (int offset = 0; offset <= 3; offset++) bist_meets_frame(offset, 0, 0.25 + 0.5 * half);
+      for (int offset = -2; offset <= 1; offset++) bist_meets_frame(offset, 1, 0.25 + 0.5 * half);
+    end
   endtask
 
   // run selection

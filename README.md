@@ -157,13 +157,15 @@ the block off.
   number is found, but a stray write by one step to another word that a later step commits is not
   (test plan, Not covered by a run). When TRST falls during an instruction scan in the all-resets
   step, that scan's Capture-IR value is not checked.
-- The tests of release 1.2's mends are narrower than the cases that found the defects: the start beat
-  against a BIST request uses a one-location frame, tries each offset once and masks the weight macros;
-  the trailer at a core reset sweeps core edges 0 to 3 and a withdrawn trailer with a 1 x 1 frame,
-  checking the status bits and `irq` but not that trailer's contents; the weight commit against a
-  configuration reset commits each word with its own value, so it finds a zero or foreign word but
-  cannot tell the old word from the new one, at three reset points placed from the measured response
-  time; and the marker-error case covers one error position (test plan).
+- The tests of release 1.2's mends are narrower than the cases that found the defects (test plan, Not
+  covered by a run). The start beat against a BIST request uses a one-location frame with the weight
+  macros masked, and each offset is tried at two `tck` phases within a core cycle, which differ only in
+  a simulation with delays. The trailer at a core reset is swept over the 13 core edges up to the core's
+  reset entry in both configuration phases, with the trailer's contents and bits 32 and 33 checked, on
+  a 1 x 1 frame rather than a 2 x 2 one. The weight commit against a configuration reset tells the old
+  word from the new one only as far as the weight frame shows a word with some lanes new, at three
+  reset points placed from the measured response time. The design takes one beat behind a marker
+  error, so the limit of two such beats is checked but never reached.
 - The workload run sends two of its four frames. Columns 80 to 159 are no longer forced to rank first
   in it.
 - The Liberty models of release 1.0, as released, are optimistic against flat timing: 254 ports beyond
