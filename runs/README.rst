@@ -245,13 +245,25 @@ in ps. Overflow is the global router's.
      - 0
      - 19,732 after the first pass, 0 after seven passes in 1 h 40 min, 38.8 GB
      - 85,760 placed logic cells
+   * - ``twelfth_run``
+     - 4cd6460, brought to fe77488 before its sign-off
+     - release 1.2, a whole run from synthesis: ``make signoff --record``: SIGNOFF PASS with 27 checks,
+       every own check passed, hand-off built and read back, models within 0.2 ps of flat timing
+     - +19.5 at sign-off
+     - 0
+     - +3.4 at sign-off
+     - 0
+     - 19,732 after the first pass, 0 after seven passes in 1 h 24 min, 38.9 GB; layout equal to the
+       eleventh run's
+     - 85,760 placed logic cells
 
 ``eco1.rst`` records the first ECO's change, its checks on the placed database, both route trials, the route of the whole block, the sign-off of release 1.1 and the three parts of the tenth run, whose layouts equal the earlier runs', so that the earlier pictures stand for them. ``layout_eco1_routed.png`` is release 1.1's GDS, drawn by the steps of ``make pictures`` with ``FINAL_GDS`` at its GDS. ``scan_chains_eco1.rst`` is release 1.1's chain report, written by ``make scan-report`` with the ECO's settings.
 ``layout_eco1_placed.png`` is the placed change, drawn by the steps of ``make picture-final`` with ``FINAL_ODB`` at its database and written under another name.
 
 ``eleventh_run.rst`` records release 1.2's first whole run, its stops, the reset pins' test-mode hold
-and its sign-off. ``layout_routed.png``, ``ir_vdd.png``, ``ir_vss.png``, ``ir_summary.txt``,
-``scan_chains.rst`` and ``signoff.csv`` (the rows of ``dethead``) now come from it.
+and its sign-off. ``layout_routed.png``, ``ir_vdd.png``, ``ir_vss.png``, ``ir_summary.txt`` and
+``scan_chains.rst`` come from it. ``twelfth_run.rst`` records the closing run of release 1.2, whose
+layout and pictures equal the eleventh run's, its sign-off, own checks, hand-off and model comparison.
 
 ``rtl_freeze.rst`` gives the commit at which the RTL is frozen and the changes that led to it, and
 ``rtl_reset_change.rst`` the reset change made after it. ``hold_spread.rst`` and ``slew_causes.rst``
@@ -263,5 +275,5 @@ The layout picture ``layout_place.png`` is made by ``make picture`` from the glo
 the third run of ``first_pass``. The drop maps ``ir_vdd.png`` and ``ir_vss.png`` and ``ir_summary.txt``
 come from the eleventh run (see above). ``layout_final.png`` (``make picture-final``) comes from the ninth run's final database. ``signoff_failures.rst`` lists the failures of the ninth run's sign-off by class (``make
 failures``), none. ``signoff.csv`` holds the main figures for the ``record`` check, written by the
-eleventh run's sign-off for ``dethead`` and by the tenth run's for ``dethead_eco1``. ``eighth_run.rst`` also reads the ``rtl``
+twelfth run's sign-off for ``dethead`` and by the tenth run's for ``dethead_eco1``. ``eighth_run.rst`` also reads the ``rtl``
 folders of the seventh run's two sign-off runs and records the trial recode of ``box_decode``.

@@ -1,5 +1,7 @@
 name,figure,value
 dethead,bench_bist_cycles,11310
+dethead,bench_burst_words_new,4
+dethead,bench_burst_words_old,2
 dethead,bench_cycles_per_location,378
 dethead,bench_list_depth,48
 dethead,bench_nms_cycles,1149

@@ -9,7 +9,7 @@ AXI4-Lite, and an IEEE 1149.1 TAP starts the March C- memory BIST and sets scan 
 flat ASAP7 design with 13 SRAM macros, timed at 1.06 GHz at SS (0.63 V, 100 C). It is the only level, so
 its own timing is the flat timing.
 
-![routed layout of release 1.2, eleventh run](runs/layout_routed.png)
+![routed layout of release 1.2, eleventh and twelfth runs](runs/layout_routed.png)
 
 ![final database of the ninth run without wires](runs/layout_final.png)
 
@@ -29,17 +29,17 @@ configuration reset, BIST results after a core reset) and the reset pins timed f
 the test modes. It is a new run of the whole flow, not an ECO on 1.1's database, so `make signoff`
 builds and signs off this one block from `rtl/`.
 
-Release 1.2 is not signed off. Its first whole run, the eleventh (`runs/eleventh_run.rst`), was
-`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of `1996ade` with an empty `build/`, brought to
-`eb80df2` before its sign-off began, in 3 h 5 min. `signoff run signoff/dethead.toml` gave SIGNOFF FAIL
-with 26 checks passed and `sdc` failed on two items: the SDC gave `core_rst_n` and `cfg_rst_n` their
-test-mode budget, but the configuration named none for them. Every own check passed, and the hand-off
-was not built. With the port entry of `c06ac6a`, `signoff run signoff/dethead.toml --only sdc` on the same database passed 44 of 44 items. A whole sign-off has not run since. The figures of release 1.2 in the
-table come from that run, whose slack check passed in every mode: setup +19.5 ps at SS, hold +3.4 ps at
-FF, and the reset pins' own hold in the shift and tap modes +10.5 ps at FF (OpenSTA on sign-off's
-extraction).
+Release 1.2 is signed off by the twelfth run (`runs/twelfth_run.rst`): `make signoff
+SIGNOFF_FLAGS=--record` on a fresh clone of `4cd6460` with an empty `build/`, brought to `fe77488`
+before its sign-off began, exited 0 in 3 h 10 min. `signoff run signoff/dethead.toml` gave SIGNOFF PASS
+with 27 checks passed, every own check passed, and `make handoff` built and read back every view. Its
+layout equals the eleventh run's (`runs/eleventh_run.rst`) byte for byte, since the commits between
+change no flow input. That first run's sign-off had failed on `sdc` alone, because the configuration
+named no port budget for the reset pins in the test modes (`c06ac6a` gives it). The figures of release
+1.2 in the table come from the twelfth run: setup +19.5 ps at SS, hold +3.4 ps at FF, and the reset
+pins' own hold in the shift and tap modes +10.5 ps at FF (OpenSTA on sign-off's extraction).
 
-CI passed on a clean clone of `b89b05e` with an empty HOME in 10 min 18 s (`runs/ci_clean_clone.rst`). The commits after it change records only.
+CI passed on a clean clone of `b89b05e` with an empty HOME in 10 min 18 s (`runs/ci_clean_clone.rst`).
 
 Releases 1.0 and 1.1 were signed off, and their columns in the table below are theirs. `make signoff` at
 `300f83c` rebuilds both: release 1.0 from the sources of that commit, and release 1.1 as the first ECO
@@ -67,14 +67,15 @@ passed.
 
 The figures of release 1.0 come from the ninth run's sign-off at `0db2799` and its own checks, those
 of release 1.1 from the run above and its own checks, run again with the chain report of `8acfaf2`,
-and those of release 1.2 from the eleventh run's sign-off and own checks, unless a row says otherwise.
+and those of release 1.2 from the twelfth run's sign-off, own checks and hand-off, unless a row says
+otherwise.
 
 | target | limit | release 1.0 | release 1.1 | release 1.2 |
 |---|---|---|---|---|
 | throughput | 378 cycles a location | 378 | 378 | 378 |
 | NMS pass | D^2/2 = 1,152 at D = 48 | 1,149 | 1,149 | 1,149 |
 | rank latency | D/16 + 2 = 5 | 4 | 4 | 4 |
-| bench time | 40 s aimed at | 36.7 s for the nine runs, beside the release run | 31.2 s, beside 1.0's sign-off | 31.2 s for the nine runs, beside other runs |
+| bench time | 40 s aimed at | 36.7 s for the nine runs, beside the release run | 31.2 s, beside 1.0's sign-off | 25.8 s for the nine runs, in the sign-off's bench check |
 | coverage | 90% of lines and branches | 100% and 100%, one exclusion with its reason | 100% and 100%, the same exclusion | 100% of 1,567 lines and 845 branches, the same exclusion |
 | mutants | 26 of 30 and 14 of 20 caught | all caught | all caught | 30 of 30 and 20 of 20 caught |
 | synthesized cells | at most 1.5 x 50,000 logic cells | 68,310 cells, 63,542 of them logic | 68,167 cells, 63,391 of them logic | 67,973 cells |
@@ -95,9 +96,9 @@ and those of release 1.2 from the eleventh run's sign-off and own checks, unless
 | scan chains | 16 chains within 2 flops, lockups at every change of branch | 16 chains of 775 to 776 flops, 255 lockups; shift through all 16 in 800 cycles | 16 chains of 775 to 776 flops, 255 lockups; shift through all 16 in 800 cycles; the six new flops off the chains with their reason (`runs/scan_chains_eco1.rst`) | 16 chains of 792 to 793 flops, 259 lockups; shift through all 16 in 817 cycles; the four reset copies on the chains |
 | SLVT share | at most 35% | 8.5% of 83,963 placed logic cells | 8.5% of 83,983 placed logic cells | 7.0% of 85,760 placed logic cells |
 | four-state reset | no control output unknown | pass | pass on the patched RTL | pass |
-| clock trees | no limit | core_clk registers 392 ps mean and 130 ps skew at SS, SRAM pins 347 ps mean and 109 ps skew (45 ps before the registers) | core_clk registers 392 ps mean and 130 ps skew at SS, SRAM pins 347 ps mean and 109 ps skew (45 ps before the registers) | pass (figures in the run's own checks, not recorded here) |
-| hand-off views | read back by their consumers | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of four modes, chain description: every read-back check passes | the same, with an early model for min analysis beside each Liberty model: every read-back check passes | not built, since the sign-off exited 1 |
-| hand-off models against flat timing | 10 ps at SS and FF, derates out, reset pins aside | 254 ports beyond (SS 150, FF 104) with the models as released | pass, every port within 0.2 ps; 254 beyond through models written as for 1.0, the handshake outputs' hold then 21.1 to 23.9 ps at SS against 95.0 to 149.7 | not measured |
+| clock trees | no limit | core_clk registers 392 ps mean and 130 ps skew at SS, SRAM pins 347 ps mean and 109 ps skew (45 ps before the registers) | core_clk registers 392 ps mean and 130 ps skew at SS, SRAM pins 347 ps mean and 109 ps skew (45 ps before the registers) | core_clk registers 417 ps mean and 160 ps skew at SS, SRAM pins 382 ps mean and 92 ps skew (35 ps before the registers) |
+| hand-off views | read back by their consumers | GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC of four modes, chain description: every read-back check passes | the same, with an early model for min analysis beside each Liberty model: every read-back check passes | the same as 1.1's: every read-back check passes |
+| hand-off models against flat timing | 10 ps at SS and FF, derates out, reset pins aside | 254 ports beyond (SS 150, FF 104) with the models as released | pass, every port within 0.2 ps; 254 beyond through models written as for 1.0, the handshake outputs' hold then 21.1 to 23.9 ps at SS against 95.0 to 149.7 | pass, every port within 0.2 ps (`make handoff-compare` after the run) |
 
 The own checks are `make scan-report`, `make shift-sim`, `make bist-tap`, `make slvt-share`,
 `make xcheck` and `make clock-tree` on each final netlist and database (`make own-checks`).
@@ -139,9 +140,11 @@ the block off.
 
 ## Open items
 
-- Release 1.2 is not signed off: the eleventh run's sign-off failed on `sdc` alone, for want of a port budget for the reset pins in the test modes, which `signoff/dethead.toml` now gives. With it, `sdc` alone passed 44 of 44 items on the eleventh run's database, so each check has passed on that block, but not in one whole run. The next whole `make signoff` is the sign-off run. It took 3 h 5 min in the eleventh run (detailed routing 1 h 40 min on eight threads, 38.8 GB), against 4 h 39 min for release 1.0's layout in the tenth run.
-- The reset pins' hold in the shift and tap modes is timed only at sign-off: the flow times the function mode, so no stage repairs these paths. The eleventh run met it by +10.5 ps at FF, on the paths into the reset copies, by placement alone.
-- The reset copies are placed by the placer in a whole run: 21.5 um from the `s_axis_tready` register in the eleventh run, against beside it in release 1.1's ECO. Release 1.2's hand-off models have not been built or compared with flat timing, so the 10 ps target of release 1.1's models is not shown for 1.2.
+- The reset pins' hold in the shift and tap modes is timed only at sign-off: the flow times the function mode, so no stage repairs these paths. The eleventh and twelfth runs met it by +10.5 ps at FF, on the paths into the reset copies, by placement alone.
+- The reset copies are placed by the placer in a whole run: 21.5 um from the `s_axis_tready` register
+  in the twelfth run, against beside it in release 1.1's ECO. Release 1.2's models still read every
+  port within 0.2 ps of flat timing at SS and FF with 5 fF of load. They were not compared at 20 fF or
+  at TT, and no release run (`--release`) was made on release 1.2's database.
 - In scan mode a gate closes one edge after its domain enters reset, so a handshake on the first edge after a reset pin falls would complete while the logic resets. A capture pattern may toggle the reset pins, and no run exercises this edge.
 - Releases 1.0 and 1.1 rebuild only at `300f83c`. Their own open items (release 1.1's whole-block re-route of 27,419 nets for a 33-net change, the router's 946 markers on 1.0's block read back, the six flops of 1.1 off the chains) stay as that commit's README gives them.
 - The ECO stage can move a register that the tree builder hangs on a branch net only with
