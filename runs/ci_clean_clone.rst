@@ -168,3 +168,9 @@ planted fault failed its check, the bypass proof's among them.
 locked limits beside it, ended with ``rc 0`` in 10 min 18 s (01:06 to 01:17), with nothing else
 running. Bench 14 of 14, coverage 4 of 4, mutants 2 of 2, the placement checks and the early run passed,
 the four-state reset check and the reset bypass proof passed, and every planted fault failed its check.
+
+``.ci/run`` on a fresh clone of ``5068138`` (the strengthened bench and the twelfth run's records), with
+an empty HOME and no locked limits beside it, ended with ``rc 0`` in 13 min 51 s (04:48 to 05:02),
+beside the release run on the twelfth run's database. Bench 14 of 14 in 276 s, coverage 4 of 4 and
+mutants 2 of 2 in 635 s passed, the placement checks and the early run passed, the four-state reset
+check and the reset bypass proof passed, and every planted fault failed its check.

@@ -39,7 +39,8 @@ named no port budget for the reset pins in the test modes (`c06ac6a` gives it). 
 1.2 in the table come from the twelfth run: setup +19.5 ps at SS, hold +3.4 ps at FF, and the reset
 pins' own hold in the shift and tap modes +10.5 ps at FF (OpenSTA on sign-off's extraction).
 
-CI passed on a clean clone of `b89b05e` with an empty HOME in 10 min 18 s (`runs/ci_clean_clone.rst`).
+CI passed on a clean clone of `5068138` with an empty HOME in 13 min 51 s, beside the release run
+(`runs/ci_clean_clone.rst`). The commits after it change records only.
 
 Releases 1.0 and 1.1 were signed off, and their columns in the table below are theirs. `make signoff` at
 `300f83c` rebuilds both: release 1.0 from the sources of that commit, and release 1.1 as the first ECO
