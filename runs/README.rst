@@ -248,7 +248,8 @@ in ps. Overflow is the global router's.
    * - ``twelfth_run``
      - 4cd6460, brought to fe77488 before its sign-off
      - release 1.2, a whole run from synthesis: ``make signoff --record``: SIGNOFF PASS with 27 checks,
-       every own check passed, hand-off built and read back, models within 0.2 ps of flat timing
+       every own check passed, hand-off built and read back, models within 0.2 ps of flat timing;
+       the release run on its database SIGNOFF PASS with 28 checks
      - +19.5 at sign-off
      - 0
      - +3.4 at sign-off

@@ -81,9 +81,24 @@ Every port is within 0.2 ps, as in release 1.1, so the reset copies at the place
 west one 21.5 um from the ``s_axis_tready`` register) do not move the models away from flat timing.
 The three reset pins stand apart in the comparison, as before.
 
+Release run
+-----------
+
+``signoff run signoff/dethead.toml --release -j 6 --out build/signoff/release`` ran in the clone at
+``5068138``, whose ``signoff.csv`` holds the figures that the record run had just written, from 04:48
+to 05:50, beside CI. It gave SIGNOFF PASS with 28 checks, its ``rtl`` proving all 13,357 registers and
+175 outputs, and ``record`` comparing every main figure:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 3364 s
+   PASS  drc          3 of 3 items passed, 3638 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS dethead: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
-The release run (``--release``) was not made on this database. ``handoff-compare`` ran at the
+``handoff-compare`` ran at the
 constraints' 5 fF of load only, not at 20 fF or at TT. No stage of the flow repairs the reset pins'
 test-mode hold, so its margin rests on placement.

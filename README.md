@@ -37,7 +37,9 @@ layout equals the eleventh run's (`runs/eleventh_run.rst`) byte for byte, since 
 change no flow input. That first run's sign-off had failed on `sdc` alone, because the configuration
 named no port budget for the reset pins in the test modes (`c06ac6a` gives it). The figures of release
 1.2 in the table come from the twelfth run: setup +19.5 ps at SS, hold +3.4 ps at FF, and the reset
-pins' own hold in the shift and tap modes +10.5 ps at FF (OpenSTA on sign-off's extraction).
+pins' own hold in the shift and tap modes +10.5 ps at FF (OpenSTA on sign-off's extraction). The release run
+on the same database (`signoff run signoff/dethead.toml --release`) gave SIGNOFF PASS with 28 checks
+passed, `record` 27 of 27 against the figures just written.
 
 CI passed on a clean clone of `5068138` with an empty HOME in 13 min 51 s, beside the release run
 (`runs/ci_clean_clone.rst`). The commits after it change records only.
@@ -145,7 +147,7 @@ the block off.
 - The reset copies are placed by the placer in a whole run: 21.5 um from the `s_axis_tready` register
   in the twelfth run, against beside it in release 1.1's ECO. Release 1.2's models still read every
   port within 0.2 ps of flat timing at SS and FF with 5 fF of load. They were not compared at 20 fF or
-  at TT, and no release run (`--release`) was made on release 1.2's database.
+  at TT.
 - In scan mode a gate closes one edge after its domain enters reset, so a handshake on the first edge after a reset pin falls would complete while the logic resets. A capture pattern may toggle the reset pins, and no run exercises this edge.
 - Releases 1.0 and 1.1 rebuild only at `300f83c`. Their own open items (release 1.1's whole-block re-route of 27,419 nets for a 33-net change, the router's 946 markers on 1.0's block read back, the six flops of 1.1 off the chains) stay as that commit's README gives them.
 - The ECO stage can move a register that the tree builder hangs on a branch net only with
