@@ -22,8 +22,7 @@ Sign-off
 
 ``signoff run signoff/dethead.toml --record``: SIGNOFF PASS, 27 checks passed in 29 min 30 s. ``lock``
 was not applicable in the clone, and ``signoff run --only lock`` passed 2 of 2 items in the working
-checkout at ``5068138``. ``sdc`` passed 44 of 44 items with
-the port budget of ``c06ac6a``.
+checkout at ``5068138``. ``sdc`` passed 44 of 44 items with the port budget of ``c06ac6a``.
 
 .. code-block:: text
 
