@@ -516,6 +516,22 @@ module dethead_tb;
     end
   endtask
 
+  // trailer of a frame aborted by a marker error
+  function automatic logic [128:0] aborted_trailer();
+    logic [128:0] trailer;
+    trailer = '0;
+    trailer[128] = 1;
+    trailer[127] = 1;
+    trailer[32] = 1;
+    return trailer;
+  endfunction
+
+  task automatic push_aborted(int entry, bit discard);
+    expect_queue.push_back(aborted_trailer());
+    expect_discard.push_back(discard);
+    expect_tag.push_back(entry << 16);
+  endtask
+
   task automatic write_frame_registers(int entry);
     reg_write(ADDR_LEVELS, entry_word(entry, 12));
     reg_write(ADDR_SCORE_THRESHOLD, entry_word(entry, 13));
@@ -1444,7 +1460,6 @@ module dethead_tb;
   // at least one beat must be accepted behind the error.
   task automatic marker_error(int entry, int back, bit late, bit behind);
     logic [132:0] beat;
-    logic [128:0] trailer;
     longint unsigned tail_cycles [$];
     int first;
     int count;
@@ -1459,13 +1474,7 @@ module dethead_tb;
     base = trailers_checked;
     place = $sformatf("marker error %0d beats before the last", back);
     if (late) place = {place, ", the last beat offered after the trailer"};
-    trailer = '0;
-    trailer[128] = 1;
-    trailer[127] = 1;
-    trailer[32] = 1;
-    expect_queue.push_back(trailer);
-    expect_discard.push_back(0);
-    expect_tag.push_back(entry << 16);
+    push_aborted(entry, 0);
     tail_sent = 0;
     source_abort = 0;
     fork
@@ -2259,10 +2268,7 @@ module dethead_tb;
       waited++;
     end
     capture_output = 0;
-    trailer = '0;
-    trailer[128] = 1;
-    trailer[127] = 1;
-    trailer[32] = 1;
+    trailer = aborted_trailer();
     trailer[31:16] = trailers_since_reset[15:0] - 1;
     if (captured.size() != 1 || captured[0] !== trailer)
       fail($sformatf("configuration reset: frame on the reset values gave %0d beats, last %033x, expected %033x",
@@ -2441,13 +2447,8 @@ module dethead_tb;
     if (aborted) begin
       bit accepted;
       logic [132:0] beat;
-      expected = '0;
-      expected[128] = 1;
-      expected[127] = 1;
-      expected[32] = 1;
-      expect_queue.push_back(expected);
-      expect_discard.push_back(discards);
-      expect_tag.push_back(PROBE_ENTRY << 16);
+      expected = aborted_trailer();
+      push_aborted(PROBE_ENTRY, discards);
       source_abort = 0;
       beat = input_beats[entry_word(PROBE_ENTRY, 0)];
       beat[132] = 1;
