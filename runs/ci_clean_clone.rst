@@ -174,3 +174,9 @@ an empty HOME and no locked limits beside it, ended with ``rc 0`` in 13 min 51 s
 beside the release run on the twelfth run's database. Bench 14 of 14 in 276 s, coverage 4 of 4 and
 mutants 2 of 2 in 635 s passed, the placement checks and the early run passed, the four-state reset
 check and the reset bypass proof passed, and every planted fault failed its check.
+
+``.ci/run`` on a fresh clone of ``38be35e`` (the bench's aborted-trailer function and task, after the
+twelfth run's sign-off), with an empty HOME and no locked limits beside it, ended with ``rc 0`` in
+12 min 24 s (06:03 to 06:16), with nothing else running. Bench 14 of 14 in 254 s, coverage 4 of 4 and
+mutants 2 of 2 in 576 s passed, the placement checks and the early run passed, the four-state reset
+check and the reset bypass proof passed, and every planted fault failed its check.

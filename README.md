@@ -41,8 +41,10 @@ pins' own hold in the shift and tap modes +10.5 ps at FF (OpenSTA on sign-off's 
 on the same database (`signoff run signoff/dethead.toml --release`) gave SIGNOFF PASS with 28 checks
 passed, `record` 27 of 27 against the figures just written.
 
-CI passed on a clean clone of `5068138` with an empty HOME in 13 min 51 s, beside the release run
-(`runs/ci_clean_clone.rst`). The commits after it change records only.
+CI passed on a clean clone of `38be35e` with an empty HOME in 12 min 24 s (`runs/ci_clean_clone.rst`).
+That commit folds three copies of the aborted frame's trailer in the bench into one function and task
+after the twelfth run's sign-off. It changes no check, and the bench gives the same figures. The
+commits after it change records only.
 
 Releases 1.0 and 1.1 were signed off, and their columns in the table below are theirs. `make signoff` at
 `300f83c` rebuilds both: release 1.0 from the sources of that commit, and release 1.1 as the first ECO
