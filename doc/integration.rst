@@ -8,10 +8,11 @@ the east edge, is configured through AXI4-Lite on the north edge and is tested t
 sixteen scan chains on the south edge. The ports, registers and TAP are given in the dethead interface
 specification, and the design, clocking, resets and floorplan in the dethead design specification.
 
-These notes describe release 1.2, whose run has not recorded its figures yet. The measured figures
-below therefore come from release 1.0's ninth run (``make signoff`` with ``--record`` at
-``0db2799``), its sign-off report and the own checks and hand-off targets run on its final database,
-apart from those of section Hand-off views, which names its own sources.
+These notes describe release 1.2. The figures of the scan chains, the clock latency at SS and the
+BIST run come from its twelfth run (``make signoff`` with ``--record`` on ``4cd6460``, signed off at
+``fe77488``) and the own checks run on its final database. The figures of section Power, the FF
+columns of the latency table and the mean clock arrival table are release 1.0's, from its ninth run
+(``make signoff`` with ``--record`` at ``0db2799``). Section Hand-off views names its own sources.
 
 Outline and pins
 ================
@@ -137,8 +138,9 @@ balanced at the pins like two branches of one tree.
 Insertion delay and skew
 ------------------------
 
-The figures below are the own clock-tree check (``make clock-tree``) on the final database, with
-sign-off's extraction and without the OCV derates.
+The figures below are the own clock-tree check (``make clock-tree``) on the twelfth run's final
+database at SS and on release 1.0's ninth run's at FF, with sign-off's extraction and without the OCV
+derates.
 Latency counts from the clock pin of the block to the clock pin of each register or SRAM. Skew is the
 spread of the group.
 
@@ -149,36 +151,37 @@ spread of the group.
      - SS min to max
      - SS mean
      - SS skew
-     - FF mean
-     - FF skew
-   * - ``core_clk``, 12,069 registers
-     - 345 to 475
-     - 392
-     - 130
+     - FF mean, release 1.0
+     - FF skew, release 1.0
+   * - ``core_clk``, 12,336 registers
+     - 355 to 516
+     - 417
+     - 160
      - 232
      - 70
    * - ``core_clk``, 13 SRAMs
-     - 307 to 416
-     - 347
-     - 109
+     - 332 to 424
+     - 382
+     - 92
      - 215
      - 67
-   * - ``cfg_clk``, 608 registers
-     - 392 to 495
-     - 414
-     - 103
+   * - ``cfg_clk``, 613 registers
+     - 425 to 519
+     - 442
+     - 94
      - 240
      - 36
    * - ``tck``, 390 registers
-     - 120 to 242
-     - 218
-     - 122
+     - 144 to 269
+     - 222
+     - 125
      - 126
      - 61
 
 Each SRAM clock buffer is fed from the leaf whose arrival matches the registers that drive the SRAM's
-inputs. At SS the SRAM pins sit 45 ps before the registers' mean on average, the weight SRAMs 60 to
-85 ps before it and the line-buffer SRAMs of banks 2 and 3 24 ps after it. The port budgets below
+inputs. At SS the SRAM pins sit 35 ps before the registers' mean on average. In release 1.0 the
+weight SRAMs sat 60 to 85 ps before it and the line-buffer SRAMs of banks 2 and 3 24 ps after it.
+The port budgets below
 count from sign-off's mean arrival, which is a few ps lower than the check's mean because sign-off
 takes the midpoint of early and late arrival.
 
@@ -219,7 +222,7 @@ each input until the clock has reached the registers, and each output can change
      - ``core_clk``
      - 5 ns, half the 10 ns shift period
 
-.. list-table:: Mean clock arrival at the registers in ps (sign-off, every mode)
+.. list-table:: Mean clock arrival at the registers in ps, release 1.0 (sign-off, every mode)
    :header-rows: 1
 
    * - clock
@@ -314,7 +317,7 @@ Scan test
 =========
 
 All core and configuration flops are SDFHx1 scan flops in sixteen chains from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 13 hold 776 flops and chains 14 and 15 hold 775, 12,414 in all, with 255
+``scan_out[i]``. Chains 0 to 5 hold 793 flops and chains 6 to 15 hold 792, 12,678 in all, with 259
 lockup latches (``make scan-report``). The scan flops have only a QN output, so each one inverts.
 
 Test sequence
@@ -325,7 +328,7 @@ Test sequence
    where the falling ``tck`` edge sets scan mode. Return to Run-Test/Idle and stop ``tck`` low with
    ``tms`` low.
 2. Raise ``scan_en`` and run ``core_clk`` and ``cfg_clk`` together at 10 ns. Each rising edge shifts
-   every chain by one flop, and 776 edges load or unload the longest chain.
+   every chain by one flop, and 793 edges load or unload the longest chain.
 3. Lower ``scan_en`` and give the capture edges on both clocks. Then raise ``scan_en`` again to unload
    the result while the next pattern is loaded.
 4. After the last pattern, assert ``trst_n`` to clear scan mode, and apply a core and a configuration
