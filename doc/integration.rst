@@ -138,9 +138,8 @@ balanced at the pins like two branches of one tree.
 Insertion delay and skew
 ------------------------
 
-The figures below are the own clock-tree check (``make clock-tree``) on the twelfth run's final
-database at SS and on release 1.0's ninth run's at FF, with sign-off's extraction and without the OCV
-derates.
+The figures below are the own clock-tree check (``make clock-tree``) on the final database, with
+sign-off's extraction and without the OCV derates.
 Latency counts from the clock pin of the block to the clock pin of each register or SRAM. Skew is the
 spread of the group.
 
