@@ -180,3 +180,9 @@ twelfth run's sign-off), with an empty HOME and no locked limits beside it, ende
 12 min 24 s (06:03 to 06:16), with nothing else running. Bench 14 of 14 in 254 s, coverage 4 of 4 and
 mutants 2 of 2 in 576 s passed, the placement checks and the early run passed, the four-state reset
 check and the reset bypass proof passed, and every planted fault failed its check.
+
+``.ci/run`` on a fresh clone of ``47e97bb`` (the integration notes with release 1.2's figures), with an
+empty HOME and no locked limits beside it, ended with ``rc 0`` in 12 min 31 s (15:34 to 15:46), with
+nothing else running. Bench 14 of 14 in 254 s, coverage 4 of 4 and mutants 2 of 2 in 571 s passed, the
+placement checks and the early run passed (``sdc`` 44 of 44), the four-state reset check and the reset
+bypass proof passed, and every planted fault failed its check.

@@ -44,7 +44,8 @@ passed, `record` 27 of 27 against the figures just written.
 CI passed on a clean clone of `38be35e` with an empty HOME in 12 min 24 s (`runs/ci_clean_clone.rst`).
 That commit folds three copies of the aborted frame's trailer in the bench into one function and task
 after the twelfth run's sign-off. It changes no check, and the bench gives the same figures. The
-commits after it change records only.
+commits after it change records and the integration notes only, the notes to give release 1.2's
+figures. CI passed on a clean clone of `47e97bb`, the first of these notes commits, in 12 min 31 s.
 
 Releases 1.0 and 1.1 were signed off, and their columns in the table below are theirs. `make signoff` at
 `300f83c` rebuilds both: release 1.0 from the sources of that commit, and release 1.1 as the first ECO
