@@ -44,8 +44,13 @@ passed, `record` 27 of 27 against the figures just written.
 CI passed on a clean clone of `38be35e` with an empty HOME in 12 min 24 s (`runs/ci_clean_clone.rst`).
 That commit folds three copies of the aborted frame's trailer in the bench into one function and task
 after the twelfth run's sign-off. It changes no check, and the bench gives the same figures. The
-commits after it change records and the integration notes only, the notes to give release 1.2's
-figures. CI passed on a clean clone of `47e97bb`, the first of these notes commits, in 12 min 31 s.
+commits after it up to `1b2f249` change records and the integration notes only, the notes to give
+release 1.2's figures. CI passed on a clean clone of `47e97bb`, the first of these notes commits, in
+12 min 31 s. The bench commit after `1b2f249` makes the resets run read STATUS after each step of the
+weight commit sweep, so a WEIGHT_BUSY flag left set by a reset fails the run. It changes no RTL and no
+flow input, so the layout and sign-off figures above stand. With it, `signoff run --only
+lock,design,bench,coverage,mutants` passed all five checks in the working checkout, with 30 of 30 and
+20 of 20 mutants caught, and the bench gave the same figures.
 
 Releases 1.0 and 1.1 were signed off, and their columns in the table below are theirs. `make signoff` at
 `300f83c` rebuilds both: release 1.0 from the sources of that commit, and release 1.1 as the first ECO
