@@ -186,3 +186,12 @@ empty HOME and no locked limits beside it, ended with ``rc 0`` in 12 min 31 s (1
 nothing else running. Bench 14 of 14 in 254 s, coverage 4 of 4 and mutants 2 of 2 in 571 s passed, the
 placement checks and the early run passed (``sdc`` 44 of 44), the four-state reset check and the reset
 bypass proof passed, and every planted fault failed its check.
+
+``.ci/run`` on a fresh clone of ``a06e865`` (the resets run reading STATUS after each commit sweep
+step), with an empty HOME and no locked limits beside it, ended with ``rc 0`` in 21 min 30 s (03:06 to
+03:28), with nothing else running. Bench 14 of 14 in 403 s, coverage 4 of 4 in 410 s and mutants 2 of 2
+in 997 s passed, the placement checks and the early run passed (``sdc`` 44 of 44), the four-state reset
+check and the reset bypass proof passed, and every planted fault failed its check. The bench printed
+that its runs took 50 s in all, over the 40 s it aims at. The run is on a replaced machine, where a
+bench-only run of the bench before this change took 398 s (its runs 49 s in all, beside other runs),
+against 254 s in the CI run of ``47e97bb``; the change itself adds 466 core cycles to the resets run.
