@@ -192,6 +192,6 @@ step), with an empty HOME and no locked limits beside it, ended with ``rc 0`` in
 03:28), with nothing else running. Bench 14 of 14 in 403 s, coverage 4 of 4 in 410 s and mutants 2 of 2
 in 997 s passed, the placement checks and the early run passed (``sdc`` 44 of 44), the four-state reset
 check and the reset bypass proof passed, and every planted fault failed its check. The bench printed
-that its runs took 50 s in all, over the 40 s it aims at. The run is on a replaced machine, where a
-bench-only run of the bench before this change took 398 s (its runs 49 s in all, beside other runs),
-against 254 s in the CI run of ``47e97bb``; the change itself adds 466 core cycles to the resets run.
+that its runs took 50 s in all, over the 40 s it aims at. On the same machine a bench-only run
+of the bench before this change took 398 s (its runs 49 s in all, beside other runs), against 254 s in
+the CI run of ``47e97bb``. The change itself adds 466 core cycles to the resets run.
