@@ -2362,7 +2362,6 @@ module dethead_tb;
 
   task automatic commit_sweep(int which);
     logic [1:0] resp;
-    logic [1:0] status_resp;
     logic [31:0] status;
     realtime fall;
     int word;
@@ -2390,12 +2389,11 @@ module dethead_tb;
       if (which == 1 && resp !== OKAY && resp !== SLVERR)
         fail($sformatf("commit answered %b with a core reset at step %0d", resp, step));
 
-      // Read STATUS before the next write, because any B handshake clears WEIGHT_BUSY and would hide
-      // a flag left set by the reset.
-      axil_read(ADDR_STATUS, status, status_resp);
-      if (status_resp !== OKAY || status !== 32'd0)
-        fail($sformatf("STATUS answered %b with %08x (WEIGHT_BUSY %b) after the commit with %s at step %0d, expected 0",
-                       status_resp, status, status[WEIGHT_BUSY], reset_name(which), step));
+      // read before the next write, whose response would clear a WEIGHT_BUSY left set by the reset
+      reg_read(ADDR_STATUS, status);
+      if (status !== 0)
+        fail($sformatf("STATUS reads %08x (WEIGHT_BUSY %b) after the commit with %s at step %0d, expected 0",
+                       status, status[WEIGHT_BUSY], reset_name(which), step));
     end
     bready_hold = 0;
     if (which == 1) corrupt_weights();

@@ -171,8 +171,9 @@ the block off.
   sweep commits its 16 words in order of their set bits, so a reset that clears bits of a later word's
   number is found, but a stray write by one step to another word that a later step commits is not
   (test plan, Not covered by a run). When TRST falls during an instruction scan in the all-resets
-  step, that scan's Capture-IR value is not checked. No run reads STATUS before the first write after start-up,
-  so WEIGHT_BUSY's value set by the reset alone is checked only after resets that lose a commit.
+  step, that scan's Capture-IR value is not checked. No run reads STATUS before the first write
+  after start-up, so WEIGHT_BUSY's value set by the reset alone is checked only after resets that lose
+  a commit.
 - The tests of release 1.2's mends are narrower than the cases that found the defects (test plan, Not
   covered by a run). The start beat against a BIST request uses a one-location frame with the weight
   macros masked, and each offset is tried at two `tck` phases within a core cycle, which differ only in
