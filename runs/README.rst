@@ -271,6 +271,8 @@ layout and pictures equal the eleventh run's, its sign-off, own checks, hand-off
 measure the sixth run's hold drift and slew misses, ``clock_tree.rst`` its clock trees and
 ``handoff_views.rst`` the hand-off views built from its final database.
 ``ci_clean_clone.rst`` records the CI runs on fresh clones, the first of which failed.
+``bench_weight_busy.rst`` records the bench runs on a lost reset of WEIGHT_BUSY, before and after the
+check that catches it.
 
 The layout picture ``layout_place.png`` is made by ``make picture`` from the global-route database of
 the third run of ``first_pass``. The drop maps ``ir_vdd.png`` and ``ir_vss.png`` and ``ir_summary.txt``
