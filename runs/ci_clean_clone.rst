@@ -195,3 +195,10 @@ check and the reset bypass proof passed, and every planted fault failed its chec
 that its runs took 50 s in all, over the 40 s it aims at. On the same machine a bench-only run
 of the bench before this change took 398 s (its runs 49 s in all, beside other runs), against 254 s in
 the CI run of ``47e97bb``. The change itself adds 466 core cycles to the resets run.
+
+``.ci/run`` on a fresh clone of ``e5b23f1`` (the commit sweep's STATUS check through ``reg_read``, and
+this session's run record), with an empty HOME and no locked limits beside it, ended with ``rc 0`` in
+19 min 52 s (03:40 to 04:00), with nothing else running. Bench 14 of 14 in 414 s, coverage 4 of 4 in
+419 s and mutants 2 of 2 in 919 s passed (30 of 30 and 20 of 20 caught), the placement checks and the
+early run passed (``sdc`` 44 of 44), the four-state reset check and the reset bypass proof passed, and
+every planted fault failed its check. The bench printed no note on its runs' time.

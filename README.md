@@ -50,8 +50,9 @@ release 1.2's figures. CI passed on a clean clone of `47e97bb`, the first of the
 weight commit sweep, so a WEIGHT_BUSY flag left set by a reset fails the run. It changes no RTL and no
 flow input, so the layout and sign-off figures above stand. With it, `signoff run --only
 lock,design,bench,coverage,mutants` passed all five checks in the working checkout, with 30 of 30 and
-20 of 20 mutants caught, and the bench gave the same figures. CI passed on a clean clone of `a06e865`
-in 21 min 30 s, its bench and mutants taking 403 s and 997 s against 254 s and 571 s at `47e97bb`.
+20 of 20 mutants caught, and the bench gave the same figures (`runs/bench_weight_busy.rst`). CI passed
+on a clean clone of `e5b23f1`, after the check was rewritten on the bench's own read task, in 19 min
+52 s, its bench and mutants taking 414 s and 919 s against 254 s and 571 s at `47e97bb`.
 
 Releases 1.0 and 1.1 were signed off, and their columns in the table below are theirs. `make signoff` at
 `300f83c` rebuilds both: release 1.0 from the sources of that commit, and release 1.1 as the first ECO
